@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan of ARETE-RALU was reviewed against the requirements before design work, and a second time after the
+interface between the levels was frozen. Each row below gives a case that failed on the plan as it then stood,
+the change now in the specification, and the bench run or flow run that must show the case handled. Bench runs
+are named by their plusarg (for example ``+test=drops``). A row is closed when its run passes, and a run marked
+planned does not exist yet.
+
+Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A packet whose ``ig_last`` comes before or after its descriptor length, or a core reset in mid-packet,
+       updated the job context and issued rows at the first beat. The chunk was corrupted and the staging ring
+       hung.
+     - serious
+     - A packet commits at its last beat. Its rows are not eligible before then, and a dropped packet rewinds
+       the staging write pointer.
+     - ``+test=drops`` (short and long packets, each followed by good traffic of the job) and
+       ``+test=reset_core`` (reset inside a packet)
+   * - R2
+     - A contribution was counted, then a core reset struck before its rows issued. The stored count made the
+       resent chunk close one contribution early on top of the previous chunk's rows. After power-up and scan
+       every entry was random.
+     - serious
+     - Window-valid, open and the received count are per-job flops with a synchronous reset. The context SRAM
+       keeps only static fields.
+     - ``+test=reset_core`` (reset with chunks open, chunks resent in full). Gate-level runs from a random start
+       state, planned.
+   * - R3
+     - The 28-bit context entry had no room for the open chunk's length and contributor count, and contributions
+       of different lengths or counts were accepted. Count 0 and unused codes were not dropped.
+     - serious
+     - The entry holds base row, chunk low bits, format, operation, length and count. Every mismatch, count 0
+       or above 64 and every unused code is a drop cause.
+     - ``+test=drops``, one case per cause, checking the counter, the sticky status and later traffic of the
+       job
+   * - R4
+     - An 8-row result buffer against a credit round trip of 13 to 15 cycles held jobs with one or two
+       contributors to 57 to 85% of peak. With ``eg_ready`` low the in-order staging ring stopped ingress
+       after three packets.
+     - serious
+     - The result buffer holds the round trip plus three rows (16). The round trip is derived register by
+       register, and the backpressure behaviour is restated.
+     - ``+test=credits`` (contributor counts 1 and 2), ``+test=workload`` (sustained rate) and
+       ``+test=backpressure`` (``eg_ready`` held low in mid-traffic)
+   * - R5
+     - The single-port context SRAM needed a read and a write per packet, so one-beat packets ran at half rate,
+       and a second packet of the same job read the count before the first wrote it.
+     - serious
+     - The SRAM is read per packet and written only when a chunk opens or a window is written. A packet waits
+       one cycle on a conflict, and a bypass covers a following packet of the same job.
+     - ``+test=credits`` (back-to-back one-beat packets of one job and of two alternating jobs)
+   * - R6
+     - At 1.4 to 1.8 W/mm² with bumps 50 um apart, each feeding its strap at one point, the top's static drop
+       came to 2.4 to 3.1% against its 2.0% share.
+     - serious
+     - Bumps on a 40 um grid per rail, each feeding the M9 strap at several points under its pad. SRAM clocks
+       are gated by their enables. Strap widths and pitches follow the first power run. The 0.5% and 2.0%
+       split stands.
+     - Static IR-drop run of every level after the first full pass, with the power density of each level
+       recorded, planned
+   * - R7
+     - With the SLICER abutting LANE0 and LANE2, their decoded slices had no route, because over a partition
+       the top has only M7, which is vertical.
+     - serious
+     - A vertical channel of at most 12 um separates the SLICER from the LANE column, and the edge channels
+       span the SLICER column.
+     - Global route of the top without overflow, and the floorplan check of channel widths, planned
+   * - R8
+     - Equal port latencies with partition insertions of 200 ps (SLICER) and 300 ps (LANE) put the SLICER's
+       flops 100 ps ahead of the LANEs' before macros and derates.
+     - serious
+     - One arrival target (480 ps) for every flop. Each instance's port latency is the target less its
+       partition's mean internal insertion.
+     - Latency table run after extraction (budget and extracted insertion per instance at flops and macro
+       pins, skew over the hierarchy), planned
+   * - R9
+     - The ``iss_`` sideband lacked the packet length and contributor count, which the top needs to
+       build ``eg_desc`` and place ``eg_last``.
+     - minor
+     - The sideband carries the whole egress descriptor and the row index.
+     - ``+test=formats``. Every bench run checks each egress descriptor and ``eg_last``.
+   * - R10
+     - A packet of a job that was never configured used a random base row and overwrote another job's rows.
+     - minor
+     - Window-valid resets to 0, and a packet without a window is dropped.
+     - ``+test=drops`` (job without a window, then its window and good traffic)
+   * - R11
+     - A 136 x 118 um LANE holds the cell estimate at about 66%, not 62%.
+     - minor
+     - The LANE size is taken from the first synthesis with the macros counted.
+     - Floorplan check of starting utilization, planned
+   * - R12
+     - At ``ALU_LANES`` = 4 a 1 KB FP8 packet needs 64 rows, so three FP8 jobs overflow 256 rows.
+     - minor
+     - Windows and the workload's job mix follow ``ALU_LANES``. Only 8 is built, and the package caps a
+       packet at 32 rows, and 4 would first need new row-index widths.
+     - ``+test=workload`` at the built lane count
+   * - R13
+     - Sixty-four jobs with 1 KB packets need up to 2,048 accumulator rows.
+     - minor
+     - The specification states that all 64 jobs fit only with packets of at most four rows.
+     - ``+test=jobs64`` (64 jobs of four-row packets in windows of four rows)
+   * - R14
+     - Because the partitions register their reset, ``ig_ready`` stayed high for two edges after the core reset
+       asserted, and two beats were lost.
+     - minor
+     - ``ig_ready`` is forced low at the top's port from the cycle ``rst_n`` falls.
+     - ``+test=reset_core`` (reset asserted while ``ig_valid`` is high in mid-packet)
+   * - R15
+     - A core reset cut an egress packet without ``eg_last``.
+     - minor
+     - None in the design. The fabric's receiver is reset with the core domain, as the interface states.
+     - ``+test=reset_core`` (reset while a long result packet leaves egress)
+   * - R16
+     - A late packet of an aborted chunk reopened it, and the job's next chunk was then dropped as a mismatch.
+     - minor
+     - Late packets of an aborted chunk are dropped (see S2 for the mechanism).
+     - ``+test=drops`` (abort with a contribution still to come)
+   * - R17
+     - The kit's flow settings exclude ``SDF*`` and ``ICG*`` cells, which left no scan flop or clock
+       gate to use.
+     - minor
+     - The flow lifts the exclusion for the scan flops and clock gates that it uses.
+     - First synthesis and scan insertion of every level, planned
+   * - R18
+     - Each two-port macro has about 210 pins on one M4 edge. Macros about 3 um apart leave too few tracks and
+       no room for hold buffers.
+     - minor, not shown
+     - Each macro faces a pin-access channel sized for its pins and hold buffers.
+     - Placement and global route of the LANE without overflow at the macro pins, planned
+   * - S1
+     - Two last packets issued their rows alternately, and rows of two egress packets arrived interleaved at the
+       result buffer and were packed into each other's beats.
+     - serious
+     - A last packet issues only while no other last packet has issued some but not all of its rows. Last
+       packets therefore never interleave.
+     - ``+test=workload``, ``+test=jobs64`` and ``+test=backpressure`` (many last packets of different jobs
+       side by side)
+   * - S2
+     - A packet that passed its window check at the first beat, with the abort arriving before its last beat,
+       committed and reopened the aborted chunk.
+     - minor
+     - An abort clears window-valid, and window-valid is checked again at commit.
+     - ``+test=drops`` (abort between the beats of a packet)
+   * - S3
+     - The top's IR analysis had no stated load for the partitions, so their current, SRAMs included, could be
+       left out of the top's share.
+     - serious
+     - The top's analysis charges each partition instance with its own workload power, its SRAMs included.
+     - Static IR-drop run of the top after the first full pass, planned
+   * - S4
+     - Only 5 of the 16 chunk bits were stored, so a packet of chunk c+32 matched open chunk c and was summed
+       into it.
+     - serious
+     - The 11 high chunk bits are per-job flops, and all 16 bits are compared.
+     - ``+test=drops`` (chunk numbers that differ in one low or one high bit)
+   * - S5
+     - The top's port delays had no stated clock reference. With about 480 ps of insertion the ingress
+       and egress budgets could be read from two points almost half a period apart.
+     - serious
+     - Top port delays count from the mean clock arrival at the top's port registers. The constraints and the
+       interface description (section Partition ports) state it.
+     - Timing sign-off of the top (port budgets and skew at port registers), planned

@@ -1,0 +1,965 @@
+ARETE-RALU specification
+========================
+
+ARETE-RALU is the reduction engine of one eight-port group of the cluster switch. It sums contributions to up to
+64 concurrent collective jobs, or takes their maximum or minimum, each job in its own format (FP32, BF16, FP8
+E4M3, FP8 E5M2 or INT32). Packets from many contributors arrive on one 1,024-bit ingress stream. They are
+decoded to rows of 32 elements of 32 bits, accumulated row by row in SRAM, and when the last contribution to a
+chunk has been added the finished rows are rounded back to the job's format and leave on the 1,024-bit egress
+stream. Software sets up the jobs over a 32-bit APB slave. The ports, the descriptor, the arithmetic and the
+registers are described in the ARETE-RALU interface document.
+
+The block is built in ASAP7 at 1.05 GHz as three hardened levels: one SLICER partition (``ralu_slicer``), four
+copies of the LANE partition (``ralu_lane``) and the top (``ralu_top``), which holds the result path, the APB
+registers and the clock root. The switch carries eight instances of the block.
+
+Data flow
+---------
+
+A row is 32 elements of 32 bits. LANE partition k holds elements 8k to 8k+7 of every row and carries a
+256-bit slice of the decoded bus and of the result bus. One row issues per cycle, which gives the peak of 32
+elements per cycle in every format. An ingress beat gives one row in FP32 and INT32, two in BF16 and four in
+FP8, so narrow formats accept a beat every two or four cycles.
+
+.. code-block:: text
+
+   ig_ --> SLICER ------------------------------------------------------+
+           ingress register, parse, unpack --dec_--> LANE0..3 staging   |
+           queue, time-slicer ----------------iss_--> LANE0..3 ALU      |
+                 ^                                    |  accumulator    |
+                 |                                    res_              | iss_eg_
+                 +---------------- crd_ ---------- top result path <----+
+                                                      buffer, round, pack --> eg_
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Stage
+     - Level
+     - Work
+   * - Ingress register
+     - SLICER
+     - Captures ``ig_``. The descriptor is valid on the first beat of a packet.
+   * - Parse
+     - SLICER
+     - Reads and checks the job context on the first beat. At the last beat the packet commits (the context is
+       updated and an entry is pushed into the queue) or is dropped.
+   * - Unpack
+     - SLICER
+     - Splits each beat into 1, 2 or 4 rows and converts every element exactly to FP32 (INT32 passes). One row
+       per cycle goes out on ``dec_`` into the staging SRAMs of all four LANEs.
+   * - Time-slicer
+     - SLICER
+     - Picks one staged row per cycle from the four oldest committed packets and sends it on ``iss_``.
+   * - Accumulate
+     - LANE
+     - Reads the staged row and the accumulator row, applies the operation and writes the accumulator row
+       back. A row flagged last also leaves on ``res_``.
+   * - Result path
+     - top
+     - Pairs ``res_`` with the issue sideband, buffers the row, rounds it to the job's format, packs rows into
+       beats and drives ``eg_``.
+
+Sizing
+------
+
+The sizing parameter is ``ALU_LANES`` in the package, the number of ALU lanes per LANE partition. The requirements
+accept 4 to 8, and 8 is built. Only 4 and 8 are possible at all, because a 1,024-bit beat must split into whole
+rows. The package sets the largest packet to 32 rows and the ports carry a 5-bit row index, so ``ALU_LANES`` = 4,
+which needs 64 rows for a 1 KB FP8 packet, would first need wider row indices and new window sizes. The design is
+never padded or cut to reach a cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - ``ALU_LANES`` = 8 (built)
+     - ``ALU_LANES`` = 4 (not built)
+   * - Elements per row, and peak elements per cycle
+     - 32
+     - 16
+   * - Staging and accumulator macros per LANE
+     - 4 and 8
+     - 2 and 4
+   * - SRAM macros in the block
+     - 50
+     - 26
+   * - Rows in a 1 KB packet (FP32, BF16, FP8)
+     - 8, 16, 32
+     - 16, 32, 64
+
+Each LANE has four lane pairs. A lane pair owns one staging macro and two accumulator macros (rows 0 to 127 and
+128 to 255), each 64 bits wide and holding elements 2p and 2p+1. The SLICER holds the context SRAM and the queue
+SRAM. The two-port macro is the kit's ``fakeregfile_128x64`` (separate read and write clocks, write mask) and the
+single-port one its ``fakeram7_64x28``. Both have abstract views and a typical Liberty only, so every figure that
+rests on them is an estimate.
+
+The cell counts below are the requirements' estimates. The measured counts will come from the first synthesis of
+each level, and the floorplan is then sized from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 24 24 22
+
+   * - Level
+     - Instances
+     - Cells, estimate
+     - Cells, first synthesis
+     - Macros per instance
+   * - ``ralu_slicer``
+     - 1
+     - 50,000
+     - to be measured
+     - 1 x 64x28, 1 x 128x64
+   * - ``ralu_lane``
+     - 4
+     - 60,000 each
+     - to be measured
+     - 12 x 128x64
+   * - ``ralu_top``
+     - 1
+     - 25,000, about 45,000 with the result buffer
+     - to be measured
+     - none
+
+Jobs, chunks and windows
+------------------------
+
+Each LANE has 256 accumulator rows, shared by all jobs. Software gives every active job a window of rows by
+writing its base row (JOB_WINDOW). Packet row i of a job goes to accumulator row (base + i) mod 256, and a window
+may wrap. Software must keep the windows disjoint and make each one as large as the job's largest packet. The
+block does not check this.
+
+The rows that a 1 KB packet needs set how many jobs fit at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Format
+     - Rows per 1 KB packet
+     - Jobs in 256 rows
+     - Largest packet for 64 jobs
+   * - FP32, INT32
+     - 8
+     - 32
+     - 4 beats
+   * - BF16
+     - 16
+     - 16
+     - 2 beats
+   * - FP8
+     - 32
+     - 8
+     - 1 beat
+
+All 64 jobs fit only with packets of at most four rows (64 x 4 = 256). The sustained workload of eight mixed
+jobs with 1 KB packets needs at most 8 x 32 = 256 rows and fits in every mix of formats.
+
+A job has at most one open chunk. Its state is split between flops and the context SRAM. The flops, with a
+synchronous reset, hold what changes with every packet or must be cleared by a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Per-job flop
+     - Bits
+     - Meaning
+   * - window_valid
+     - 1
+     - Software has written a window and has not aborted the job since
+   * - open
+     - 1
+     - A chunk is open
+   * - received
+     - 7
+     - Contributions received to the open chunk, 0 to 64
+   * - chunk high
+     - 11
+     - Bits 15 to 5 of the open chunk's number
+
+The 64x28 single-port SRAM holds the static part of the entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Written
+   * - [7:0]
+     - base row
+     - by a window write
+   * - [12:8]
+     - chunk bits 4 to 0
+     - when a chunk opens
+   * - [15:13]
+     - format
+     - when a chunk opens
+   * - [17:16]
+     - operation
+     - when a chunk opens
+   * - [20:18]
+     - beats minus one
+     - when a chunk opens
+   * - [27:21]
+     - contributor count
+     - when a chunk opens
+
+The SRAM is read on the first beat of every packet and written only when a chunk of two or more contributors opens
+or software writes a window. A chunk that opens and closes with the same packet needs no write. Writes come from
+the commit register, which also serves as a one-entry bypass for the flops and the SRAM word. A packet of the same
+job that follows before the write lands sees the committed values. The cost of the single port is given under
+Pipelines. Because the count and the open flag are flops with a reset, a core reset closes every chunk, and no
+random SRAM content after power-up or scan shift can be taken for an open chunk.
+
+A packet commits at its last beat, never earlier, and until then its rows are not eligible to issue. At commit:
+
+- If the job's chunk is not open, the packet is the first contribution. The chunk opens with the packet's
+  chunk, format, operation, length and contributor count, the received count becomes 1, and its rows issue
+  with the first flag and are written without reading the accumulator.
+- Otherwise the received count goes up by one and the rows accumulate.
+- If the received count reaches the contributor count, the packet is the last contribution. Its rows issue with
+  the last flag and their results go to egress. The chunk closes at the commit. A contributor count of 1
+  makes the first packet the last one too.
+
+A contributor sends chunk c+1 of a job only after the result of chunk c has left egress, which is the rule that
+the collective library keeps. A contribution to chunk c+1 that arrives while chunk c is still open is dropped
+(``DROP_CHUNK``). One that arrives after chunk c has closed but before its last rows have issued opens chunk c+1,
+and the time-slicer keeps its rows behind those of chunk c, which leaves the result of chunk c undisturbed.
+
+Software can abort a job (ABORT). This clears window_valid, open and received at once, and window_valid is
+checked again at commit. Packets of the aborted chunk that are still arriving are therefore dropped until software
+writes the window again.
+
+Drops
+-----
+
+A packet that fails a check is dropped instead of committed, and it leaves no state behind. Its staging rows are
+released by rewinding the staging write pointer, it gets no queue entry, the job's context is unchanged, and
+``sts_drop_valid`` pulses once with its job and cause. A drop never stalls the stream, so no input sequence can
+deadlock the engine.
+
+Every check is made at the beat that ends the packet, against the job's state at that moment. That beat is the one
+with ``ig_last``, or the descriptor's last beat for a packet that is too long. The window is also checked at the
+first beat. When several checks fail, the first in the order below is the reported cause. Coding errors come first
+because they make every other field unreliable, the window next because without it there is nothing to compare
+with, then the packet's framing, and last the comparisons with the open chunk in field order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 27 57
+
+   * - Priority
+     - Code
+     - Cause
+     - Condition
+   * - 1
+     - 1
+     - ``DROP_FORMAT``
+     - Format code 5, 6 or 7
+   * - 2
+     - 2
+     - ``DROP_OP``
+     - Operation code 3
+   * - 3
+     - 3
+     - ``DROP_COUNT_RANGE``
+     - Contributor count 0 or above 64
+   * - 4
+     - 4
+     - ``DROP_NO_WINDOW``
+     - window_valid is 0 at the first beat or at commit
+   * - 5
+     - 10
+     - ``DROP_SHORT``
+     - ``ig_last`` arrives before the descriptor's beat count
+   * - 6
+     - 11
+     - ``DROP_LONG``
+     - No ``ig_last`` on the descriptor's last beat. The rest of the packet up to ``ig_last`` is taken and
+       discarded.
+   * - 7
+     - 5
+     - ``DROP_CHUNK``
+     - The chunk is open and any of the 16 chunk bits differ
+   * - 8
+     - 6
+     - ``DROP_FORMAT_MISMATCH``
+     - The chunk is open and the format differs
+   * - 9
+     - 7
+     - ``DROP_OP_MISMATCH``
+     - The chunk is open and the operation differs
+   * - 10
+     - 8
+     - ``DROP_LENGTH_MISMATCH``
+     - The chunk is open and the beat count differs
+   * - 11
+     - 9
+     - ``DROP_COUNT_MISMATCH``
+     - The chunk is open and the contributor count differs
+
+Time-slicer
+-----------
+
+The queue SRAM (128 entries of 64 bits) holds one entry per committed packet: its descriptor, base row, first
+staging slot and first and last flags. The staging ring has 128 slots in every LANE, allocated in arrival order
+and freed when the oldest packet has issued all its rows.
+
+The issue window is the four oldest committed packets. Each cycle the time-slicer issues at most one row, the
+next row in order of the oldest window packet whose next row is eligible. A row is eligible when all of these
+hold:
+
+- Its packet has committed, and the row has been driven on ``dec_`` at least one cycle earlier (the staging
+  write pointer has passed its slot).
+- Its accumulator row has not issued in any of the previous five cycles.
+- No older packet of the same job in the window has unissued rows at or below this row's index.
+- If its packet is last, a result credit is available, and no other last packet has issued some but not all
+  of its rows.
+
+The third condition keeps contributions to one accumulator row in commit order, which gives an FP sum exactly one
+correct result for a given ingress sequence. Two packets that update the same row belong to the same job and
+use the same row offsets in its window, and the younger one never reaches an offset before the older one. The
+last condition keeps last packets from interleaving. The top packs result rows into egress beats in arrival
+order, and the rows of two result packets must never mix.
+
+A format change between packets costs no issue cycle, because the issue logic does not depend on the format. The
+requirements allow one, and the bench run ``+test=format_change`` measures it.
+
+The window is refilled from the queue SRAM one entry per cycle, and the oldest packet retires in the cycle after
+its last row issues. Its staging slots are freed then. A slot is therefore driven with a new row on ``dec_`` at
+least two cycles after the last ``iss_`` of its previous row.
+
+When ``eg_ready`` is low the result buffer fills and the credits run out, so last rows stop issuing. Other rows
+go on until the staging ring fills behind the oldest blocked packet, and then ``ig_ready`` falls. Nothing is lost
+or reordered.
+
+Pipelines
+---------
+
+Every partition input is captured in a register next to its port, and every partition output comes straight from
+a register. Pipeline registers are clock-gated by their valid bits, and only the valid bits, pointers and
+control state have a reset.
+
+SLICER
+~~~~~~
+
+Edge E0 below is the edge at which a beat transfers on ingress. The ingress buffer holds three beats, because a
+beat spends one cycle in parse and at least one in unpack, and ``ig_ready`` is a register that counts one more
+beat in flight. ``ig_ready`` falls when the next beat would not fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before the edge
+   * - E0
+     - ingress entry
+     - Beat, descriptor and last flag taken straight from the port
+   * - E1
+     - parse stage 2, context SRAM read
+     - Parse stage 1 arbitrates between a control command and the beat, counts beats against the descriptor,
+       samples the job's flops through the commit bypass, and reads the context SRAM for a first beat.
+   * - E2
+     - commit register, status pulses, first ``dec_`` row
+     - Stage 2 checks the packet at its first and last beats and picks the drop cause, counts the contribution
+       and forms the commit. Unpack converts the beat's first row.
+   * - E3
+     - job flops, context SRAM write, queue SRAM write
+     - The commit updates the job and pushes the queue entry. A drop leaves both unchanged, and unpack rewinds
+       the staging write pointer.
+   * - E4
+     - queue SRAM read
+     - The time-slicer fetches the entry while its window has room
+   * - E5
+     - window entry
+     - The fetched entry joins the issue window
+   * - E6
+     - ``iss_`` register
+     - The first row of the packet issues, if it is eligible
+
+For a multi-beat packet E0 is the edge of its last beat, because the commit waits for that beat. Unpack writes
+one row per cycle into staging and may start a packet's rows before its commit. It does not start the next
+packet until the verdict on the previous one is known. A drop can then rewind the write pointer to where the
+dropped packet began. In a steady stream the verdict arrives in the same cycle as the next packet's first row,
+and no cycle is lost. A drop costs one unpack cycle.
+
+A control command from the top takes parse stage 1 for one cycle, and beats wait for that cycle. A first beat
+that would read the context SRAM in the cycle in which the commit register writes it waits one cycle.
+Such a write follows a window command, or a packet that opens a chunk of two or more contributions. Back-to-back
+one-beat packets that all open chunks therefore parse at half rate. Longer packets and later contributions to an
+open chunk lose nothing.
+
+LANE
+~~~~
+
+Edge C below is the edge at which the SLICER drives a row on ``iss_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before the edge
+   * - C+1
+     - stage 1 (``iss_`` port registers)
+     - Compares the row with the row in stage 7 for forwarding
+   * - C+2
+     - stage 2, SRAM reads
+     - Reads the staging slot and, unless the row is first, the accumulator row in the macro half chosen by row
+       bit 7. A forwarded row captures the stage 7 result, and its read data is discarded.
+   * - C+3
+     - stage 3 operands
+     - The read data are captured straight from the macros, and the forwarded value from its stage 2 register
+   * - C+4
+     - stage 4
+     - Selects the accumulator operand, classifies both operands, and forms max, min, the integer sum and the
+       special sums (NaN, infinity, signed zero). Orders the adder operands by magnitude.
+   * - C+5
+     - stage 5
+     - Aligns the smaller significand with a sticky bit and adds or subtracts
+   * - C+6
+     - stage 6
+     - Counts leading zeros down to the subnormal floor and normalizes
+   * - C+7
+     - stage 7 result
+     - Rounds to nearest even, with overflow to infinity through the exponent carry
+   * - C+8
+     - accumulator write, ``res_`` register
+     - Writes the result to the accumulator row, and for a last row also to ``res_``
+
+A decoded row captured from ``dec_`` at edge X is written into the staging macros at edge X+1. The SLICER issues
+a slot at least one cycle after it drove it on ``dec_``, and the staging read at C+2 therefore follows the
+write.
+
+Top result path
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before the edge
+   * - C+1
+     - sideband capture
+     - ``iss_eg_*`` captured. The row's place in its egress beat is derived from the format and row index.
+   * - C+2 to C+9
+     - sideband delay line
+     - Eight stages carry the sideband to meet the result
+   * - C+9
+     - result capture
+     - ``res_`` of the four LANEs captured and paired with the sideband
+   * - C+10
+     - result buffer row
+     - The row and its sideband are written into the 16-row buffer
+   * - C+11
+     - egress row register, ``crd_valid``
+     - The head row is read when the egress pipeline can take it, and its credit is returned
+   * - C+12
+     - rounding stage 1
+     - Rounds each element to the job's format, completely for FP32, INT32 and BF16 and in a first step for FP8
+   * - C+13
+     - rounding stage 2, beat quarters
+     - Finishes the FP8 rounding and places the row in its quarters of the beat (one, two or four rows per beat)
+   * - C+14
+     - ``eg_`` registers
+     - Drives the complete beat, its descriptor on the first beat and ``eg_last`` on the last
+
+The buffer holds unrounded rows with their 42 bits of sideband (1,066 bits a row), and rounding follows the
+buffer. ``eg_ready`` reaches the stage enables through two gates. The egress pipeline moves one row per cycle
+while ``eg_ready`` is high and holds every stage while it is low.
+
+Accumulate loop
+---------------
+
+The accumulator SRAMs are read at edge C+2 and written at edge C+8, six edges later. A row issued again at C+k is
+read at C+2+k, which must not come before the write at C+8. Hence k is at least 6. The SLICER enforces this by
+keeping the accumulator rows of its last five issues, and a row that matches one of them is not eligible.
+
+At k = 6 the read falls on the edge of the write, and the macro's read of a word written at the same edge returns
+unusable data. The LANE therefore compares, in the cycle before C+8, the row in stage 1 with the row in stage 7. On
+a match the SRAM read still takes place, but its data is neither captured nor selected. The stage 7 result, which
+is the value being written, is captured into a register at C+8 instead. That value joins the read data at stage 3
+through its own register and the operand select. Issues at C+7 and later read the SRAM normally, because the write
+has landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Issue of the same row
+     - Read edge
+     - Operand
+   * - C+1 to C+5
+     - C+3 to C+7
+     - Never issued (the SLICER holds the row)
+   * - C+6
+     - C+8 (with the write)
+     - Forwarded stage 7 result
+   * - C+7 and later
+     - C+9 and later
+     - Accumulator SRAM
+
+A same-row update therefore reissues within six cycles, and the sustained rate of a single row is one update in
+six cycles. The bench run ``+test=same_row`` measures the reissue distance.
+
+Credit round trip
+-----------------
+
+Only last rows need a place in the top's result buffer. The SLICER starts with 16 credits, takes one for each
+last row that it issues and gets one back for each cycle in which ``crd_valid`` is 1. A credit captured at an
+edge can be used for an issue at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Level
+     - Register on the path of one last row and its credit
+   * - C
+     - SLICER
+     - ``iss_`` register, credit taken
+   * - C+1
+     - LANE
+     - stage 1 (port registers)
+   * - C+2
+     - LANE
+     - stage 2 and SRAM read
+   * - C+3 to C+7
+     - LANE
+     - stages 3 to 7
+   * - C+8
+     - LANE
+     - ``res_`` register
+   * - C+9
+     - top
+     - result capture
+   * - C+10
+     - top
+     - result buffer row
+   * - C+11
+     - top
+     - egress row register and ``crd_valid`` register
+   * - C+12
+     - SLICER
+     - credit input register
+   * - C+13
+     - SLICER
+     - ``iss_`` register of the next last row that uses the credit
+
+A credit is thus out of use for 13 cycles when egress is ready, and 13 credits sustain one last row per cycle. The
+buffer has ``RESULT_ROWS`` = 16 rows, the round trip plus three. While egress stalls, returns stop but rows
+already issued keep arriving. The three spare credits let the SLICER ride out an egress stall of up to three cycles
+at the full rate of last rows without losing an issue cycle. The credits also bound the buffer. At most 16 last
+rows are ever in flight or stored, and the buffer never overflows, whatever ``eg_ready`` does.
+
+A row that leaves the buffer still passes the two rounding stages, the beat quarters and the output register.
+These hold at most one beat each and move only when the next stage is free. They need no credits of their
+own.
+
+Throughput
+----------
+
+In every format one row of 32 elements issues per cycle, which is the peak of 32 elements per cycle. Ingress
+keeps up because a beat gives one row in FP32 and INT32 and is accepted every cycle, and gives two or four rows in
+BF16 and FP8 and is accepted every second or fourth cycle.
+
+Three things could cost issue cycles in the sustained workload (eight mixed-format jobs with 1 KB packets). The
+requirements allow a format change to cost one idle cycle, and the time-slicer loses none. Even with one at every
+packet, the shortest 1 KB packet (eight FP32 rows) would issue in at least 8 of 9 cycles, 28.4 elements per cycle
+against the required seven eighths of peak (28). The five-cycle same-row rule costs nothing there, because two
+packets of one job are at least eight rows apart and packets of other jobs fill the gaps. Last rows need credits,
+and the 16-row result buffer covers the round trip (see Credit round trip), which lets one last row issue every
+cycle. The measured figure will come from the bench run ``+test=workload``.
+
+The same-row rule does limit a job that runs alone with packets shorter than six rows. Its rows then issue at most
+every sixth cycle per accumulator row, which is the cost of the fixed accumulate loop, and other jobs in the
+issue window fill the idle cycles.
+
+Resets
+------
+
+The core domain (``clk``) and the APB side of the bridge (``apb_clk``) each have their own reset. Both resets are
+asynchronous and active low at the top, and each passes a two-flop synchronizer in its own domain, which asserts
+at once and releases on the second clock edge after the reset rises. Every other flop has a synchronous reset or
+none.
+
+The core reset reaches its flops through a fixed chain of registers, the same length for every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Clock edge after ``rst_n`` falls
+     - Effect
+   * - none (at once)
+     - ``ig_ready`` and ``eg_valid`` are forced low at the top's ports, the synchronizer output falls, and the
+       APB side's synchronized copy of the core reset falls
+   * - 1
+     - The top registers the synchronized reset (the partitions' ``rst_n`` ports)
+   * - 2
+     - The top registers it again for its own flops, and each partition registers it at its port
+   * - 3
+     - Every synchronous-reset flop of every level is cleared
+
+On release the same chain runs in the other direction. The synchronizer releases at the second edge after
+``rst_n`` rises, and every level leaves reset together at the fifth. No row can therefore arrive at a level that
+is still in reset or leave one that has already restarted. ``ig_ready`` rises after that fifth edge, and the first
+beat can transfer at the sixth.
+
+A core reset alone clears the ingress buffer, staging, the queue and the issue window, every row in the LANE
+pipelines and the result path, the credits (back to 16), every job's window, open chunk and count, DROP_STATUS and
+the counters. The contents of the SRAMs and of the data registers are left as they are, which is safe because
+nothing reads them without a valid bit or a window. An egress packet is cut short, and the fabric's receiver is
+reset with the core domain. The APB side keeps running. While it sees the core in reset it answers every access
+with ``apb_pslverr`` without waiting for the core and drops any request in progress. It goes on doing so until the
+second ``apb_clk`` edge after ``rst_n`` rises, which is later than the core leaves reset at the specified clock
+ratio.
+
+An APB reset alone clears the bridge's APB side. The bridge registers its synchronized reset once. Its state
+machine is cleared at the second ``apb_clk`` edge after ``apb_rst_n`` falls and runs again from the fourth edge
+after it rises. The core side is not reset. An access whose request has already reached it is completed there, a
+write takes effect, and the core drops its acknowledge once it sees the request low. The bridge starts a new
+request only while it sees the acknowledge low, and an acknowledge still high from the old access holds a new
+access back. The minimum length below makes sure that the old access has finished by the time the bridge runs
+again.
+
+The minimum lengths follow from what each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - What must be cleared
+     - Bound on the reset's length
+   * - Core flops of every level
+     - None. The synchronizer stretches even a short pulse to at least two edges, and the flops clear at the third.
+   * - Stream ports
+     - ``rst_n`` low for at least 3 ``clk`` cycles. The raw reset holds ``ig_ready`` and ``eg_valid`` low only
+       while it is low, and it must last until the registered reset has cleared the egress registers at the third
+       edge. A shorter pulse could let a stale beat reappear for a cycle.
+   * - A request from the bridge
+     - ``rst_n`` low for at least one ``apb_clk`` cycle. The bridge drops its request at the first ``apb_clk``
+       edge after ``rst_n`` falls, and the core's request synchronizer must see it low before the core's state
+       machine runs again at the fifth ``clk`` edge after ``rst_n`` rises. Otherwise the core would carry out an
+       access that the bridge has already answered with an error.
+   * - An access in progress on the core side, at an APB reset
+     - ``apb_rst_n`` low for at least 9 ns at the specified clocks. The core side may need up to 10 ``clk`` cycles
+       to answer a JOB_WINDOW read, and about four more to see the request fall and drop its acknowledge. The
+       bridge must not run again before its acknowledge synchronizer shows that, and it runs again at the
+       fourth ``apb_clk`` edge after the reset rises.
+
+The specified minimum lengths cover these bounds with margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum time low
+   * - ``rst_n``
+     - 8 ``clk`` cycles and 4 ``apb_clk`` cycles, whichever is longer
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles and 4 ``clk`` cycles, whichever is longer
+
+Note that the bound on ``apb_rst_n`` is set by the core side's answer time, about 14 ``clk`` cycles. At the
+specified clocks 4 ``apb_clk`` cycles (20 ns) cover it. The 4 ``clk`` cycles do not, and would not be enough on
+their own if the ratio between the clocks changed.
+
+The bench runs ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both`` apply each reset alone and both
+together at these minimum lengths, in mid-traffic and in every cycle of an APB transfer, and make an access in the
+first cycle after each reset ends.
+
+Modes and scan
+--------------
+
+The block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Mode
+     - ``clk``
+     - ``apb_clk``
+     - Case analysis
+   * - func
+     - 0.952 ns (1.05 GHz)
+     - 5.0 ns (200 MHz)
+     - ``scan_en`` = 0
+   * - shift
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - ``scan_en`` = 1
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV on cells and nets and 10% on the
+SRAMs, which have a typical view only.
+
+Every functional flop has a synchronous reset or none, which makes every flop except the synchronizers a scan
+flop. Clock gates are the kit's ICG cells with their SE pin on ``scan_en``, and every gated clock runs during
+shift. A chain stays in one level and one clock domain and holds at most 2,500 flops. The chain counts are fixed
+in the package:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Level and domain
+     - Chains
+     - Flops at most
+     - Flops, first synthesis
+   * - Top, ``clk``
+     - 8
+     - 20,000
+     - to be measured
+   * - Top, ``apb_clk``
+     - 1
+     - 2,500
+     - to be measured
+   * - SLICER
+     - 4
+     - 10,000
+     - to be measured
+   * - LANE, each
+     - 4
+     - 10,000
+     - to be measured
+
+The top's core domain does not fit. Its result buffer keeps 16 rows of 1,066 bits (17,056 flops), and the
+register widths of the result capture, rounding, egress and register blocks add about 6,000 more. The domain
+holds about 23,000 flops against the 20,000 that eight chains can take. At least ten chains are needed there, and
+the package's chain count for the top's core domain must be raised before scan insertion. The first synthesis
+will give the exact flop counts. A full chain load takes 2,500 shift cycles, 25 us at 100 MHz.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:2, long side east-west, with ingress pins on the west edge, egress pins on the
+east edge and APB pins on the north edge. The LANEs form a 2 x 2 array in the middle, the SLICER fills a column on
+the west and the top's result path a column on the east. A centre column between the LANE pairs holds the APB
+bridge, the registers, the reset synchronizers and the clock root in its northern half and the monitor keep-out in
+its southern half.
+
+.. code-block:: text
+
+                     APB pins, and the clock root at x = 216 um, on the north edge
+   y=288  +-------------------------------------------------------+-----------+
+          | north channel: dec_ to LANE1, res_ from LANE0         |           |
+   y=276  +------+--+---------------+-------------+---------------+           |
+          |      |  |               |  APB, CSR,  |               |           |
+          |      |  | LANE0 (R0)    |  reset sync,| LANE1 (R0)    | result    |
+          |SLICER|  | macros at S   |  clock trunk| macros at S   | path      |
+   y=150  |      |  +---------------+-------------+---------------+           |
+          |      |  | middle channel: clock branches west and east|           |
+   y=138  |      |  +---------------+-------------+---------------+           |
+          |      |  | LANE2 (MX)    |  +-------+  | LANE3 (MX)    | (east     |
+          |      |  | macros at N   |  |keep-  |  | macros at N   | column)   |
+          |      |  |               |  |out    |  |               |           |
+          |      |  |               |  +-------+  |               |           |
+   y=12   +------+--+---------------+-------------+---------------+           |
+          | south channel: dec_ to LANE3, res_ from LANE2         |           |
+   y=0    +-------------------------------------------------------+-----------+
+   x (um) 0      40 52              188           243             379         432
+             ingress pins on the west edge                egress pins on the east edge
+
+The sizes follow from the partition areas at the starting utilization of 62%, with the macros counted. Until the
+first synthesis gives the cell areas, they rest on the cell estimates and a planning mean of 0.12 um² per placed
+cell. That mean is an assumption, and every size below will be recomputed from the first synthesis and checked by
+the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - Macros
+     - ``fakeregfile_128x64`` is 8.36 x 33.6 um (281 um²), ``fakeram7_64x28`` 14.63 x 6.0 um (88 um²)
+   * - LANE area
+     - (60,000 x 0.12 + 12 x 281) / 0.62 = 17,050 um²
+   * - LANE width
+     - Twelve macros side by side, each 8.36 um with a pin-access channel of about 3 um on its pin side, give
+       136 um
+   * - LANE height
+     - 17,050 / 136 = 125.4, rounded up to 126 um
+   * - SLICER
+     - (50,000 x 0.12 + 281 + 88) / 0.62 = 10,270 um² over the height of two LANEs and the middle channel
+       (264 um), which gives a width of 40 um
+   * - Die height
+     - Two LANEs, the middle channel and two edge channels of 12 um, 2 x 126 + 3 x 12 = 288 um
+   * - Die width
+     - 3:2 of 288 gives 432 um
+   * - Centre column
+     - The keep-out of 45 um with a 5 um margin on each side, 55 um
+   * - East column
+     - The rest of the width, 432 - (40 + 12 + 2 x 136 + 55) = 53 um, 15,260 um² over the full height. The
+       result buffer's 17,056 scan flops of 0.36 um² and about 28,000 other cells of the top need about
+       9,600 um², which fills the column to about 63% before the APB bridge and registers move to the centre
+       column.
+
+Plain channels between partitions (the vertical channel west of the LANE column and the middle channel) are 12 um,
+the specification's maximum. The edge channels lie between the LANEs and the die edge. Each carries one LANE's
+decoded slice and another LANE's results, about 540 signals east-west, and their width will be set by the top's
+global route, starting at 12 um.
+
+The LANEs are about 136 x 126 um. The northern pair is placed R0 and the southern pair MX, so that every LANE has
+its data pins on its west (inputs) and east (outputs) edges at the end next to the die edge, its clock port at the
+middle of the edge that faces the middle channel, and its twelve macros along that edge. The macros' pins are all
+on one edge, on M4, and each macro faces its own pin-access channel, wide enough for its 210 signals and their hold
+buffers.
+
+The SLICER's decoded outputs for LANE0 and LANE2 leave its east edge and cross the vertical channel. Those for
+LANE1 and LANE3 leave its north and south edges into the edge channels, which run east-west across the SLICER
+column. Each LANE's results leave its east edge at its die-edge end, directly into the east column for LANE1 and
+LANE3, and through the north and south channels for LANE0 and LANE2.
+
+The keep-out is 45 x 45 um, at x 193 to 238 um and y 80 to 125 um, south of the die's middle (y = 144 um) and
+below the middle channel, clear of the southern LANEs' pin bands. It has no cells and no wires on M1 to M7, and
+only M8 and M9 power may cross it. No bus needs to pass through it, because the southern buses run in the south
+channel and the clock reaches the southern LANEs from the middle channel.
+
+The partitions route on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7, and over a
+partition only on M7, which is vertical. M8 and M9 carry power only.
+
+Clock distribution
+------------------
+
+One clock tree in the top drives every partition's clock port and the top's own flops. Its root is the ``clk``
+pin at the middle of the north edge, where the switch's spine delivers the clock. A trunk runs down the centre
+column to the middle channel and branches west and east along it to the four LANE clock ports, the SLICER's port
+on its east edge and the taps of the east column. The keep-out lies in the straight path from the root to the
+southern LANE pair. The southern pair is mirrored for that reason, so that its clock ports face the middle
+channel and no branch crosses or skirts the keep-out.
+
+The partitions reach different internal insertion. A LANE's tree drives its flops and, through the clock gates of
+the SRAM wrappers, 24 macro clock pins. The SLICER's tree spreads its flops over a tall, narrow outline and drives
+only three macro clock pins. Equal port latencies would therefore leave the SLICER's flops ahead of the LANEs', and
+the top's own flops could not repair a spread between partitions. So every flop of the hierarchy aims at one
+arrival target, and each partition instance's port latency is budgeted as the target less that instance's mean
+internal insertion. The top then delivers a different latency to the SLICER than to the LANEs, and its own flops
+aim at the target directly. This is the static compensation described in Serial Command Link Distribution Card for
+the ADF system, section 2.1 (one static delay per destination brings every channel into one window) and section 9
+(an independent clock delay for each port). Section 7 of the same document shows the cost of a destination's own
+distribution delay, which must be known and allowed for at the sender. ADF-2 Production Readiness Review, section
+SCLD Timing and Control, describes the same arrangement seen from the receiving cards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Segment (slow corner)
+     - Budget
+     - Kind
+   * - Root to every flop (the arrival target)
+     - 480 ps, each flop within 50 ps of it
+     - plan budget
+   * - Root to a partition clock port
+     - 480 ps less the instance's mean internal insertion
+     - per instance
+   * - Partition port to its flops
+     - at most 300 ps
+     - plan budget
+   * - LANE port to its SRAM clock pins
+     - from 60 ps before the LANE flops' mean to that mean
+     - plan budget
+   * - Root to any flop or macro pin
+     - at most 530 ps (budget), 646 ps (target)
+     - target from the requirements
+   * - Skew over every flop and macro pin of the hierarchy
+     - at most 100 ps (budget), 120 ps (target)
+     - target from the requirements
+
+The budgets follow from the target. A spread of 50 ps on either side of 480 ps gives a latest arrival of 530 ps,
+which leaves 116 ps below the insertion target of 646 ps for derates and extraction, and a spread of 100 ps
+against the skew target of 120 ps. The target cannot be much lower, because the farthest port (the SLICER's,
+about 320 um of route from the root) must still be reached after the partition's own insertion of up to 300 ps.
+
+The SRAM clock pin window comes from the accumulate loop, which reads and writes the accumulator SRAMs every
+cycle. A macro clock that arrives early gives its read data more time to reach the operand registers and adds hold
+margin at the macro's inputs, but takes the same time from the setup of its address and write data. A late macro
+clock costs both the read path and hold, and hold buffers on some of the 210 pins of every macro would crowd its
+pin-access channel. So the window lies on the early side, and 60 ps is the most that the write setup is planned
+to give. Note that a flop 50 ps late and a macro pin 60 ps early would be 110 ps apart, above the 100 ps skew
+budget. The skew budget governs. A LANE whose macro pins arrive the full 60 ps early must therefore keep its flops
+within 40 ps above the target. Both budgets lie within the 120 ps target.
+
+The budgets are estimates until extraction. The latency table run reports, for every partition instance, the
+budgeted port latency, the extracted insertion at flops and at macro pins, and the worst hold slack across the
+boundary. No such figure exists yet, and every figure of the table will come from that run.
+
+``apb_clk`` has its own small tree in the centre column, and it has no latency budget toward ``clk`` because
+every path between the two clocks passes a synchronizer.
+
+Timing budgets
+--------------
+
+Every partition port is registered inside the partition, and each boundary path runs from a register in one level
+to a register in another. The period of 952 ps is shared out as follows. Each partition keeps 25% (238 ps) for its
+own part of the path, between its port and its port register. Its constraints therefore set input and output
+delays of 75% of the period (714 ps), counted from the mean clock arrival at its port registers. The remaining 50%
+(476 ps) is for the top's route between the partitions and for the clock mismatch between the two instances. With
+every flop aimed at one target, that mismatch is bounded by the skew budget, and the top's route keeps the rest.
+
+The top's own ports follow the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - Ports
+     - Clock
+     - Delay
+     - Left inside the block
+   * - ``ig_*`` inputs, ``ig_ready``
+     - ``clk``
+     - 430 ps
+     - 522 ps less uncertainty, to or from the SLICER's ingress registers
+   * - ``eg_*`` outputs, ``eg_ready``
+     - ``clk``
+     - 475 ps
+     - 477 ps less uncertainty, to or from the top's egress registers
+   * - ``apb_p*``
+     - ``apb_clk``
+     - 2.0 ns
+     - 3.0 ns less uncertainty
+
+The top's port delays count from the mean clock arrival at the top's port registers, not from the root. For the
+``ig_`` ports these registers are the SLICER's ingress registers, for ``eg_`` the top's egress registers, and for
+APB the bridge's ``apb_clk`` registers. Counting from the root would charge the 480 ps insertion to the port path
+and leave no time at all. The reference is therefore stated in the constraints and checked at sign-off.
+``ig_ready`` is the only port with logic after its register (the reset gating in the top), and it is timed as an
+output like the others.
+
+The top is finally timed flat, with extracted parasitics of every level, and the budgets above are checked once
+more on the assembled design.
+
+Power grid and IR drop
+----------------------
+
+The supply is 0.63 V at the slow corner. The static drop limit of 2.5% per rail (15.75 mV) is shared between the
+levels, because the drop in the top and the drop inside a partition add along the same path from bump to cell.
+Each partition may use 0.5% (3.15 mV) from its M6 supply pins to its cells, and the top 2.0% (12.6 mV) from the
+bumps to the partitions' pins and to its own cells.
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M8 and M9
+straps and reaches the partitions' M6 pins through stacked vias. It is fed from VDD and VSS bumps, each rail on a
+40 um grid, and each bump feeds its M9 strap at several points under its 16 um pad. The SRAM clocks are gated by
+their read and write enables. The strap widths and pitches are set from the first power run.
+
+Every SRAM is charged at 1.5 mW, on top of its Liberty clock power. The activity comes from the sustained workload
+run. The top's analysis must charge each partition instance with its own workload power, its SRAMs included, at
+that instance's supply pins. A LANE holds 12 of the 50 macros and draws far more than the SLICER, and one
+average load per partition would understate the drop under the LANEs.
+
+The power density of each level and the drop at every level will come from the static IR-drop run of the first
+full pass. No figure exists yet.

@@ -475,9 +475,10 @@ def run_same_row():
     sent = 0
     for chunk, count in enumerate((64, 64, 64, 40)):
         for send in case.chunk(job, FP32, SUM, chunk, count, 1, specials=(chunk == 0)):
-            if sent == 130:
+            # measure once the staging ring is full, so that ingress runs at the reissue rate
+            if sent == 175:
                 case.measure_start()
-            if sent == 220:
+            if sent == 228:
                 case.measure_stop()
             send()
             sent += 1
@@ -496,9 +497,10 @@ def run_format_change():
     # five formats in turn, one-beat packets, one chunk of 48 a job
     sends = [case.chunk(job, fmt, op, 0x100 + job, 48, 1, offset=job) for job, fmt, op in rotation]
     for round_index in range(48):
-        if round_index == 8:
+        # measure late, after any issue bubbles would have filled the staging ring
+        if round_index == 28:
             case.measure_start()
-        if round_index == 40:
+        if round_index == 46:
             case.measure_stop()
         for queue in sends:
             queue[round_index]()

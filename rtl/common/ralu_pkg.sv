@@ -37,7 +37,7 @@ package ralu_pkg;
   // scan chains per level
   localparam int SCAN_CHAINS_SLICER = 4;
   localparam int SCAN_CHAINS_LANE = 4;
-  localparam int SCAN_CHAINS_TOP_CORE = 8;
+  localparam int SCAN_CHAINS_TOP_CORE = 10;
   localparam int SCAN_CHAINS_TOP_APB = 1;
   localparam int SCAN_CHAINS_TOP = SCAN_CHAINS_TOP_CORE + SCAN_CHAINS_TOP_APB;
   localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + SCAN_CHAINS_SLICER + LANE_PARTITIONS * SCAN_CHAINS_LANE;

@@ -1,0 +1,110 @@
+// APB bridge, APB clock side
+
+module ralu_apb_bridge (
+  input  logic        apb_clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        request,
+  output logic [11:0] request_addr,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data,
+  input  logic        response_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    RESPOND,
+    FINISH
+  } state_e;
+
+  state_e state;
+  logic   select_seen;
+  logic   enable_seen;
+  logic   access_seen;
+  logic   acknowledge_seen;
+
+  ralu_sync u_acknowledge_sync (
+    .clk(apb_clk),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // capture the bus
+  always_ff @(posedge apb_clk) begin
+    select_seen <= apb_psel;
+    enable_seen <= apb_penable;
+  end
+
+  assign access_seen = select_seen & enable_seen;
+
+  // Address, direction and data stop loading once the access phase is seen, one cycle before the request rises,
+  // and stay fixed until the bridge returns to idle. A bus that changes under a pending request, as a master in
+  // reset may do, then never reaches the core.
+  always_ff @(posedge apb_clk) begin
+    if (state == IDLE && !access_seen) begin
+      request_addr <= apb_paddr;
+      request_write <= apb_pwrite;
+      request_wdata <= apb_pwdata;
+    end
+  end
+
+  // run the handshake
+  always_ff @(posedge apb_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (access_seen && !core_ready) begin
+            state <= RESPOND;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+          end else if (access_seen && !acknowledge_seen) begin
+            state <= REQUEST;
+            request <= 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (!core_ready) begin
+            state <= RESPOND;
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+          end else if (acknowledge_seen) begin
+            state <= RESPOND;
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= response_error;
+            apb_prdata <= response_data;
+          end
+        end
+        RESPOND: begin
+          state <= FINISH;
+          apb_pready <= 1'b0;
+          apb_pslverr <= 1'b0;
+          apb_prdata <= '0;
+        end
+        FINISH: begin
+          // skip the access phase of the finished transfer, which the bus capture still holds
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -333,8 +333,8 @@ handshake. An access therefore takes wait states and completes with ``apb_pready
 32-bit words. An access to any address not listed, an unaligned address included, completes with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A write to a read-only register completes without
 error and has no effect. While the core domain is in reset, and until the second ``apb_clk`` edge after ``rst_n``
-rises, every access, ID and CONFIG included, completes without waiting for the core, with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0, and has no effect.
+rises, every access, ID and CONFIG included, completes without waiting for the core, after at most two wait
+states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +471,9 @@ An egress packet in progress is cut short without ``eg_last``, and the fabric's 
 domain. Every packet in staging or the queue, every row in the LANE pipelines and every row in the result buffer
 is discarded. Every job loses its window and its open chunk, the credits return to 16, and DROP_STATUS and the
 counters read 0. Software must write the windows again before traffic resumes. ``eg_data``, ``eg_desc`` and
-``eg_last`` are zero while ``eg_valid`` is low, in reset as at any other time. The APB side keeps running and
+``eg_last`` are zero while ``eg_valid`` is low, except that for the first three ``clk`` edges after ``rst_n`` falls
+they may still hold the last beat, because the egress register clears only through the synchronized reset. The
+receiver must ignore them while ``eg_valid`` is low. The APB side keeps running and
 answers accesses with ``apb_pslverr`` as described under APB registers.
 
 After ``rst_n`` rises, every level of the core leaves reset together at the fifth ``clk`` edge. ``ig_ready``

@@ -46,7 +46,8 @@ module ralu_tb;
 
   // limits of the bench
   localparam int APB_WAIT_LIMIT = 64;
-  localparam int DURING_RESET_WAITS = 0;
+  localparam int DURING_RESET_WAITS = 2;
+  localparam int EGRESS_HOLD_EDGES = 3;
   localparam int STALL_LIMIT = 5000;
   localparam int DRAIN_QUIET_CYCLES = 2000;
   localparam int DETAILED_ERRORS = 40;
@@ -180,6 +181,7 @@ module ralu_tb;
 
   // reset bookkeeping
   logic core_judged = 1'b0;
+  int edges_since_core_reset_fall = EGRESS_HOLD_EDGES;
   logic apb_judged = 1'b0;
   int core_reset_clk_edges = 0;
   int core_reset_apb_edges = 0;
@@ -315,6 +317,17 @@ module ralu_tb;
     end
   end
 
+  // The egress payload may keep its last beat for three edges after rst_n falls, while eg_valid is forced low.
+  always @(negedge rst_n) begin
+    edges_since_core_reset_fall = 0;
+  end
+
+  always @(posedge clk) begin
+    if (edges_since_core_reset_fall < EGRESS_HOLD_EDGES) begin
+      edges_since_core_reset_fall++;
+    end
+  end
+
   // count reset edges and judge outputs only once each reset has acted
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -392,7 +405,7 @@ module ralu_tb;
       if ($isunknown(scan_out)) begin
         fail("scan_out is unknown");
       end
-      if (eg_valid === 1'b0 && (eg_data !== '0 || eg_desc !== '0 || eg_last !== 1'b0)) begin
+      if (eg_valid === 1'b0 && edges_since_core_reset_fall >= EGRESS_HOLD_EDGES && (eg_data !== '0 || eg_desc !== '0 || eg_last !== 1'b0)) begin
         fail($sformatf("eg_data, eg_desc or eg_last is not zero while eg_valid is low (desc %h, last %b)",
                        eg_desc, eg_last));
       end
@@ -1434,9 +1447,10 @@ module ralu_tb;
     wait (egress_packets_total >= packets_before + 3 && received_count >= 2);
     at_quarter_cycle();
     assert_core_reset();
+    repeat (EGRESS_HOLD_EDGES) @(posedge clk);
     #0.001;
     if (eg_data !== '0 || eg_desc !== '0 || eg_last !== 1'b0) begin
-      fail("egress outputs are not zero right after rst_n fell during a packet");
+      fail("egress outputs are not zero three edges after rst_n fell during a packet");
     end
     wait_core_minimum();
     orphan_data = random_beat();

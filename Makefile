@@ -1,0 +1,152 @@
+# ARETE-RALU build
+
+BUILD := build
+LEVELS := ralu_lane ralu_slicer ralu_top
+PARTITIONS := ralu_lane ralu_slicer
+
+PYTHON := python3
+STAMP := $(PYTHON) flow/stamp.py
+
+include flow/common.mk
+include tools/tools.mk
+include $(foreach level,$(LEVELS),flow/$(level).mk)
+
+# Settings of a level: its own value where it has one, else the common one
+setting = $(strip $(if $(filter undefined,$(origin $(1).$(2))),$($(2)),$($(1).$(2))))
+environment = $(foreach name,$(2),$(name)='$(call setting,$(1),$(name))')
+stamped = $(foreach name,$(2),$(if $(call setting,$(1),$(name)),$(name)='$(call setting,$(1),$(name))'))
+
+# Constraints: the level's own file once it exists, else a scratch file under build/flow
+sdc_file = $(firstword $(wildcard constraints/$(1)_func.sdc) $(BUILD)/flow/$(1)_func.sdc)
+
+# Settings read by every stage
+COMMON_VARS := DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF SITE LIB_FILES ADDITIONAL_LEFS \
+               DONT_USE_CELLS SDC_FILE SDC_READ_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR
+
+# Settings by stage
+SYNTH_VARS := VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES SYNTH_EFFORT SYNTH_THREADS \
+              SYNTH_DONT_USE_CELLS SYNTH_LIB_FILES SYNTH_LEFS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN FLOORPLAN_LEVEL_TCL MACRO_CHANNEL \
+                  MACRO_GROUP_GAP MACRO_SIDE_MARGIN MACRO_HALO TAP_CELL_NAME TAPCELL_DISTANCE PIN_BAND \
+                  IO_PLACER_H IO_PLACER_V SCAN_EXCLUDE MIDDLE_CHANNEL LANE_OUTLINE INGRESS_PIN_DENSITY \
+                  EDGE_CHANNEL SLICER_CHANNEL WEST_MARGIN KEEPOUT_SIZE KEEPOUT_HALO EAST_UTILIZATION \
+                  CONTROL_HEIGHT
+PDN_VARS := PDN_TCL PDN_UPPER_GRID PDN_PINS_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH \
+            PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH \
+            PDN_M8_SPACING PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_BUMP_PITCH PDN_BUMP_OFFSET PDN_PAD_SIZE \
+            PDN_V6_CUT_PITCH PDN_V8_CUT_PITCH PARTITION_CELLS PARTITION_HALO
+PLACE_VARS := PLACE_DENSITY PLACE_SEED TNS_END_PERCENT SETUP_SLACK_MARGIN SCAN_PORT_OFFSET SCAN_CHAIN_PLAN \
+              SCAN_CHAIN_LIMIT SCAN_CHAIN_OVERRUN SCAN_BAND_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+              MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT MAX_FANOUT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+              PLACE_ROUTE_PROBE ROUTE_PROBE_FANOUT
+VIEWS_VARS :=
+
+SDC_READ_DIR := /opt/signoff
+FLOW_DIR := flow
+SYNTH_EFFORT := medium
+
+.PHONY: all synth place views FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# Define the stages of one level
+define level_rules
+$(1).DESIGN_NAME := $(1)
+$(1).RESULTS_DIR := $(BUILD)/$(1)
+$(1).REPORTS_DIR := $(BUILD)/$(1)/reports
+$(1).SDC_FILE = $$(call sdc_file,$(1))
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) views-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+
+# Synthesis
+$(BUILD)/$(1)/synth.sig: FORCE
+	@$(STAMP) $$@ tools/synth.tcl $$(call setting,$(1),VERILOG_FILES) $$(call setting,$(1),SDC_FILE) \
+	  -- $$(call stamped,$(1),$(COMMON_VARS) $(SYNTH_VARS))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	@echo "[$(1)] synthesis"
+	@mkdir -p $(BUILD)/$(1)/reports
+	@env $$(call environment,$(1),$(COMMON_VARS) $(SYNTH_VARS)) $$(call synth_run,$(1)) \
+	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@$(PYTHON) flow/synth_summary.py $(1) $(BUILD)/$(1) | tee $(BUILD)/$(1)/reports/synth_summary.txt
+
+# Floorplan, scan swap and taps
+$(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $$($(1).FLOORPLAN_INPUTS) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	  $$(call setting,$(1),FLOORPLAN_LEVEL_TCL) $$(call setting,$(1),SDC_FILE) $$($(1).FLOORPLAN_INPUTS) \
+	  -- $$(call stamped,$(1),$(COMMON_VARS) $(FLOORPLAN_VARS))
+$(BUILD)/$(1)/floorplan.json: $(BUILD)/$(1)/floorplan.odb ;
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sig
+	@echo "[$(1)] floorplan"
+	@env $$(call environment,$(1),$(COMMON_VARS) $(FLOORPLAN_VARS)) \
+	  $$(call layout_run,$(1),floorplan,flow/floorplan.tcl) \
+	  || { tail -20 $(BUILD)/$(1)/floorplan.log; exit 1; }
+
+# Power grid
+$(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan.odb flow/common.tcl $$(call setting,$(1),PDN_TCL) \
+	  -- $$(call stamped,$(1),$(COMMON_VARS) $(PDN_VARS))
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sig
+	@echo "[$(1)] power grid"
+	@env $$(call environment,$(1),$(COMMON_VARS) $(PDN_VARS)) \
+	  $$(call layout_run,$(1),pdn,$$(call setting,$(1),PDN_TCL)) \
+	  || { tail -20 $(BUILD)/$(1)/pdn.log; exit 1; }
+
+# Placement, scan stitching and repair
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $$($(1).PLACE_INPUTS) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl rtl/common/ralu_pkg.sv \
+	  $$(call setting,$(1),SDC_FILE) $$($(1).PLACE_INPUTS) \
+	  -- $$(call stamped,$(1),$(COMMON_VARS) $(PLACE_VARS))
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
+	@echo "[$(1)] placement"
+	@env $$(call environment,$(1),$(COMMON_VARS) $(PLACE_VARS)) \
+	  $$(call layout_run,$(1),place,flow/place.tcl) \
+	  || { tail -20 $(BUILD)/$(1)/place.log; exit 1; }
+	@$(PYTHON) flow/place_summary.py $(1) $(BUILD)/$(1) | tee $(BUILD)/$(1)/reports/place_summary.txt
+
+# Picture of the placement, drawn from the DEF by the open tool
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
+	@echo "[$(1)] picture"
+	@env LEF_FILES='$(TECH_LEF) $(SC_LEF) $$(call setting,$(1),ADDITIONAL_LEFS)' \
+	  DEF_FILE=$(BUILD)/$(1)/place.def \
+	  IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Abstract and timing views of the placed partitions, for the top
+define view_rules
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/place.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb flow/common.tcl flow/views.tcl $$(call setting,$(1),SDC_FILE) \
+	  -- $$(call stamped,$(1),$(COMMON_VARS) $(VIEWS_VARS))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sig
+	@echo "[$(1)] views"
+	@mkdir -p $(BUILD)/$(1)/views
+	@env $$(call environment,$(1),$(COMMON_VARS) $(VIEWS_VARS)) \
+	  $$(call layout_run,$(1),views,flow/views.tcl) \
+	  || { tail -20 $(BUILD)/$(1)/views.log; exit 1; }
+$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+views: $(foreach level,$(PARTITIONS),views-$(level))
+
+# Run a script of your own on a level, with that level's settings (make query-ralu_top SCRIPT=check.tcl)
+query-%:
+	@env $(call environment,$*,$(COMMON_VARS) $(PLACE_VARS)) $(call layout_run,$*,query,$(SCRIPT)) \
+	  || { tail -20 $(BUILD)/$*/query.log; exit 1; }
+	@cat $(BUILD)/$*/query.log
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+FORCE:

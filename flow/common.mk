@@ -1,0 +1,51 @@
+# Platform and libraries shared by every level
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SITE := asap7sc7p5t
+
+# Threshold flavors: LVT first, RVT for leakage; SLVT only where timing needs it
+VT_FLAVORS := LVT RVT
+slow_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+fast_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+SLOW_LIB_FILES = $(call slow_libs,$(VT_FLAVORS))
+FAST_LIB_FILES = $(call fast_libs,$(VT_FLAVORS))
+
+# SRAM views; both are typical only
+MACRO_NAMES := fakeregfile_128x64 fakeram7_64x28
+MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+
+# Cells kept out of the netlist
+# The platform bars SDF* and ICG*; layout frees them for scan flops and clock gates.
+# Synthesis maps to DFFHQN, whose scan twin SDFH is swapped in after the floorplan. DFFHQx4
+# has no scan twin, and the weak xp and x1p cells crowd the pins.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
+
+TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_R H
+TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L
+TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+              DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+# Routing layers
+MIN_ROUTING_LAYER := M2
+MIN_CLK_ROUTING_LAYER := M4
+
+# Die plan shared by the levels: the channel between the LANE pairs, and the band of data pins at the end of each
+# partition edge that faces the die edge
+MIDDLE_CHANNEL := 8.1
+PIN_BAND := 30.0

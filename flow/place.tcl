@@ -1,0 +1,61 @@
+# Placement
+
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage pdn
+set_routing_layers -signal [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] \
+  -clock [setting MIN_CLK_ROUTING_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
+set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] \
+  [setting ROUTING_LAYER_ADJUSTMENT 0.25]
+if { [setting MAX_FANOUT] ne "" } {
+  set_max_fanout [setting MAX_FANOUT] [current_design]
+}
+
+# Place for timing, with the clock tree still ideal
+set density [setting PLACE_DENSITY 0.65]
+global_placement -timing_driven -routability_driven -density $density -random_seed [setting PLACE_SEED 1]
+progress "global placement done"
+
+# Stitch the scan chains by location, then let placement follow the new nets
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $density
+
+# Repair slew, load and fanout, buffer scan_en, then legalize
+estimate_parasitics -placement
+repair_design
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  repair_tie_fanout -separation 1.0 [lib_port {*}$tie]
+}
+detailed_placement
+improve_placement
+
+# Repair setup against the ideal clock
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
+detailed_placement
+check_placement
+
+# Judge the placement
+estimate_parasitics -placement
+report_design_area > [report place_area.rpt]
+report_wns > [report place_wns.rpt]
+report_tns >> [report place_wns.rpt]
+report_worst_slack -max >> [report place_wns.rpt]
+report_worst_slack -min >> [report place_wns.rpt]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields { fanout capacitance slew } \
+  -format full_clock_expanded > [report place_setup_paths.rpt]
+report_checks -path_delay min -group_path_count 5 > [report place_hold_paths.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report place_electrical.rpt]
+report_cell_usage > [report place_cells.rpt]
+report_logic_depth_histogram > [report place_depth.rpt]
+report_design_area
+report_wns
+report_tns
+
+save_stage place
+
+# Probe the routing demand of the placement; the routes are not kept
+if { [setting PLACE_ROUTE_PROBE 1] } {
+  global_route -allow_congestion -skip_large_fanout_nets [setting ROUTE_PROBE_FANOUT 200] \
+    -congestion_report_file [report place_congestion.rpt]
+}

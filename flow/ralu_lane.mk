@@ -1,0 +1,27 @@
+# LANE partition settings
+
+# Synthesis
+ralu_lane.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                          $(sort $(wildcard rtl/lane/*.sv))
+ralu_lane.LIB_FILES = $(SLOW_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+ralu_lane.ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+ralu_lane.SYNTH_LEFS = $(ralu_lane.ADDITIONAL_LEFS)
+
+# Floorplan
+ralu_lane.CORE_UTILIZATION = 62
+ralu_lane.CORE_ASPECT_RATIO = 1.0
+ralu_lane.FLOORPLAN_LEVEL_TCL = flow/floorplan_ralu_lane.tcl
+ralu_lane.MACRO_CHANNEL = 10.0
+ralu_lane.MACRO_GROUP_GAP = 2.16
+# Side pins on M4 alone, so that the mirrored copies keep them on the top's tracks
+ralu_lane.IO_PLACER_H = M4
+ralu_lane.MAX_ROUTING_LAYER = M6
+
+# Power grid
+ralu_lane.PDN_TCL = flow/pdn.tcl
+ralu_lane.PDN_M5_PITCH = 4.32
+ralu_lane.PDN_M6_PITCH = 4.32
+
+# Placement
+ralu_lane.PLACE_DENSITY = 0.60
+ralu_lane.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_LANE

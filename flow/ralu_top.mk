@@ -1,0 +1,39 @@
+# Top level settings
+
+# Synthesis
+ralu_top.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                         $(sort $(wildcard rtl/lane/*.sv rtl/slicer/*.sv rtl/top/*.sv))
+ralu_top.SYNTH_BLACKBOXES = ralu_lane ralu_slicer
+ralu_top.SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+ralu_top.LIB_FILES = $(SLOW_LIB_FILES) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
+
+# Partition views
+ralu_top.PARTITION_VIEWS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+ralu_top.ADDITIONAL_LEFS = $(ralu_top.PARTITION_VIEWS)
+
+# Floorplan
+ralu_top.FLOORPLAN_LEVEL_TCL = flow/floorplan_ralu_top.tcl
+ralu_top.FLOORPLAN_INPUTS = $(ralu_top.PARTITION_VIEWS)
+ralu_top.EDGE_CHANNEL = 18.0
+ralu_top.SLICER_CHANNEL = 8.0
+ralu_top.WEST_MARGIN = 4.0
+ralu_top.KEEPOUT_SIZE = 45.0
+ralu_top.KEEPOUT_HALO = 5.0
+ralu_top.EAST_UTILIZATION = 62
+ralu_top.MAX_ROUTING_LAYER = M7
+
+# Placement
+ralu_top.PLACE_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
+ralu_top.PLACE_DENSITY = 0.72
+ralu_top.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_TOP_CORE apb_clk SCAN_CHAINS_TOP_APB
+
+# Power grid
+ralu_top.PDN_TCL = flow/pdn.tcl
+ralu_top.PDN_UPPER_GRID = 1
+ralu_top.PDN_PINS_LAYER = M9
+ralu_top.PDN_M5_PITCH = 8.64
+ralu_top.PDN_BUMP_PITCH = 40.0
+ralu_top.PDN_PAD_SIZE = 16.0
+# The core clock has more scan flops than SCAN_CHAINS_TOP_CORE chains of 2,500 can hold. The chains are stitched
+# over the package's count and the overrun is listed in scan_chains.txt until the package gives more chains.
+ralu_top.SCAN_CHAIN_OVERRUN = report

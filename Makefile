@@ -150,3 +150,5 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
+
+include ci.mk

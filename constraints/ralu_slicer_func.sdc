@@ -1,0 +1,61 @@
+# SLICER partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+set period 952
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan_en low, so that no chain shifts and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the queue and context SRAMs by 10% each way, because their only timing view is typical.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Every port is registered next to it and keeps a quarter of the period for its side of a boundary path.
+# The other 75% belongs to the top, counted from the mean clock arrival at this partition's registers.
+set outside [at_mean_arrival clk]
+set budget [expr {0.75 * $period}]
+
+# ingress stream through the top
+set ingress [get_ports {ig_valid ig_data* ig_desc* ig_last}]
+set_input_delay {*}$outside -max $budget $ingress
+set_input_delay {*}$outside -min 0 $ingress
+set_output_delay {*}$outside -max $budget [get_ports ig_ready]
+set_output_delay {*}$outside -min 0 [get_ports ig_ready]
+
+# decoded rows and issue sideband to the LANEs and the top
+set to_lanes [get_ports {dec_* iss_*}]
+set_output_delay {*}$outside -max $budget $to_lanes
+set_output_delay {*}$outside -min 0 $to_lanes
+
+# credits and commands from the top
+set from_top [get_ports {crd_valid csr_*}]
+set_input_delay {*}$outside -max $budget $from_top
+set_input_delay {*}$outside -min 0 $from_top
+
+# status to the top
+set_output_delay {*}$outside -max $budget [get_ports sts_*]
+set_output_delay {*}$outside -min 0 [get_ports sts_*]
+
+# synchronized core reset from the top
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan chains
+set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

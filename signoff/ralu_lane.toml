@@ -1,0 +1,40 @@
+# ARETE-RALU LANE partition
+include = "signoff/ralu_lane.limits.toml"
+design = "designs/ralu_lane.json"
+
+[files]
+synth = "build/ralu_lane/synth.v"
+def = "build/ralu_lane/final.def"
+gds = "build/ralu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ralu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ralu_lane_shift.sdc"]
+
+# Partition port budgets: 75% of the period outside, from the mean clock arrival at the port registers
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Staging and accumulator SRAMs, with the project's simulation model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The SLICER's context SRAM, simulated where the bench runs this partition inside the top
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in after the floorplan and stitched after global placement"

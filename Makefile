@@ -152,3 +152,4 @@ clean-%:
 FORCE:
 
 include ci.mk
+include pictures.mk

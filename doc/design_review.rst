@@ -3,11 +3,14 @@ Design review
 
 The plan of ARETE-RALU was reviewed against the requirements before design work, and a second time after the
 interface between the levels was frozen. Each row below gives a case that failed on the plan as it then stood,
-the change now in the specification, and the bench run or flow run that must show the case handled. Bench runs
-are named by their plusarg (for example ``+test=drops``). A row is closed when its run passes, and a run marked
-planned does not exist yet.
+the change now in the specification, and the bench run or flow run that covers the case. Bench runs are named by
+their plusarg (for example ``+test=drops``), and all twelve pass on the RTL. Flow runs are numbered as in the runs
+table (``runs/runs.rst``): run 1 is the first synthesis and placement of every level, and run 2 the placement with
+ten core chains in the top and the outlines sized after the scan swap. A run marked planned does not exist yet,
+and its row stays open until it passes.
 
-Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
+Rows R1 to R18 come from the first review and rows S1 to S5 from the second. Rows L1 to L4 are faults of the plan
+that came up with the RTL, the testbench and the first flow runs, with the changes that settled them.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +37,8 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
      - serious
      - Window-valid, open and the received count are per-job flops with a synchronous reset. The context SRAM
        keeps only static fields.
-     - ``+test=reset_core`` (reset with chunks open, chunks resent in full). Gate-level runs from a random start
+     - ``+test=reset_core`` (reset with chunks open, chunks resent in full). Every bench run applies both
+       resets at their minimum lengths from the simulator's start state. Gate-level runs from a random start
        state, planned.
    * - R3
      - The 28-bit context entry had no room for the open chunk's length and contributor count, and contributions
@@ -68,14 +72,15 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
        are gated by their enables. Strap widths and pitches follow the first power run. The 0.5% and 2.0%
        split stands.
      - Static IR-drop run of every level after the first full pass, with the power density of each level
-       recorded, planned
+       recorded, planned. The bumps and straps are in place in run 2.
    * - R7
      - With the SLICER abutting LANE0 and LANE2, their decoded slices had no route, because over a partition
        the top has only M7, which is vertical.
      - serious
      - A vertical channel of at most 12 um separates the SLICER from the LANE column, and the edge channels
        span the SLICER column.
-     - Global route of the top without overflow, and the floorplan check of channel widths, planned
+     - Floorplan check of channel widths, run 2 (7.992 um and 8.088 um). Global route of the top without
+       overflow, planned.
    * - R8
      - Equal port latencies with partition insertions of 200 ps (SLICER) and 300 ps (LANE) put the SLICER's
        flops 100 ps ahead of the LANEs' before macros and derates.
@@ -83,7 +88,7 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
      - One arrival target (480 ps) for every flop. Each instance's port latency is the target less its
        partition's mean internal insertion.
      - Latency table run after extraction (budget and extracted insertion per instance at flops and macro
-       pins, skew over the hierarchy), planned
+       pins, skew over the hierarchy), planned. No level has a clock tree yet.
    * - R9
      - The ``iss_`` sideband lacked the packet length and contributor count, which the top needs to
        build ``eg_desc`` and place ``eg_last``.
@@ -98,14 +103,15 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
    * - R11
      - A 136 x 118 um LANE holds the cell estimate at about 66%, not 62%.
      - minor
-     - The LANE size is taken from the first synthesis with the macros counted.
-     - Floorplan check of starting utilization, planned
+     - The LANE size is taken from the synthesized cells after the scan swap, with the macros counted.
+     - Floorplan check of starting utilization, run 2 (LANE 61.86%, SLICER 61.77%). Run 1, sized before the scan
+       swap, started at 65.3% and 69.9% and failed it.
    * - R12
      - At ``ALU_LANES`` = 4 a 1 KB FP8 packet needs 64 rows, so three FP8 jobs overflow 256 rows.
      - minor
      - Windows and the workload's job mix follow ``ALU_LANES``. Only 8 is built, and the package caps a
        packet at 32 rows, and 4 would first need new row-index widths.
-     - ``+test=workload`` at the built lane count
+     - ``+test=workload`` at the built lane count (32.0 elements per cycle)
    * - R13
      - Sixty-four jobs with 1 KB packets need up to 2,048 accumulator rows.
      - minor
@@ -132,13 +138,15 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
        gate to use.
      - minor
      - The flow lifts the exclusion for the scan flops and clock gates that it uses.
-     - First synthesis and scan insertion of every level, planned
+     - Run 1, in which synthesis leaves the scan flops out and the layout stages swap them in, with the kit's
+       clock gates kept from the RTL. Run 2, with the chains stitched at every level.
    * - R18
      - Each two-port macro has about 210 pins on one M4 edge. Macros about 3 um apart leave too few tracks and
        no room for hold buffers.
      - minor, not shown
      - Each macro faces a pin-access channel sized for its pins and hold buffers.
-     - Placement and global route of the LANE without overflow at the macro pins, planned
+     - Placement of the LANE, run 2, with a 10 um channel shared by each pair of register files. Global route of
+       the LANE without overflow at the macro pins, planned.
    * - S1
      - Two last packets issued their rows alternately, and rows of two egress packets arrived interleaved at the
        result buffer and were packed into each other's beats.
@@ -171,4 +179,37 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second.
      - serious
      - Top port delays count from the mean clock arrival at the top's port registers. The constraints and the
        interface description (section Partition ports) state it.
-     - Timing sign-off of the top (port budgets and skew at port registers), planned
+     - The top's constraints (``constraints/ralu_top_func.sdc``) count the port delays from the mean arrival.
+       Timing sign-off of the top (port budgets and skew at port registers) after the clock tree, planned.
+   * - L1
+     - Chunk c+1 of a job was sent before the result of chunk c had left egress. Its first packet committed
+       while the last packet of chunk c waited for result credits, issued first and wrote its rows without
+       reading them, over rows that the last contribution to chunk c had not yet read.
+     - serious
+     - A packet is not eligible while an older packet of the same job in the issue window has unissued rows at
+       or below its row index. The first packet of chunk c+1 then waits behind the last packet of chunk c row by
+       row.
+     - Not yet covered under credit stall. ``+test=workload``, ``+test=same_row`` and ``+test=credits`` send the
+       next chunk early with ``eg_ready`` high, and ``+test=backpressure`` keeps the chunk order. A bench run that
+       sends chunk c+1 early while ``eg_ready`` is held low, planned.
+   * - L2
+     - The top's core domain had eight scan chains for 23,123 scan flops, 2,890 a chain against the limit of
+       2,500.
+     - serious
+     - ``SCAN_CHAINS_TOP_CORE`` is 10, which makes ``SCAN_CHAINS`` 31 and moves the scan index map.
+     - Run 1 (floorplan check failed), run 2 (ten chains of 2,312 or 2,313 flops)
+   * - L3
+     - The interface promised ``eg_data``, ``eg_desc`` and ``eg_last`` at zero whenever ``eg_valid`` is low, but
+       the egress register clears through the synchronized reset, three ``clk`` edges after ``rst_n`` falls,
+       while ``eg_valid`` is forced low at once.
+     - minor
+     - None in the design. The interface states that the three signals may hold the last beat for those three
+       edges, and the receiver ignores them while ``eg_valid`` is low.
+     - ``+test=reset_core`` (core reset during an egress packet, checking zero from the third edge)
+   * - L4
+     - The interface promised that an APB access during a core reset completes at once, but the bridge needs two
+       ``apb_clk`` edges to see the access and answer it.
+     - minor
+     - None in the design. The interface states at most two wait states, with ``apb_pslverr`` and
+       ``apb_prdata`` = 0.
+     - ``+test=reset_core`` (accesses during a core reset, at most two wait states)

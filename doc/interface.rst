@@ -92,7 +92,7 @@ Every port except the clocks and resets is sampled or driven on the rising edge 
      - out
      - 1024
      - ``clk``
-     - Egress beat, zero while ``eg_valid`` is low
+     - Egress beat, zero while ``eg_valid`` is low (see Resets for the edges after ``rst_n`` falls)
    * - ``eg_desc``
      - out
      - 64
@@ -102,7 +102,7 @@ Every port except the clocks and resets is sampled or driven on the rising edge 
      - out
      - 1
      - ``clk``
-     - Last beat of the packet, zero while ``eg_valid`` is low
+     - Last beat of the packet, zero while ``eg_valid`` is low (see Resets)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -149,11 +149,38 @@ Every port except the clocks and resets is sampled or driven on the rising edge 
      -
      - Scan chain outputs
 
-``SCAN_CHAINS`` is 29 at the built size. Bits 7 to 0 are the top's core chains, bit 8 the top's ``apb_clk``
-chain, bits 12 to 9 the SLICER's chains, and then four bits for each of ``u_lane0`` to ``u_lane3`` in that order
-(bits 16 to 13 for ``u_lane0``). Every chain stays inside one level and one clock domain and holds at most 2,500
-flops. The chains are stitched in layout. In the RTL every ``scan_out`` bit is therefore 0 and ``scan_in`` is
-unused.
+``SCAN_CHAINS`` is 31 at the built size. Every chain stays inside one level and one clock domain and holds at most
+2,500 flops. The chains are stitched in layout. In the RTL every ``scan_out`` bit is therefore 0 and ``scan_in``
+is unused. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Bits
+     - Chains
+     - Package constant
+   * - 9 to 0
+     - top, ``clk``
+     - ``SCAN_CHAINS_TOP_CORE`` = 10
+   * - 10
+     - top, ``apb_clk``
+     - ``SCAN_CHAINS_TOP_APB`` = 1
+   * - 14 to 11
+     - ``u_slicer``
+     - ``SCAN_CHAINS_SLICER`` = 4
+   * - 18 to 15
+     - ``u_lane0``
+     - ``SCAN_CHAINS_LANE`` = 4
+   * - 22 to 19
+     - ``u_lane1``
+     - ``SCAN_CHAINS_LANE`` = 4
+   * - 26 to 23
+     - ``u_lane2``
+     - ``SCAN_CHAINS_LANE`` = 4
+   * - 30 to 27
+     - ``u_lane3``
+     - ``SCAN_CHAINS_LANE`` = 4
 
 Packet streams
 --------------
@@ -162,7 +189,8 @@ Both streams use the usual valid and ready handshake. A beat transfers on a risi
 valid and ready are both 1. A packet is one to eight beats, and its last beat carries ``ig_last`` (or
 ``eg_last``). The first beat after reset, and the first beat after a beat with the last flag, starts a packet.
 
-On ingress, ``ig_ready`` comes straight from a register and never depends on ``ig_valid`` in the same cycle.
+On ingress, ``ig_ready`` comes from a register, gated only by the reset, and never depends on ``ig_valid`` in the
+same cycle.
 The block accepts beats while staging and queue space allow, and it never holds ingress back because of a
 dropped packet. On egress, once ``eg_valid`` is 1 the beat, its descriptor and its last flag stay unchanged until
 they transfer.
@@ -334,7 +362,11 @@ handshake. An access therefore takes wait states and completes with ``apb_pready
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A write to a read-only register completes without
 error and has no effect. While the core domain is in reset, and until the second ``apb_clk`` edge after ``rst_n``
 rises, every access, ID and CONFIG included, completes without waiting for the core, after at most two wait
-states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect.
+states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. An access that is already waiting for
+the core when ``rst_n`` falls completes the same way at the second ``apb_clk`` edge after the fall.
+
+At the specified clocks an access completes after five wait states, and a JOB_WINDOW read, which waits for the
+SLICER's answer, after six. The bench run ``+test=reset_core`` measures five for an ID read.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,8 @@ E4M3, FP8 E5M2 or INT32). Packets from many contributors arrive on one 1,024-bit
 decoded to rows of 32 elements of 32 bits, accumulated row by row in SRAM, and when the last contribution to a
 chunk has been added the finished rows are rounded back to the job's format and leave on the 1,024-bit egress
 stream. Software sets up the jobs over a 32-bit APB slave. The ports, the descriptor, the arithmetic and the
-registers are described in the ARETE-RALU interface document.
+registers are described in the ARETE-RALU interface document, and what chip integration needs (views, clock,
+resets, power and pins) in the ARETE-RALU integration notes.
 
 The block is built in ASAP7 at 1.05 GHz as three hardened levels: one SLICER partition (``ralu_slicer``), four
 copies of the LANE partition (``ralu_lane``) and the top (``ralu_top``), which holds the result path, the APB
@@ -96,33 +97,61 @@ SRAM. The two-port macro is the kit's ``fakeregfile_128x64`` (separate read and 
 single-port one its ``fakeram7_64x28``. Both have abstract views and a typical Liberty only, so every figure that
 rests on them is an estimate.
 
-The cell counts below are the requirements' estimates. The measured counts will come from the first synthesis of
-each level, and the floorplan is then sized from them.
+The first synthesis of each level (run 1 of the runs table in ``runs/runs.rst``) counted the cells at the slow
+corner with the LVT and RVT flavors, at the 0.952 ns period. The top was synthesized with the partitions as black
+boxes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 24 24 22
+   :widths: 14 9 17 12 10 10 9 9 10
 
    * - Level
      - Instances
      - Cells, estimate
-     - Cells, first synthesis
-     - Macros per instance
+     - Cells, run 1
+     - Cell area (um²)
+     - Macro area (um²)
+     - Flops
+     - Clock gates
+     - Macros
    * - ``ralu_slicer``
      - 1
      - 50,000
-     - to be measured
+     - 18,767
+     - 3,058
+     - 350
+     - 6,399
+     - 15
      - 1 x 64x28, 1 x 128x64
    * - ``ralu_lane``
      - 4
      - 60,000 each
-     - to be measured
+     - 16,772 each
+     - 2,480
+     - 3,302
+     - 4,334
+     - 87
      - 12 x 128x64
    * - ``ralu_top``
      - 1
      - 25,000, about 45,000 with the result buffer
-     - to be measured
+     - 46,243
+     - 9,141
      - none
+     - 23,195
+     - 37
+     - none
+
+The block holds about 132,100 cells (18,767 + 4 x 16,772 + 46,243) against the 315,000 of the plan. The partitions
+came out at 28% (LANE) and 38% (SLICER) of their estimates. The top is larger than its estimate, because its 16-row
+result buffer alone holds 17,056 flops. ``ALU_LANES`` stays at 8, the largest accepted value and so the one nearest
+the plan, and nothing was added to reach a size.
+
+The planned sizes are corrected to these counts: about 19,000 cells for the SLICER, 17,000 for each LANE and
+46,000 for the top, and the floorplan is sized from the synthesized areas (see Floorplan). The planned sizes
+in the sign-off configurations stay as they are locked, as upper figures: ``cells`` is 120,000 in
+``signoff/ralu_lane.limits.toml``, 100,000 in ``signoff/ralu_slicer.limits.toml`` and 50,000 in
+``signoff/ralu_top.limits.toml``, and the measured counts lie below each of them.
 
 Jobs, chunks and windows
 ------------------------
@@ -229,7 +258,8 @@ A packet commits at its last beat, never earlier, and until then its rows are no
 A contributor sends chunk c+1 of a job only after the result of chunk c has left egress, which is the rule that
 the collective library keeps. A contribution to chunk c+1 that arrives while chunk c is still open is dropped
 (``DROP_CHUNK``). One that arrives after chunk c has closed but before its last rows have issued opens chunk c+1,
-and the time-slicer keeps its rows behind those of chunk c, which leaves the result of chunk c undisturbed.
+and the time-slicer keeps its rows behind those of chunk c (see Time-slicer), which leaves the result of chunk c
+undisturbed.
 
 Software can abort a job (ABORT). This clears window_valid, open and received at once, and window_valid is
 checked again at commit. Packets of the aborted chunk that are still arriving are therefore dropped until software
@@ -324,11 +354,15 @@ hold:
 The third condition keeps contributions to one accumulator row in commit order, which gives an FP sum exactly one
 correct result for a given ingress sequence. Two packets that update the same row belong to the same job and
 use the same row offsets in its window, and the younger one never reaches an offset before the older one. The
-last condition keeps last packets from interleaving. The top packs result rows into egress beats in arrival
+same condition protects a result from an early next chunk. The last packet of chunk c is the youngest packet of
+that chunk, so the only younger packet of the job in the window is a first contribution to chunk c+1, whose rows
+are written without reading the accumulator. If the last packet of chunk c is held for want of credits, chunk
+c+1 waits behind it row by row instead of overwriting rows that chunk c has not yet read. The last condition
+keeps last packets from interleaving. The top packs result rows into egress beats in arrival
 order, and the rows of two result packets must never mix.
 
 A format change between packets costs no issue cycle, because the issue logic does not depend on the format. The
-requirements allow one, and the bench run ``+test=format_change`` measures it.
+requirements allow one, and the bench run ``+test=format_change`` measures none.
 
 The window is refilled from the queue SRAM one entry per cycle, and the oldest packet retires in the cycle after
 its last row issues. Its staging slots are freed then. A slot is therefore driven with a new row on ``dec_`` at
@@ -390,11 +424,15 @@ packet until the verdict on the previous one is known. A drop can then rewind th
 dropped packet began. In a steady stream the verdict arrives in the same cycle as the next packet's first row,
 and no cycle is lost. A drop costs one unpack cycle.
 
-A control command from the top takes parse stage 1 for one cycle, and beats wait for that cycle. A first beat
-that would read the context SRAM in the cycle in which the commit register writes it waits one cycle.
-Such a write follows a window command, or a packet that opens a chunk of two or more contributions. Back-to-back
-one-beat packets that all open chunks therefore parse at half rate. Longer packets and later contributions to an
-open chunk lose nothing.
+Every control command from the top (``CSR_WINDOW``, ``CSR_ABORT`` and ``CSR_READ``) is captured at the SLICER's
+port and then takes parse stage 1 for one cycle, ahead of any beat, so beats wait for that cycle. A read takes
+the slot too, because it samples the job's flops through the same commit bypass as a packet. A first beat also
+waits in every cycle in which the commit register writes the context SRAM. Such a write follows a window
+command, or a packet that opens a chunk of two or more contributions. A packet whose contributor count is 1 opens
+and closes its chunk at the same commit and does not write the SRAM. Back-to-back one-beat packets that each open
+a chunk of two or more contributions therefore parse at half rate, two packets in four cycles, and ``ig_ready``
+falls once the ingress buffer is full (see Known limits). Longer packets and later contributions to an open chunk
+lose nothing.
 
 LANE
 ~~~~
@@ -410,11 +448,12 @@ Edge C below is the edge at which the SLICER drives a row on ``iss_``.
      - Work in the cycle before the edge
    * - C+1
      - stage 1 (``iss_`` port registers)
-     - Compares the row with the row in stage 7 for forwarding
+     - None in the LANE. The SLICER drives ``iss_`` from its own register.
    * - C+2
      - stage 2, SRAM reads
-     - Reads the staging slot and, unless the row is first, the accumulator row in the macro half chosen by row
-       bit 7. A forwarded row captures the stage 7 result, and its read data is discarded.
+     - Compares the row in stage 1 with the row in stage 7 for forwarding. Reads the staging slot and, unless the
+       row is first, the accumulator row in the macro half chosen by row bit 7. A forwarded row also captures the
+       stage 7 result into its own stage 2 register, and its read data is later discarded.
    * - C+3
      - stage 3 operands
      - The read data are captured straight from the macros, and the forwarded value from its stage 2 register
@@ -451,10 +490,11 @@ Top result path
      - Work in the cycle before the edge
    * - C+1
      - sideband capture
-     - ``iss_eg_*`` captured. The row's place in its egress beat is derived from the format and row index.
+     - ``iss_eg_*`` captured straight from the SLICER's port
    * - C+2 to C+9
      - sideband delay line
-     - Eight stages carry the sideband to meet the result
+     - Eight stages carry the sideband to meet the result. Ahead of the first, the row's place in its egress beat
+       and the first and last beat flags are derived from the format, the beat count and the row index.
    * - C+9
      - result capture
      - ``res_`` of the four LANEs captured and paired with the sideband
@@ -472,7 +512,8 @@ Top result path
      - Finishes the FP8 rounding and places the row in its quarters of the beat (one, two or four rows per beat)
    * - C+14
      - ``eg_`` registers
-     - Drives the complete beat, its descriptor on the first beat and ``eg_last`` on the last
+     - Drives the beat once its last row has been placed, with its descriptor on the first beat and ``eg_last``
+       on the last
 
 The buffer holds unrounded rows with their 42 bits of sideband (1,066 bits a row), and rounding follows the
 buffer. ``eg_ready`` reaches the stage enables through two gates. The egress pipeline moves one row per cycle
@@ -510,7 +551,8 @@ has landed.
      - Accumulator SRAM
 
 A same-row update therefore reissues within six cycles, and the sustained rate of a single row is one update in
-six cycles. The bench run ``+test=same_row`` measures the reissue distance.
+six cycles. The bench run ``+test=same_row``, in which 64 one-beat packets update the same accumulator row,
+measures a reissue distance of 6 cycles.
 
 Credit round trip
 -----------------
@@ -580,7 +622,9 @@ packet, the shortest 1 KB packet (eight FP32 rows) would issue in at least 8 of 
 against the required seven eighths of peak (28). The five-cycle same-row rule costs nothing there, because two
 packets of one job are at least eight rows apart and packets of other jobs fill the gaps. Last rows need credits,
 and the 16-row result buffer covers the round trip (see Credit round trip), which lets one last row issue every
-cycle. The measured figure will come from the bench run ``+test=workload``.
+cycle. The bench run ``+test=workload`` measures 32.0 elements per cycle on the RTL (20,480 elements in 640
+cycles, with 37 format changes between packets), and ``+test=format_change`` measures no idle cycle at a format
+change.
 
 The same-row rule does limit a job that runs alone with packets shorter than six rows. Its rows then issue at most
 every sixth cycle per accumulator row, which is the cost of the fixed accumulate loop, and other jobs in the
@@ -610,7 +654,8 @@ The core reset reaches its flops through a fixed chain of registers, the same le
    * - 2
      - The top registers it again for its own flops, and each partition registers it at its port
    * - 3
-     - Every synchronous-reset flop of every level is cleared
+     - Every synchronous-reset flop of every level is cleared, the egress registers included. Until this edge
+       ``eg_data``, ``eg_desc`` and ``eg_last`` may still hold the last beat while ``eg_valid`` is already low.
 
 On release the same chain runs in the other direction. The synchronizer releases at the second edge after
 ``rst_n`` rises, and every level leaves reset together at the fifth. No row can therefore arrive at a level that
@@ -622,9 +667,10 @@ pipelines and the result path, the credits (back to 16), every job's window, ope
 the counters. The contents of the SRAMs and of the data registers are left as they are, which is safe because
 nothing reads them without a valid bit or a window. An egress packet is cut short, and the fabric's receiver is
 reset with the core domain. The APB side keeps running. While it sees the core in reset it answers every access
-with ``apb_pslverr`` without waiting for the core and drops any request in progress. It goes on doing so until the
-second ``apb_clk`` edge after ``rst_n`` rises, which is later than the core leaves reset at the specified clock
-ratio.
+with ``apb_pslverr`` without waiting for the core, after at most two wait states, and drops any request in
+progress. An access that is already waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` at the
+second ``apb_clk`` edge after the fall. The APB side goes on answering this way until the second ``apb_clk`` edge
+after ``rst_n`` rises, which is later than the core leaves reset at the specified clock ratio.
 
 An APB reset alone clears the bridge's APB side. The bridge registers its synchronized reset once. Its state
 machine is cleared at the second ``apb_clk`` edge after ``apb_rst_n`` falls and runs again from the fourth edge
@@ -634,30 +680,35 @@ request only while it sees the acknowledge low, and an acknowledge still high fr
 access back. The minimum length below makes sure that the old access has finished by the time the bridge runs
 again.
 
-The minimum lengths follow from what each reset must clear.
+The minimum lengths follow from what each reset must clear. Below, Tclk is the ``clk`` period (0.952 ns) and
+Tapb the ``apb_clk`` period (5.0 ns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 70
 
    * - What must be cleared
      - Bound on the reset's length
    * - Core flops of every level
      - None. The synchronizer stretches even a short pulse to at least two edges, and the flops clear at the third.
    * - Stream ports
-     - ``rst_n`` low for at least 3 ``clk`` cycles. The raw reset holds ``ig_ready`` and ``eg_valid`` low only
-       while it is low, and it must last until the registered reset has cleared the egress registers at the third
-       edge. A shorter pulse could let a stale beat reappear for a cycle.
-   * - A request from the bridge
-     - ``rst_n`` low for at least one ``apb_clk`` cycle. The bridge drops its request at the first ``apb_clk``
-       edge after ``rst_n`` falls, and the core's request synchronizer must see it low before the core's state
-       machine runs again at the fifth ``clk`` edge after ``rst_n`` rises. Otherwise the core would carry out an
-       access that the bridge has already answered with an error.
+     - ``rst_n`` low for at least 3 Tclk. The raw reset holds ``ig_ready`` low until the registered reset takes
+       over at the second edge, and ``eg_valid`` low until the egress registers clear at the third. A shorter
+       pulse could let the SLICER take a beat as it enters reset, or let a stale egress beat reappear for a cycle.
+   * - A request from the bridge, at a core reset
+     - ``rst_n`` low for at least Tapb - Tclk (4.05 ns), rounded up to one ``apb_clk`` cycle. The bridge drops its
+       request at the first ``apb_clk`` edge after ``rst_n`` falls, and the core's request synchronizer needs two
+       ``clk`` edges to show it low. That must happen by the fourth ``clk`` edge after ``rst_n`` rises, because
+       the core's state machine runs again at the fifth. Otherwise the core would carry out an access that the
+       bridge has already answered with an error.
    * - An access in progress on the core side, at an APB reset
-     - ``apb_rst_n`` low for at least 9 ns at the specified clocks. The core side may need up to 10 ``clk`` cycles
-       to answer a JOB_WINDOW read, and about four more to see the request fall and drop its acknowledge. The
-       bridge must not run again before its acknowledge synchronizer shows that, and it runs again at the
-       fourth ``apb_clk`` edge after the reset rises.
+     - ``apb_rst_n`` low for at least 10 Tclk - 2 Tapb, which is below zero at the specified clocks. The bridge
+       can raise a last request at the first ``apb_clk`` edge after ``apb_rst_n`` falls and drops it at the
+       second. The longest access, a JOB_WINDOW read, raises the core's acknowledge at the ninth ``clk`` edge after
+       that request and drops it at the tenth, once the core sees the request low. The bridge runs again at the
+       fourth ``apb_clk`` edge after the reset rises, at least 3 Tapb after the rise. The acknowledge must be low
+       by then, because one caught at that edge would complete the bridge's next access with the old answer. One
+       caught earlier only holds the next access back until it falls.
 
 The specified minimum lengths cover these bounds with margin.
 
@@ -672,9 +723,9 @@ The specified minimum lengths cover these bounds with margin.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles and 4 ``clk`` cycles, whichever is longer
 
-Note that the bound on ``apb_rst_n`` is set by the core side's answer time, about 14 ``clk`` cycles. At the
-specified clocks 4 ``apb_clk`` cycles (20 ns) cover it. The 4 ``clk`` cycles do not, and would not be enough on
-their own if the ratio between the clocks changed.
+Note that the bound on ``apb_rst_n`` depends on the ratio of the clocks. At the specified clocks the bridge's own
+release takes longer than the core's slowest answer. At other ratios 10 Tclk - 2 Tapb must be checked against the
+specified length. With both clocks at 100 MHz it would ask for 8 cycles, but no APB access runs in the shift mode.
 
 The bench runs ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both`` apply each reset alone and both
 together at these minimum lengths, in mid-traffic and in every cycle of an APB transfer, and make an access in the
@@ -706,130 +757,179 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV 
 SRAMs, which have a typical view only.
 
 Every functional flop has a synchronous reset or none, which makes every flop except the synchronizers a scan
-flop. Clock gates are the kit's ICG cells with their SE pin on ``scan_en``, and every gated clock runs during
-shift. A chain stays in one level and one clock domain and holds at most 2,500 flops. The chain counts are fixed
-in the package:
+flop. Synthesis maps the flops to plain cells, and each is swapped for its scan twin after the floorplan. The
+chains are stitched by location after a first global placement. Clock gates are the kit's ICG cells with their SE
+pin on ``scan_en``, and every gated clock runs during shift. A chain stays in one level and one clock domain and
+holds at most 2,500 flops. The chain counts are fixed in the package, and the lengths below are those of run 2 in
+the runs table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 25 30
+   :widths: 28 12 20 20 20
 
    * - Level and domain
      - Chains
-     - Flops at most
-     - Flops, first synthesis
+     - Package constant
+     - Scan flops, run 2
+     - Longest chain, run 2
    * - Top, ``clk``
-     - 8
-     - 20,000
-     - to be measured
+     - 10
+     - ``SCAN_CHAINS_TOP_CORE``
+     - 23,123
+     - 2,313
    * - Top, ``apb_clk``
      - 1
-     - 2,500
-     - to be measured
+     - ``SCAN_CHAINS_TOP_APB``
+     - 62
+     - 62
    * - SLICER
      - 4
-     - 10,000
-     - to be measured
+     - ``SCAN_CHAINS_SLICER``
+     - 6,400
+     - 1,600
    * - LANE, each
      - 4
-     - 10,000
-     - to be measured
+     - ``SCAN_CHAINS_LANE``
+     - 4,334
+     - 1,084
 
-The top's core domain does not fit. Its result buffer keeps 16 rows of 1,066 bits (17,056 flops), and the
-register widths of the result capture, rounding, egress and register blocks add about 6,000 more. The domain
-holds about 23,000 flops against the 20,000 that eight chains can take. At least ten chains are needed there, and
-the package's chain count for the top's core domain must be raised before scan insertion. The first synthesis
-will give the exact flop counts. A full chain load takes 2,500 shift cycles, 25 us at 100 MHz.
+The top's core domain was first given eight chains. Its 23,123 scan flops, nearly all in the result path (the result
+buffer alone holds 17,056), filled them to 2,890 each in run 1, over the limit, and the package now
+gives it ten. The six flops of the reset synchronizers and the four of the APB handshake synchronizers stay out of
+the chains. A full load of the longest chain takes 2,313 shift cycles, 23.1 us at 100 MHz.
+
+The ports of the chains and their index map are given in the ARETE-RALU interface document, section Ports of
+ralu_top.
 
 Floorplan
 ---------
 
 The die is a rectangle of about 3:2, long side east-west, with ingress pins on the west edge, egress pins on the
-east edge and APB pins on the north edge. The LANEs form a 2 x 2 array in the middle, the SLICER fills a column on
-the west and the top's result path a column on the east. A centre column between the LANE pairs holds the APB
-bridge, the registers, the reset synchronizers and the clock root in its northern half and the monitor keep-out in
-its southern half.
+east edge and APB pins on the north edge. The LANEs form a 2 x 2 array, the SLICER fills a column on the west and
+the top's result path a column on the east. A centre column between the LANE pairs holds the APB bridge, the
+registers and the reset synchronizers under the clock root at its north end, and the monitor keep-out in its
+southern half.
+
+Every figure in this section comes from run 2 in the runs table, the first run in which each outline was sized
+from its synthesized cells after the scan swap. The scripts derive every size from the netlist and the views of the
+partitions, so later runs will move these figures.
 
 .. code-block:: text
 
-                     APB pins, and the clock root at x = 216 um, on the north edge
-   y=288  +-------------------------------------------------------+-----------+
-          | north channel: dec_ to LANE1, res_ from LANE0         |           |
-   y=276  +------+--+---------------+-------------+---------------+           |
-          |      |  |               |  APB, CSR,  |               |           |
-          |      |  | LANE0 (R0)    |  reset sync,| LANE1 (R0)    | result    |
-          |SLICER|  | macros at S   |  clock trunk| macros at S   | path      |
-   y=150  |      |  +---------------+-------------+---------------+           |
-          |      |  | middle channel: clock branches west and east|           |
-   y=138  |      |  +---------------+-------------+---------------+           |
-          |      |  | LANE2 (MX)    |  +-------+  | LANE3 (MX)    | (east     |
-          |      |  | macros at N   |  |keep-  |  | macros at N   | column)   |
-          |      |  |               |  |out    |  |               |           |
-          |      |  |               |  +-------+  |               |           |
-   y=12   +------+--+---------------+-------------+---------------+           |
-          | south channel: dec_ to LANE3, res_ from LANE2         |           |
-   y=0    +-------------------------------------------------------+-----------+
-   x (um) 0      40 52              188           243             379         432
-             ingress pins on the west edge                egress pins on the east edge
-
-The sizes follow from the partition areas at the starting utilization of 62%, with the macros counted. Until the
-first synthesis gives the cell areas, they rest on the cell estimates and a planning mean of 0.12 um² per placed
-cell. That mean is an assumption, and every size below will be recomputed from the first synthesis and checked by
-the floorplan check.
+               APB, reset and scan pins (x 107 to 242 um), clock root at x = 174.8 um
+   y=250.6 +---------------------------------------------------------+-------------+
+           | north edge channel: dec_ to LANE1, res_ from LANE0      |             |
+   y=231.3 |  +------+  +--------------+ control +--------------+    |             |
+           |  |      |  | LANE0 (R0)   |   box   | LANE1 (R0)   |    |             |
+           |  |      |  | macros at S  |         | macros at S  |    | east column |
+   y=129.2 |  |SLICER|  +--------------+         +--------------+    | result path |
+           |  |      |  middle channel, clock branches west and east |             |
+   y=121.1 |  |      |  +--------------+ +-----+ +--------------+    |             |
+           |  |      |  | LANE2 (MX)   | |keep-| | LANE3 (MX)   |    |             |
+           |  |      |  | macros at N  | |out  | | macros at N  |    |             |
+           |  |      |  |              | +-----+ |              |    |             |
+   y=19.1  |  +------+  +--------------+         +--------------+    |             |
+           | south edge channel: dec_ to LANE3, res_ from LANE2      |             |
+   y=0     +---------------------------------------------------------+-------------+
+   x (um)  0  5.2  37.4 45.4        147.3       202.2         304.1               375.6
+           ingress pins on the west edge                   egress pins on the east edge
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 26 52
 
    * - Item
+     - Run 2
      - Derivation
-   * - Macros
-     - ``fakeregfile_128x64`` is 8.36 x 33.6 um (281 um²), ``fakeram7_64x28`` 14.63 x 6.0 um (88 um²)
-   * - LANE area
-     - (60,000 x 0.12 + 12 x 281) / 0.62 = 17,050 um²
-   * - LANE width
-     - Twelve macros side by side, each 8.36 um with a pin-access channel of about 3 um on its pin side, give
-       136 um
-   * - LANE height
-     - 17,050 / 136 = 125.4, rounded up to 126 um
+   * - LANE
+     - 101.952 x 102.060 um
+     - Cells after the scan swap (2,796 um²) and the footprints of the twelve register files (3,371 um²) at 62%
+       give a core of 9,947 um², square, but no narrower than the macro block (84.5 um). Starting utilization
+       61.86%.
    * - SLICER
-     - (50,000 x 0.12 + 281 + 88) / 0.62 = 10,270 um² over the height of two LANEs and the middle channel
-       (264 um), which gives a width of 40 um
+     - 32.184 x 212.220 um
+     - As tall as two LANEs and the middle channel, less the core margins. Cells after the scan swap (3,527 um²)
+       and the two memories (369 um²) at 62% over that height give the width. Starting utilization 61.77%.
    * - Die height
-     - Two LANEs, the middle channel and two edge channels of 12 um, 2 x 126 + 3 x 12 = 288 um
+     - 250.560 um
+     - Two core margins of 1.08 um, two edge channels of 18 um, two LANEs and the middle channel of 8.1 um,
+       250.38 um, rounded up to whole rows
    * - Die width
-     - 3:2 of 288 gives 432 um
+     - 375.624 um, aspect 1.499
+     - Core margins, a west margin of 4 um, the SLICER, its channel of 8 um, two LANEs, the centre column and the
+       east column, rounded up to the site grid
    * - Centre column
-     - The keep-out of 45 um with a 5 um margin on each side, 55 um
+     - 54.864 um
+     - The keep-out of 45 um with a 5 um halo on each side
    * - East column
-     - The rest of the width, 432 - (40 + 12 + 2 x 136 + 55) = 53 um, 15,260 um² over the full height. The
-       result buffer's 17,056 scan flops of 0.36 um² and about 28,000 other cells of the top need about
-       9,600 um², which fills the column to about 63% before the APB bridge and registers move to the centre
-       column.
+     - 70.416 um
+     - The top's cells after the scan swap (10,823 um²) at 62% over the core height, 70.27 um before rounding
+   * - Channels between partitions
+     - 7.992 um (SLICER to LANE column), 8.088 um (middle channel)
+     - Plain channels, below the specification's 12 um
+   * - Edge channels
+     - about 18 um each
+     - Between the LANEs and the north and south die edges, to be checked against the top's global route
 
-Plain channels between partitions (the vertical channel west of the LANE column and the middle channel) are 12 um,
-the specification's maximum. The edge channels lie between the LANEs and the die edge. Each carries one LANE's
-decoded slice and another LANE's results, about 540 signals east-west, and their width will be set by the top's
-global route, starting at 12 um.
+The partitions are placed at fixed points, with their lower left corners on the routing grid of the top so that
+their pins fall on the top's tracks:
 
-The LANEs are about 136 x 126 um. The northern pair is placed R0 and the southern pair MX, so that every LANE has
-its data pins on its west (inputs) and east (outputs) edges at the end next to the die edge, its clock port at the
-middle of the edge that faces the middle channel, and its twelve macros along that edge. The macros' pins are all
-on one edge, on M4, and each macro faces its own pin-access channel, wide enough for its 210 signals and their hold
-buffers.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20
 
-The SLICER's decoded outputs for LANE0 and LANE2 leave its east edge and cross the vertical channel. Those for
-LANE1 and LANE3 leave its north and south edges into the edge channels, which run east-west across the SLICER
-column. Each LANE's results leave its east edge at its die-edge end, directly into the east column for LANE1 and
-LANE3, and through the north and south channels for LANE0 and LANE2.
+   * - Instance
+     - Lower left corner (um)
+     - Orientation
+   * - ``u_slicer``
+     - (5.184, 19.008)
+     - R0
+   * - ``u_lane0``
+     - (45.360, 129.216)
+     - R0
+   * - ``u_lane1``
+     - (202.176, 129.216)
+     - R0
+   * - ``u_lane2``
+     - (45.360, 19.068)
+     - MX
+   * - ``u_lane3``
+     - (202.176, 19.068)
+     - MX
 
-The keep-out is 45 x 45 um, at x 193 to 238 um and y 80 to 125 um, south of the die's middle (y = 144 um) and
-below the middle channel, clear of the southern LANEs' pin bands. It has no cells and no wires on M1 to M7, and
-only M8 and M9 power may cross it. No bus needs to pass through it, because the southern buses run in the south
-channel and the clock reaches the southern LANEs from the middle channel.
+Inside a LANE the twelve register files stand in two rows of six along its south edge, which faces the middle
+channel in the northern copies. The southern copies are mirrored (MX), so their files face the middle channel too.
+The files form three groups, each two files wide and two high. The two files of a row in a group share a pin-access
+channel of 10 um, the west one mirrored (MY) with its pins on its east edge and the east one with its pins on its
+west edge, so that a pair shares its channel and its address wires. The groups are 2.16 um apart, and the middle
+group's channel lies under the clock pin. The plan had put the twelve files side by side in one row of 136 um. At
+the synthesized size a LANE is only 102 um wide, so they stand in two rows. The LANE's data pins lie in a band of
+30 um at the end next to the die edge, inputs on its west edge and outputs on its east edge, all on M4 so that the
+mirrored copies keep them on the top's tracks. Its clock pin is at the middle of the edge that faces the middle
+channel, on M5.
+
+The SLICER's queue memory stands in its south-west corner and its context memory in its north-west corner, both
+mirrored so that their pins face east into the logic across a channel of at least 10 um. Every beat fans out to
+both ends of the column, so the middle of the column is left to the north-south wires, and the ingress pins enter
+there, in the middle of its west edge. The decoded slices for LANE0 and LANE2 leave the north and south ends of
+its east edge and cross the 8 um channel, those for LANE1 and LANE3 leave its north and south edges into the edge
+channels. The control and status ports face the middle channel from the middle of its east edge, beside its clock
+pin on M4.
+
+In the top, soft blockages keep the standard cells out of the channels and out of the centre column, except for a
+box of 30 um under the clock root that holds the APB bridge, the registers and the reset synchronizers. The
+result path fills the east column. The ingress pins sit on the west edge level with the SLICER's own ingress pins
+(y from 80 to 171 um), the egress pins on the east edge (y from 73 to 178 um), and the APB, reset and scan pins on
+the north edge within 40 um of the centre column.
+
+The keep-out is 45 x 45 um, at x 152.244 to 197.244 um and y 71.128 to 116.128 um. The die's middle is at y
+125.28 um, so the keep-out lies south of it and below the middle channel, clear of the southern LANEs' pin bands.
+Obstructions cover it on M1 to M7, and its halo holds no rows. In the power grid of run 2 only M8 and M9 straps
+cross it. No bus needs to pass through it, because the southern buses run in the south edge channel and the clock
+reaches the southern LANEs from the middle channel.
 
 The partitions route on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7, and over a
-partition only on M7, which is vertical. M8 and M9 carry power only.
+partition only on M7, which is vertical. M8 and M9 carry power only. No level has been routed yet.
 
 Clock distribution
 ------------------
@@ -840,6 +940,13 @@ column to the middle channel and branches west and east along it to the four LAN
 on its east edge and the taps of the east column. The keep-out lies in the straight path from the root to the
 southern LANE pair. The southern pair is mirrored for that reason, so that its clock ports face the middle
 channel and no branch crosses or skirts the keep-out.
+
+In run 2 the ``clk`` pin is on M5 at x = 174.780 um, the middle of the centre column, which the east column puts
+13.0 um west of the die's middle (187.812 um). The clock ports are on the edges that face the middle channel: the
+LANEs' at the middle of their south (R0) or north (MX) edges, at x = 96.348 um and 253.164 um and y = 129.216 um
+and 121.128 um, and the SLICER's at the middle of its east edge, at (37.368, 125.148) um. Measured along the
+axes, the LANE ports are 200 to 208 um from the root and the SLICER's port 263 um. No clock tree has been built
+yet, and every run so far has timed the levels with ideal clocks.
 
 The partitions reach different internal insertion. A LANE's tree drives its flops and, through the clock gates of
 the SRAM wrappers, 24 macro clock pins. The SLICER's tree spreads its flops over a tall, narrow outline and drives
@@ -882,7 +989,7 @@ SCLD Timing and Control, describes the same arrangement seen from the receiving 
 The budgets follow from the target. A spread of 50 ps on either side of 480 ps gives a latest arrival of 530 ps,
 which leaves 116 ps below the insertion target of 646 ps for derates and extraction, and a spread of 100 ps
 against the skew target of 120 ps. The target cannot be much lower, because the farthest port (the SLICER's,
-about 320 um of route from the root) must still be reached after the partition's own insertion of up to 300 ps.
+263 um from the root) must still be reached, and its flops after the partition's own insertion of up to 300 ps.
 
 The SRAM clock pin window comes from the accumulate loop, which reads and writes the accumulator SRAMs every
 cycle. A macro clock that arrives early gives its read data more time to reach the operand registers and adds hold
@@ -895,7 +1002,8 @@ within 40 ps above the target. Both budgets lie within the 120 ps target.
 
 The budgets are estimates until extraction. The latency table run reports, for every partition instance, the
 budgeted port latency, the extracted insertion at flops and at macro pins, and the worst hold slack across the
-boundary. No such figure exists yet, and every figure of the table will come from that run.
+boundary. No such figure exists yet, because no level has a clock tree, and every figure of the table will come
+from that run.
 
 ``apb_clk`` has its own small tree in the centre column, and it has no latency budget toward ``clk`` because
 every path between the two clocks passes a synchronizer.
@@ -937,8 +1045,8 @@ The top's port delays count from the mean clock arrival at the top's port regist
 ``ig_`` ports these registers are the SLICER's ingress registers, for ``eg_`` the top's egress registers, and for
 APB the bridge's ``apb_clk`` registers. Counting from the root would charge the 480 ps insertion to the port path
 and leave no time at all. The reference is therefore stated in the constraints and checked at sign-off.
-``ig_ready`` is the only port with logic after its register (the reset gating in the top), and it is timed as an
-output like the others.
+``ig_ready`` and ``eg_valid`` are the only ports with logic after their registers, the gates that force them low
+from the cycle ``rst_n`` falls, and they are timed as outputs like the others.
 
 The top is finally timed flat, with extracted parasitics of every level, and the budgets above are checked once
 more on the assembled design.
@@ -951,10 +1059,41 @@ levels, because the drop in the top and the drop inside a partition add along th
 Each partition may use 0.5% (3.15 mV) from its M6 supply pins to its cells, and the top 2.0% (12.6 mV) from the
 bumps to the partitions' pins and to its own cells.
 
-Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M8 and M9
-straps and reaches the partitions' M6 pins through stacked vias. It is fed from VDD and VSS bumps, each rail on a
-40 um grid, and each bump feeds its M9 strap at several points under its 16 um pad. The SRAM clocks are gated by
-their read and write enables. The strap widths and pitches are set from the first power run.
+The grid below is the one built in run 2 of the runs table. Its widths and pitches are starting values, to be
+set again from the first static IR-drop run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails, 0.018 um, on every row
+     - rails, 0.018 um, on every row
+   * - M5
+     - straps 0.12 um wide, pitch 4.32 um, running on over the register files
+     - straps 0.12 um wide, pitch 8.64 um, ending at the core
+   * - M6
+     - straps 0.288 um wide, pitch 4.32 um, which are the supply pins
+     - none, because M6 would touch the partitions' signal pins and carries buses in the edge channels
+   * - M7
+     - not used
+     - straps 0.544 um wide, pitch 10.8 um, which reach the partitions' M6 supply pins through vias where they
+       cross them
+   * - M8
+     - not used
+     - straps 1.6 um wide, pitch 10 um, reached from M5 through stacked vias and from M7
+   * - M9
+     - not used
+     - three straps of 1.6 um under each bump column, 6.4 um apart
+
+The memories join the straps above them through their supply bars on M4. The top is fed from VDD and VSS
+bumps with 16 um pads, each rail on a 40 um grid and VSS half a pitch off VDD in both directions. VDD bumps sit at
+x = 20 + 40i um and y = 20 + 40j um, VSS bumps at x = 40 + 40i um and y = 40 + 40j um, 54 of each on the run 2
+die. Each bump feeds its three M9 straps at three points each, nine points under the pad. The SRAM clocks are
+gated by their read and write enables.
 
 Every SRAM is charged at 1.5 mW, on top of its Liberty clock power. The activity comes from the sustained workload
 run. The top's analysis must charge each partition instance with its own workload power, its SRAMs included, at
@@ -962,4 +1101,22 @@ that instance's supply pins. A LANE holds 12 of the 50 macros and draws far more
 average load per partition would understate the drop under the LANEs.
 
 The power density of each level and the drop at every level will come from the static IR-drop run of the first
-full pass. No figure exists yet.
+full pass. No power or IR-drop run has been made yet, so no figure exists.
+
+Known limits
+------------
+
+The built design has these limits.
+
+- Back-to-back one-beat packets that each open a chunk of two or more contributions parse at half rate, because
+  each opening writes the single-port context SRAM and the next first beat must wait for the port. Longer packets,
+  later contributions and packets with a contributor count of 1 run at full rate.
+- A job that runs alone with packets of fewer than six rows updates each accumulator row at most once in six
+  cycles, which is the fixed accumulate loop. Other jobs in the issue window fill the idle cycles.
+- The block does not check that job windows are disjoint or large enough. Rows in an overlap receive the updates
+  of both jobs.
+- The base row and the low chunk bits of a job live only in the context SRAM and cannot be read back over APB.
+- The minimum length of ``apb_rst_n`` holds only where 10 Tclk - 2 Tapb stays below it (see Resets). At the
+  specified clocks that is always the case.
+- The clock root is 13 um west of the middle of the north edge (see Clock distribution).
+

@@ -99,7 +99,7 @@ The first synthesis at 0.952 ns counted the levels at the slow corner with LVT a
      - 23,195
      - 37
 
-The block comes to about 128,500 cells against the plan's 315,000. ``ALU_LANES`` stays at 8, the largest
+The block comes to about 132,100 cells (18,767 + 4 x 16,772 + 46,243) against the plan's 315,000. ``ALU_LANES`` stays at 8, the largest
 accepted value and so the one nearest the plan, and the planned partition sizes are corrected from these counts.
 Nothing was padded.
 

@@ -157,6 +157,56 @@ def make_chunk(fmt, count, row_count, rng, specials=True, offset=0, op=SUM):
     return packets
 
 
+def fp32_code(sign, exponent, fraction):
+    return (sign << 31) | (exponent << 23) | fraction
+
+
+def sum_sweep_pairs(rng, total):
+    """FP32 sum operand pairs (accumulator first) for the adder's cancellation, alignment, rounding and
+    operand classes, padded with random pairs to total."""
+    one = fp32_code(0, 127, 0)
+    pairs = []
+
+    # cancellation that leaves the leading one at every fraction bit, and across one exponent step
+    for bit in range(23):
+        pairs.append((fp32_code(0, 127, 1 << bit), fp32_code(1, 127, 0)))
+    pairs += [(one, 0xBF7FFFFF), (one, 0xBF7FFFFE), (0x00800000, 0x807FFFFF)]
+
+    # cancellation down to the subnormal floor from every low exponent
+    for exponent in range(1, 28):
+        pairs.append((fp32_code(0, exponent, 1), fp32_code(1, exponent, 0)))
+
+    # guard, round and sticky bits at every alignment distance, for additions and subtractions
+    for distance in range(2, 27):
+        guard = 1 << (distance - 1)
+        round_bit = 1 << (distance - 2)
+        sticky = 1 << (distance - 3) if distance >= 3 else 0
+        exponent = 127 - distance
+        pairs.append((one, fp32_code(0, exponent, (guard | sticky) & 0x7FFFFF)))
+        pairs.append((one | 1, fp32_code(0, exponent, (guard | sticky) & 0x7FFFFF)))
+        pairs.append((one, fp32_code(1, exponent, (guard | sticky) & 0x7FFFFF)))
+        pairs.append((one, fp32_code(1, exponent, round_bit & 0x7FFFFF)))
+
+    # distances past the aligner, with the large operand on either side
+    for distance in (27, 28, 29, 30, 31, 32, 33, 40, 63, 64, 65, 80, 95, 96, 97, 127, 128, 150, 200, 253):
+        big_exponent = max(127, distance + 1)
+        big = fp32_code(0, big_exponent, rng.getrandbits(23))
+        small = fp32_code(rng.getrandbits(1), big_exponent - distance, rng.getrandbits(23))
+        pairs += [(big, small), (small, big)]
+
+    # exponent fields one bit away from zero and from all ones, on both operands
+    for exponent in (0, 1, 2, 4, 8, 16, 32, 64, 128, 254, 253, 251, 247, 239, 223, 191, 127, 255):
+        first = fp32_code(0, exponent, rng.getrandbits(23))
+        pairs.append((first, fp32_code(0, exponent, rng.getrandbits(23))))
+        pairs.append((first, fp32_code(1, exponent, rng.getrandbits(23))))
+        pairs.append((fp32_code(0, exponent, 0), fp32_code(0, 126, rng.getrandbits(23))))
+
+    assert len(pairs) <= total, len(pairs)
+    while len(pairs) < total:
+        pairs.append((random_code(FP32, rng), random_code(FP32, rng)))
+    return pairs
+
+
 class Timeline:
     """Rough cycle estimate: one row issued a cycle, six-cycle row reuse, 128 staging rows."""
 
@@ -410,6 +460,24 @@ def run_formats():
             reserved = case.rng.getrandbits(27) if phase == 1 else 0
             sends = case.chunk(job, fmt, op, chunk, count, beats, offset=7 * phase + index)
             queues.append([lambda send=send, reserved=reserved: send(reserved=reserved) for send in sends])
+        interleave(case.rng, queues)
+        case.barrier()
+
+    # FP32 sums over a sweep of operand pairs, each pair once in every element position
+    sweep_jobs = [4 * index + 2 for index in range(16)]
+    pairs = sum_sweep_pairs(case.rng, 256)
+    for index, job in enumerate(sweep_jobs):
+        case.window(job, 16 * index)
+    case.idle(8)
+    for round_index in range(len(pairs) // 128):
+        queues = []
+        for index, job in enumerate(sweep_jobs):
+            first_row = 128 * round_index + 8 * index
+            contributions = [[[pairs[(row + element) % len(pairs)][side] for element in range(rm.ROW_ELEMENTS)]
+                              for row in range(first_row, first_row + 8)] for side in (0, 1)]
+            chunk = 0x200 + round_index
+            queues.append([lambda job=job, rows=rows, chunk=chunk: case.packet(job, FP32, SUM, chunk, 2, rows)
+                           for rows in contributions])
         interleave(case.rng, queues)
         case.barrier()
     case.counters()
@@ -751,6 +819,22 @@ def run_jobs64():
     case.barrier()
     for job in (2, 63):
         case.read(rm.job_window_address(job))
+
+    # every job with two contributors, a chunk number and then its complement, status read while open
+    numbers = [case.rng.getrandbits(16) for _ in range(64)]
+    for complement in (0, 0xFFFF):
+        plan = []
+        for job in range(64):
+            fmt = ALL_FORMATS[(job + 2) % 5]
+            op = (SUM, MAX, MIN)[job % 3]
+            plan.append(case.chunk(job, fmt, op, numbers[job] ^ complement, 2, beats_for[fmt], specials=False))
+        interleave(case.rng, [sends[:1] for sends in plan])
+        for job in range(64):
+            case.read(rm.job_window_address(job))
+        interleave(case.rng, [sends[1:] for sends in plan])
+        case.barrier()
+    for job in range(64):
+        case.read(rm.job_window_address(job))
     case.counters()
     return case
 
@@ -763,7 +847,7 @@ def run_apb():
     case.read(rm.REG_CONFIG)
     case.counters()
     case.read(rm.REG_ABORT)
-    for job in (0, 17, 63):
+    for job in range(64):
         case.read(rm.job_window_address(job))
 
     # unmapped addresses read and written
@@ -880,7 +964,7 @@ def _after_reset_checks(case, jobs):
     case.idle(48)
     case.read(rm.REG_ID)
     case.counters()
-    for job, fmt, op, count, beats in jobs[:2]:
+    for job in range(64):
         case.read(rm.job_window_address(job))
 
 

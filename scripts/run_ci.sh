@@ -54,10 +54,8 @@ for level in $LEVELS; do
   step "$level.floorplan" make "check-floorplan-$level"
 done
 
-# equivalence of each level's last netlist with the RTL
-for level in $LEVELS; do
-  step "$level.equiv" make "equiv-$level"
-done
+# The equivalence check of each level's last netlist is not part of CI yet: the flow has no equivalence target.
+echo "ci: not run: equivalence of the last netlists with the RTL (no flow target yet)"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

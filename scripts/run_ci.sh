@@ -44,8 +44,10 @@ done
 # flow at full size
 step flow make "${CI_FLOW_TARGET:-place}"
 
-# constraints and taps on each placed level
-for level in $LEVELS; do
+# constraints and taps on each placed level; the top's early run needs partition views at the typical and fast
+# corners, which the flow does not write yet, so it is not run
+echo "ci: not run: ralu_top.early (no typical and fast partition views yet)"
+for level in ralu_lane ralu_slicer; do
   signoff_step "$level.early" run "signoff/$level.toml" --early "build/$level/place.def" --out "build/ci/$level.early"
 done
 

@@ -28,7 +28,7 @@ the sign-off runs are still open (see `signoff/pending`).
 | Skew over the hierarchy | at most 120 ps | not measured | |
 | Hold buffers | under 7% of cell area | not measured | |
 | SLVT share | at most 25% of cells | 0% (synthesis) | run 1 |
-| Starting utilization per partition | 62% | LANE 61.9%, SLICER 61.8% | run 2 |
+| Starting utilization per partition | 62% | LANE 65.3%, SLICER 70.0% (outlines sized before the scan swap; open) | CI placement of this commit |
 | Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | run 2 |
 | Static IR drop | 2.5% (0.5% per partition, 2.0% top) | not measured | |
 | Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER about 1,600, top 2,313 | run 2 |
@@ -42,9 +42,9 @@ The test command is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at every level, the flow at full size, the
-early sign-off runs on each placed level, the floorplan and scan check (`scripts/check_floorplan.py`) and the
-equivalence check, and closes with a count of passed and failed steps.
+It runs the sign-off command's lock, design, bench and mutant checks at every level, the flow at full size through
+placement, the early sign-off runs on the placed partitions (the top's needs partition views not built yet), the floorplan and scan check (`scripts/check_floorplan.py`) and the
+equivalence check (not yet: the flow has no equivalence target, and CI says so), and closes with a count of passed and failed steps.
 
 Other targets: `make place` (every level through placement), `make synth-LEVEL`, `make place-LEVEL`,
 `make check-floorplan-LEVEL`, `make pictures`. Stages are redone when the content of their inputs changes.

@@ -125,4 +125,7 @@ from the area after the scan swap. The floorplan check passes at every level (LA
 starting utilization), and placement keeps positive slack. The top's die is 375.6 x 250.6 um (aspect 1.50),
 with channels of 8.0 and 8.1 um.
 
+The settings that sized the outlines after the scan swap in run 2 are not committed yet, so the committed flow
+still gives run 1's outlines (LANE 65.3%, SLICER 70.0%), which signoff/pending lists.
+
 Not yet run: clock trees, routing, extraction, power and IR drop, DRC and LVS, and the equivalence check.

@@ -4,6 +4,9 @@ BUILD := build
 LEVELS := ralu_lane ralu_slicer ralu_top
 PARTITIONS := ralu_lane ralu_slicer
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 PYTHON := python3
 STAMP := $(PYTHON) flow/stamp.py
 
@@ -35,17 +38,31 @@ PDN_VARS := PDN_TCL PDN_UPPER_GRID PDN_PINS_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_
             PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH \
             PDN_M8_SPACING PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_BUMP_PITCH PDN_BUMP_OFFSET PDN_PAD_SIZE \
             PDN_V6_CUT_PITCH PDN_V8_CUT_PITCH PARTITION_CELLS PARTITION_HALO
-PLACE_VARS := PLACE_DENSITY PLACE_SEED TNS_END_PERCENT SETUP_SLACK_MARGIN SCAN_PORT_OFFSET SCAN_CHAIN_PLAN \
+PLACE_VARS := TAP_CELL_NAME PLACE_DENSITY PORT_BUFFER_CELL PLACE_SEED TNS_END_PERCENT SETUP_SLACK_MARGIN SCAN_PORT_OFFSET SCAN_CHAIN_PLAN \
               SCAN_CHAIN_LIMIT SCAN_CHAIN_OVERRUN SCAN_BAND_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT MAX_FANOUT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
               PLACE_ROUTE_PROBE ROUTE_PROBE_FANOUT
-VIEWS_VARS :=
+CTS_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_ARGS \
+            MACRO_CLOCK_EARLY MACRO_CLOCK_SETUP_RESERVE MACRO_CLOCK_HOLD_RESERVE MACRO_CLOCK_GUARD \
+            MACRO_CLOCK_TOLERANCE MACRO_CLOCK_DELAY_CELL MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE_DRIVE \
+            MACRO_CLOCK_TAP_REACH HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
+            MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_CLOCK_PLAN ARRIVAL_TARGET PARTITION_FIGURES \
+            PARTITION_CELLS TRUNK_PITCH TRUNK_BUFFER TRUNK_TOLERANCE TRUNK_DELAY_CELL TRUNK_MAX_DELAY_CELLS
+GRT_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+            TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
+            GRT_ALLOW_CONGESTION
+ROUTE_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+              MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TIME_LIMIT ROUTED_REPAIR_ROUNDS FILL_CELLS \
+              ROUTE_RETRIES ROUTE_RETRY_REACH ROUTE_RETRY_LIMIT
+FINAL_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+              MIN_CLK_ROUTING_LAYER FILL_CELLS TAP_CELL_NAME
+VIEWS_VARS := SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES CTS_WIRE_LAYER VIEW_SOURCE
 
 SDC_READ_DIR := /opt/signoff
 FLOW_DIR := flow
 SYNTH_EFFORT := medium
 
-.PHONY: all synth place views FORCE
+.PHONY: all synth place cts grt route views FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -56,11 +73,16 @@ $(1).RESULTS_DIR := $(BUILD)/$(1)
 $(1).REPORTS_DIR := $(BUILD)/$(1)/reports
 $(1).SDC_FILE = $$(call sdc_file,$(1))
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
+route-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 
 # Synthesis
 $(BUILD)/$(1)/synth.sig: FORCE
@@ -107,42 +129,85 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	  || { tail -20 $(BUILD)/$(1)/place.log; exit 1; }
 	@$(PYTHON) flow/place_summary.py $(1) $(BUILD)/$(1) | tee $(BUILD)/$(1)/reports/place_summary.txt
 
-# Picture of the placement, drawn from the DEF by the open tool
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
-	@echo "[$(1)] picture"
-	@env LEF_FILES='$(TECH_LEF) $(SC_LEF) $$(call setting,$(1),ADDITIONAL_LEFS)' \
-	  DEF_FILE=$(BUILD)/$(1)/place.def \
+# Clock tree, global routing, detailed routing and the final database, each on the one before
+$(call stage_rules,$(1),cts,place,flow/cts.tcl,$(CTS_VARS),flow/macro_clocks.tcl flow/top_clocks.tcl $$($(1).CTS_INPUTS))
+$(call stage_rules,$(1),grt,cts,flow/grt.tcl,$(GRT_VARS),$$($(1).CTS_INPUTS))
+$(call stage_rules,$(1),route,grt,flow/route.tcl,$(ROUTE_VARS),$$($(1).CTS_INPUTS))
+$(call stage_rules,$(1),final,route,flow/final.tcl,$(FINAL_VARS),$$($(1).CTS_INPUTS))
+
+# Layout of the routed level with every cell's own, merged by the open tool
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $$($(1).GDS_INPUTS)
+	@echo "[$(1)] GDS"
+	@$(call timed,$(1),gds) klayout -zz -r flow/gds_merge.py -rd def=$(BUILD)/$(1)/final.def -rd output=$$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(SC_LEF) $$(call setting,$(1),ADDITIONAL_LEFS)' \
+	  -rd cells='$(CELL_GDS) $$($(1).GDS_INPUTS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+	@tail -3 $(BUILD)/$(1)/gds.log
+
+# Pictures of the placement and of the routed level, drawn from the DEF by the open tool
+$(call image_rules,$(1),place)
+$(call image_rules,$(1),final)
+endef
+
+# One layout stage: LEVEL, STAGE, the stage it starts from, its script, its settings and its other inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb $(6) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/$(3).odb flow/common.tcl $(4) $$(call setting,$(1),SDC_FILE) $(6) \
+	  -- $$(call stamped,$(1),$(COMMON_VARS) $(5))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	@echo "[$(1)] $(2)"
+	@env $$(call environment,$(1),$(COMMON_VARS) $(5)) \
+	  $$(call layout_run,$(1),$(2),$(4)) \
+	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@$$(PYTHON) flow/stage_summary.py $(1) $(2) $(BUILD)/$(1) | tee $(BUILD)/$(1)/reports/$(2)_summary.txt
+endef
+
+define image_rules
+$(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/$(2).odb flow/image.tcl
+	@echo "[$(1)] picture of $(2)"
+	@env LEF_FILES='$$(TECH_LEF) $$(SC_LEF) $$(call setting,$(1),ADDITIONAL_LEFS)' \
+	  DEF_FILE=$(BUILD)/$(1)/$(2).def \
 	  IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/image_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/image_$(2).log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Abstract and timing views of the placed partitions, for the top
+# Abstract and timing views of the partitions, for the top: from the routed partition (VIEW_SOURCE final), or
+# from the placed one (VIEW_SOURCE place), which the views then name as their source. Each corner is written in a
+# session of its own, because a session with several corners gives every view the slow clock-to-output.
+VIEW_CORNERS := slow typical fast
 define view_rules
-views-$(1): $(BUILD)/$(1)/views/$(1).lef
-$(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb flow/common.tcl flow/views.tcl $$(call setting,$(1),SDC_FILE) \
-	  -- $$(call stamped,$(1),$(COMMON_VARS) $(VIEWS_VARS))
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sig
-	@echo "[$(1)] views"
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/$$(call setting,$(1),VIEW_SOURCE).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/$$(call setting,$(1),VIEW_SOURCE).odb flow/common.tcl flow/views.tcl \
+	  $$(call setting,$(1),SDC_FILE) -- $$(call stamped,$(1),$(COMMON_VARS) $(VIEWS_VARS))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(1),$(corner))))
+endef
+
+define view_corner_rule
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views.sig
+	@echo "[$(1)] $(2) views"
 	@mkdir -p $(BUILD)/$(1)/views
-	@env $$(call environment,$(1),$(COMMON_VARS) $(VIEWS_VARS)) \
-	  $$(call layout_run,$(1),views,flow/views.tcl) \
-	  || { tail -20 $(BUILD)/$(1)/views.log; exit 1; }
-$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/views/$(1).lef
+	@env $$(call environment,$(1),$(COMMON_VARS) $(VIEWS_VARS)) VIEW_CORNER=$(2) \
+	  $$(call layout_run,$(1),views_$(2),flow/views.tcl) \
+	  || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+grt: $(foreach level,$(LEVELS),grt-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
 
 # Run a script of your own on a level, with that level's settings (make query-ralu_top SCRIPT=check.tcl)
 query-%:
-	@env $(call environment,$*,$(COMMON_VARS) $(PLACE_VARS)) $(call layout_run,$*,query,$(SCRIPT)) \
+	@env $(call environment,$*,$(COMMON_VARS) $(sort $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS))) $(call layout_run,$*,query,$(SCRIPT)) \
 	  || { tail -20 $(BUILD)/$*/query.log; exit 1; }
 	@cat $(BUILD)/$*/query.log
 

@@ -20,8 +20,20 @@ fast_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib
                               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
                               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
                               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+typical_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 SLOW_LIB_FILES = $(call slow_libs,$(VT_FLAVORS))
 FAST_LIB_FILES = $(call fast_libs,$(VT_FLAVORS))
+TYPICAL_LIB_FILES = $(call typical_libs,$(VT_FLAVORS))
+
+# Stage of a partition that its views for the top are written from
+VIEW_SOURCE := final
+
+# Corners of the stages from the clock tree on; each has its own list of libraries, macros' views included
+CORNERS := slow fast
 
 # SRAM views; both are typical only
 MACRO_NAMES := fakeregfile_128x64 fakeram7_64x28
@@ -34,12 +46,16 @@ MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 # has no scan twin, and the weak xp and x1p cells crowd the pins.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
+# Layout keeps to clock gates without the DC suffix, whose enable setup at the slow corner is twice as long
+DONT_USE_CELLS += ICGx*DC_ASAP7*
 
 TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_R H
 TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L
 TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
-FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-              DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill of every flavor in use, since a row's well implant follows its cells
+FILL_CELLS := $(foreach flavor,R L,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) DECAPx1_ASAP7_75t_$(flavor) \
+                DECAPx2_ASAP7_75t_$(flavor) DECAPx4_ASAP7_75t_$(flavor) DECAPx6_ASAP7_75t_$(flavor) \
+                DECAPx10_ASAP7_75t_$(flavor))
 
 # Routing layers
 MIN_ROUTING_LAYER := M2
@@ -49,3 +65,7 @@ MIN_CLK_ROUTING_LAYER := M4
 # partition edge that faces the die edge
 MIDDLE_CHANNEL := 8.1
 PIN_BAND := 30.0
+
+# Layouts of the cells for the GDS merge; the SRAM views have none, so they stay empty cells
+CELL_GDS := $(foreach flavor,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*

@@ -21,23 +21,53 @@ proc progress { text } {
 }
 
 # Read the technology, cells, macros and libraries
-proc read_views {} {
+# With corners, each corner takes its own list (SLOW_LIB_FILES for slow, and so on), macros' views included.
+proc read_views { { corners "" } } {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) [setting ADDITIONAL_LEFS]] {
     read_lef $lef
   }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if { [llength $corners] > 1 } {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } elseif { [llength $corners] == 1 } {
+    foreach lib [corner_libs $corners] {
+      read_liberty $lib
+    }
+  } else {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
   }
 }
 
+proc corner_libs { corner } {
+  set libs [setting [string toupper $corner]_LIB_FILES]
+  if { $libs eq "" } {
+    error "no libraries for the $corner corner"
+  }
+  return $libs
+}
+
 # Open the database of an earlier stage with its constraints
-proc open_stage { stage } {
-  read_views
+# Behind the tree, the constraints are read with ::clock_tree_built set, so that the port budgets count from the mean
+# clock arrival, and the clocks are propagated.
+proc open_stage { stage { corners "" } } {
+  read_views $corners
   read_db [result $stage.odb]
   read_sdc $::env(SDC_FILE)
+  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer [setting CTS_WIRE_LAYER M5]
   set_dont_use [setting DONT_USE_CELLS]
+  set_routing_layers -signal [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] \
+    -clock [setting MIN_CLK_ROUTING_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
 }
 
 proc save_stage { stage } {
@@ -130,6 +160,39 @@ proc scan_growth {} {
   return $growth
 }
 
+# Move a macro's x so that the M4 pins on its side edge lie midway between two M5 tracks (MACRO_PIN_GRID: pitch and
+# offset of those midpoints). Where an M5 track runs over a pin, the router drops its via right on the pin, and the
+# via's M4 enclosure reaches into the macro, next to the tips of the macro's supply bars.
+proc on_pin_grid { x master orientation } {
+  lassign [setting MACRO_PIN_GRID "0.048 0.036"] pitch offset
+  set centre ""
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set centre [expr { ([um [$box xMin]] + [um [$box xMax]]) / 2.0 }]
+          break
+        }
+        break
+      }
+      break
+    }
+  }
+  if { $centre eq "" } {
+    return $x
+  }
+  if { $orientation in { MY FN } } {
+    set centre [expr { $x + [um [$master getWidth]] - $centre }]
+  } else {
+    set centre [expr { $x + $centre }]
+  }
+  set shift [expr { round(($centre - $offset) / $pitch) * $pitch + $offset - $centre }]
+  if { $shift < 0 } {
+    set shift [expr { $shift + $pitch }]
+  }
+  return [expr { round(($x + $shift) * 1000.0) / 1000.0 }]
+}
+
 # Remove the rows under a box, keeping the pieces on either side
 proc cut_rows_under { llx lly urx ury } {
   set box_llx [dbu $llx]
@@ -166,4 +229,171 @@ proc cut_rows_under { llx lly urx ury } {
 proc soft_blockage { llx lly urx ury } {
   set blockage [odb::dbBlockage_create [block] [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]
   $blockage setSoft
+}
+
+# Clock arrivals
+# The arrival of a rising clock edge at a pin, midway between early and late, at one corner
+proc clock_arrival { pin corner { clock clk } } {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# Clock pins of the registers on a clock, macros and clock gates left out
+proc flop_clock_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [[[block] findInst [get_full_name [$pin instance]]] getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Clock input pins of the macros: { instance pin } pairs
+proc macro_clock_iterms {} {
+  set found {}
+  foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] eq "CLOCK" || [string match *clk [$mterm getName]] } {
+        if { [$iterm getNet] ne "NULL" } {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Mean, least and most of a list of numbers
+proc spread { values } {
+  if { [llength $values] == 0 } {
+    return { 0 0 0 }
+  }
+  set sum [tcl::mathop::+ {*}$values]
+  return [list [expr { $sum / [llength $values] }] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Insertion at the flops and at the macros' clock pins of a clock, at one corner: {flops {mean min max} macros {mean min max}}
+proc insertion { clock corner } {
+  set flops [lmap pin [flop_clock_pins $clock] { clock_arrival [get_full_name $pin] $corner $clock }]
+  set flops [lsearch -all -inline -not $flops {}]
+  set pins [lmap iterm [macro_clock_iterms] { clock_arrival [iterm_name $iterm] $corner $clock }]
+  set pins [lsearch -all -inline -not $pins {}]
+  return [list flops [spread $flops] macros [spread $pins] flop_count [llength $flops] macro_count [llength $pins]]
+}
+
+# Area of the instances that are not in a list of names taken earlier
+proc added_area { before } {
+  set known {}
+  foreach name $before {
+    dict set known $name 1
+  }
+  set area 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if { ![dict exists $known [$inst getName]] } {
+      set area [expr { $area + [area_of [$inst getMaster]] }]
+      incr count
+    }
+  }
+  return [list $count $area]
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] && ![string match TAPCELL* [$master getName]] && [$master getType] ne "CORE_SPACER" } {
+      set area [expr { $area + [area_of $master] }]
+    }
+  }
+  return $area
+}
+
+proc instance_names {} {
+  return [lmap inst [[block] getInsts] { $inst getName }]
+}
+
+# Share of the standard cells that are SLVT, by count
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if { [[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name] } {
+      continue
+    }
+    incr cells
+    if { [string match *_ASAP7_75t_SL $name] } {
+      incr slvt
+    }
+  }
+  return [expr { $cells ? 100.0 * $slvt / $cells : 0.0 }]
+}
+
+# Write the figures of a stage, one "name value" line each, and print them
+proc stage_figures { stage figures } {
+  foreach corner [setting CORNERS slow] {
+    dict set figures setup_wns_$corner [format %.1f [worst_slack -max -scene $corner]]
+    dict set figures setup_tns_$corner [format %.1f [total_negative_slack -max -scene $corner]]
+    dict set figures hold_wns_$corner [format %.1f [worst_slack -min -scene $corner]]
+    dict set figures hold_tns_$corner [format %.1f [total_negative_slack -min -scene $corner]]
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+  set macro_area 0.0
+  foreach inst [macros] {
+    set macro_area [expr { $macro_area + [area_of [$inst getMaster]] }]
+  }
+  set cells [cell_area]
+  dict set figures cell_area_um2 [format %.1f $cells]
+  dict set figures utilization_pct [format %.2f [expr { 100.0 * ($cells + $macro_area) / $core_area }]]
+  dict set figures slvt_pct [format %.2f [slvt_share]]
+  set file [open [report ${stage}_figures.txt] w]
+  dict for { name value } $figures {
+    puts $file "$name $value"
+    progress "$stage $name $value"
+  }
+  close $file
+}
+
+# Insertion figures of a clock at every corner, for stage_figures, and at the first corner the SRAM clock pins that
+# lie in their window before the flops' mean
+proc insertion_figures { clock } {
+  set figures {}
+  set corner [lindex [setting CORNERS slow] 0]
+  set pins [macro_clock_iterms]
+  if { [llength $pins] > 0 && [setting TOP_CLOCK_PLAN 0] != 1 } {
+    lassign [dict get [insertion $clock $corner] flops] mean
+    set early [setting MACRO_CLOCK_EARLY 60]
+    set inside 0
+    foreach iterm $pins {
+      set arrival [clock_arrival [iterm_name $iterm] $corner $clock]
+      if { $arrival ne "" && $arrival >= $mean - $early && $arrival <= $mean } {
+        incr inside
+      }
+    }
+    dict set figures sram_pins_in_window "$inside of [llength $pins]"
+  }
+  foreach corner [setting CORNERS slow] {
+    set found [insertion $clock $corner]
+    foreach kind { flops macros } {
+      lassign [dict get $found $kind] mean least most
+      if { [dict get $found [string trimright $kind s]_count] == 0 } {
+        continue
+      }
+      dict set figures insertion_${kind}_${corner}_ps [format "%.1f %.1f %.1f" $mean $least $most]
+    }
+  }
+  return $figures
 }

@@ -25,7 +25,12 @@ foreach inst [[block] getInsts] {
 }
 progress [format "synthesized cells %.1f um2, %d macros %.1f um2" $cell_area $macro_count $macro_area]
 
-# Size the core at the starting utilization, macros counted; a level script may give its own outline
+# Count the scan flops at their own size, since they replace the plain ones before placement
+set scan_area [scan_growth]
+set cell_area [expr { $cell_area + $scan_area }]
+progress [format "cells after the scan swap %.1f um2 (%.1f um2 more)" $cell_area $scan_area]
+
+# Size the core at the starting utilization, scan flops and macros counted; a level script may give its own outline
 proc level_outline { cell_area macro_area } {
   set utilization [expr { [setting CORE_UTILIZATION 62] / 100.0 }]
   set aspect [setting CORE_ASPECT_RATIO 1.0]

@@ -62,6 +62,7 @@ proc level_floorplan {} {
       set x [expr { $x + $macro_width + $channel }]
       set orientation R0
     }
+    set x [on_pin_grid $x $master $orientation]
     place_macro -macro_name [$inst getName] -location [list $x $row_y($row)] -orientation $orientation
     $inst setPlacementStatus FIRM
     set side [expr { 1 - $side }]

@@ -61,10 +61,22 @@ proc level_floorplan {} {
   set queue [lindex [macros u_issue.u_queue.*] 0]
   set context [lindex [macros u_parse.u_context.*] 0]
   set context_y [snap_down [expr { $core_ury - [um [[$context getMaster] getHeight]] }] $::row_height]
-  place_macro -macro_name [$queue getName] -location [list $core_llx $core_lly] -orientation MY
-  place_macro -macro_name [$context getName] -location [list $core_llx $context_y] -orientation MY
+  set queue_x [on_pin_grid $core_llx [$queue getMaster] MY]
+  set context_x [on_pin_grid $core_llx [$context getMaster] MY]
+  place_macro -macro_name [$queue getName] -location [list $queue_x $core_lly] -orientation MY
+  place_macro -macro_name [$context getName] -location [list $context_x $context_y] -orientation MY
   $queue setPlacementStatus FIRM
   $context setPlacementStatus FIRM
+
+  # Check that each memory's pin edge faces a channel of MACRO_CHANNEL clear of other macros
+  set channel [setting MACRO_CHANNEL 10.0]
+  set core_urx [um [$core xMax]]
+  foreach inst [list $queue $context] {
+    set room [expr { $core_urx - [um [[$inst getBBox] xMax]] }]
+    if { $room < $channel } {
+      error [format "%s has %.2f um east of its pins, less than MACRO_CHANNEL %.2f um" [$inst getName] $room $channel]
+    }
+  }
 
   # Ingress in the middle of the west edge
   set ingress [ports ig_*]

@@ -23,14 +23,12 @@ proc level_outline { cell_area macro_area } {
   set height [snap_up [expr { 2 * $margin + 2 * [setting EDGE_CHANNEL 18.0] + $array_height }] $::row_height]
 
   # The east column holds the top's own cells, scan flops counted, at the starting utilization
-  set growth [scan_growth]
   set utilization [expr { [setting EAST_UTILIZATION 62] / 100.0 }]
-  set east [expr { ($cell_area + $growth) / $utilization / ($height - 2 * $margin) }]
+  set east [expr { $cell_area / $utilization / ($height - 2 * $margin) }]
   set centre [expr { [setting KEEPOUT_SIZE 45.0] + 2 * [setting KEEPOUT_HALO 5.0] }]
   set width [expr { 2 * $margin + [setting WEST_MARGIN 4.0] + $slicer_width + [setting SLICER_CHANNEL 8.0] \
     + 2 * $lane_width + $centre + $east }]
   set width [snap_up $width [expr { 4 * $::site_width }]]
-  progress [format "top cells %.1f um2, %.1f um2 more after the scan swap" $cell_area $growth]
   progress [format "die plan %.3f x %.3f um, aspect %.3f, east column %.2f um" $width $height \
     [expr { $width / $height }] $east]
   set die [list 0 0 $width $height]

@@ -11,6 +11,34 @@ if { [setting MAX_FANOUT] ne "" } {
   set_max_fanout [setting MAX_FANOUT] [current_design]
 }
 
+# Buffer every data port, so that a port drives one cell and the hold repair of a fanned-out input pads that cell's
+# net once, at the port
+buffer_ports -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R]
+
+# Take the buffers off the ports that run straight into a partition, which buffers its own ports, so that those
+# buses cross the margin beside it in straight wires
+set straight {}
+foreach inst [[block] getInsts] {
+  if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [[[$other getInst] getMaster] isBlock] && [$inst getName] ni $straight } {
+        lappend straight [$inst getName]
+      }
+    }
+  }
+}
+if { [llength $straight] > 0 } {
+  remove_buffers {*}$straight
+  progress "[llength $straight] port buffers left out before partition pins"
+}
+
 # Place for timing, with the clock tree still ideal
 set density [setting PLACE_DENSITY 0.65]
 global_placement -timing_driven -routability_driven -density $density -random_seed [setting PLACE_SEED 1]
@@ -53,6 +81,7 @@ report_wns
 report_tns
 
 save_stage place
+write_verilog -remove_cells [setting TAP_CELL_NAME] [result place.v]
 
 # Probe the routing demand of the placement; the routes are not kept
 if { [setting PLACE_ROUTE_PROBE 1] } {

@@ -3,7 +3,11 @@
 # Synthesis
 ralu_lane.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                           $(sort $(wildcard rtl/lane/*.sv))
-ralu_lane.LIB_FILES = $(SLOW_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib
+ralu_lane.MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
+ralu_lane.LIB_FILES = $(SLOW_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
+ralu_lane.SLOW_LIB_FILES = $(SLOW_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
+ralu_lane.FAST_LIB_FILES = $(FAST_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
+ralu_lane.TYPICAL_LIB_FILES = $(TYPICAL_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
 ralu_lane.ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ralu_lane.SYNTH_LEFS = $(ralu_lane.ADDITIONAL_LEFS)
 
@@ -25,3 +29,8 @@ ralu_lane.PDN_M6_PITCH = 4.32
 # Placement
 ralu_lane.PLACE_DENSITY = 0.60
 ralu_lane.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_LANE
+
+# Clock tree
+# Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
+# straight from a port keep the budget's time.
+ralu_lane.CTS_ARGS = -clone_clock_gates

@@ -3,7 +3,11 @@
 # Synthesis
 ralu_slicer.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                             $(sort $(wildcard rtl/slicer/*.sv))
-ralu_slicer.LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIBS)
+ralu_slicer.MACRO_LIB_FILES = $(MACRO_LIBS)
+ralu_slicer.LIB_FILES = $(SLOW_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
+ralu_slicer.SLOW_LIB_FILES = $(SLOW_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
+ralu_slicer.FAST_LIB_FILES = $(FAST_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
+ralu_slicer.TYPICAL_LIB_FILES = $(TYPICAL_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
 ralu_slicer.ADDITIONAL_LEFS = $(MACRO_LEFS)
 ralu_slicer.SYNTH_LEFS = $(ralu_slicer.ADDITIONAL_LEFS)
 
@@ -13,6 +17,8 @@ ralu_slicer.INGRESS_PIN_DENSITY = 12.0
 ralu_slicer.FLOORPLAN_LEVEL_TCL = flow/floorplan_ralu_slicer.tcl
 ralu_slicer.FLOORPLAN_INPUTS = $(BUILD)/ralu_lane/floorplan.json
 ralu_slicer.LANE_OUTLINE = $(BUILD)/ralu_lane/floorplan.json
+# Pin channel east of the memories, whose pins all face the logic
+ralu_slicer.MACRO_CHANNEL = 10.0
 ralu_slicer.MAX_ROUTING_LAYER = M6
 
 # Power grid
@@ -20,4 +26,12 @@ ralu_slicer.PDN_TCL = flow/pdn.tcl
 
 # Placement
 ralu_slicer.PLACE_DENSITY = 0.60
+# Every beat crosses the narrow column to both ends, so global routing takes the tracks with less held back for the
+# detailed router than elsewhere; at 0.25 half of the column overflowed at placement, at 0.1 a tenth of it
+ralu_slicer.ROUTING_LAYER_ADJUSTMENT = 0.10
 ralu_slicer.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_SLICER
+
+# Clock tree
+# Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
+# straight from a port keep the budget's time.
+ralu_slicer.CTS_ARGS = -clone_clock_gates

@@ -5,7 +5,10 @@ ralu_top.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pkg
                          $(sort $(wildcard rtl/lane/*.sv rtl/slicer/*.sv rtl/top/*.sv))
 ralu_top.SYNTH_BLACKBOXES = ralu_lane ralu_slicer
 ralu_top.SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
-ralu_top.LIB_FILES = $(SLOW_LIB_FILES) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
+partition_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
+ralu_top.LIB_FILES = $(SLOW_LIB_FILES) $(call partition_libs,slow)
+ralu_top.SLOW_LIB_FILES = $(SLOW_LIB_FILES) $(call partition_libs,slow)
+ralu_top.FAST_LIB_FILES = $(FAST_LIB_FILES) $(call partition_libs,fast)
 
 # Partition views
 ralu_top.PARTITION_VIEWS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
@@ -32,8 +35,23 @@ ralu_top.PDN_TCL = flow/pdn.tcl
 ralu_top.PDN_UPPER_GRID = 1
 ralu_top.PDN_PINS_LAYER = M9
 ralu_top.PDN_M5_PITCH = 8.64
+# Keep the M5 straps and their via stacks out of the west margin, where the ingress bus crosses to the SLICER on M4
+# and M6 at a dozen wires a micron
+ralu_top.PDN_M5_OFFSET = 4.2
 ralu_top.PDN_BUMP_PITCH = 40.0
 ralu_top.PDN_PAD_SIZE = 16.0
 # The core clock has more scan flops than SCAN_CHAINS_TOP_CORE chains of 2,500 can hold. The chains are stitched
 # over the package's count and the overrun is listed in scan_chains.txt until the package gives more chains.
 ralu_top.SCAN_CHAIN_OVERRUN = report
+
+# Clock tree and routing read both corners of the partition views; the GDS takes in the partitions' own
+ralu_top.PARTITION_FIGURES = $(foreach p,$(PARTITIONS),$(p) $(BUILD)/$(p)/reports/$(call setting,$(p),VIEW_SOURCE)_figures.txt)
+ralu_top.CTS_INPUTS = $(call partition_libs,slow) $(call partition_libs,fast) \
+                      $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/reports/$(call setting,$(p),VIEW_SOURCE)_figures.txt)
+ralu_top.GDS_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+
+# Clock trunk from the north root to the middle channel, with every flop of the hierarchy aimed at one arrival
+ralu_top.TOP_CLOCK_PLAN = 1
+ralu_top.ARRIVAL_TARGET = 480
+# Global routing goes on past overflow, so that the top routes as far as it can
+ralu_top.GRT_ALLOW_CONGESTION = 1

@@ -1,0 +1,64 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/macro_clocks.tcl
+
+# Price clock wires as the M5 they are mostly routed on, not at the platform's clock estimate (open_stage)
+open_stage place [setting CORNERS]
+estimate_parasitics -placement
+
+# Build the tree over the flops and their clock gates, with the SRAM clock gates or the partitions apart
+set top_level [expr { [setting TOP_CLOCK_PLAN 0] == 1 }]
+if { $top_level } {
+  source $::env(FLOW_DIR)/top_clocks.tcl
+  detach_partition_clocks
+} else {
+  detach_sram_gates
+}
+clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW 30] -max_sink_slew [setting CTS_MAX_SINK_SLEW 50] {*}[setting CTS_ARGS]
+report_cts -out_file [report cts_tree.rpt]
+
+# Re-read the constraints now that the tree is built, so that the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if { $top_level } {
+  build_trunk
+} else {
+  attach_sram_gates
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners; the hold cells are counted apart
+set margin [setting HOLD_SLACK_MARGIN 5]
+repair_design
+repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $margin
+lassign [added_area $before_hold] hold_count hold_area
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Judge the tree and the repairs
+set figures [insertion_figures clk]
+dict set figures hold_cells $hold_count
+dict set figures hold_cell_area_um2 [format %.1f $hold_area]
+dict set figures hold_area_pct [format %.2f [expr { 100.0 * $hold_area / [cell_area] }]]
+stage_figures cts $figures
+report_clock_skew > [report cts_skew.rpt]
+report_clock_latency > [report cts_latency.rpt]
+foreach corner [setting CORNERS slow] {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    > [report cts_setup_$corner.rpt]
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    > [report cts_hold_$corner.rpt]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report cts_electrical.rpt]
+report_cell_usage > [report cts_cells.rpt]
+report_design_area
+
+save_stage cts

@@ -14,3 +14,6 @@ synth_run = $(call timed,$(1),synth) \
 # layout_run LEVEL STAGE SCRIPT: laypnr on a stage script, settings from the environment
 layout_run = $(call timed,$(1),$(2)) \
              laypnr -exit -no_splash -threads $(PNR_THREADS) $(3) > $(BUILD)/$(1)/$(2).log 2>&1
+
+# Equivalence targets
+include tools/equiv.mk

@@ -63,13 +63,15 @@ module ralu_slicer_ingress
   assign target = arrived ? {target_q[ENTRIES-2:0], target_q[ENTRIES-1]} : target_q;
 
   // capture beats straight from the port
+  // The gate enable leaves out ig_valid, which arrives late from the port, so the free target entry is also
+  // written while the port is idle. Its valid bit follows the registered transfer alone.
   generate
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
       logic [BEAT_BITS-1:0]      data_q;
       logic [DESC_USED_BITS-1:0] desc_q;
       logic                      last_q;
 
-      assign capture[i] = ig_valid & ready_q & target[i];
+      assign capture[i] = ready_q & target[i];
 
       ralu_clock_gate u_gate (
         .clk(clk),

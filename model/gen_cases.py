@@ -551,8 +551,34 @@ def run_same_row():
             send()
             sent += 1
     case.barrier()
+    _last_packets_of_two_jobs(case)
     case.counters()
     return case
+
+
+# formats of jobs 1 and 2, beats of P and L1, beats of L2; in FP8 one egress beat could mix the two jobs
+INTERLEAVE_VARIANTS = (
+    (FP32, FP32, 2, 8),
+    (E4M3, E5M2, 1, 2),
+)
+
+
+def _last_packets_of_two_jobs(case):
+    """Send P (job 1, not last), L1 (job 1, last) and L2 (job 2, one contributor) back to back. The chunk of job 1
+    just ahead of them holds P on its rows, so L2 has committed and started by the time L1 clears the same-row
+    rule behind P, and L1 must then wait for the rest of L2."""
+    case.window(1, 0)
+    case.window(2, 16)
+    case.idle(8)
+    chunk = 0x0C00
+    for first_format, second_format, beats, other_beats in INTERLEAVE_VARIANTS:
+        sends = case.chunk(1, first_format, SUM, chunk, 2, beats, specials=False)
+        sends += case.chunk(1, first_format, SUM, chunk + 1, 2, beats, specials=False)
+        sends += case.chunk(2, second_format, SUM, chunk + 2, 1, other_beats, specials=False)
+        for send in sends:
+            send()
+        case.barrier()
+        chunk += 3
 
 
 def run_format_change():

@@ -13,6 +13,8 @@ module ralu_tb;
   localparam int EXPECTED_BITS = 1096;
   localparam int EXPECTED_PACKETS = 4096;
   localparam int BEAT_WORD_BITS = 1089;
+  localparam int QUARTERS = 4;
+  localparam int QUARTER_BITS = BEAT_BITS / QUARTERS;
 
   // command kinds
   localparam int KIND_END = 0;
@@ -598,6 +600,53 @@ module ralu_tb;
     end
   endfunction
 
+  // Look up each quarter beat that differs from the packet's own expected beat in every expected packet. A quarter
+  // holds one FP8 row or a part of a wider row, always in the same place, so quarters of two result packets in
+  // one egress packet show that the results interleaved.
+  function automatic void check_row_sources(int own);
+    logic [QUARTER_BITS-1:0] value;
+    int source;
+    int first_source;
+    int second_source;
+    int second_beat;
+    int second_quarter;
+    first_source = -1;
+    second_source = -1;
+    second_beat = 0;
+    second_quarter = 0;
+    for (int index = 0; index < received_count && index < MAX_BEATS; index++) begin
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        value = received[index][quarter*QUARTER_BITS +: QUARTER_BITS];
+        source = -1;
+        if (own >= 0 && index < packet_beats[own]
+            && expected_beats[packet_first[own] + index][quarter*QUARTER_BITS +: QUARTER_BITS] === value) begin
+          source = own;
+        end
+        for (int packet = 0; packet < packet_count && source < 0; packet++) begin
+          for (int beat = 0; beat < packet_beats[packet]; beat++) begin
+            if (expected_beats[packet_first[packet] + beat][quarter*QUARTER_BITS +: QUARTER_BITS] === value) begin
+              source = packet;
+              break;
+            end
+          end
+        end
+        if (source >= 0 && first_source < 0) begin
+          first_source = source;
+        end else if (source >= 0 && source != first_source && second_source < 0) begin
+          second_source = source;
+          second_beat = index;
+          second_quarter = quarter;
+        end
+      end
+    end
+    rows_from_one_packet: assert (second_source < 0)
+      else fail({$sformatf("egress packet of job %0d started %0.3f ns holds rows of two result packets: ",
+                           received[0][1029:1024], received_start),
+                 $sformatf("expected packet %0d (job %0d), and from beat %0d quarter %0d expected packet %0d (job %0d)",
+                           first_source, packet_job[first_source], second_beat, second_quarter, second_source,
+                           packet_job[second_source])});
+  endfunction
+
   // match a received packet to the first pending expected packet of its job
   function automatic void match_packet();
     int job;
@@ -622,6 +671,7 @@ module ralu_tb;
         end
       end
     end
+    check_row_sources(found >= 0 ? found : first_required >= 0 ? first_required : first_pending);
     if (found >= 0) begin
       for (int packet = job_head[job]; packet != found; packet = packet_next[packet]) begin
         if (packet_state[packet] == PENDING) begin

@@ -17,3 +17,12 @@ layout_run = $(call timed,$(1),$(2)) \
 
 # Equivalence targets
 include tools/equiv.mk
+
+# Layout steps that use laypnr's own commands, sourced by flow/common.tcl
+LAYOUT_HOOKS := tools/hooks/layout.tcl
+
+# Flat timing and the clock latency table
+include tools/timing.mk
+
+# Scan shift and four-state simulations of the routed netlists
+include tools/sim.mk

@@ -1,0 +1,35 @@
+# Layout steps in laypnr's own commands
+
+proc placement_options {} {
+  return [list -random_seed [setting PLACE_SEED 1]]
+}
+
+# Bound the skew, which the tree builder would otherwise spend on timing, and let a partition clone its clock gates
+proc clock_tree_options {} {
+  set options [list -max_skew [setting CTS_MAX_SKEW 30] -max_sink_slew [setting CTS_MAX_SINK_SLEW 50]]
+  if { [setting CTS_CLONE_GATES 0] == 1 } {
+    lappend options -clone_clock_gates
+  }
+  return $options
+}
+
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+
+proc check_routed_wires { report_file } {
+  detailed_route -check_only -output_drc $report_file \
+    -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M6]
+  return [detailed_route_num_drvs]
+}
+
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# Repair on the extracted wires, routing each round again and undoing rounds that make things worse
+proc repair_routed { route_args } {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  repair_routed_timing -rounds [setting ROUTED_REPAIR_ROUNDS 3] -setup_margin [setting SETUP_SLACK_MARGIN 0] \
+    -hold_margin 0 -route_args $route_args
+}

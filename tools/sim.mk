@@ -1,0 +1,23 @@
+# Gate-level simulations: scan shift through every chain, and the four-state reset check of the top
+
+SIM_THREADS := 4
+VERIFY_DIR := $(BUILD)/verify
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+# The simulator runs in four states from unknown, with the cells' timing paths and checks left out. The scripts
+# fill in {files} and {top}.
+simulate_command = poppy sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top {top}
+
+# The levels run one at a time, each on SIM_THREADS threads
+.PHONY: scan-shift xprop $(foreach level,$(LEVELS),scan-shift-$(level))
+.NOTPARALLEL: scan-shift
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
+	@mkdir -p $(VERIFY_DIR)/scan
+	@$(PYTHON) scripts/scan_shift.py $* --build $(BUILD) --out $(VERIFY_DIR)/scan/$* --kit $(CELL_MODELS) \
+	  --simulate '$(simulate_command)' 2>&1 | tee $(VERIFY_DIR)/scan/$*.log
+
+xprop:
+	@mkdir -p $(VERIFY_DIR)/xprop
+	@$(PYTHON) scripts/xprop_reset.py --build $(BUILD) --out $(VERIFY_DIR)/xprop --kit $(CELL_MODELS) \
+	  --simulate '$(simulate_command)' --rtl $(ralu_top.VERILOG_FILES) 2>&1 | tee $(VERIFY_DIR)/xprop/xprop.log

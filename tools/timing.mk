@@ -1,0 +1,46 @@
+# Flat timing across the hierarchy and the clock latency table
+
+TIMING_DIR := $(BUILD)/timing
+TIMING_CORNERS := slow fast
+
+# The specification's clock targets over the whole hierarchy, in ps
+CLOCK_INSERTION_LIMIT := 646
+CLOCK_SKEW_LIMIT := 120
+
+# Budgets that the top's tree aimed at, with its own extracted port arrivals beside them
+CLOCK_BUDGET = $(BUILD)/ralu_top/reports/clock_budget_final.tsv
+
+# The top's functional constraints time the whole hierarchy, since the partitions' own add no exception inside
+FLAT_SDC := constraints/ralu_top_func.sdc
+
+# Libraries of each corner, with the SRAMs' typical views
+TIMING_LIBS.slow = $(SLOW_LIB_FILES) $(MACRO_LIBS)
+TIMING_LIBS.fast = $(FAST_LIB_FILES) $(MACRO_LIBS)
+
+timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef) \
+                $(FLAT_SDC) flow/flat_timing.tcl flow/common.tcl
+flat_settings = DESIGN_NAME=ralu_top FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
+                SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' MACRO_NAMES='$(MACRO_NAMES)' \
+                SDC_FILE=$(FLAT_SDC) TOP_FOLDER=$(BUILD)/ralu_top \
+                PARTITION_FOLDERS='$(foreach level,$(PARTITIONS),$(level) $(BUILD)/$(level))' \
+                RESULTS_DIR=$(TIMING_DIR) REPORTS_DIR=$(TIMING_DIR)
+
+.PHONY: flat-timing latency-table
+
+# One layout session a corner, the slow one first and never two at once
+$(TIMING_DIR)/flat_%_summary.txt: $(timing_inputs)
+	@echo "[flat] $* corner"
+	@mkdir -p $(TIMING_DIR)
+	@env $(flat_settings) TIMING_CORNER=$* LIB_FILES='$(TIMING_LIBS.$*)' \
+	  $(call layout_run,timing,flat_$*,flow/flat_timing.tcl) \
+	  || { tail -20 $(TIMING_DIR)/flat_$*.log; exit 1; }
+$(TIMING_DIR)/flat_fast_summary.txt: | $(TIMING_DIR)/flat_slow_summary.txt
+
+timing_summaries = $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/flat_$(corner)_summary.txt)
+
+flat-timing: $(timing_summaries)
+	@$(PYTHON) flow/timing_tables.py slack --folder $(TIMING_DIR) --corners $(TIMING_CORNERS)
+
+latency-table: $(timing_summaries)
+	@$(PYTHON) flow/timing_tables.py latency --folder $(TIMING_DIR) --corners $(TIMING_CORNERS) \
+	  --budget $(CLOCK_BUDGET) --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT)

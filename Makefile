@@ -24,12 +24,12 @@ sdc_file = $(firstword $(wildcard constraints/$(1)_func.sdc) $(BUILD)/flow/$(1)_
 
 # Settings read by every stage
 COMMON_VARS := DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF SITE LIB_FILES ADDITIONAL_LEFS \
-               DONT_USE_CELLS SDC_FILE SDC_READ_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR
+               DONT_USE_CELLS SDC_FILE SDC_READ_DIR RESULTS_DIR REPORTS_DIR FLOW_DIR LAYOUT_HOOKS
 
 # Settings by stage
 SYNTH_VARS := VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES SYNTH_EFFORT SYNTH_THREADS \
               SYNTH_DONT_USE_CELLS SYNTH_LIB_FILES SYNTH_LEFS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN FLOORPLAN_LEVEL_TCL MACRO_CHANNEL \
+FLOORPLAN_VARS := CLOCK_FLAVOR CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN FLOORPLAN_LEVEL_TCL MACRO_CHANNEL \
                   MACRO_GROUP_GAP MACRO_SIDE_MARGIN MACRO_HALO TAP_CELL_NAME TAPCELL_DISTANCE PIN_BAND \
                   IO_PLACER_H IO_PLACER_V SCAN_EXCLUDE MIDDLE_CHANNEL LANE_OUTLINE INGRESS_PIN_DENSITY \
                   EDGE_CHANNEL SLICER_CHANNEL WEST_MARGIN KEEPOUT_SIZE KEEPOUT_HALO EAST_UTILIZATION \
@@ -38,20 +38,21 @@ PDN_VARS := PDN_TCL PDN_UPPER_GRID PDN_PINS_LAYER PDN_M5_WIDTH PDN_M5_PITCH PDN_
             PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH \
             PDN_M8_SPACING PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_BUMP_PITCH PDN_BUMP_OFFSET PDN_PAD_SIZE \
             PDN_V6_CUT_PITCH PDN_V8_CUT_PITCH PARTITION_CELLS PARTITION_HALO
-PLACE_VARS := TAP_CELL_NAME PLACE_DENSITY PORT_BUFFER_CELL PLACE_SEED TNS_END_PERCENT SETUP_SLACK_MARGIN SCAN_PORT_OFFSET SCAN_CHAIN_PLAN \
+PLACE_VARS := TAP_CELL_NAME PLACE_DENSITY PORT_BUFFER_CELL KEEP_PORT_BUFFERS PLACE_SEED TNS_END_PERCENT SETUP_SLACK_MARGIN SCAN_PORT_OFFSET SCAN_CHAIN_PLAN \
               SCAN_CHAIN_LIMIT SCAN_CHAIN_OVERRUN SCAN_BAND_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT MAX_FANOUT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
               PLACE_ROUTE_PROBE ROUTE_PROBE_FANOUT
-CTS_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_ARGS \
+CTS_VARS := KEEP_PORT_BUFFERS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_ARGS CTS_CLONE_GATES \
             MACRO_CLOCK_EARLY MACRO_CLOCK_SETUP_RESERVE MACRO_CLOCK_HOLD_RESERVE MACRO_CLOCK_GUARD \
             MACRO_CLOCK_TOLERANCE MACRO_CLOCK_DELAY_CELL MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE_DRIVE \
             MACRO_CLOCK_TAP_REACH HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
             MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_CLOCK_PLAN ARRIVAL_TARGET PARTITION_FIGURES \
-            PARTITION_CELLS TRUNK_PITCH TRUNK_BUFFER TRUNK_TOLERANCE TRUNK_DELAY_CELL TRUNK_MAX_DELAY_CELLS
+            PARTITION_CELLS TRUNK_PITCH TRUNK_BUFFER TRUNK_TOLERANCE TRUNK_DELAY_CELL TRUNK_MAX_DELAY_CELLS \
+            SCAN_PORT_OFFSET SCAN_CHAIN_PLAN SCAN_CHAIN_LIMIT SCAN_CHAIN_OVERRUN SCAN_BAND_HEIGHT
 GRT_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
             TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
             GRT_ALLOW_CONGESTION
-ROUTE_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+ROUTE_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN \
               MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TIME_LIMIT ROUTED_REPAIR_ROUNDS FILL_CELLS \
               ROUTE_RETRIES ROUTE_RETRY_REACH ROUTE_RETRY_LIMIT
 FINAL_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -97,7 +98,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 
 # Floorplan, scan swap and taps
 $(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $$($(1).FLOORPLAN_INPUTS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v flow/common.tcl $(LAYOUT_HOOKS) flow/floorplan.tcl flow/scan_swap.tcl \
 	  $$(call setting,$(1),FLOORPLAN_LEVEL_TCL) $$(call setting,$(1),SDC_FILE) $$($(1).FLOORPLAN_INPUTS) \
 	  -- $$(call stamped,$(1),$(COMMON_VARS) $(FLOORPLAN_VARS))
 $(BUILD)/$(1)/floorplan.json: $(BUILD)/$(1)/floorplan.odb ;
@@ -109,7 +110,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sig
 
 # Power grid
 $(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan.odb flow/common.tcl $$(call setting,$(1),PDN_TCL) \
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan.odb flow/common.tcl $(LAYOUT_HOOKS) $$(call setting,$(1),PDN_TCL) \
 	  -- $$(call stamped,$(1),$(COMMON_VARS) $(PDN_VARS))
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sig
 	@echo "[$(1)] power grid"
@@ -119,7 +120,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sig
 
 # Placement, scan stitching and repair
 $(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $$($(1).PLACE_INPUTS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl rtl/common/ralu_pkg.sv \
+	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb flow/common.tcl $(LAYOUT_HOOKS) flow/place.tcl flow/scan_stitch.tcl rtl/common/ralu_pkg.sv \
 	  $$(call setting,$(1),SDC_FILE) $$($(1).PLACE_INPUTS) \
 	  -- $$(call stamped,$(1),$(COMMON_VARS) $(PLACE_VARS))
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
@@ -152,7 +153,7 @@ endef
 # One layout stage: LEVEL, STAGE, the stage it starts from, its script, its settings and its other inputs
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3).odb $(6) FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/$(3).odb flow/common.tcl $(4) $$(call setting,$(1),SDC_FILE) $(6) \
+	@$$(STAMP) $$@ $(BUILD)/$(1)/$(3).odb flow/common.tcl $(LAYOUT_HOOKS) $(4) $$(call setting,$(1),SDC_FILE) $(6) \
 	  -- $$(call stamped,$(1),$(COMMON_VARS) $(5))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	@echo "[$(1)] $(2)"
@@ -181,7 +182,7 @@ VIEW_CORNERS := slow typical fast
 define view_rules
 views-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).lef
 $(BUILD)/$(1)/views.sig: $(BUILD)/$(1)/$$(call setting,$(1),VIEW_SOURCE).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/$$(call setting,$(1),VIEW_SOURCE).odb flow/common.tcl flow/views.tcl \
+	@$(STAMP) $$@ $(BUILD)/$(1)/$$(call setting,$(1),VIEW_SOURCE).odb flow/common.tcl $(LAYOUT_HOOKS) flow/views.tcl \
 	  $$(call setting,$(1),SDC_FILE) -- $$(call stamped,$(1),$(COMMON_VARS) $(VIEWS_VARS))
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(1),$(corner))))
@@ -218,3 +219,5 @@ FORCE:
 
 include ci.mk
 include pictures.mk
+include handoff.mk
+include checks.mk

@@ -57,9 +57,9 @@ set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # scan chains
-# Chain 8 follows the eight core chains of the top and is the only one on apb_clk. Every other chain, those of
+# Chain 10 follows the ten core chains of the top and is the only one on apb_clk. Every other chain, those of
 # the partitions included, shifts on clk.
-set apb_chain 8
+set apb_chain 10
 set chains [llength [get_ports scan_in*]]
 set core_scan_in {}
 set core_scan_out {}

@@ -69,3 +69,17 @@ PIN_BAND := 30.0
 # Layouts of the cells for the GDS merge; the SRAM views have none, so they stay empty cells
 CELL_GDS := $(foreach flavor,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
+
+# Clock tree cells, all of one threshold flavor (LVT), so that every branch scales alike between the corners
+CLOCK_FLAVOR := L
+CTS_ARGS := -root_buf BUFx16f_ASAP7_75t_L \
+            -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+MACRO_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_L
+TRUNK_BUFFER := BUFx24_ASAP7_75t_L
+TRUNK_DELAY_CELL := BUFx2_ASAP7_75t_L
+# Layout resizes clock gates within that flavor alone
+DONT_USE_CELLS += ICGx*_ASAP7_75t_R
+
+# Repair setup to a margin, since sign-off's extraction read a few picoseconds worse than the flow's in run 6
+SETUP_SLACK_MARGIN := 10

@@ -70,7 +70,9 @@ proc open_stage { stage { corners "" } } {
     -clock [setting MIN_CLK_ROUTING_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
 }
 
+# Tie the supply pins of cells added since the grid was built
 proc save_stage { stage } {
+  global_connect
   write_db [result $stage.odb]
   write_def [result $stage.def]
   progress "saved $stage"
@@ -387,6 +389,16 @@ proc insertion_figures { clock } {
   }
   foreach corner [setting CORNERS slow] {
     set found [insertion $clock $corner]
+
+    # Record the arrival at the clock port itself, which the constraints' driving cell gives, so that the top can
+    # take the partition's own insertion as the rest
+    if { [setting TOP_CLOCK_PLAN 0] != 1 } {
+      set entry {}
+      foreach iterm [[[[block] findBTerm $clock] getNet] getITerms] {
+        lappend entry [clock_arrival [iterm_name $iterm] $corner $clock]
+      }
+      dict set figures clock_port_${corner}_ps [format %.1f [tcl::mathfunc::min {*}$entry]]
+    }
     foreach kind { flops macros } {
       lassign [dict get $found $kind] mean least most
       if { [dict get $found [string trimright $kind s]_count] == 0 } {
@@ -396,4 +408,122 @@ proc insertion_figures { clock } {
     }
   }
   return $figures
+}
+
+# Steps that the layout tool may do its own way
+# Each default here is plain OpenROAD. A tool's hook file, named by LAYOUT_HOOKS, may define them again.
+proc placement_options {} {
+  return {}
+}
+
+proc clock_tree_options {} {
+  return {}
+}
+
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# Count the markers in a router report
+proc router_violations { report_file } {
+  set file [open $report_file]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Check the routed wires again on the saved database, writing the markers; returns their count
+proc check_routed_wires { report_file } {
+  return [router_violations [report route_drc.rpt]]
+}
+
+proc wiring_faults {} {
+  error "no wiring check without the layout tool's hook"
+}
+
+proc repair_routed { route_args } {
+  repair_timing -setup
+  repair_timing -hold
+  detailed_route {*}$route_args
+}
+
+if { [setting LAYOUT_HOOKS] ne "" } {
+  source [setting LAYOUT_HOOKS]
+}
+
+# Give every data port a buffer of its own, since chip integration and sign-off expect a buffer at each port, and
+# where KEEP_PORT_BUFFERS is set keep it through repair, which at the top took most of them away in run 4. A kept
+# buffer can't be resized, which cost a partition's output ports 20 ps in run 7. Ports that placement or scan stitching left bare get one here. A port that runs straight
+# into a partition is left as it is.
+# Scan ports are kept only once the chains are final (keep_scan), since stitching again takes their buffers apart.
+# A pattern limits the ports, as after the second stitch, where only the scan ports have changed.
+proc buffer_every_port { { keep_scan 1 } { pattern * } } {
+  set added 0
+  set kept 0
+  foreach bterm [[block] getBTerms] {
+    if { ![string match $pattern [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND CLOCK } || [$bterm getName] in { clk apb_clk } } {
+      continue
+    }
+    set others [$net getITerms]
+    set partition 0
+    foreach iterm $others {
+      if { [[[$iterm getInst] getMaster] getName] in [setting PARTITION_CELLS "ralu_lane ralu_slicer"] } {
+        set partition 1
+      }
+    }
+    if { $partition } {
+      continue
+    }
+    set bare [expr { [llength $others] != 1 }]
+    foreach iterm $others {
+      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set bare 1
+      }
+    }
+    if { $bare } {
+      set name [string map {[ _ ] _} [$bterm getName]]
+      set buffer [insert_buffer -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R] -net [$net getName] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port_net]
+      incr added
+    }
+    set net [$bterm getNet]
+    if { !$keep_scan && [string match scan_* [$bterm getName]] } {
+      continue
+    }
+    if { [setting KEEP_PORT_BUFFERS 0] != 1 } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr kept
+    }
+  }
+  progress "$added bare ports buffered, $kept port buffers kept through repair"
+}
+
+# Repair the slew and load of the scan enable, which the functional constraints hold at a constant and so keep
+# out of repair, without timing it at the functional clock
+proc repair_scan_enable {} {
+  set port [get_ports -quiet scan_en]
+  if { [llength $port] == 0 } {
+    return
+  }
+  unset_case_analysis $port
+  set_false_path -from $port
+  repair_design
+  unset_path_exceptions -from $port
+  set_case_analysis [expr { [setting SCAN_MODE 0] }] $port
+}
+
+# Repair hold with the kit's delay cells allowed, which give about 1.7 times the delay of a buffer of the same
+# area; the weak cells stay barred elsewhere
+proc repair_hold { margin } {
+  set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_*"]]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
 }

@@ -15,8 +15,14 @@ if { $top_level } {
 } else {
   detach_sram_gates
 }
-clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW 30] -max_sink_slew [setting CTS_MAX_SINK_SLEW 50] {*}[setting CTS_ARGS]
+clock_tree_synthesis {*}[clock_tree_options] {*}[setting CTS_ARGS]
 report_cts -out_file [report cts_tree.rpt]
+
+# Stitch the chains again, now by leaf clock net
+# A shift link between two leaves sees their skew and on-chip variation, and the hold repair pads nearly every one.
+set scan_stitch_order leaf
+source $::env(FLOW_DIR)/scan_stitch.tcl
+buffer_every_port 1 scan_*
 
 # Re-read the constraints now that the tree is built, so that the port budgets count from the mean clock arrival
 set ::clock_tree_built 1
@@ -37,7 +43,7 @@ set margin [setting HOLD_SLACK_MARGIN 5]
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 set before_hold [instance_names]
-repair_timing -hold -hold_margin $margin
+repair_hold $margin
 lassign [added_area $before_hold] hold_count hold_area
 detailed_placement
 check_placement

@@ -6,12 +6,11 @@ set ::clock_tree_built 1
 open_stage route [setting CORNERS]
 
 # Check the wires and count what the router left
-set violations [detailed_route -check_only -output_drc [report final_drc.rpt] \
-  -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M6]]
-set wiring [check_wiring]
+set violations [check_routed_wires [report final_drc.rpt]]
+set wiring [wiring_faults]
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing
 write_spef [result final.spef]
 
 # Judge the routed level
@@ -26,7 +25,7 @@ foreach inst [[block] getInsts] {
 }
 dict set figures hold_cells $hold_count
 dict set figures hold_area_pct [format %.2f [expr { 100.0 * $hold_area / [cell_area] }]]
-dict set figures router_violations [detailed_route_num_drvs]
+dict set figures router_violations $violations
 dict set figures wiring_faults $wiring
 report_wire_length -detailed_route -summary
 set total 0

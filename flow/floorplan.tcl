@@ -67,6 +67,19 @@ tapcell -distance [setting TAPCELL_DISTANCE 25] \
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# Put every clock gate on the clock tree's threshold flavor, so that all branches of the tree scale alike from the
+# slow to the fast corner and port budgets that count from the mean arrival hold at both
+set flavor [setting CLOCK_FLAVOR L]
+set gates 0
+foreach inst [[block] getInsts] {
+  if { [regexp {^(ICGx[0-9p]+(DC)?)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size - current]
+       && $current ne $flavor } {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+    incr gates
+  }
+}
+progress "$gates clock gates moved to the $flavor flavor"
+
 # Record the outline and its starting utilization
 lassign $core core_llx core_lly core_urx core_ury
 set core_area [expr { ($core_urx - $core_llx) * ($core_ury - $core_lly) }]

@@ -62,7 +62,12 @@ proc level_floorplan {} {
       set x [expr { $x + $macro_width + $channel }]
       set orientation R0
     }
-    set x [on_pin_grid $x $master $orientation]
+    # Snap the west file of a pair westwards and the east one eastwards, so that no channel comes out narrower
+    set snapped [on_pin_grid $x $master $orientation]
+    if { $orientation eq "MY" && $snapped > $x } {
+      set snapped [expr { $snapped - [lindex [setting MACRO_PIN_GRID "0.048 0.036"] 0] }]
+    }
+    set x $snapped
     place_macro -macro_name [$inst getName] -location [list $x $row_y($row)] -orientation $orientation
     $inst setPlacementStatus FIRM
     set side [expr { 1 - $side }]

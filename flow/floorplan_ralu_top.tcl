@@ -140,7 +140,7 @@ proc level_floorplan {} {
   }
 
   # Clock root at the middle of the north edge, APB and the other control ports beside it, egress on the east edge
-  set north_middle [snap [expr { ($lane0_urx + $lane1_llx) / 2 }] 0.048]
+  set north_middle [snap [um [expr { ([$die xMin] + [$die xMax]) / 2 }]] 0.048]
   place_pin -pin_name clk -layer M5 -location [list $north_middle [um [$die yMax]]] -force_to_die_boundary
   set control [concat [ports apb_*] [ports rst_n] [ports scan_*]]
   set_io_pin_constraint -pin_names $control -region top:[expr { $lane0_urx - 40 }]-[expr { $lane1_llx + 40 }]

@@ -15,10 +15,11 @@ progress "before repair: setup [format %.1f [worst_slack -max]] ps, hold [format
 
 # Repair on the routed estimates, and route the changed nets again
 global_route -start_incremental
+repair_scan_enable
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 set before_hold [instance_names]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN 5]
+repair_hold [setting HOLD_SLACK_MARGIN 5]
 lassign [added_area $before_hold] hold_count hold_area
 detailed_placement
 check_placement

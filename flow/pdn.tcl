@@ -28,10 +28,11 @@ if { !$upper } {
   add_pdn_connect -grid core -layers {M5 M6}
 }
 
-# Top only: M7, M8 and M9 over the whole die, with the M9 straps under the bumps
+# Top only: M7 over the core, M8 and M9 over the whole die, with the M9 straps under the bumps
+# The M7 straps end at the core, since the north edge has signal pins on M7.
 if { $upper } {
   add_pdn_stripe -grid core -layer M7 -width [setting PDN_M7_WIDTH 0.544] -spacing [setting PDN_M7_SPACING 0.5] \
-    -pitch [setting PDN_M7_PITCH 10.8] -offset [setting PDN_M7_OFFSET 2.0] -extend_to_boundary
+    -pitch [setting PDN_M7_PITCH 10.8] -offset [setting PDN_M7_OFFSET 2.0]
   add_pdn_stripe -grid core -layer M8 -width [setting PDN_M8_WIDTH 1.6] -spacing [setting PDN_M8_SPACING 3.4] \
     -pitch [setting PDN_M8_PITCH 10.0] -offset [setting PDN_M8_OFFSET 2.0] -extend_to_boundary
 

@@ -16,7 +16,7 @@ if { [setting MAX_FANOUT] ne "" } {
 buffer_ports -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R]
 
 # Take the buffers off the ports that run straight into a partition, which buffers its own ports, so that those
-# buses cross the margin beside it in straight wires
+# buses cross the narrow margin beside it in straight wires. Buffered there, run 5 placed them far from both ends.
 set straight {}
 foreach inst [[block] getInsts] {
   if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] } {
@@ -28,7 +28,8 @@ foreach inst [[block] getInsts] {
       continue
     }
     foreach other [$net getITerms] {
-      if { [[[$other getInst] getMaster] isBlock] && [$inst getName] ni $straight } {
+      set master [[[$other getInst] getMaster] getName]
+      if { $master in [setting PARTITION_CELLS "ralu_lane ralu_slicer"] && [$inst getName] ni $straight } {
         lappend straight [$inst getName]
       }
     }
@@ -41,11 +42,12 @@ if { [llength $straight] > 0 } {
 
 # Place for timing, with the clock tree still ideal
 set density [setting PLACE_DENSITY 0.65]
-global_placement -timing_driven -routability_driven -density $density -random_seed [setting PLACE_SEED 1]
+global_placement -timing_driven -routability_driven -density $density {*}[placement_options]
 progress "global placement done"
 
 # Stitch the scan chains by location, then let placement follow the new nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
+buffer_every_port 0
 global_placement -incremental -timing_driven -routability_driven -density $density
 
 # Repair slew, load and fanout, buffer scan_en, then legalize

@@ -27,10 +27,13 @@ ralu_lane.PDN_M5_PITCH = 4.32
 ralu_lane.PDN_M6_PITCH = 4.32
 
 # Placement
+# Keep the port buffers through repair: without, the SRAM pin wires came out differently in run 8 and left six
+# router markers at a register file's pins, which run 7 with kept buffers did not have
+ralu_lane.KEEP_PORT_BUFFERS = 1
 ralu_lane.PLACE_DENSITY = 0.60
 ralu_lane.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_LANE
 
 # Clock tree
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
 # straight from a port keep the budget's time.
-ralu_lane.CTS_ARGS = -clone_clock_gates
+ralu_lane.CTS_CLONE_GATES = 1

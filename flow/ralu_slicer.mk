@@ -34,4 +34,4 @@ ralu_slicer.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_SLICER
 # Clock tree
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
 # straight from a port keep the budget's time.
-ralu_slicer.CTS_ARGS = -clone_clock_gates
+ralu_slicer.CTS_CLONE_GATES = 1

@@ -26,6 +26,8 @@ ralu_top.EAST_UTILIZATION = 62
 ralu_top.MAX_ROUTING_LAYER = M7
 
 # Placement
+# Keep the port buffers through repair, which at the top replaced or removed most of them
+ralu_top.KEEP_PORT_BUFFERS = 1
 ralu_top.PLACE_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
 ralu_top.PLACE_DENSITY = 0.72
 ralu_top.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_TOP_CORE apb_clk SCAN_CHAINS_TOP_APB
@@ -39,6 +41,10 @@ ralu_top.PDN_M5_PITCH = 8.64
 # and M6 at a dozen wires a micron
 ralu_top.PDN_M5_OFFSET = 4.2
 ralu_top.PDN_BUMP_PITCH = 40.0
+# The LANEs draw their current through the M7 straps that cross them: run 4 read a VSS drop of 2.23% at LANE0 with
+# straps of 0.544 um every 10.8 um, so they are wider and closer here
+ralu_top.PDN_M7_WIDTH = 0.8
+ralu_top.PDN_M7_PITCH = 7.2
 ralu_top.PDN_PAD_SIZE = 16.0
 # The core clock has more scan flops than SCAN_CHAINS_TOP_CORE chains of 2,500 can hold. The chains are stitched
 # over the package's count and the overrun is listed in scan_chains.txt until the package gives more chains.

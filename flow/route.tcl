@@ -5,7 +5,6 @@ source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 open_stage grt [setting CORNERS]
 read_guides [result grt.guide]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Route on the tracks
 set route_args [list -droute_end_iter [setting DETAILED_ROUTE_ITERATIONS 64] \
@@ -63,11 +62,11 @@ for { set round 1 } { $round <= [setting ROUTE_RETRIES 3] && [detailed_route_num
 }
 
 # Repair what the extracted wires miss, routing each round again, once the route is nearly clean
-extract_parasitics -for_timing
+extract_for_timing
 set worst [expr { min([worst_slack -max], [worst_slack -min]) }]
 progress [format "extracted: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 if { $worst < 0 && [detailed_route_num_drvs] <= $retry_limit } {
-  repair_routed_timing -rounds [setting ROUTED_REPAIR_ROUNDS 3] -hold_margin 0 -route_args $route_args
+  repair_routed $route_args
   progress "router violations after repair: [detailed_route_num_drvs]"
 }
 

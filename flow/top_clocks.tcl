@@ -43,7 +43,7 @@ proc clock_chain { name from x0 y0 x1 y1 } {
     set y [expr { $y0 + ($y1 - $y0) * $share }]
     set buffer [top_buffer ${name}_$step $master $x $y]
     [$buffer findITerm A] connect $net
-    set net [clock_net ${name}_$step]
+    set net [clock_net ${name}_${step}_out]
     [$buffer findITerm Y] connect $net
   }
   return $net
@@ -97,10 +97,11 @@ proc partition_insertion { master } {
     set handle [open $file]
     set text [read $handle]
     close $handle
-    if { ![regexp {insertion_flops_slow_ps ([0-9.]+)} $text -> mean] } {
-      error "$file gives no insertion of $master"
+    if { ![regexp {insertion_flops_slow_ps ([0-9.]+)} $text -> mean]
+         || ![regexp {clock_port_slow_ps ([0-9.]+)} $text -> port] } {
+      error "$file gives no insertion of $master from its clock port"
     }
-    return $mean
+    return [expr { $mean - $port }]
   }
   error "PARTITION_FIGURES names no figures of $master"
 }

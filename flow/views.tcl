@@ -34,7 +34,7 @@ if { $source ne "place" } {
 }
 switch $source {
   final {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    extract_for_timing
     set wires "extracted wires"
   }
   grt {

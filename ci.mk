@@ -20,3 +20,8 @@ check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check_rule,$(level))))
+
+# Whole sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff:
+	@scripts/run_signoff.sh

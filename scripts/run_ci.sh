@@ -34,30 +34,55 @@ signoff_step() {
 }
 
 LEVELS="ralu_lane ralu_slicer ralu_top"
-BENCH_CHECKS="${CI_BENCH_CHECKS:-lock,design,bench,mutants}"
+BENCH_CHECKS="${CI_BENCH_CHECKS:-lock,design,bench,mutants,coverage}"
 
-# lock, bench and mutants at every level
+# Start the flow at full size through detailed routing at every level, beside the benches
+echo "ci: flow started"
+flow_start=$SECONDS
+make "${CI_FLOW_TARGET:-route}" views > build/ci/flow.log 2>&1 &
+flow_pid=$!
+
+# lock, bench, mutants and coverage at every level
 for level in $LEVELS; do
   signoff_step "$level.bench" run "signoff/$level.toml" --only "$BENCH_CHECKS" --out "build/ci/$level.bench"
 done
 
-# flow at full size
-step flow make "${CI_FLOW_TARGET:-place}"
+# Count the flow once it has ended
+if wait "$flow_pid"; then
+  passed=$((passed + 1))
+  echo "ci: PASS flow ($((SECONDS - flow_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("flow")
+  echo "ci: FAIL flow ($((SECONDS - flow_start)) s), last lines of build/ci/flow.log:"
+  tail -25 build/ci/flow.log | sed 's/^/    /'
+fi
+grep -E "^\[ralu_|^ralu_.* (setup|hold) WNS|router violations" build/ci/flow.log | tail -40 || true
 
-# constraints and taps on each placed level; the top's early run needs partition views at the typical and fast
-# corners, which the flow does not write yet, so it is not run
-echo "ci: not run: ralu_top.early (no typical and fast partition views yet)"
-for level in ralu_lane ralu_slicer; do
+# constraints and taps on each placed level, the top with its partitions' views
+for level in $LEVELS; do
   signoff_step "$level.early" run "signoff/$level.toml" --early "build/$level/place.def" --out "build/ci/$level.early"
 done
 
-# floorplan and scan targets
+# floorplan and scan targets on the placed levels
 for level in $LEVELS; do
   step "$level.floorplan" make "check-floorplan-$level"
 done
 
-# The equivalence check of each level's last netlist is not part of CI yet: the flow has no equivalence target.
-echo "ci: not run: equivalence of the last netlists with the RTL (no flow target yet)"
+# router violations, wiring and slack of each routed level
+for level in $LEVELS; do
+  step "$level.route" python3 scripts/check_route.py "$level" --figures "build/$level/reports/final_figures.txt"
+done
+
+# hold buffers, SLVT, keep-out, channels and chains of each routed level
+for level in $LEVELS; do
+  step "$level.layout" make "check-layout-$level"
+done
+
+# equivalence of each level's routed netlist with its RTL
+for level in $LEVELS; do
+  step "$level.equiv" make "equiv-$level"
+done
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -2,10 +2,14 @@
 include = "signoff/ralu_lane.limits.toml"
 design = "designs/ralu_lane.json"
 
+# Build folder of the layouts under judgement (signoff run -D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ralu_lane/synth.v"
-def = "build/ralu_lane/final.def"
-gds = "build/ralu_lane/final.gds"
+synth = "$build/ralu_lane/synth.v"
+def = "$build/ralu_lane/final.def"
+gds = "$build/ralu_lane/final.gds"
 
 [[mode]]
 name = "func"

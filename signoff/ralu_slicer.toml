@@ -2,10 +2,14 @@
 include = "signoff/ralu_slicer.limits.toml"
 design = "designs/ralu_slicer.json"
 
+# Build folder of the layouts under judgement (signoff run -D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ralu_slicer/synth.v"
-def = "build/ralu_slicer/final.def"
-gds = "build/ralu_slicer/final.gds"
+synth = "$build/ralu_slicer/synth.v"
+def = "$build/ralu_slicer/final.def"
+gds = "$build/ralu_slicer/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@
 include = "signoff/ralu_top.limits.toml"
 design = "designs/ralu_top.json"
 
+# Build folder of the layouts under judgement (signoff run -D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ralu_top/synth.v"
-def = "build/ralu_top/final.def"
-gds = "build/ralu_top/final.gds"
+synth = "$build/ralu_top/synth.v"
+def = "$build/ralu_top/final.def"
+gds = "$build/ralu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -56,15 +60,15 @@ load_ff = 4.0
 # Hardened partitions, placed from their own runs
 [[macro]]
 name = "ralu_slicer"
-lef = "build/ralu_slicer/views/ralu_slicer.lef"
-gds = "build/ralu_slicer/final.gds"
-lib = { slow = "build/ralu_slicer/views/ralu_slicer_slow.lib", typical = "build/ralu_slicer/views/ralu_slicer_typical.lib", fast = "build/ralu_slicer/views/ralu_slicer_fast.lib" }
+lef = "$build/ralu_slicer/views/ralu_slicer.lef"
+gds = "$build/ralu_slicer/final.gds"
+lib = { slow = "$build/ralu_slicer/views/ralu_slicer_slow.lib", typical = "$build/ralu_slicer/views/ralu_slicer_typical.lib", fast = "$build/ralu_slicer/views/ralu_slicer_fast.lib" }
 
 [[macro]]
 name = "ralu_lane"
-lef = "build/ralu_lane/views/ralu_lane.lef"
-gds = "build/ralu_lane/final.gds"
-lib = { slow = "build/ralu_lane/views/ralu_lane_slow.lib", typical = "build/ralu_lane/views/ralu_lane_typical.lib", fast = "build/ralu_lane/views/ralu_lane_fast.lib" }
+lef = "$build/ralu_lane/views/ralu_lane.lef"
+gds = "$build/ralu_lane/final.gds"
+lib = { slow = "$build/ralu_lane/views/ralu_lane_slow.lib", typical = "$build/ralu_lane/views/ralu_lane_typical.lib", fast = "$build/ralu_lane/views/ralu_lane_fast.lib" }
 
 # SRAMs inside the partitions, with the project's simulation models
 [[macro]]

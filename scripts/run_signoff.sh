@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Whole sign-off of every level
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_logs
+failures=()
+
+# Run one step and keep its log
+step() {
+  local name="$1"
+  shift
+  local log="build/signoff_logs/$name.log"
+  echo "signoff: $name"
+  if "$@" > "$log" 2>&1; then
+    echo "signoff: PASS $name"
+  else
+    failures+=("$name")
+    echo "signoff: FAIL $name, last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Pass a sign-off run only on SIGNOFF PASS
+signoff_step() {
+  local name="$1"
+  shift
+  step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"' _ "$@"
+}
+
+# Rebuild every level to GDS with its views and hand-off files
+step flow make route views handoff
+
+# The sign-off command on each level, partitions first, one at a time
+for level in ralu_lane ralu_slicer ralu_top; do
+  signoff_step "$level" run "signoff/$level.toml"
+done
+
+# The project's own checks of the targets that the command does not measure
+step floorplan make check-floorplan-ralu_lane check-floorplan-ralu_slicer check-floorplan-ralu_top
+step layout make check-layout
+step flat-timing make flat-timing
+step latency-table make latency-table
+step scan-shift make scan-shift
+step xprop make xprop
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+[ "${#failures[@]}" -eq 0 ]

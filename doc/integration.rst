@@ -6,58 +6,48 @@ group of eight ports. The block contains one SLICER partition and four LANE part
 and the top level, which holds the result path, the APB registers and the clock root. Its ports, registers and
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
-The block is not signed off. Every level has been synthesized and placed, but no level has a clock tree, a
-routed layout, extracted parasitics or a GDS yet (see Open items). The figures below come from run 2 of the runs
-table in ``runs/runs.rst``, the latest placement of every level, and later runs will move them.
+The block is not signed off (see Open items). Every level is routed to GDS with extracted parasitics and has had
+a whole sign-off run. Outline, pin and keep-out figures below come from run 2 of the runs table in
+``runs/runs.rst``, whose floorplan later runs keep. Clock, timing and power figures come from the last run in that
+table.
 
 Hand-off views
 --------------
 
-Every view is built under ``build/LEVEL/`` by ``make`` from a clean checkout, and none is committed. The table
-gives each view that you need, the target that builds it and whether it exists yet.
+Every view is built by ``make`` from a clean checkout, and none is committed. ``make handoff`` copies the views
+of every level into ``build/handoff/LEVEL/``. The table gives each view and where the flow writes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 22 26
+   :widths: 16 44 40
 
    * - View
-     - File
-     - Target
-     - State
-   * - SDC
-     - ``constraints/LEVEL_func.sdc`` and ``constraints/LEVEL_shift.sdc``
-     - none (committed)
-     - Exists for every level and both modes
-   * - Netlist
-     - ``build/LEVEL/synth.v``
-     - ``make synth-LEVEL``
-     - Synthesized netlist only, before the scan swap. No final netlist yet.
-   * - Placed layout
-     - ``build/LEVEL/place.def``, with the chain list in ``build/LEVEL/scan_chains.txt``
-     - ``make place-LEVEL``
-     - Exists for every level, without a clock tree
-   * - LEF
-     - ``build/LEVEL/views/LEVEL.lef``
-     - ``make views-LEVEL``
-     - Exists for the two partitions, from placement. No LEF of ``ralu_top`` yet.
-   * - Liberty
-     - ``build/LEVEL/views/LEVEL_slow.lib``
-     - ``make views-LEVEL``
-     - Slow corner only, for the two partitions, from placement with estimated parasitics. No fast or typical
-       corner and no Liberty of ``ralu_top`` yet.
-   * - SPEF
-     - none
-     - none
-     - Not built. It needs routing and extraction.
+     - File in ``build/handoff/LEVEL/``
+     - Written by
    * - GDS
-     - none
-     - none
-     - Not built. It needs routing and the GDS merge.
+     - ``LEVEL.gds``
+     - the GDS merge of the routed level (``make route-LEVEL``), the top with its partitions' layouts
+   * - LEF
+     - ``LEVEL.lef``
+     - the abstract of the routed level (``make views-LEVEL``)
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models of the routed level with extracted wires, one session a corner, from constraints without
+       ``set_driving_cell``
+   * - Netlist
+     - ``LEVEL.v``
+     - the routed level without fill and taps
+   * - SPEF
+     - ``LEVEL.spef``
+     - extraction of the routed level with the kit's rules, which hold one RC model for every corner
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - committed under ``constraints/``
 
-``make place`` builds every level through placement, and ``make views`` the partitions' LEF and Liberty, which
-the top reads. The LEF and Liberty of ``ralu_top`` itself, its GDS and its SPEF will be added with the routed flow.
-Until then, every timing figure of the block rests on ideal clocks, and every figure that involves the SRAMs rests
-on their typical-only views and is an estimate.
+The clock report of the top is ``build/ralu_top/reports/clock_budget_final.tsv`` (the port latency budgeted for
+each partition instance beside its extracted arrival) and the latency table of ``make latency-table``
+(``build/timing/latency_table.rst``). Every figure that involves the SRAMs rests on their typical-only views and is
+an estimate.
 
 Outline and pins
 ----------------
@@ -97,11 +87,9 @@ block routes its signals on M1 to M7 and uses M8 and M9 for its power grid alone
 Clock
 -----
 
-One clock tree in the top will drive the four LANE clock ports, the SLICER's clock port and the top's own flops
-from the ``clk`` pin. The switch's spine must deliver the core clock at that pin. In run 2 the pin is at the middle
-of the centre column, which the wide east column puts 13.0 um west of the middle of the north edge (187.812 um).
-The requirements place the root at the middle of the north edge, so either the spine's tap follows the pin or the
-pin moves to the middle in a later run. This is an open item.
+One clock tree in the top drives the four LANE clock ports, the SLICER's clock port and the top's own flops
+from the ``clk`` pin. The switch's spine must deliver the core clock at that pin, which is on M5 at the middle of
+the north edge (x = 187.8 um on the die of run 2).
 
 Every flop of the hierarchy aims at one arrival target, and each partition instance's port latency is budgeted as
 that target less the partition's mean internal insertion, as the specification derives in section Clock
@@ -277,20 +265,14 @@ stays in one level and one clock domain. The index map is in the interface docum
      - 1,083 or 1,084
 
 A full load takes 2,313 shift cycles, 23.1 us at 100 MHz. ``scan_en`` must be 0 in functional operation. The
-chains are stitched after placement, so their order is only in ``build/LEVEL/scan_chains.txt`` and may change
-with every run. No scan shift simulation of the stitched chains has been run yet.
+chains are stitched by location after placement and again by leaf clock net after the clock tree, so their order
+is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make scan-shift`` shifts a pattern
+through every chain of every level, the top flat with its partitions, and checks it at ``scan_out``. In run 8 every
+chain shifts correctly end to end, but the listing of the top's own chains does not give the routed netlist's flop
+order, so for those chains take the order from the netlist until that is mended (``signoff/pending``).
 
 Open items
 ----------
 
-These parts of the hand-off are not built or not checked yet:
-
-- Clock trees, and with them every figure of insertion, skew, hold and the latency table.
-- Routing, extraction and SPEF, at every level.
-- GDS of the partitions and of the top, and DRC and LVS.
-- The LEF and Liberty of ``ralu_top``, and the fast and typical Liberty of the partitions.
-- The final netlists, the equivalence check of the routed netlists and gate-level simulation.
-- The power and static IR-drop runs.
-- The scan shift simulation through every chain.
-- Sign-off of every level and of the flat assembly.
-- The position of the clock root, 13.0 um west of the middle of the north edge (see Clock).
+What still fails sign-off is listed in ``signoff/pending`` with its figure and cause, and the run records give the
+report lines. The block is not signed off.

@@ -172,7 +172,7 @@ proc build_trunk {} {
       set tap_net [[lindex $loads 0] getNet]
       lassign [[[lindex $loads 0] getInst] getLocation] x y
       set cell [top_buffer clock_root_delay_$delays [setting TRUNK_DELAY_CELL BUFx2_ASAP7_75t_R] [um $x] [um $y]]
-      set new_net [clock_net clock_root_delay_$delays]
+      set new_net [clock_net clock_root_delay_${delays}_out]
       [$cell findITerm A] connect $tap_net
       [$cell findITerm Y] connect $new_net
       foreach iterm $loads {

@@ -40,7 +40,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again by leaf clock net after the clock tree"
 
 # Reserved descriptor bits: ignored on ingress and zero on the egress sideband
 [[allow]]

@@ -83,7 +83,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are swapped in after the floorplan and stitched after global placement, in every level"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again by leaf clock net after the clock tree, in every level"
 
 [[crossing]]
 scheme = "reset"

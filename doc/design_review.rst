@@ -145,16 +145,18 @@ that came up with the RTL, the testbench and the first flow runs, with the chang
        no room for hold buffers.
      - minor, not shown
      - Each macro faces a pin-access channel sized for its pins and hold buffers.
-     - Placement of the LANE, run 2, with a 10 um channel shared by each pair of register files. Global route of
-       the LANE without overflow at the macro pins, planned.
+     - Placement of the LANE, run 2, with a 10 um channel shared by each pair of register files. The LANE
+       routes with no router violation from run 3 on.
    * - S1
      - Two last packets issued their rows alternately, and rows of two egress packets arrived interleaved at the
        result buffer and were packed into each other's beats.
      - serious
      - A last packet issues only while no other last packet has issued some but not all of its rows. Last
        packets therefore never interleave.
-     - ``+test=workload``, ``+test=jobs64`` and ``+test=backpressure`` (many last packets of different jobs
-       side by side)
+     - ``+test=same_row`` drives the case exactly (P, L1 and L2 back to back, in FP32 and in FP8), and a bench
+       assertion fails on any egress packet whose rows come from two packets. With the rule taken out of a copy
+       of the RTL the run fails. ``+test=workload``, ``+test=jobs64`` and ``+test=backpressure`` also send
+       many last packets of different jobs side by side.
    * - S2
      - A packet that passed its window check at the first beat, with the abort arriving before its last beat,
        committed and reopened the aborted chunk.
@@ -166,7 +168,9 @@ that came up with the RTL, the testbench and the first flow runs, with the chang
        left out of the top's share.
      - serious
      - The top's analysis charges each partition instance with its own workload power, its SRAMs included.
-     - Static IR-drop run of the top after the first full pass, planned
+     - The top's whole sign-off run (run 4) charged each LANE with the 43.9 mW and the SLICER with the 13.9 mW
+       of its own run, at its supply pins, and read 2.23% on VSS, over the top's 2.0%. The top's M7 straps
+       were widened from that run (run 5 on).
    * - S4
      - Only 5 of the 16 chunk bits were stored, so a packet of chunk c+32 matched open chunk c and was summed
        into it.
@@ -180,7 +184,8 @@ that came up with the RTL, the testbench and the first flow runs, with the chang
      - Top port delays count from the mean clock arrival at the top's port registers. The constraints and the
        interface description (section Partition ports) state it.
      - The top's constraints (``constraints/ralu_top_func.sdc``) count the port delays from the mean arrival.
-       Timing sign-off of the top (port budgets and skew at port registers) after the clock tree, planned.
+       The top's whole sign-off runs (run 4 on) time the ports from the mean arrival, with the clock tree
+       built.
    * - L1
      - Chunk c+1 of a job was sent before the result of chunk c had left egress. Its first packet committed
        while the last packet of chunk c waited for result credits, issued first and wrote its rows without

@@ -758,7 +758,12 @@ SRAMs, which have a typical view only.
 
 Every functional flop has a synchronous reset or none, which makes every flop except the synchronizers a scan
 flop. Synthesis maps the flops to plain cells, and each is swapped for its scan twin after the floorplan. The
-chains are stitched by location after a first global placement. Clock gates are the kit's ICG cells with their SE
+chains are stitched by location after a first global placement, so that placement sees their wires, and stitched
+again after the clock tree: flops are grouped by the leaf clock net that drives them, the groups follow one another
+along a serpentine path, and the flops of a group follow their placement. A shift link between flops of one leaf
+sees almost no skew and little derate, because their clock paths are common up to that leaf, so it needs no hold
+buffer. Stitched by location alone, neighbours sat on different clock-gate branches, and in run 4 nearly every shift
+link at the top needed a hold buffer (15.3% of the top's cell area). Clock gates are the kit's ICG cells with their SE
 pin on ``scan_en``, and every gated clock runs during shift. A chain stays in one level and one clock domain and
 holds at most 2,500 flops. The chain counts are fixed in the package, and the lengths below are those of run 2 in
 the runs table.
@@ -929,7 +934,7 @@ cross it. No bus needs to pass through it, because the southern buses run in the
 reaches the southern LANEs from the middle channel.
 
 The partitions route on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7, and over a
-partition only on M7, which is vertical. M8 and M9 carry power only. No level has been routed yet.
+partition only on M7, which is vertical. M8 and M9 carry power only.
 
 Clock distribution
 ------------------
@@ -941,12 +946,19 @@ on its east edge and the taps of the east column. The keep-out lies in the strai
 southern LANE pair. The southern pair is mirrored for that reason, so that its clock ports face the middle
 channel and no branch crosses or skirts the keep-out.
 
-In run 2 the ``clk`` pin is on M5 at x = 174.780 um, the middle of the centre column, which the east column puts
-13.0 um west of the die's middle (187.812 um). The clock ports are on the edges that face the middle channel: the
+The ``clk`` pin is on M5 at the middle of the die's north edge (x = 187.8 um on the die of run 2), inside the
+centre column, so the trunk runs straight down from it. The clock ports are on the edges that face the middle channel: the
 LANEs' at the middle of their south (R0) or north (MX) edges, at x = 96.348 um and 253.164 um and y = 129.216 um
 and 121.128 um, and the SLICER's at the middle of its east edge, at (37.368, 125.148) um. Measured along the
-axes, the LANE ports are 200 to 208 um from the root and the SLICER's port 263 um. No clock tree has been built
-yet, and every run so far has timed the levels with ideal clocks.
+axes, the LANE ports are about 200 to 220 um from the root and the SLICER's port about 275 um.
+
+Every cell of every clock tree, the clock gates included, is of one threshold flavor (LVT). In run 4 the tree mixed
+LVT clock gates with RVT buffers, and because the two flavors slow down by different factors between the fast and
+the slow corner, a branch could be early at one corner and late at the other relative to the mean arrival that the
+port budgets count from. The SLICER's ingress registers were 40 ps early at the slow corner and late at the fast
+one, which cost setup and added hold buffers on the same paths. Each partition's internal insertion, which the top
+budgets against, is measured from the first cell behind its clock port, so that the driving cell that the
+partition's own constraints place on that port is not counted twice.
 
 The partitions reach different internal insertion. A LANE's tree drives its flops and, through the clock gates of
 the SRAM wrappers, 24 macro clock pins. The SLICER's tree spreads its flops over a tall, narrow outline and drives
@@ -1000,10 +1012,12 @@ to give. Note that a flop 50 ps late and a macro pin 60 ps early would be 110 ps
 budget. The skew budget governs. A LANE whose macro pins arrive the full 60 ps early must therefore keep its flops
 within 40 ps above the target. Both budgets lie within the 120 ps target.
 
-The budgets are estimates until extraction. The latency table run reports, for every partition instance, the
-budgeted port latency, the extracted insertion at flops and at macro pins, and the worst hold slack across the
-boundary. No such figure exists yet, because no level has a clock tree, and every figure of the table will come
-from that run.
+The latency table (``make latency-table``, written to ``build/timing/latency_table.rst``) reports, for every
+partition instance, the budgeted port latency, the extracted insertion at flops and at macro pins at the slow and
+fast corners, and the worst hold slack across the boundary, and checks insertion and skew over the whole hierarchy
+against 646 ps and 120 ps. Skew there is the spread of the arrivals midway between early and late. Figures that
+touch an SRAM clock pin rest on the typical-only SRAM views and are estimates. The table of the last run is in the
+run records.
 
 ``apb_clk`` has its own small tree in the centre column, and it has no latency budget toward ``clk`` because
 every path between the two clocks passes a synchronizer.
@@ -1080,8 +1094,8 @@ set again from the first static IR-drop run.
      - none, because M6 would touch the partitions' signal pins and carries buses in the edge channels
    * - M7
      - not used
-     - straps 0.544 um wide, pitch 10.8 um, which reach the partitions' M6 supply pins through vias where they
-       cross them
+     - straps 0.8 um wide, pitch 7.2 um, ending at the core, which reach the partitions' M6 supply pins through
+       vias where they cross them
    * - M8
      - not used
      - straps 1.6 um wide, pitch 10 um, reached from M5 through stacked vias and from M7
@@ -1098,10 +1112,14 @@ gated by their read and write enables.
 Every SRAM is charged at 1.5 mW, on top of its Liberty clock power. The activity comes from the sustained workload
 run. The top's analysis must charge each partition instance with its own workload power, its SRAMs included, at
 that instance's supply pins. A LANE holds 12 of the 50 macros and draws far more than the SLICER, and one
-average load per partition would understate the drop under the LANEs.
+average load per partition would understate the drop under the LANEs. The sign-off command does this: in run 4
+it charged each LANE with the 43.9 mW of its own run and the SLICER with 13.9 mW.
 
-The power density of each level and the drop at every level will come from the static IR-drop run of the first
-full pass. No power or IR-drop run has been made yet, so no figure exists.
+The strap widths were set from that run. With M7 straps of 0.544 um every 10.8 um, VSS dropped 2.23% at the middle
+of LANE0, over the top's 2.0%, while each partition stayed within its 0.5%. The LANEs draw their current through
+the M7 straps that cross them, so those are now 0.8 um wide every 7.2 um. The M7 straps end at the core, because
+signal pins on M7 stand at the north edge and straps out to the die edge shorted them in run 3. The drops of the
+last run are in the run records.
 
 Known limits
 ------------
@@ -1118,5 +1136,4 @@ The built design has these limits.
 - The base row and the low chunk bits of a job live only in the context SRAM and cannot be read back over APB.
 - The minimum length of ``apb_rst_n`` holds only where 10 Tclk - 2 Tapb stays below it (see Resets). At the
   specified clocks that is always the case.
-- The clock root is 13 um west of the middle of the north edge (see Clock distribution).
 

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one flow run of every level at full size from a clean build. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% derates and 30 ps of setup uncertainty, clocks ideal until a clock tree exists. Area is the placed
-standard-cell area as a share of the core, macros counted. A record of each run that decided something follows
-the table.
+Each row is one flow run of every level at full size from a clean build. Setup slack (WNS / TNS) is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, clocks ideal until a clock tree
+exists. Hold is given at the slow and the fast corner once a tree exists. Overflow is that of global routing before
+repair, DRC the router's count on the final database. Area is the standard-cell area as a share of the core,
+macros counted, at the last stage reached (placement in runs 1 and 2, the final database from run 3 on), with
+the hold buffers' share of cell area. A record of each run that decided something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +67,150 @@ the table.
      - not routed
      - not routed
      - 65%
+   * - 3
+     - ralu_lane
+     - GDS
+     - +10.9 / 0
+     - +33.4 / +6.6
+     - 2 tracks
+     - 0
+     - 65.9%, hold 4.6%
+   * - 3
+     - ralu_slicer
+     - GDS
+     - -95.2 / -493
+     - +3.3 / -3.3
+     - 894 tracks
+     - 0
+     - 74.2%, hold 11.6%
+   * - 3
+     - ralu_top
+     - GDS
+     - +33.3 / 0
+     - +19.8 / +0.9
+     - 24 tracks
+     - 17
+     - 68.2%, hold 12.4%
+   * - 4
+     - ralu_lane
+     - GDS
+     - +3.2 / 0
+     - +26.6 / +5.4
+     - 4 tracks
+     - 0
+     - 65.9%, hold 4.1%
+   * - 4
+     - ralu_slicer
+     - GDS
+     - -14.1 / -1,089
+     - +5.1 / +0.1
+     - 653 tracks
+     - 0
+     - 76.7%, hold 11.8%
+   * - 4
+     - ralu_top
+     - GDS
+     - +29.8 / 0
+     - +18.8 / +1.4
+     - 28 tracks
+     - 0
+     - 68.6%, hold 15.3%
+   * - 5
+     - ralu_lane
+     - GDS
+     - +1.7 / 0
+     - +32.0 / +10.2
+     - 7 tracks
+     - 0
+     - 65.6%, hold 3.4%
+   * - 5
+     - ralu_slicer
+     - GDS
+     - -5.0 / -5
+     - +19.7 / +4.9
+     - 544 tracks
+     - 0
+     - 73.0%, hold 7.6%
+   * - 5
+     - ralu_top
+     - GDS
+     - -2,672 / -1,817,654
+     - +34.1 / +10.7
+     - none
+     - 779,590
+     - 73.7%, hold 1.2%
+   * - 6
+     - ralu_lane
+     - GDS
+     - +0.5 / 0
+     - +32.9 / +10.3
+     - 4 tracks
+     - 0
+     - 65.1%, hold 1.9%
+   * - 6
+     - ralu_slicer
+     - GDS
+     - -5.0 / -5
+     - +26.2 / +4.9
+     - 542 tracks
+     - 0
+     - 71.7%, hold 5.4%
+   * - 6
+     - ralu_top
+     - placement (stopped)
+     - -391.6 / -69,299
+     - before the tree
+     - not routed
+     - not routed
+     - 66%
+   * - 7
+     - ralu_lane
+     - GDS
+     - +9.6 / 0
+     - +31.3 / +8.4
+     - 6 tracks
+     - 0
+     - 64.8%, hold 1.2%
+   * - 7
+     - ralu_slicer
+     - GDS
+     - -26.3 / -950
+     - 0.0 / +0.1
+     - 544 tracks
+     - 0
+     - 71.0%, hold 4.4%
+   * - 7
+     - ralu_top
+     - not run (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 8
+     - ralu_lane
+     - GDS
+     - +9.6 / 0
+     - +31.3 / +8.4
+     - 6 tracks
+     - 0
+     - 64.8%, hold 1.2%
+   * - 8
+     - ralu_slicer
+     - GDS
+     - +3.4 / 0
+     - +12.8 / +0.3
+     - 514 tracks
+     - 0
+     - 71.0%, hold 3.6%
+   * - 8
+     - ralu_top
+     - GDS
+     - +43.2 / 0
+     - +30.4 / +10.3
+     - 40 tracks
+     - 0
+     - 66.8%, hold 3.5%
 
 Run 1, first synthesis and placement
 ------------------------------------
@@ -126,6 +272,183 @@ starting utilization), and placement keeps positive slack. The top's die is 375.
 with channels of 8.0 and 8.1 um.
 
 The settings that sized the outlines after the scan swap in run 2 are not committed yet, so the committed flow
-still gives run 1's outlines (LANE 65.3%, SLICER 70.0%), which signoff/pending lists.
+still gave run 1's outlines (LANE 65.3%, SLICER 70.0%) at the time. They were committed with run 3.
 
-Not yet run: clock trees, routing, extraction, power and IR drop, DRC and LVS, and the equivalence check.
+Not run in run 2: clock trees, routing, extraction, power and IR drop, DRC and LVS, and the equivalence check.
+
+Run 3, first routed pass
+------------------------
+
+Every level went through clock tree, global and detailed routing, extraction and GDS, with the partition outlines
+sized after the scan swap. The LANE routed clean (no router violation, slow setup WNS +10.9 ps, hold +33.4 ps slow
+and +6.6 ps fast). A whole sign-off run of that LANE failed only where the flow was still wrong: 2 supply pins of
+the SRAM clock buffers added by the clock tree stage were on no net (global_connect ran before they existed), and
+25 ports reached the SRAMs with no buffer.
+
+.. code-block:: text
+
+   fail pins: 2 supply pins are on no net of their kind ... sram_clock_buffer/VDD, sram_clock_buffer/VSS
+   fail port_buffers: 25 ports meet logic with no buffer or pad between: dec_slot[0], dec_slot[1], ...
+
+The placement step took the buffers off every port whose net met a block, which was meant for the top's buses
+into the partitions but also matched the register files. The SLICER missed setup by 95 ps on one path group:
+
+.. code-block:: text
+
+   Startpoint: ig_valid (input port clocked by clk)
+   Endpoint: clone_2_u_ingress_g_entry_1__u_gate_u_icg (rising clock gating-check end-point clocked by clk)
+    714.00 1007.25 ^ input external delay
+   -69.01  996.59   library setup time
+            -95.23   slack (VIOLATED)
+
+The port's budget leaves 238 ps after the mean clock arrival, and the ingress clock gates sit about 150 ps early in
+the tree with 69 ps of enable setup, so no layout can close it. The top had 17 router violations, all at the north
+edge on M7, where signal pins stood on the M7 power straps that ran out to the die edge. Hold buffers came to
+4.6% of cell area in the LANE, 11.6% in the SLICER and 12.4% at the top (23,239 buffers), against the target of
+under 7%. A count by endpoint at the top showed 14,719 of them on the SI pins of the result buffer and most of the
+rest on other SI pins: chain neighbours stitched by location sit on different clock-gate branches, and each shift
+link then sees their skew and the 5% derate on both clock paths.
+
+Fixes that followed: the ingress gate enables leave out ``ig_valid`` (RTL), ``global_connect`` before every saved
+stage, port buffers kept except where a port runs straight into a partition, M7 straps ending at the core, and the
+``clk`` pin moved to the middle of the north edge.
+
+Run 4, fixes of run 3
+---------------------
+
+The LANE's whole sign-off run passed every check but two: ``electrical`` (``scan_out[3]``, which scan stitching
+connects straight to the last flop) and ``record`` (no row in ``runs/signoff.csv`` yet). The SLICER's whole run
+passed all but ``electrical`` and ``slack``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 11 pins over; worst clone_5_u_issue_u_iss_gate_u_icg/SE 0.366 ns (at most 0.32)
+   fail setup/func/SS: -0.02241 ns (at least 0), ig_data[244] to u_ingress.g_entry[1].data_q[244]$_DFF_P_/D;
+        778 of 12974 endpoints miss, by 4.73 ns in all
+
+The functional constraints hold ``scan_en`` at 0, so repair never sized its net, and the cloned clock gates added
+loads to it. The ingress paths carry two to four hold buffers each, because an input with a minimum delay of 0 from
+the mean arrival sees the 5% derate on the whole clock path of its capturing flop. The ingress flops also came out
+40 ps early at the slow corner but late at the fast corner: their branch runs through an LVT clock gate and RVT
+buffers, and the reference branch through other cells, so the two scale differently between the corners.
+
+The top's whole run failed ``electrical`` (281 SE pins over the slew limit; 913 ports without a buffer, which the
+repair had taken away or turned into inverters), ``slack`` in shift mode (the shift constraints still named chain
+8 as the APB chain, from the time of eight core chains) and ``ir``:
+
+.. code-block:: text
+
+   fail drop/VSS: 2.2256 % (at most 2), 15.6 mV at u_lane0 (96.336, 179.316)
+
+The top's power analysis charged each partition with its own run's workload power (43.9 mW a LANE, 13.9 mW the
+SLICER) at its supply pins, as the second review's case 3 asks. Hold buffers rose to 15.3% at the top, and the
+top's own flops reached 516 ps against the 480 ps arrival target with no delay cells.
+
+Fixes that followed: scan chains stitched again after the tree by leaf clock net, every port buffered and kept
+through repair (scan ports again after the second stitch), the scan enable repaired for slew with its paths
+untimed, one threshold flavor (LVT) for every clock tree cell and clock gate, the APB chain index corrected in
+the shift constraints, and the top's M7 straps at 0.8 um every 7.2 um instead of 0.544 um every 10.8 um.
+
+Run 5, stitching by leaf and one clock flavor
+---------------------------------------------
+
+The chains were stitched again after the tree by leaf clock net, every clock tree cell and clock gate was LVT,
+and every port was buffered. Shift links stopped needing hold buffers: the LANE's share fell to 3.4% and the
+SLICER's hold buffers were now almost all on its ingress inputs (1,770 chains into ingress D pins, 3,795 of its
+3,874 hold buffers), at 7.58% of cell area. The LVT tree cut the partitions' insertion by about a fifth (LANE flops
+181 ps against 220 ps at the slow corner). At the top, the buffers of the ingress ports found no room in the
+4 um margin between the west edge and the SLICER and were placed far from both ends; the buses then detoured, and
+the top ended with 779,590 router markers and -1,282 ps of setup at the fast corner.
+
+Run 6, delay cells for hold
+---------------------------
+
+Hold repair may now use the kit's delay cells (HB1xp67 to HB4xp67), which give about 1.7 times the delay of a
+buffer of the same area and are otherwise barred with the other weak cells. Hold buffers fell to 1.93% of cell
+area in the LANE and 5.40% in the SLICER. The LANE's whole sign-off run read setup 2 ps worse than the flow:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002089 ns (at least 0), dec_data[53] to staging_write_data[53]$_DFF_P_/D;
+        28 of 9854 endpoints miss, by 0.02437 ns in all
+
+The flow's repair now aims 10 ps above zero (``SETUP_SLACK_MARGIN``). The top placed with -391.6 ps on the
+ingress buses for the cause of run 5 and was stopped; ports that run straight into a partition have no top buffer
+again.
+
+Run 7, port buffers kept through repair
+---------------------------------------
+
+Port buffers were kept through repair (set as don't touch) at every level. The LANE closed at +9.6 ps with 487 hold
+buffers (1.24%), but the SLICER lost 26 ps on its flop-to-output-port paths, whose kept BUFx2 port buffers could
+no longer be resized:
+
+.. code-block:: text
+
+   u_unpack.dec_data_q[973]$_DFF_P_ -> dec_data[973]   -26.33 ps
+
+The buffers are kept only at the top, where repair had taken most of them away, and in the LANE, whose routing
+with free port buffers left six router markers at a register file's pins in a trial of run 8. The run was
+stopped before the top.
+
+Run 8, every level routed clean
+-------------------------------
+
+Run 8 is the flow of commit 990bb1e with the top's root delay nets renamed (commit d7fb5e0), from a clean build.
+Every level routes with no router violation and no wiring fault, setup and hold are met at both corners in the
+flow, and hold buffers are 1.2% (LANE), 3.6% (SLICER) and 3.5% (top) of cell area. The whole sign-off runs of the
+two partitions pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS ralu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ralu_slicer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Flat timing of the assembled hierarchy with every level's SPEF gives +14.5 ps setup at the slow corner and +3.1 ps
+hold at the fast corner, the worst hold on ``ig_data[902]`` into the SLICER's ingress registers. The latency
+table passes:
+
+.. code-block:: text
+
+   slow: insertion 399.6 to 497.2 ps, skew 97.6 ps
+   fast: insertion 231.4 to 291.0 ps, skew 59.6 ps
+   LATENCY TABLE PASS
+
+The earliest pin is the SLICER queue SRAM's write clock, so the skew is an estimate. Port budgets and extracted
+arrivals at the partition clock ports (slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Internal insertion (ps)
+     - Port budget (ps)
+     - Extracted port arrival (ps)
+     - Delay cells
+   * - ``u_lane0`` to ``u_lane3``
+     - 164.6
+     - 315.4
+     - 292.1 to 300.0
+     - 8 each
+   * - ``u_slicer``
+     - 168.6
+     - 311.4
+     - 276.9
+     - 5
+   * - top flops
+     - -
+     - 480.0 at the flops
+     - 460.1 (mean)
+     - 5
+
+The four-state reset check passes on the routed top and on the RTL. The scan shift simulation passes on every
+chain end to end, but the in-chain check failed on the top's own chains in a build of run 8 whose top two flow
+runs had written at once (see ``signoff/pending``). The top's whole sign-off run follows in the next section.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7596f17. Its last change took ``ig_valid`` out of the SLICER's ingress clock-gate
+enable after run 3's setup miss of 95 ps on that enable. The bench, mutants (LANE 30/30 and 18/20, SLICER 29/30
+and 19/20, top 29/30 and 19/20) and coverage (100% of lines and branches at every level) passed on it, and both
+partitions signed off on it in run 8. Later RTL changes need a reason from a report, a review or a failing test.

@@ -452,3 +452,22 @@ The RTL is frozen at commit 7596f17. Its last change took ``ig_valid`` out of th
 enable after run 3's setup miss of 95 ps on that enable. The bench, mutants (LANE 30/30 and 18/20, SLICER 29/30
 and 19/20, top 29/30 and 19/20) and coverage (100% of lines and branches at every level) passed on it, and both
 partitions signed off on it in run 8. Later RTL changes need a reason from a report, a review or a failing test.
+
+Run 8, the top's whole sign-off run
+-----------------------------------
+
+The top's whole run of run 8 passes every check but three, each listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   fail port_buffers: 33 ports meet logic with no buffer or pad between: ig_data[568], ig_data[798],
+        ig_desc[37], ig_desc[38], ig_desc[39] and 28 more
+   fail hold/shift/FF: -0.0027 ns (at least 0), scan_in[21] to u_lane1/scan_in[2]; 1 of 48658 endpoints miss
+   fail drop/VSS: 8.4734 % (at most 2), 59.3 mV at hold38149 (3.915, 139.86)
+
+The power analysis charged every partition with its own run's power. The drop is no longer the M7 straps' (run
+4's 2.23% was at LANE0): it sits at the ingress hold buffers that repair has placed in the 4 um west margin beside
+the SLICER. That margin carries no M5 strap, because the ingress bus crosses it on M4 and M6, so its rails are fed
+only from the ends of the margin. The margin needs straps of its own, or must be kept free of cells with the hold
+padding of the ingress ports moved to the SLICER's side of its pins. The unbuffered ports and the shift hold path
+are the ports that run straight into a partition, which run 5 showed cannot take a buffer in that margin either.

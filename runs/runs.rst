@@ -456,7 +456,7 @@ partitions signed off on it in run 8. Later RTL changes need a reason from a rep
 Run 8, the top's whole sign-off run
 -----------------------------------
 
-The top's whole run of run 8 passes every check but three, each listed in ``signoff/pending``:
+The top's whole run of run 8 passes 24 checks and fails five, each listed in ``signoff/pending``:
 
 .. code-block:: text
 
@@ -464,6 +464,10 @@ The top's whole run of run 8 passes every check but three, each listed in ``sign
         ig_desc[37], ig_desc[38], ig_desc[39] and 28 more
    fail hold/shift/FF: -0.0027 ns (at least 0), scan_in[21] to u_lane1/scan_in[2]; 1 of 48658 endpoints miss
    fail drop/VSS: 8.4734 % (at most 2), 59.3 mV at hold38149 (3.915, 139.86)
+   fail rule/M6.W.2: 361 of 'Max. vertical width of M6 : 640nm' at (359.71, 118.08) in ralu_top ...
+   fail rule/M7.W.2: 86 of 'Max. horizontal width of M7 : 640nm' at (355.88, 123.08) in ralu_top ...
+   fail ralu_slicer: no run of its own has judged this GDS; see 'signoff help levels'
+   fail ralu_lane: no run of its own has judged this GDS; see 'signoff help levels'
 
 The power analysis charged every partition with its own run's power. The drop is no longer the M7 straps' (run
 4's 2.23% was at LANE0): it sits at the ingress hold buffers that repair has placed in the 4 um west margin beside
@@ -471,3 +475,10 @@ the SLICER. That margin carries no M5 strap, because the ingress bus crosses it 
 only from the ends of the margin. The margin needs straps of its own, or must be kept free of cells with the hold
 padding of the ingress ports moved to the SLICER's side of its pins. The unbuffered ports and the shift hold path
 are the ports that run straight into a partition, which run 5 showed cannot take a buffer in that margin either.
+
+The DRC markers come from run 8's wider M7 straps: 0.8 um is over the kit's maximum width of 0.64 um for M7,
+and the via stacks under the straps leave M6 pads of the same width. The straps must go back to at most 0.64 um
+at the 7.2 um pitch, which no run has tried yet. The ``levels`` failure is one of bookkeeping: the partitions were
+signed off on one build of run 8 and the top on a second, clean build of the same commit, whose GDS files differ
+only in their header dates. The partitions' whole runs must be repeated on the top's build. The figures of each
+whole run are written to ``runs/signoff.csv`` by the sign-off command (``signoff run --record``).

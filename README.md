@@ -33,7 +33,7 @@ what still fails is listed in `signoff/pending` with its figure and cause.
 | Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | run 8 |
 | Static IR drop | 2.5% (0.5% per partition, 2.0% top) | partitions pass their 0.5%; top VSS 8.47%, at ingress hold buffers in the west margin (open) | run 8, sign-off |
 | Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313 | run 8 |
-| Sign-off | `SIGNOFF PASS` at every level | LANE PASS, SLICER PASS; top fails ir, electrical (33 unbuffered ports) and one shift hold path (-2.7 ps), listed in `signoff/pending` | run 8 |
+| Sign-off | `SIGNOFF PASS` at every level | LANE PASS, SLICER PASS; top passes 24 checks and fails ir, drc (M7 straps over the maximum width), electrical (33 unbuffered ports), one shift hold path (-2.7 ps) and levels, listed in `signoff/pending` | run 8 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches
 an SRAM. The figures come from the flow and sign-off runs of commit 990bb1e (run 8 of `runs/runs.rst`).

@@ -1119,7 +1119,10 @@ The strap widths were set from that run. With M7 straps of 0.544 um every 10.8 u
 of LANE0, over the top's 2.0%, while each partition stayed within its 0.5%. The LANEs draw their current through
 the M7 straps that cross them, so those are now 0.8 um wide every 7.2 um. The M7 straps end at the core, because
 signal pins on M7 stand at the north edge and straps out to the die edge shorted them in run 3. The drops of the
-last run are in the run records.
+last run are in the run records. Note that 0.8 um is over the kit's maximum M7 width of 0.64 um, which the DRC of
+run 8 reports, so the straps must narrow to 0.64 um at the same pitch. Run 8 also moved the worst drop into the
+4 um margin west of the SLICER (8.47% on VSS), where repair places ingress hold buffers and no M5 strap runs. Both
+are open items.
 
 Known limits
 ------------

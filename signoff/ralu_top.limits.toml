@@ -71,3 +71,8 @@ max = 6
 [[goal]]
 figure = "bench_format_change_bubble_cycles"
 max = 1
+
+# Outline of the partitions at 62%, their channels, the keep-out column and the result column
+[[goal]]
+figure = "die_area_um2"
+max = 98000

@@ -42,13 +42,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again by leaf clock net after the clock tree"
 
-# Reserved descriptor bits: ignored on ingress and zero on the egress sideband
-[[allow]]
-what = "unread_input"
-names = ["ig_desc[37]", "ig_desc[38]", "ig_desc[39]", "ig_desc[40]", "ig_desc[41]", "ig_desc[42]", "ig_desc[43]", "ig_desc[44]", "ig_desc[45]", "ig_desc[46]", "ig_desc[47]", "ig_desc[48]", "ig_desc[49]", "ig_desc[50]", "ig_desc[51]", "ig_desc[52]", "ig_desc[53]", "ig_desc[54]", "ig_desc[55]", "ig_desc[56]", "ig_desc[57]", "ig_desc[58]", "ig_desc[59]", "ig_desc[60]", "ig_desc[61]", "ig_desc[62]", "ig_desc[63]"]
-reason = "descriptor bits 63 to 37 are reserved, and ingress ignores them"
-
-[[allow]]
-what = "constant_output"
-names = ["iss_eg_desc[37]", "iss_eg_desc[38]", "iss_eg_desc[39]", "iss_eg_desc[40]", "iss_eg_desc[41]", "iss_eg_desc[42]", "iss_eg_desc[43]", "iss_eg_desc[44]", "iss_eg_desc[45]", "iss_eg_desc[46]", "iss_eg_desc[47]", "iss_eg_desc[48]", "iss_eg_desc[49]", "iss_eg_desc[50]", "iss_eg_desc[51]", "iss_eg_desc[52]", "iss_eg_desc[53]", "iss_eg_desc[54]", "iss_eg_desc[55]", "iss_eg_desc[56]", "iss_eg_desc[57]", "iss_eg_desc[58]", "iss_eg_desc[59]", "iss_eg_desc[60]", "iss_eg_desc[61]", "iss_eg_desc[62]", "iss_eg_desc[63]"]
-reason = "descriptor bits 63 to 37 are reserved, and the egress descriptor carries them as zero"

@@ -119,6 +119,13 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs are held still while scan_en is low, and only the shift mode times them"
 
+# Reserved descriptor bits on ingress: the SLICER has no port for them (the top's electrical report of run 8
+# showed them as ports with no buffer), so they end at the top's ports
+[[allow]]
+what = "unread_input"
+names = ["ig_desc[37]", "ig_desc[38]", "ig_desc[39]", "ig_desc[40]", "ig_desc[41]", "ig_desc[42]", "ig_desc[43]", "ig_desc[44]", "ig_desc[45]", "ig_desc[46]", "ig_desc[47]", "ig_desc[48]", "ig_desc[49]", "ig_desc[50]", "ig_desc[51]", "ig_desc[52]", "ig_desc[53]", "ig_desc[54]", "ig_desc[55]", "ig_desc[56]", "ig_desc[57]", "ig_desc[58]", "ig_desc[59]", "ig_desc[60]", "ig_desc[61]", "ig_desc[62]", "ig_desc[63]"]
+reason = "descriptor bits 63 to 37 are reserved, and ingress ignores them"
+
 # Reserved descriptor bits: zero on egress
 [[allow]]
 what = "constant_output"

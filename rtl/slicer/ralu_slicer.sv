@@ -9,7 +9,8 @@ module ralu_slicer
   input  logic                                 ig_valid,
   output logic                                 ig_ready,
   input  logic [BEAT_BITS-1:0]                 ig_data,
-  input  logic [DESC_BITS-1:0]                 ig_desc,
+  // Descriptor bits 36 to 0 only: the reserved bits 63 to 37 stop at the top (specification, Ingress)
+  input  logic [DESC_USED_BITS-1:0]            ig_desc,
   input  logic                                 ig_last,
 
   output logic [LANE_PARTITIONS-1:0]           dec_valid,
@@ -25,7 +26,7 @@ module ralu_slicer
   output logic [LANE_PARTITIONS-1:0]           iss_last,
   output logic                                 iss_eg_valid,
   output logic [ROW_INDEX_BITS-1:0]            iss_eg_index,
-  output logic [DESC_BITS-1:0]                 iss_eg_desc,
+  output logic [DESC_USED_BITS-1:0]            iss_eg_desc,
 
   input  logic                                 crd_valid,
 
@@ -76,8 +77,6 @@ module ralu_slicer
   logic [SLOT_BITS:0]        write_pointer;
   logic [SLOT_BITS:0]        free_pointer;
 
-  logic [DESC_USED_BITS-1:0] iss_eg_desc_used;
-
   // register the synchronized reset
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
@@ -90,7 +89,7 @@ module ralu_slicer
     .ig_valid(ig_valid),
     .ig_ready(ig_ready),
     .ig_data(ig_data),
-    .ig_desc(ig_desc[DESC_USED_BITS-1:0]),
+    .ig_desc(ig_desc),
     .ig_last(ig_last),
     .parse_valid(parse_valid),
     .parse_desc(parse_desc),
@@ -177,12 +176,9 @@ module ralu_slicer
     .iss_last(iss_last),
     .iss_eg_valid(iss_eg_valid),
     .iss_eg_index(iss_eg_index),
-    .iss_eg_desc(iss_eg_desc_used),
+    .iss_eg_desc(iss_eg_desc),
     .sts_issue_valid(sts_issue_valid)
   );
-
-  // tie off the reserved descriptor bits
-  assign iss_eg_desc = {{(DESC_BITS - DESC_USED_BITS){1'b0}}, iss_eg_desc_used};
 
   // The scan outputs are tied low here, because the chains are stitched in layout.
   assign scan_out = '0;

@@ -60,7 +60,7 @@ module ralu_top
   logic                       slicer_ig_ready;
   logic                       iss_eg_valid;
   logic [ROW_INDEX_BITS-1:0]  iss_eg_index;
-  logic [DESC_BITS-1:0]       iss_eg_desc;
+  logic [DESC_USED_BITS-1:0]  iss_eg_desc;
   logic [LANE_PARTITIONS-1:0] res_valid;
   logic [ROW_BITS-1:0]        res_data;
   logic                       crd_valid;
@@ -153,7 +153,8 @@ module ralu_top
     .ig_valid(ig_valid),
     .ig_ready(slicer_ig_ready),
     .ig_data(ig_data),
-    .ig_desc(ig_desc),
+    // the reserved descriptor bits 63 to 37 are read by nothing and stop at the port
+    .ig_desc(ig_desc[DESC_USED_BITS-1:0]),
     .ig_last(ig_last),
     .dec_valid(dec_valid),
     .dec_slot(dec_slot),
@@ -277,7 +278,7 @@ module ralu_top
     .checking(checking),
     .iss_eg_valid(iss_eg_valid),
     .iss_eg_index(iss_eg_index),
-    .iss_eg_desc(iss_eg_desc[DESC_USED_BITS-1:0]),
+    .iss_eg_desc(iss_eg_desc),
     .res_valid(res_valid),
     .res_data(res_data),
     .row_valid(row_valid),

@@ -22,7 +22,7 @@ module scan_slicer_tb;
     .ig_valid(1'b0),
     .ig_ready(),
     .ig_data(1024'd0),
-    .ig_desc(64'd0),
+    .ig_desc('0),
     .ig_last(1'b0),
     .dec_valid(),
     .dec_slot(),

@@ -39,7 +39,11 @@ def main():
         print(f"gds: {len(empty)} cells have no layout: {', '.join(sorted(empty)[:10])}", flush=True)
         sys.exit(1)
 
-    layout.write(output)
+    # No timestamps in the library and structure headers, so that two builds of one commit give the same bytes
+    save = pya.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(output, save)
     print(f"gds: wrote {output} with top cell {top.name}, {layout.cells()} cells", flush=True)
 
 

@@ -17,7 +17,11 @@ FLAT_SDC := constraints/ralu_top_func.sdc
 TIMING_LIBS.slow = $(SLOW_LIB_FILES) $(MACRO_LIBS)
 TIMING_LIBS.fast = $(FAST_LIB_FILES) $(MACRO_LIBS)
 
-timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef) \
+# Each corner reads every level's parasitics of its own extraction corner: max RC at slow, min RC at fast
+TIMING_RC.slow := max
+TIMING_RC.fast := min
+timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v \
+                  $(foreach rc,max min,$(BUILD)/$(level)/spef/$(level)_$(rc).spef)) \
                 $(FLAT_SDC) flow/flat_timing.tcl flow/common.tcl
 flat_settings = DESIGN_NAME=ralu_top FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
                 SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' MACRO_NAMES='$(MACRO_NAMES)' \
@@ -31,7 +35,7 @@ flat_settings = DESIGN_NAME=ralu_top FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFOR
 $(TIMING_DIR)/flat_%_summary.txt: $(timing_inputs)
 	@echo "[flat] $* corner"
 	@mkdir -p $(TIMING_DIR)
-	@env $(flat_settings) TIMING_CORNER=$* LIB_FILES='$(TIMING_LIBS.$*)' \
+	@env $(flat_settings) TIMING_CORNER=$* RC_CORNER=$(TIMING_RC.$*) LIB_FILES='$(TIMING_LIBS.$*)' \
 	  $(call layout_run,timing,flat_$*,flow/flat_timing.tcl) \
 	  || { tail -20 $(TIMING_DIR)/flat_$*.log; exit 1; }
 $(TIMING_DIR)/flat_fast_summary.txt: | $(TIMING_DIR)/flat_slow_summary.txt
@@ -41,6 +45,11 @@ timing_summaries = $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/flat_$(corne
 flat-timing: $(timing_summaries)
 	@$(PYTHON) flow/timing_tables.py slack --folder $(TIMING_DIR) --corners $(TIMING_CORNERS)
 
+# The clock report is committed: doc/clock_report.rst, written again by each run of the table unless
+# CLOCK_REPORT is set empty on the command line
+CLOCK_REPORT := doc/clock_report.rst
+
 latency-table: $(timing_summaries)
 	@$(PYTHON) flow/timing_tables.py latency --folder $(TIMING_DIR) --corners $(TIMING_CORNERS) \
-	  --budget $(CLOCK_BUDGET) --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT)
+	  --budget $(CLOCK_BUDGET) --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT) \
+	  $(if $(CLOCK_REPORT),--report $(CLOCK_REPORT))

@@ -14,40 +14,140 @@ table.
 Hand-off views
 --------------
 
-Every view is built by ``make`` from a clean checkout, and none is committed. ``make handoff`` copies the views
-of every level into ``build/handoff/LEVEL/``. The table gives each view and where the flow writes it.
+Every view is built by ``make`` from a clean checkout, and none is committed. ``make handoff`` writes the views
+of every level into ``build/handoff/LEVEL/`` and the port and clock budgets of every level into
+``build/handoff/budgets.rst``. The table gives each view and how the flow writes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 14 36 50
 
    * - View
      - File in ``build/handoff/LEVEL/``
      - Written by
    * - GDS
      - ``LEVEL.gds``
-     - the GDS merge of the routed level (``make route-LEVEL``), the top with its partitions' layouts
+     - the GDS merge of the routed level (``make route-LEVEL``); the top's holds its partitions' layouts
    * - LEF
      - ``LEVEL.lef``
-     - the abstract of the routed level (``make views-LEVEL``)
+     - the abstract of the routed level, in the session of its slow views (``make views-LEVEL``). It has every
+       signal pin, the ``VDD`` and ``VSS`` pins (M6 straps in a partition, M9 straps at the top), and
+       obstructions over the whole outline on every layer the level uses, so the keep-out is covered on M1 to M7.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models of the routed level with extracted wires, one session a corner, from constraints without
-       ``set_driving_cell``
+     - timing models of the routed level with extracted wires (``flow/views.tcl``), one session a corner, from
+       the level's constraints with every ``set_driving_cell`` line taken out, because a model would count the
+       clock driver into every arc. The top's models read its partitions' models of the same corner.
    * - Netlist
      - ``LEVEL.v``
      - the routed level without fill and taps
    * - SPEF
-     - ``LEVEL.spef``
-     - extraction of the routed level with the kit's rules, which hold one RC model for every corner
+     - ``LEVEL_max.spef`` (SS), ``LEVEL_min.spef`` (FF)
+     - extraction of the routed level for each RC corner, in a session of its own (``flow/spef.tcl``). The
+       kit's rules hold one RC model, so both corners take it and the two files carry the same values.
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - committed under ``constraints/``
+     - ``LEVEL_MODE_slow.sdc``, ``LEVEL_MODE_fast.sdc`` for the modes ``func`` and ``shift``
+     - the committed constraints read by the timer on the routed level at that corner and written flat
+       (``flow/handoff_sdc.tcl``). ``LEVEL_MODE_CORNER_references.tsv`` gives the clock arrival at each
+       reference pin.
 
-The clock report of the top is ``build/ralu_top/reports/clock_budget_final.tsv`` (the port latency budgeted for
-each partition instance beside its extracted arrival) and the latency table of ``make latency-table``
-(``build/timing/latency_table.rst``). Every figure that involves the SRAMs rests on their typical-only views and is
-an estimate.
+The hand-off SDC reads in a plain OpenSTA session with nothing else installed. The committed constraints place
+the port delays with a helper that only the sign-off installation has, so they cannot be read at integration.
+The hand-off files carry the result instead: every port delay names its reference pin (``-reference_pin``), the
+register nearest the mean clock arrival, which the timer then follows with the layout's own clock tree. Sign-off
+picks that register in a session for each corner, and so there is one file for each corner. The two files differ
+only in their reference pins. Times are in ps and capacitances in fF.
+
+``make handoff-ports`` times every port of every level at SS and FF in both modes, once under the committed
+constraints and once under the hand-off ones, in the same OpenSTA session setup (the level's netlist, the SPEF of
+the corner and the corner's Liberty), and fails where a port's slack differs by more than 1 ps. In run 8
+(``build/r9``) the two agree exactly at every port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Level
+     - Mode
+     - Corner
+     - Worst port setup (ps)
+     - Worst port hold (ps)
+     - Largest difference (ps)
+   * - ``ralu_lane``
+     - func
+     - SS, FF
+     - 16.6, 113.4
+     - 35.2, 4.4
+     - 0.000
+   * - ``ralu_lane``
+     - shift
+     - SS, FF
+     - 2276.8, 2373.6
+     - 54.1, 17.3
+     - 0.000
+   * - ``ralu_slicer``
+     - func
+     - SS, FF
+     - -1.1, 89.3
+     - 15.8, 5.2
+     - 0.000
+   * - ``ralu_slicer``
+     - shift
+     - SS, FF
+     - 2274.3, 2372.4
+     - 39.8, 13.5
+     - 0.000
+   * - ``ralu_top``
+     - func
+     - SS, FF
+     - 45.1, 221.8
+     - 29.1, 10.1
+     - 0.000
+   * - ``ralu_top``
+     - shift
+     - SS, FF
+     - 167.9, 301.9
+     - 4.5, -2.9
+     - 0.000
+
+These sessions read the flow's SPEF, not sign-off's own extraction, so their slack is close to sign-off's and not
+equal to it. The SLICER's ``csr_job[4]`` input reads -1.1 ps at SS there, where the SLICER's sign-off run passed.
+The top's -2.9 ps of shift hold at FF is at ``scan_in[21]``, the miss that ``signoff/pending`` lists.
+
+``make handoff-check`` tries the hand-off as you would. It copies ``build/handoff`` into a fresh folder and times
+the top there in plain OpenSTA at SS and FF in both modes, from the top's netlist, the kit's Liberty of the
+corner, the partitions' Liberty views, the corner's SPEF and the hand-off SDC. It fails on an error, on a warning
+from any file of the hand-off, on a loaded net without parasitics and on negative slack that ``signoff/pending``
+does not list. It then reads every level's GDS beside its LEF in KLayout and compares the outline, every pin's
+layer, shapes and label, and the obstructions. It finishes by spoiling two copies (the top's ``clk`` pin moved
+1 um in the LEF, and an SDC line on a port that does not exist) and fails unless both are caught.
+
+In run 8 (``build/r9``) the trial read every file without a warning beyond the kit's own libraries, found no
+loaded net without parasitics, matched all 2,332 pins of the top, 555 of the LANE and 2,378 of the SLICER between
+GDS and LEF, and caught both spoiled copies. Its slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func
+     - 45.1
+     - 29.1
+     - 221.8
+     - 10.1
+   * - shift
+     - 167.9
+     - 4.5
+     - 301.9
+     - -2.9
+
+The shift hold miss at FF is the one at ``scan_in[21]`` that ``signoff/pending`` lists, so the trial passes with it
+listed and fails again if the listing is removed.
 
 Outline and pins
 ----------------
@@ -113,9 +213,79 @@ distribution.
      - at most 120 ps
 
 The insertion target of 646 ps matches the neighboring engines on the shared spine, so it counts from the ``clk``
-pin. No figure of insertion or skew exists yet, because no level has a clock tree. The latency table (budget and
-extracted insertion per partition instance, at flops and at macro pins, with the worst hold slack across each
-boundary) will come with the first extracted run.
+pin.
+
+The clock report is ``doc/clock_report.rst``, which ``make latency-table`` writes from flat timing of the whole
+hierarchy with every level's extracted parasitics (max RC at SS, min RC at FF). For each instance at SS and FF it
+gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the flops
+and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion and
+skew over the whole hierarchy. The SRAM figures are estimates, because the SRAMs have typical views only. An
+excerpt of run 8 (``build/r9``), means at SS in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 13 13 13 13 15 10 10
+
+   * - Instance
+     - Port budget
+     - Port arrival
+     - Internal
+     - Flops
+     - SRAM pins (estimate)
+     - Worst setup across
+     - Worst hold across
+   * - top
+     - 480.0 at its flops
+     -
+     -
+     - 460.1
+     -
+     - 128.8
+     - 33.1
+   * - ``u_lane0``
+     - 315.4
+     - 294.8
+     - 176.5
+     - 471.3
+     - 442.7
+     - 409.8
+     - 87.9
+   * - ``u_lane1``
+     - 315.4
+     - 287.7
+     - 176.8
+     - 464.5
+     - 435.8
+     - 122.6
+     - 184.0
+   * - ``u_lane2``
+     - 315.4
+     - 295.4
+     - 176.8
+     - 472.2
+     - 443.5
+     - 159.7
+     - 94.8
+   * - ``u_lane3``
+     - 315.4
+     - 287.7
+     - 176.7
+     - 464.4
+     - 435.7
+     - 84.0
+     - 112.5
+   * - ``u_slicer``
+     - 311.4
+     - 274.8
+     - 174.8
+     - 449.6
+     - 407.6
+     - 84.0
+     - 33.1
+
+Over every flop and SRAM clock pin of the hierarchy, the insertion in run 8 reaches 479.4 ps at SS and 283.6 ps at
+FF, against 646 ps, and the skew is 80.6 ps at SS and 52.8 ps at FF, against 120 ps. The worst hold across a
+boundary at FF is 16.8 ps, between the top and ``u_slicer``.
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
 between the two clocks passes a synchronizer, so the two clocks need no phase relation at the block's pins. In the
@@ -124,11 +294,55 @@ shift mode both clocks run at 100 MHz.
 Port timing
 -----------
 
-The port delays of the block count from the mean clock arrival at the top's port registers, not from the ``clk``
-pin. The constraints state this reference (``at_mean_arrival``), and sign-off checks the budgets and the skew at
-those registers. Your side of each path therefore ends at the registers' mean arrival, about 480 ps after the clock
-reaches the ``clk`` pin once the tree is built. For the ``ig_`` ports the port registers are the SLICER's ingress
-registers, for ``eg_`` the top's egress registers, and for APB the bridge's ``apb_clk`` registers.
+The port delays of the block count from the clock arrival at a reference register, not from the ``clk`` pin. The
+reference is the top's register nearest the mean arrival over the top's own registers of that clock, and sign-off
+checks the budgets and the skew at those registers. Every flop of the hierarchy aims at one arrival, so the same
+reference stands for the SLICER's ingress registers, which capture ``ig_``. Your side of each path therefore ends
+at that arrival, about 460 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
+as ``-reference_pin`` on every port delay. In run 8 (``build/r9``) the references were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 44 20
+
+   * - Mode
+     - Ports
+     - Corner
+     - Reference pin
+     - Arrival (ps)
+   * - func
+     - ``ig_``, ``eg_``
+     - SS
+     - ``u_buffer.g_row[5].word[1045]$_DFF_P_/CLK``
+     - 460.1
+   * - func
+     - ``ig_``, ``eg_``
+     - FF
+     - ``u_buffer.g_row[11].word[611]$_DFF_P_/CLK``
+     - 271.0
+   * - func, shift
+     - ``apb_p*``
+     - SS
+     - ``u_apb_bridge.apb_pslverr$_DFFE_PP_/CLK``
+     - 54.1
+   * - func, shift
+     - ``apb_p*``
+     - FF
+     - ``u_apb_bridge.request_addr[0]$_DFFE_PP_/CLK``
+     - 32.2
+   * - shift
+     - ``ig_``, ``eg_``, core ``scan_``
+     - SS
+     - ``core_rst_n$_DFF_P_/CLK``
+     - 459.4
+   * - shift
+     - ``ig_``, ``eg_``, core ``scan_``
+     - FF
+     - ``u_registers.response_data[7]$_DFFE_PP_/CLK``
+     - 271.1
+
+Arrivals are midway between early and late, with the extracted top and its partitions' views. The register can
+change with every run, so take it from the SDC of the run you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +377,85 @@ Every port is driven or loaded in the constraints as a BUFx4 cell of the kit and
 ``eg_valid`` are gated by the raw ``rst_n`` after their registers and are timed as outputs like the others. The
 scan ports are bounded by one core period in the functional mode and timed against their clocks, with a budget
 of 2.5 ns, in the shift mode.
+
+Partition budgets
+-----------------
+
+Every partition port is registered next to it. Each partition keeps 25% of the period for its side of a boundary
+path, and its constraints give the other 75% to the outside, counted from the clock arrival at its own reference
+register. The minimum delay of every port is 0. The table holds in both modes, with the shift period of 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 18 18
+
+   * - Partition
+     - Port groups
+     - Direction
+     - Outside, func (max)
+     - Inside, func
+   * - ``ralu_lane``
+     - ``dec_*``, ``iss_*``, ``rst_n``, ``scan_in``
+     - input
+     - 714 ps
+     - 238 ps
+   * - ``ralu_lane``
+     - ``res_*``, ``scan_out``
+     - output
+     - 714 ps
+     - 238 ps
+   * - ``ralu_slicer``
+     - ``ig_*`` (data), ``crd_*``, ``csr_*``, ``rst_n``, ``scan_in``
+     - input
+     - 714 ps
+     - 238 ps
+   * - ``ralu_slicer``
+     - ``ig_ready``, ``dec_*``, ``iss_*``, ``sts_*``, ``scan_out``
+     - output
+     - 714 ps
+     - 238 ps
+
+Each partition instance's clock port gets the arrival target (480 ps at SS) less its partition's mean internal
+insertion, as the top's tree was built in run 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 20 22
+
+   * - Instance
+     - Internal insertion (ps)
+     - Port latency budget (ps)
+     - Port arrival, tree (ps)
+     - Port arrival, extracted (ps)
+   * - ``u_lane0``
+     - 164.6
+     - 315.4
+     - 311.1
+     - 299.1
+   * - ``u_lane1``
+     - 164.6
+     - 315.4
+     - 311.1
+     - 292.1
+   * - ``u_lane2``
+     - 164.6
+     - 315.4
+     - 321.4
+     - 300.0
+   * - ``u_lane3``
+     - 164.6
+     - 315.4
+     - 314.7
+     - 292.2
+   * - ``u_slicer``
+     - 168.6
+     - 311.4
+     - 307.8
+     - 276.9
+
+The top's own flops aim at the target directly (480 ps budget, 460.1 ps extracted mean in run 8). The whole
+budget file, with the reference register and its arrival for every port group of every level, mode and corner,
+is ``build/handoff/budgets.rst`` (``scripts/handoff_budgets.py``).
 
 Resets
 ------

@@ -7,15 +7,6 @@ set corner $::env(TIMING_CORNER)
 set started [clock seconds]
 read_views
 
-# Stop where the rules hold more than one RC model. The levels' SPEFs come from one extraction with the kit's single
-# model, so they serve both corners only while that holds.
-set rules [open $::env(PLATFORM_DIR)/rcx_patterns.rules]
-set text [read $rules]
-close $rules
-if { ![regexp -line {^DensityRate\s+(\d+)} $text -> models] || $models != 1 } {
-  error "the extraction rules hold more than one RC model: extract each level for the $corner corner first"
-}
-
 # Link the top over the partitions' own netlists
 set top_folder [setting TOP_FOLDER]
 foreach { cell folder } [setting PARTITION_FOLDERS] {
@@ -25,8 +16,10 @@ read_verilog $top_folder/final.v
 link_design -hier $::env(DESIGN_NAME)
 progress "$corner: linked [llength [get_cells -hierarchical *]] cells"
 
-# Read the top's parasitics, then each partition instance's own
-read_spef $top_folder/final.spef
+# Read the top's parasitics, then each partition instance's own, all of the corner's extraction (max RC at the slow
+# corner, min RC at the fast one)
+set rc $::env(RC_CORNER)
+read_spef $top_folder/spef/$::env(DESIGN_NAME)_$rc.spef
 set partitions {}
 set folders [setting PARTITION_FOLDERS]
 foreach instance [get_cells -quiet * -filter "is_hierarchical == 1"] {
@@ -35,14 +28,14 @@ foreach instance [get_cells -quiet * -filter "is_hierarchical == 1"] {
   set cell [get_property $instance ref_name]
   regsub "_${name}\$" $cell "" cell
   if { [dict exists $folders $cell] } {
-    read_spef -path $name [dict get $folders $cell]/final.spef
+    read_spef -path $name [dict get $folders $cell]/spef/${cell}_$rc.spef
     dict set partitions $name $cell
   }
 }
 if { [dict size $partitions] == 0 } {
   error "no partition instance found in $::env(DESIGN_NAME)"
 }
-progress "$corner: parasitics of the top and of [join [dict keys $partitions] {, }]"
+progress "$corner: $rc RC parasitics of the top and of [join [dict keys $partitions] {, }]"
 
 # Time the layout with its tree, port budgets counting from the mean arrival at the registers
 set ::clock_tree_built 1

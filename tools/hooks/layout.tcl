@@ -31,5 +31,5 @@ proc wiring_faults {} {
 proc repair_routed { route_args } {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   repair_routed_timing -rounds [setting ROUTED_REPAIR_ROUNDS 3] -setup_margin [setting SETUP_SLACK_MARGIN 0] \
-    -hold_margin 0 -route_args $route_args
+    -hold_margin [setting ROUTED_HOLD_MARGIN 0] -route_args $route_args
 }

@@ -81,5 +81,7 @@ TRUNK_DELAY_CELL := BUFx2_ASAP7_75t_L
 # Layout resizes clock gates within that flavor alone
 DONT_USE_CELLS += ICGx*_ASAP7_75t_R
 
-# Repair setup to a margin, since sign-off's extraction read a few picoseconds worse than the flow's in run 6
+# Repair setup to a margin, since sign-off picks the budgets' reference pins in sessions of its own and read a few
+# picoseconds from the flow in runs 6 and 8; repair hold on the extracted wires to a small margin for the same reason
 SETUP_SLACK_MARGIN := 10
+ROUTED_HOLD_MARGIN := 2

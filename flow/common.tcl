@@ -56,15 +56,22 @@ proc corner_libs { corner } {
 # Open the database of an earlier stage with its constraints
 # Behind the tree, the constraints are read with ::clock_tree_built set, so that the port budgets count from the mean
 # clock arrival, and the clocks are propagated.
-proc open_stage { stage { corners "" } } {
+# The budgets take the register nearest the mean as their reference pin once, when the constraints are read, and the
+# timer can't move it later. So the wires are priced first (placement estimate, or the command given as parasitics),
+# or the pin is chosen on bare pins, as in run 8, where it sat 3 ps from the mean that sign-off reads.
+proc open_stage { stage { corners "" } { parasitics "estimate_parasitics -placement" } } {
   read_views $corners
   read_db [result $stage.odb]
-  read_sdc $::env(SDC_FILE)
-  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
-    set_propagated_clock [all_clocks]
-  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer [setting CTS_WIRE_LAYER M5]
+  set built [expr { [info exists ::clock_tree_built] && $::clock_tree_built }]
+  if { $built } {
+    {*}$parasitics
+  }
+  read_sdc $::env(SDC_FILE)
+  if { $built } {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use [setting DONT_USE_CELLS]
   set_routing_layers -signal [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] \
     -clock [setting MIN_CLK_ROUTING_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
@@ -521,9 +528,11 @@ proc repair_scan_enable {} {
 
 # Repair hold with the kit's delay cells allowed, which give about 1.7 times the delay of a buffer of the same
 # area; the weak cells stay barred elsewhere
+# Hold repair keeps the setup margin too. Without it, it padded the SLICER's ingress ports down to 0.4 ps of setup
+# slack at global route in run 8.
 proc repair_hold { margin } {
   set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_*"]]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin [setting SETUP_SLACK_MARGIN 0]
   set_dont_use $delay_cells
 }

@@ -25,10 +25,11 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 buffer_every_port 1 scan_*
 
 # Re-read the constraints now that the tree is built, so that the port budgets count from the mean clock arrival
+# Price the tree's wires first, since the reference pin of the budgets is chosen as the constraints are read
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 if { $top_level } {
   build_trunk

@@ -3,14 +3,13 @@
 source $::env(FLOW_DIR)/common.tcl
 
 set ::clock_tree_built 1
-open_stage route [setting CORNERS]
+open_stage route [setting CORNERS] extract_for_timing
 
 # Check the wires and count what the router left
 set violations [check_routed_wires [report final_drc.rpt]]
 set wiring [wiring_faults]
 
-# Time the extracted wires
-extract_for_timing
+# Keep the extracted wires, which open_stage read before the constraints
 write_spef [result final.spef]
 
 # Judge the routed level

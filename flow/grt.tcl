@@ -14,12 +14,17 @@ estimate_parasitics -global_routing
 progress "before repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Repair on the routed estimates, and route the changed nets again
+# A level may leave hold to the tree's stage and to the extracted wires (GRT_REPAIR_HOLD 0). The global routes put
+# the clock tree about 20 ps late and spread its arrivals far wider than extraction does, and at the SLICER the
+# padding for them cost the ingress paths their setup margin.
 global_route -start_incremental
 repair_scan_enable
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 set before_hold [instance_names]
-repair_hold [setting HOLD_SLACK_MARGIN 5]
+if { [setting GRT_REPAIR_HOLD 1] == 1 } {
+  repair_hold [setting HOLD_SLACK_MARGIN 5]
+}
 lassign [added_area $before_hold] hold_count hold_area
 detailed_placement
 check_placement

@@ -13,7 +13,10 @@ ralu_slicer.SYNTH_LEFS = $(ralu_slicer.ADDITIONAL_LEFS)
 
 # Floorplan
 ralu_slicer.CORE_UTILIZATION = 62
-ralu_slicer.INGRESS_PIN_DENSITY = 12.0
+# The three ingress entries fill about 125 um of the column. At 12 pins a micron (88 um) the input nets climbed out of
+# the pin span to reach them, and global routing overflowed by 675 tracks at its north end in run 8. At 8 pins a
+# micron (133 um) they run across the column.
+ralu_slicer.INGRESS_PIN_DENSITY = 8.0
 ralu_slicer.FLOORPLAN_LEVEL_TCL = flow/floorplan_ralu_slicer.tcl
 ralu_slicer.FLOORPLAN_INPUTS = $(BUILD)/ralu_lane/floorplan.json
 ralu_slicer.LANE_OUTLINE = $(BUILD)/ralu_lane/floorplan.json
@@ -26,6 +29,9 @@ ralu_slicer.PDN_TCL = flow/pdn.tcl
 
 # Placement
 ralu_slicer.PLACE_DENSITY = 0.60
+# Repair setup to twice the common margin at every stage. Behind the tree and at global routing the estimates read
+# the ingress paths up to 30 ps better than the extracted wires, and the routed repair stops short of a larger gap.
+ralu_slicer.SETUP_SLACK_MARGIN = 20
 # Every beat crosses the narrow column to both ends, so global routing takes the tracks with less held back for the
 # detailed router than elsewhere; at 0.25 half of the column overflowed at placement, at 0.1 a tenth of it
 ralu_slicer.ROUTING_LAYER_ADJUSTMENT = 0.10
@@ -35,3 +41,12 @@ ralu_slicer.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_SLICER
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
 # straight from a port keep the budget's time.
 ralu_slicer.CTS_CLONE_GATES = 1
+# The queue and context SRAMs are outside the accumulate loop, so an early clock buys them little. Their pins aim at
+# 25 ps before the flops' mean, within 4 ps, and land about 10 ps later once routed. With the LANE's window of 60 ps
+# the queue's write clock was the earliest pin of the hierarchy in run 8.
+ralu_slicer.MACRO_CLOCK_EARLY = 40
+ralu_slicer.MACRO_CLOCK_TOLERANCE = 4
+
+# Global routing
+# Hold is not repaired on the global routes, whose clock estimate padded the ingress paths past their setup margin
+ralu_slicer.GRT_REPAIR_HOLD = 0

@@ -62,12 +62,19 @@ for { set round 1 } { $round <= [setting ROUTE_RETRIES 3] && [detailed_route_num
 }
 
 # Repair what the extracted wires miss, routing each round again, once the route is nearly clean
+# Setup is repaired back to its margin, not only where it misses. The earlier stages repair on estimates, which
+# read the SLICER's ingress paths up to 30 ps better than the extracted wires did.
 extract_for_timing
-set worst [expr { min([worst_slack -max], [worst_slack -min]) }]
-progress [format "extracted: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-if { $worst < 0 && [detailed_route_num_drvs] <= $retry_limit } {
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+progress [format "extracted: setup %.1f ps, hold %.1f ps" $setup $hold]
+if { ($setup < [setting SETUP_SLACK_MARGIN 0] || $hold < 0) && [detailed_route_num_drvs] <= $retry_limit } {
   repair_routed $route_args
   progress "router violations after repair: [detailed_route_num_drvs]"
+
+  # Extract again, since the repair leaves its own quicker estimate behind
+  extract_for_timing
+  progress [format "extracted after repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
 # Fill the rows

@@ -19,3 +19,24 @@ check-layout:
 	@status=0; \
 	$(foreach level,$(LEVELS),$(call layout_check,$(level)) || { code=$$?; [ $$code -gt $$status ] && status=$$code; };) \
 	exit $$status
+
+# The sign-off configuration's bump feed points against the top's grid as built
+.PHONY: check-bumps
+check-bumps: $(BUILD)/ralu_top/pdn.odb
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/ralu_top/power_sources.txt signoff/ralu_top.bumps.toml --check
+
+# Drop estimate of the top's grid at the grid stage, each partition charged at its run 8 workload power (W)
+GRID_DROP_POWER := ralu_lane 0.0441 ralu_slicer 0.0136
+GRID_DROP_TOP_POWER := 0.0156
+.PHONY: grid-drop
+grid-drop: $(BUILD)/ralu_top/pdn.odb
+	@for net in VDD VSS; do \
+	  env TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' PARTITION_LEFS='$(ralu_top.PARTITION_VIEWS)' \
+	    GRID_DEF=$(BUILD)/ralu_top/pdn.def SUPPLY_VOLTS=0.7 PARTITION_POWER='$(GRID_DROP_POWER)' \
+	    TOP_POWER=$(GRID_DROP_TOP_POWER) TAP_CELL_NAME=$(TAP_CELL_NAME) NET=$$net \
+	    SOURCES=$(BUILD)/ralu_top/power_sources.txt VOLTAGE_FILE=$(BUILD)/ralu_top/reports/grid_drop_$$net.csv \
+	    openroad -no_splash -no_init -threads 2 -exit flow/grid_drop.tcl > $(BUILD)/ralu_top/grid_drop_$$net.log 2>&1 \
+	    || { tail -5 $(BUILD)/ralu_top/grid_drop_$$net.log; exit 1; }; \
+	  grep -q "Percentage drop" $(BUILD)/ralu_top/grid_drop_$$net.log || { echo "grid-drop: no figure for $$net"; exit 1; }; \
+	  echo "grid-drop $$net: $$(grep 'Worstcase IR drop' $(BUILD)/ralu_top/grid_drop_$$net.log | sed 's/.*: //'), $$(grep 'Percentage drop' $(BUILD)/ralu_top/grid_drop_$$net.log | sed 's/.*: //')"; \
+	done

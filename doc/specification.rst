@@ -861,8 +861,8 @@ partitions, so later runs will move these figures.
        250.38 um, rounded up to whole rows
    * - Die width
      - 375.624 um, aspect 1.499
-     - Core margins, a west margin of 4 um, the SLICER, its channel of 8 um, two LANEs, the centre column and the
-       east column, rounded up to the site grid
+     - Core margins, a west margin of 4 um (12 um from run 9 on, see below), the SLICER, its channel of 8 um, two
+       LANEs, the centre column and the east column, rounded up to the site grid
    * - Centre column
      - 54.864 um
      - The keep-out of 45 um with a 5 um halo on each side
@@ -916,16 +916,33 @@ channel, on M5.
 The SLICER's queue memory stands in its south-west corner and its context memory in its north-west corner, both
 mirrored so that their pins face east into the logic across a channel of at least 10 um. Every beat fans out to
 both ends of the column, so the middle of the column is left to the north-south wires, and the ingress pins enter
-there, in the middle of its west edge. The decoded slices for LANE0 and LANE2 leave the north and south ends of
-its east edge and cross the 8 um channel, those for LANE1 and LANE3 leave its north and south edges into the edge
-channels. The control and status ports face the middle channel from the middle of its east edge, beside its clock
-pin on M4.
+there, in the middle of its west edge. They stand 8 to the micron over about 133 um, which is about the length of
+column that the three ingress entries fill, so the input nets run across the column to their registers. In run 8
+the pins stood 12 to the micron over 88 um, the nets to the entries north of them ran along the column, and global
+routing overflowed by 675 tracks at the north end of the pins. The decoded slices for LANE0 and LANE2 leave the
+north and south ends of its east edge and cross the 8 um channel, those for LANE1 and LANE3 leave its north and
+south edges into the edge channels. The control and status ports face the middle channel from the middle of its
+east edge, beside its clock pin on M4.
 
 In the top, soft blockages keep the standard cells out of the channels and out of the centre column, except for a
 box of 30 um under the clock root that holds the APB bridge, the registers and the reset synchronizers. The
-result path fills the east column. The ingress pins sit on the west edge level with the SLICER's own ingress pins
-(y from 80 to 171 um), the egress pins on the east edge (y from 73 to 178 um), and the APB, reset and scan pins on
-the north edge within 40 um of the centre column.
+result path fills the east column. The ingress pins sit on the west edge level with the SLICER's own ingress pins,
+the egress pins on the east edge (y from 73 to 178 um in run 2), and the APB, reset and scan pins on the north edge
+within 40 um of the centre column, at least four tracks apart.
+
+The west margin between the die edge and the SLICER is the ingress port region. Each of the 1,063 ingress
+inputs that reach the SLICER (1,024 data bits, the 37 used descriptor bits, ``ig_valid`` and ``ig_last``) and
+``ig_ready`` has a top buffer there, and hold repair pads the ingress paths there, since the port's minimum input
+delay of 0 ns counts from the mean clock arrival. Run 8 placed about 1,200 hold cells in the old 4 um margin, about
+one a bit. The pins stand 8 to the micron over some 133 um of the edge, so each micron of that band holds about 8
+port buffers (0.087 um² each) and 8 hold cells (about 0.08 um² each), 1.3 um² in all, which needs only 3 um of
+width at half the row space. The width is set by routing instead. Every ingress net now drops from its M4 or M6
+track to its buffer's pins on M1 and climbs again, and with all buffers at the middle of an 8 um margin the first
+pass of detailed routing in run 9 left 33,800 violations there. So the margin is 12 um wide, and placement puts
+neighbouring buffers at four points across it, a fifth of the way apart, after which that pass left no cluster of
+violations in it. One M5 supply pair runs down the margin 4.2 um from the core edge, with a via stack to M8 at
+every M8 strap, and the cells farthest from it sit 7 um away on the rails. The die grows by 8 um to 383.6 um. The
+reserved descriptor inputs 37 to 63 end at their port pins, because nothing reads them.
 
 The keep-out is 45 x 45 um, at x 152.244 to 197.244 um and y 71.128 to 116.128 um. The die's middle is at y
 125.28 um, so the keep-out lies south of it and below the middle channel, clear of the southern LANEs' pin bands.
@@ -991,6 +1008,9 @@ SCLD Timing and Control, describes the same arrangement seen from the receiving 
    * - LANE port to its SRAM clock pins
      - from 60 ps before the LANE flops' mean to that mean
      - plan budget
+   * - SLICER port to its SRAM clock pins
+     - from 40 ps before the SLICER flops' mean to that mean
+     - plan budget
    * - Root to any flop or macro pin
      - at most 530 ps (budget), 646 ps (target)
      - target from the requirements
@@ -1011,6 +1031,10 @@ pin-access channel. So the window lies on the early side, and 60 ps is the most 
 to give. Note that a flop 50 ps late and a macro pin 60 ps early would be 110 ps apart, above the 100 ps skew
 budget. The skew budget governs. A LANE whose macro pins arrive the full 60 ps early must therefore keep its flops
 within 40 ps above the target. Both budgets lie within the 120 ps target.
+
+The SLICER's queue and context SRAMs are outside the accumulate loop, and an early clock buys them little, so
+their window is 40 ps and their clock pins aim at 25 ps before the SLICER flops' mean. With the LANE's 60 ps window
+the queue's write clock arrived at 399.6 ps in run 8, the earliest pin of the hierarchy and 80 ps before the target.
 
 The latency table (``make latency-table``, written to ``build/timing/latency_table.rst``) reports, for every
 partition instance, the budgeted port latency, the extracted insertion at flops and at macro pins at the slow and
@@ -1068,13 +1092,10 @@ more on the assembled design.
 Power grid and IR drop
 ----------------------
 
-The supply is 0.63 V at the slow corner. The static drop limit of 2.5% per rail (15.75 mV) is shared between the
-levels, because the drop in the top and the drop inside a partition add along the same path from bump to cell.
-Each partition may use 0.5% (3.15 mV) from its M6 supply pins to its cells, and the top 2.0% (12.6 mV) from the
-bumps to the partitions' pins and to its own cells.
-
-The grid below is the one built in run 2 of the runs table. Its widths and pitches are starting values, to be
-set again from the first static IR-drop run.
+The static drop limit of 2.5% per rail is shared between the levels, because the drop in the top and the drop
+inside a partition add along the same path from bump to cell. Each partition may use 0.5% from its M6 supply pins
+to its cells, and the top 2.0% from the bumps to the partitions' pins and to its own cells. The drop is judged at
+the typical corner's 0.7 V, where 2.0% is 14 mV.
 
 .. list-table::
    :header-rows: 1
@@ -1088,41 +1109,53 @@ set again from the first static IR-drop run.
      - rails, 0.018 um, on every row
    * - M5
      - straps 0.12 um wide, pitch 4.32 um, running on over the register files
-     - straps 0.12 um wide, pitch 8.64 um, ending at the core
+     - straps 0.12 um wide, pitch 8.64 um, ending at the core, one pair in the west margin
    * - M6
      - straps 0.288 um wide, pitch 4.32 um, which are the supply pins
      - none, because M6 would touch the partitions' signal pins and carries buses in the edge channels
    * - M7
      - not used
-     - straps 0.8 um wide, pitch 7.2 um, ending at the core, which reach the partitions' M6 supply pins through
+     - straps 0.544 um wide, pitch 5.76 um, ending at the core, which reach the partitions' M6 supply pins through
        vias where they cross them
    * - M8
      - not used
-     - straps 1.6 um wide, pitch 10 um, reached from M5 through stacked vias and from M7
+     - straps 1.8 um wide, 1.0 um apart, pitch 5.6 um, reached from M5 through stacked vias and from M7
    * - M9
      - not used
      - three straps of 1.6 um under each bump column, 6.4 um apart
 
-The memories join the straps above them through their supply bars on M4. The top is fed from VDD and VSS
-bumps with 16 um pads, each rail on a 40 um grid and VSS half a pitch off VDD in both directions. VDD bumps sit at
-x = 20 + 40i um and y = 20 + 40j um, VSS bumps at x = 40 + 40i um and y = 40 + 40j um, 54 of each on the run 2
-die. Each bump feeds its three M9 straps at three points each, nine points under the pad. The SRAM clocks are
-gated by their read and write enables.
+The top is fed from VDD and VSS bumps with 16 um pads, each rail on a 40 um grid and VSS half a pitch off VDD in
+both directions. VDD bumps sit at x = 20 + 40i um and y = 20 + 40j um, VSS bumps at x = 40 + 40i um and y = 40 +
+40j um, 54 of each. Each bump feeds its three M9 straps at three points each, nine points under the pad. The
+sign-off analysis is fed at exactly these 486 points of each rail, which ``signoff/ralu_top.bumps.toml`` lists and
+``make check-bumps`` compares with the grid as built. The memories join the straps above them through their supply
+bars on M4.
 
 Every SRAM is charged at 1.5 mW, on top of its Liberty clock power. The activity comes from the sustained workload
-run. The top's analysis must charge each partition instance with its own workload power, its SRAMs included, at
-that instance's supply pins. A LANE holds 12 of the 50 macros and draws far more than the SLICER, and one
-average load per partition would understate the drop under the LANEs. The sign-off command does this: in run 4
-it charged each LANE with the 43.9 mW of its own run and the SLICER with 13.9 mW.
+run. The top's analysis charges each partition instance with its own run's workload power, its SRAMs included. In
+run 8 a LANE drew 44.1 mW (63 mA at 0.7 V), the SLICER 13.6 mW (19.4 mA) and the top's own cells 15.6 mW
+(22.3 mA), 294 mA in all on each rail, about 5.4 mA a bump.
 
-The strap widths were set from that run. With M7 straps of 0.544 um every 10.8 um, VSS dropped 2.23% at the middle
-of LANE0, over the top's 2.0%, while each partition stayed within its 0.5%. The LANEs draw their current through
-the M7 straps that cross them, so those are now 0.8 um wide every 7.2 um. The M7 straps end at the core, because
-signal pins on M7 stand at the north edge and straps out to the die edge shorted them in run 3. The drops of the
-last run are in the run records. Note that 0.8 um is over the kit's maximum M7 width of 0.64 um, which the DRC of
-run 8 reports, so the straps must narrow to 0.64 um at the same pitch. Run 8 also moved the worst drop into the
-4 um margin west of the SLICER (8.47% on VSS), where repair places ingress hold buffers and no M5 strap runs. Both
-are open items.
+The widths follow from the LANEs, which draw 63 mA each over about 10,400 um², or 6.1 uA/um². That current
+enters a LANE's M6 pins from the M7 straps that cross them and reaches the M7 straps from the M8 straps above. M8
+carries it sideways to the M9 straps under the bump columns, which stand 40 um apart per rail, so M8 dominates the
+top's share of the drop. An M8 strap of width w every p um carries 6.1 p uA per um of its length over a span of
+up to 27 um between the outer M9 straps of two columns, and drops 6.1 p x 27² / 8 x 0.401 / w uV at mid-span (M8
+at 0.401 ohm a square). With the first grid (1.6 um every 10 um) that is 1.4 mV. Halving the pitch and widening
+the strap to 1.8 um, the widest that still needs only one cut row and keeps the 1.0 um spacing that wires over
+1 um wide need, cuts it to 0.6 mV and doubles the via stacks into every LANE. M7 is at the kit's widest legal
+strap width of 0.544 um (its width table stops there, and M7.W.2 caps it at 0.64 um). Its pitch of 5.76 um is two
+thirds of the M5 pitch, so that no M7 strap lies over an M5 strap. pdngen leaves out the via stack from M5 to M8
+under an M7 strap without a warning, and the power grid stage now fails on any M5 strap without one. Over a LANE,
+each M7 strap is fed every 5.6 um by M8, so its own drop stays below 0.2 mV.
+
+The hand estimate leaves out how the analysis spreads a partition's current over its pins, so the figures of the
+grid come from the sign-off runs. Run 8's grid (M7 0.8 um every 7.2 um, M8 1.6 um every 10 um) broke M7.W.2 and
+read 8.47% on VSS, at ingress hold buffers in the old 4 um west margin, whose VSS strap had no via stack to M8. The
+grid above was chosen from drop estimates of the power grid stage of run 9 with every partition charged at its
+run 8 power (``make grid-drop``). M8 at 1.8 um every 5.6 um took the worst drop from 1.95% to about 1%, and feeding
+at the bump points instead of the whole M9 straps added 0.2 to 0.4 points, to 1.19% on VDD and 1.34% on VSS. The
+sign-off figures of each run are in the run records.
 
 Known limits
 ------------

@@ -460,8 +460,8 @@ if { [setting LAYOUT_HOOKS] ne "" } {
 
 # Give every data port a buffer of its own, since chip integration and sign-off expect a buffer at each port, and
 # where KEEP_PORT_BUFFERS is set keep it through repair, which at the top took most of them away in run 4. A kept
-# buffer can't be resized, which cost a partition's output ports 20 ps in run 7. Ports that placement or scan stitching left bare get one here. A port that runs straight
-# into a partition is left as it is.
+# buffer can't be resized, which cost a partition's output ports 20 ps in run 7. Ports that placement or scan
+# stitching left bare get one here, those that run straight into a partition too.
 # Scan ports are kept only once the chains are final (keep_scan), since stitching again takes their buffers apart.
 # A pattern limits the ports, as after the second stitch, where only the scan ports have changed.
 proc buffer_every_port { { keep_scan 1 } { pattern * } } {
@@ -476,15 +476,6 @@ proc buffer_every_port { { keep_scan 1 } { pattern * } } {
       continue
     }
     set others [$net getITerms]
-    set partition 0
-    foreach iterm $others {
-      if { [[[$iterm getInst] getMaster] getName] in [setting PARTITION_CELLS "ralu_lane ralu_slicer"] } {
-        set partition 1
-      }
-    }
-    if { $partition } {
-      continue
-    }
     set bare [expr { [llength $others] != 1 }]
     foreach iterm $others {
       if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {

@@ -123,7 +123,8 @@ proc level_floorplan {} {
   progress [format "keep-out %.3f %.3f %.3f %.3f" $keepout_llx $keepout_lly $keepout_urx $keepout_ury]
 
   # Keep the channels for wires and repeaters, and the centre column too, but for the box under the clock root
-  # that holds the bridge, the registers and the reset synchronizers; the result path then fills the east column
+  # that holds the bridge, the registers and the reset synchronizers; the result path then fills the east column.
+  # The west margin is kept for the ingress port buffers and their hold padding, which placement puts there.
   set control_low [expr { $core_ury - [setting CONTROL_HEIGHT 30.0] }]
   soft_blockage $core_llx $core_lly $lane3_urx $slicer_lly
   soft_blockage $core_llx $slicer_ury $lane0_urx $core_ury
@@ -134,9 +135,18 @@ proc level_floorplan {} {
   soft_blockage $lane0_urx $lane0_lly $lane1_llx $control_low
   soft_blockage $lane2_urx $lane2_lly $lane3_llx [expr { $keepout_lly - $halo }]
 
-  # Ingress pins level with the SLICER's own ingress pins across the west margin
+  # Ingress pins level with the SLICER's own ingress pins across the west margin; the reserved descriptor bits,
+  # which the SLICER has no pins for, go on the west edge wherever the pin placer finds room
+  set unread {}
   foreach port [ports ig_*] {
+    if { [[[block] findInst u_slicer] findITerm $port] eq "NULL" } {
+      lappend unread $port
+      continue
+    }
     follow_pin $port u_slicer
+  }
+  if { [llength $unread] > 0 } {
+    set_io_pin_constraint -pin_names $unread -region left:*
   }
 
   # Clock root at the middle of the north edge, APB and the other control ports beside it, egress on the east edge
@@ -146,5 +156,5 @@ proc level_floorplan {} {
   set_io_pin_constraint -pin_names $control -region top:[expr { $lane0_urx - 40 }]-[expr { $lane1_llx + 40 }]
   set_io_pin_constraint -pin_names [ports eg_*] -region right:*
   place_pins -hor_layers [setting IO_PLACER_H "M4 M6"] -ver_layers [setting IO_PLACER_V "M5 M7"] \
-    -min_distance 2 -min_distance_in_tracks
+    -min_distance [setting PIN_MIN_DISTANCE 2] -min_distance_in_tracks
 }

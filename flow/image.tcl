@@ -4,5 +4,15 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.15 }] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+
+# Show a window with its supply straps, or the whole level without them
+set options [list -resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.15 }]]
+if { [info exists ::env(IMAGE_AREA)] } {
+  lappend options -area $::env(IMAGE_AREA)
+  foreach layer [split [expr { [info exists ::env(IMAGE_HIDE)] ? $::env(IMAGE_HIDE) : "" }]] {
+    lappend options -display_option [list Layers/$layer false]
+  }
+} else {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image {*}$options $::env(IMAGE_FILE)

@@ -80,6 +80,56 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# Fail on an M5 strap that no via stack joins to M8. In run 8 the VSS strap in the west margin had none, which
+# pdngen does not report, and its cells dropped 8.47%.
+proc via_bottom { box } {
+  set via [$box getTechVia]
+  if { $via eq "NULL" } {
+    set via [$box getBlockVia]
+  }
+  if { $via eq "NULL" } {
+    return ""
+  }
+  return [[$via getBottomLayer] getName]
+}
+if { $upper } {
+  set floating 0
+  foreach net_name { VDD VSS } {
+    set straps {}
+    set stacks {}
+    foreach swire [[[block] findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          if { [via_bottom $box] eq "M5" } {
+            lappend stacks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        } elseif { [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX] } {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      set joined 0
+      foreach stack $stacks {
+        lassign $stack a0 b0 a1 b1
+        if { $a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0 } {
+          set joined 1
+          break
+        }
+      }
+      if { !$joined && [um [expr { $y1 - $y0 }]] > [setting PDN_M5_FREE_LENGTH 20.0] } {
+        puts [format "M5 strap of %s at x %.3f, y %.3f to %.3f um has no via to M8" $net_name [um $x0] [um $y0] [um $y1]]
+        incr floating
+      }
+    }
+    progress "$net_name: [llength $straps] M5 straps, [llength $stacks] via stacks up from M5"
+  }
+  if { $floating > 0 } {
+    error "$floating M5 straps have no via to M8"
+  }
+}
+
 # List the bump feed points on the M9 straps, for the drop analysis
 if { $upper } {
   set sources [open [result power_sources.txt] w]

@@ -15,40 +15,61 @@ if { [setting MAX_FANOUT] ne "" } {
 # net once, at the port
 buffer_ports -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R]
 
-# Take the buffers off the ports that run straight into a partition, which buffers its own ports, so that those
-# buses cross the narrow margin beside it in straight wires. Buffered there, run 5 placed them far from both ends.
-set straight {}
-foreach inst [[block] getInsts] {
-  if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
+# Put the buffer of a port that runs straight into a partition on the line between the port and the partition's
+# pin. Global placement keeps cells out of the soft blockages over channels and margins, where these buffers belong,
+# and run 5 found them far from both ends; detailed placement then legalizes them where they are put. Neighbouring
+# ports take turns over PORT_BUFFER_COLUMNS points along the line, so that the buffers' pin access spreads out.
+proc place_straight_port_buffers {} {
+  set moves {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0 } {
       continue
     }
-    foreach other [$net getITerms] {
-      set master [[[$other getInst] getMaster] getName]
-      if { $master in [setting PARTITION_CELLS "ralu_lane ralu_slicer"] && [$inst getName] ni $straight } {
-        lappend straight [$inst getName]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if { ![string match BUF* [[$buffer getMaster] getName]] } {
+        continue
+      }
+      foreach other [$buffer getITerms] {
+        if { $other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL" } {
+          continue
+        }
+        foreach far [[$other getNet] getITerms] {
+          if { [[[$far getInst] getMaster] getName] in [setting PARTITION_CELLS "ralu_lane ralu_slicer"] } {
+            set port [[lindex [$bterm getBPins] 0] getBBox]
+            set pin [$far getBBox]
+            lappend moves [list $buffer [$port xCenter] [$port yCenter] [$pin xCenter] [$pin yCenter]]
+          }
+        }
       }
     }
   }
-}
-if { [llength $straight] > 0 } {
-  remove_buffers {*}$straight
-  progress "[llength $straight] port buffers left out before partition pins"
+  set columns [setting PORT_BUFFER_COLUMNS 1]
+  set rank 0
+  foreach move [lsort -real -index 2 [lsort -real -index 1 $moves]] {
+    lassign $move buffer port_x port_y pin_x pin_y
+    set share [expr { double($rank % $columns + 1) / ($columns + 1) }]
+    set x [expr { round($port_x + $share * ($pin_x - $port_x) - [[$buffer getMaster] getWidth] / 2) }]
+    set y [expr { round($port_y + $share * ($pin_y - $port_y)) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr rank
+  }
+  progress "$rank port buffers placed between their ports and partition pins, over $columns points"
 }
 
 # Place for timing, with the clock tree still ideal
 set density [setting PLACE_DENSITY 0.65]
 global_placement -timing_driven -routability_driven -density $density {*}[placement_options]
+place_straight_port_buffers
 progress "global placement done"
 
 # Stitch the scan chains by location, then let placement follow the new nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
 buffer_every_port 0
 global_placement -incremental -timing_driven -routability_driven -density $density
+place_straight_port_buffers
 
 # Repair slew, load and fanout, buffer scan_en, then legalize
 estimate_parasitics -placement

@@ -19,15 +19,21 @@ ralu_top.FLOORPLAN_LEVEL_TCL = flow/floorplan_ralu_top.tcl
 ralu_top.FLOORPLAN_INPUTS = $(ralu_top.PARTITION_VIEWS)
 ralu_top.EDGE_CHANNEL = 18.0
 ralu_top.SLICER_CHANNEL = 8.0
-ralu_top.WEST_MARGIN = 4.0
+# Port region for the ingress bus: port buffers and hold padding beside their own M5 pair, the buffers at four
+# points across it
+ralu_top.WEST_MARGIN = 12.0
 ralu_top.KEEPOUT_SIZE = 45.0
 ralu_top.KEEPOUT_HALO = 5.0
 ralu_top.EAST_UTILIZATION = 62
+# The scan and APB pins crowd beside the clock root, where M7 pins two tracks apart left a short on M6 at the die
+# edge in run 9
+ralu_top.PIN_MIN_DISTANCE = 4
 ralu_top.MAX_ROUTING_LAYER = M7
 
 # Placement
 # Keep the port buffers through repair, which at the top replaced or removed most of them
 ralu_top.KEEP_PORT_BUFFERS = 1
+ralu_top.PORT_BUFFER_COLUMNS = 4
 ralu_top.PLACE_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
 ralu_top.PLACE_DENSITY = 0.72
 ralu_top.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_TOP_CORE apb_clk SCAN_CHAINS_TOP_APB
@@ -37,14 +43,18 @@ ralu_top.PDN_TCL = flow/pdn.tcl
 ralu_top.PDN_UPPER_GRID = 1
 ralu_top.PDN_PINS_LAYER = M9
 ralu_top.PDN_M5_PITCH = 8.64
-# Keep the M5 straps and their via stacks out of the west margin, where the ingress bus crosses to the SLICER on M4
-# and M6 at a dozen wires a micron
+# One M5 pair runs down the middle of the west margin, which holds the ingress port buffers and their hold padding
 ralu_top.PDN_M5_OFFSET = 4.2
 ralu_top.PDN_BUMP_PITCH = 40.0
-# The LANEs draw their current through the M7 straps that cross them: run 4 read a VSS drop of 2.23% at LANE0 with
-# straps of 0.544 um every 10.8 um, so they are wider and closer here
-ralu_top.PDN_M7_WIDTH = 0.8
-ralu_top.PDN_M7_PITCH = 7.2
+# Straps from the 2.0% drop budget (specification, Power grid and IR drop): M7 at the kit's widest legal width
+# (0.544 um), on two thirds of the M5 pitch, so that no M7 strap lies over an M5 strap and blocks its via stack
+# to M8. M8 is as dense as the spacing rule for wide wires allows, since it carries the LANEs' current sideways to
+# the bump columns.
+ralu_top.PDN_M7_WIDTH = 0.544
+ralu_top.PDN_M7_PITCH = 5.76
+ralu_top.PDN_M8_WIDTH = 1.8
+ralu_top.PDN_M8_SPACING = 1.0
+ralu_top.PDN_M8_PITCH = 5.6
 ralu_top.PDN_PAD_SIZE = 16.0
 # The core clock has more scan flops than SCAN_CHAINS_TOP_CORE chains of 2,500 can hold. The chains are stitched
 # over the package's count and the overrun is listed in scan_chains.txt until the package gives more chains.

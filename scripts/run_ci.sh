@@ -69,6 +69,9 @@ for level in $LEVELS; do
   step "$level.floorplan" make "check-floorplan-$level"
 done
 
+# bump feed points of the sign-off configuration against the top's grid
+step ralu_top.bumps make check-bumps
+
 # router violations, wiring and slack of each routed level
 for level in $LEVELS; do
   step "$level.route" python3 scripts/check_route.py "$level" --figures "build/$level/reports/final_figures.txt"

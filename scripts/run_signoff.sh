@@ -31,9 +31,13 @@ signoff_step() {
 # Rebuild every level to GDS with its views and hand-off files
 step flow make route views handoff
 
-# The sign-off command on each level, partitions first, one at a time
+# The bump feed points that the top's drop analysis is given, against the grid as built
+step bumps make check-bumps
+
+# The sign-off command on each level, partitions first, one at a time, recording each level's figures in
+# runs/signoff.csv for the record check of later runs
 for level in ralu_lane ralu_slicer ralu_top; do
-  signoff_step "$level" run "signoff/$level.toml"
+  signoff_step "$level" run "signoff/$level.toml" --record
 done
 
 # The project's own checks of the targets that the command does not measure
@@ -42,6 +46,8 @@ step layout make check-layout
 step flat-timing make flat-timing
 step latency-table make latency-table
 step scan-shift make scan-shift
+step handoff-ports make handoff-ports
+step handoff-check make handoff-check
 step xprop make xprop
 
 echo "signoff: failed steps: ${failures[*]:-none}"

@@ -1,5 +1,5 @@
 # ARETE-RALU top level
-include = "signoff/ralu_top.limits.toml"
+include = ["signoff/ralu_top.limits.toml", "signoff/ralu_top.bumps.toml"]
 design = "designs/ralu_top.json"
 
 # Build folder of the layouts under judgement (signoff run -D build=FOLDER)

@@ -469,10 +469,11 @@ The top's whole run of run 8 passes 24 checks and fails five, each listed in ``s
    fail ralu_slicer: no run of its own has judged this GDS; see 'signoff help levels'
    fail ralu_lane: no run of its own has judged this GDS; see 'signoff help levels'
 
-The power analysis charged every partition with its own run's power. The drop is no longer the M7 straps' (run
-4's 2.23% was at LANE0): it sits at the ingress hold buffers that repair has placed in the 4 um west margin beside
-the SLICER. That margin carries no M5 strap, because the ingress bus crosses it on M4 and M6, so its rails are fed
-only from the ends of the margin. The margin needs straps of its own, or must be kept free of cells with the hold
+The power analysis did not charge the partitions: its drop script gives ``u_lane0`` to ``u_lane3`` and
+``u_slicer`` 0 W, because the partitions' own runs had judged another build's GDS (the levels failure below), and
+the figure above leaves out the partitions' 271 mA on each rail. It sits at the ingress hold buffers that repair has placed
+in the 4 um west margin beside the SLICER. A strap pair does run down that margin, but its VSS strap has no via
+stack to M8 (pdngen left it out without a warning), so its rails are fed only from the ends of the margin. The margin needs straps of its own, or must be kept free of cells with the hold
 padding of the ingress ports moved to the SLICER's side of its pins. The unbuffered ports and the shift hold path
 are the ports that run straight into a partition, which run 5 showed cannot take a buffer in that margin either.
 

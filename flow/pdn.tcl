@@ -53,7 +53,11 @@ if { $upper } {
         -offset [expr { $center - $origin_x }] -extend_to_boundary
     }
   }
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [setting PDN_V6_CUT_PITCH {0.34 0.08}]
+  # Hold the stacks from M5 to M8 to PDN_STACK_ROWS rows of cuts. Their M6 pad spans the rows, and M6 may be at most
+  # 0.64 um wide across its direction (M6.W.2). Stacks as tall as the 1.8 um M8 straps also had one row more of V7
+  # than of V6, whose end cut then lacked its M7 enclosure (V7.M7.EN.1). Run 9 had 756 and 161 such markers.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [setting PDN_V6_CUT_PITCH {0.34 0.08}] \
+    -max_rows [setting PDN_STACK_ROWS 7]
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [setting PDN_V8_CUT_PITCH 0.114]
 

@@ -169,9 +169,11 @@ that came up with the RTL, the testbench and the first flow runs, with the chang
      - serious
      - The top's analysis charges each partition instance with its own workload power, its SRAMs included.
      - The top's whole sign-off run (run 4) charged each LANE with the 43.9 mW and the SLICER with the 13.9 mW
-       of its own run, at its supply pins, and read 2.23% on VSS, over the top's 2.0%. The top's M7 straps
-       were widened from that run (run 5 on). Run 8 reads 8.47% at hold buffers in the west margin, still
-       open in ``signoff/pending``.
+       of its own run, at its supply pins, and read 2.23% on VSS, over the top's 2.0%. Run 8's analysis gave the
+       partitions no power, because their runs had judged another build's GDS, and read 8.47% at hold buffers in
+       the west margin, whose VSS strap had no via stack to M8. Run 9 builds and judges every level once, feeds
+       the analysis at the bump points and has M7 and M8 sized from the drop budget (specification, Power grid
+       and IR drop). Its whole run of the top is in the run records.
    * - S4
      - Only 5 of the 16 chunk bits were stored, so a packet of chunk c+32 matched open chunk c and was summed
        into it.

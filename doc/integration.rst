@@ -6,10 +6,8 @@ group of eight ports. The block contains one SLICER partition and four LANE part
 and the top level, which holds the result path, the APB registers and the clock root. Its ports, registers and
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
-The block is not signed off (see Open items). Every level is routed to GDS with extracted parasitics and has had
-a whole sign-off run. Outline, pin and keep-out figures below come from run 2 of the runs table in
-``runs/runs.rst``, whose floorplan later runs keep. Clock, timing and power figures come from the last run in that
-table.
+Outline, pin, keep-out, clock, timing and power figures below come from run 9 of the runs table in
+``runs/runs.rst``, the layout of this release. Where a figure is an estimate, the text says so.
 
 Hand-off views
 --------------
@@ -60,8 +58,8 @@ only in their reference pins. Times are in ps and capacitances in fF.
 
 ``make handoff-ports`` times every port of every level at SS and FF in both modes, once under the committed
 constraints and once under the hand-off ones, in the same OpenSTA session setup (the level's netlist, the SPEF of
-the corner and the corner's Liberty), and fails where a port's slack differs by more than 1 ps. In run 8
-(``build/r9``) the two agree exactly at every port:
+the corner and the corner's Liberty), and fails where a port's slack differs by more than 1 ps. In the release run
+(run 10) the two agree exactly at every port:
 
 .. list-table::
    :header-rows: 1
@@ -69,50 +67,49 @@ the corner and the corner's Liberty), and fails where a port's slack differs by 
 
    * - Level
      - Mode
-     - Corner
-     - Worst port setup (ps)
-     - Worst port hold (ps)
+     - Ports
+     - Worst port setup, SS and FF (ps)
+     - Worst port hold, SS and FF (ps)
      - Largest difference (ps)
    * - ``ralu_lane``
      - func
-     - SS, FF
-     - 16.6, 113.4
-     - 35.2, 4.4
+     - 551
+     - 11.1, 110.6
+     - 33.1, 9.4
      - 0.000
    * - ``ralu_lane``
      - shift
-     - SS, FF
-     - 2276.8, 2373.6
-     - 54.1, 17.3
+     - 551
+     - 2273.7, 2373.3
+     - 57.0, 19.2
      - 0.000
    * - ``ralu_slicer``
      - func
-     - SS, FF
-     - -1.1, 89.3
-     - 15.8, 5.2
+     - 2,320
+     - 8.9, 108.6
+     - 23.2, 3.5
      - 0.000
    * - ``ralu_slicer``
      - shift
-     - SS, FF
-     - 2274.3, 2372.4
-     - 39.8, 13.5
+     - 2,320
+     - 2303.1, 2384.0
+     - 24.4, 5.3
      - 0.000
    * - ``ralu_top``
      - func
-     - SS, FF
-     - 45.1, 221.8
-     - 29.1, 10.1
+     - 2,327
+     - 46.5, 217.9
+     - 33.3, 9.9
      - 0.000
    * - ``ralu_top``
      - shift
-     - SS, FF
-     - 167.9, 301.9
-     - 4.5, -2.9
+     - 2,327
+     - 185.2, 334.3
+     - 28.1, 6.3
      - 0.000
 
 These sessions read the flow's SPEF, not sign-off's own extraction, so their slack is close to sign-off's and not
-equal to it. The SLICER's ``csr_job[4]`` input reads -1.1 ps at SS there, where the SLICER's sign-off run passed.
-The top's -2.9 ps of shift hold at FF is at ``scan_in[21]``, the miss that ``signoff/pending`` lists.
+equal to it.
 
 ``make handoff-check`` tries the hand-off as you would. It copies ``build/handoff`` into a fresh folder and times
 the top there in plain OpenSTA at SS and FF in both modes, from the top's netlist, the kit's Liberty of the
@@ -122,9 +119,9 @@ does not list. It then reads every level's GDS beside its LEF in KLayout and com
 layer, shapes and label, and the obstructions. It finishes by spoiling two copies (the top's ``clk`` pin moved
 1 um in the LEF, and an SDC line on a port that does not exist) and fails unless both are caught.
 
-In run 8 (``build/r9``) the trial read every file without a warning beyond the kit's own libraries, found no
-loaded net without parasitics, matched all 2,332 pins of the top, 555 of the LANE and 2,378 of the SLICER between
-GDS and LEF, and caught both spoiled copies. Its slack, in ps:
+In the release run the trial read every file without a warning beyond the kit's own libraries (20 a session),
+found no loaded net without parasitics, matched all 2,332 pins of the top, 555 of the LANE and 2,324 of the SLICER
+between GDS and LEF, and caught both spoiled copies. Its slack, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -136,24 +133,21 @@ GDS and LEF, and caught both spoiled copies. Its slack, in ps:
      - Setup FF
      - Hold FF
    * - func
-     - 45.1
-     - 29.1
-     - 221.8
-     - 10.1
+     - 46.5
+     - 28.3
+     - 217.9
+     - 8.8
    * - shift
-     - 167.9
-     - 4.5
-     - 301.9
-     - -2.9
-
-The shift hold miss at FF is the one at ``scan_in[21]`` that ``signoff/pending`` lists, so the trial passes with it
-listed and fails again if the listing is removed.
+     - 185.2
+     - 28.1
+     - 334.3
+     - 6.3
 
 Outline and pins
 ----------------
 
-The die of run 2 is 375.624 x 250.560 um (aspect 1.499), with the core 1.08 um inside it on every side. The
-block routes its signals on M1 to M7 and uses M8 and M9 for its power grid alone.
+The die is 383.616 x 250.560 um (aspect 1.531), with the core 1.08 um inside it on every side. The block routes
+its signals on M1 to M7 and uses M8 and M9 for its power grid alone.
 
 .. list-table::
    :header-rows: 1
@@ -161,35 +155,39 @@ block routes its signals on M1 to M7 and uses M8 and M9 for its power grid alone
 
    * - Ports
      - Edge
-     - Position (run 2)
+     - Position (run 9)
      - Layers
    * - ``ig_*``
      - west
-     - y from 80 to 171 um, level with the SLICER's ingress pins
+     - y from 103.6 to 191.6 um, level with the SLICER's ingress pins; the reserved ``ig_desc[63:37]``
+       anywhere on the west edge
      - M4 and M6
    * - ``eg_*``
      - east
-     - y from 73 to 178 um
+     - y from 68.0 to 187.6 um
      - M4 and M6
    * - ``clk``
      - north
-     - x = 174.780 um
+     - x = 191.808 um, the middle of the edge
      - M5
    * - ``apb_*``, ``apb_clk``, ``apb_rst_n``, ``rst_n``, ``scan_*``
      - north
-     - x from 107 to 242 um, within 40 um of the centre column
+     - x from 115.2 to 250.3 um, at least four tracks apart
      - M5 and M7
    * - ``VDD``, ``VSS``
      - bumps
      - see Power
      - M9
 
+Every data port has a buffer of its own next to it. The ingress buffers stand in the 12 um west margin between the
+die edge and the SLICER, with the ingress hold padding.
+
 Clock
 -----
 
 One clock tree in the top drives the four LANE clock ports, the SLICER's clock port and the top's own flops
 from the ``clk`` pin. The switch's spine must deliver the core clock at that pin, which is on M5 at the middle of
-the north edge (x = 187.8 um on the die of run 2).
+the north edge (x = 191.808 um in run 9).
 
 Every flop of the hierarchy aims at one arrival target, and each partition instance's port latency is budgeted as
 that target less the partition's mean internal insertion, as the specification derives in section Clock
@@ -220,7 +218,7 @@ hierarchy with every level's extracted parasitics (max RC at SS, min RC at FF). 
 gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the flops
 and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion and
 skew over the whole hierarchy. The SRAM figures are estimates, because the SRAMs have typical views only. An
-excerpt of run 8 (``build/r9``), means at SS in ps:
+excerpt of the release run (run 10), means at SS in ps:
 
 .. list-table::
    :header-rows: 1
@@ -238,54 +236,54 @@ excerpt of run 8 (``build/r9``), means at SS in ps:
      - 480.0 at its flops
      -
      -
-     - 460.1
+     - 474.3
      -
-     - 128.8
-     - 33.1
+     - 86.7
+     - 52.8
    * - ``u_lane0``
-     - 315.4
-     - 294.8
-     - 176.5
-     - 471.3
-     - 442.7
-     - 409.8
-     - 87.9
+     - 315.9
+     - 300.3
+     - 176.0
+     - 476.3
+     - 448.1
+     - 247.5
+     - 105.1
    * - ``u_lane1``
-     - 315.4
-     - 287.7
-     - 176.8
-     - 464.5
-     - 435.8
-     - 122.6
-     - 184.0
+     - 315.9
+     - 296.3
+     - 176.2
+     - 472.5
+     - 444.3
+     - 155.9
+     - 116.4
    * - ``u_lane2``
-     - 315.4
-     - 295.4
-     - 176.8
-     - 472.2
-     - 443.5
-     - 159.7
-     - 94.8
+     - 315.9
+     - 303.2
+     - 176.2
+     - 479.4
+     - 451.2
+     - 187.5
+     - 102.6
    * - ``u_lane3``
-     - 315.4
-     - 287.7
-     - 176.7
-     - 464.4
-     - 435.7
-     - 84.0
-     - 112.5
+     - 315.9
+     - 296.5
+     - 176.1
+     - 472.6
+     - 444.4
+     - 136.0
+     - 193.6
    * - ``u_slicer``
-     - 311.4
-     - 274.8
-     - 174.8
-     - 449.6
-     - 407.6
-     - 84.0
-     - 33.1
+     - 303.9
+     - 280.5
+     - 180.8
+     - 461.3
+     - 449.9
+     - 86.7
+     - 52.8
 
-Over every flop and SRAM clock pin of the hierarchy, the insertion in run 8 reaches 479.4 ps at SS and 283.6 ps at
-FF, against 646 ps, and the skew is 80.6 ps at SS and 52.8 ps at FF, against 120 ps. The worst hold across a
-boundary at FF is 16.8 ps, between the top and ``u_slicer``.
+Over every flop and SRAM clock pin of the hierarchy, the insertion in run 10 reaches 486.9 ps at SS and 296.6 ps at
+FF, against 646 ps, and the skew is 45.6 ps at SS and 48.6 ps at FF, against 120 ps. The worst hold across a
+boundary at FF is 12.8 ps, between the top and ``u_slicer`` (``ig_data[101]``).
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
 between the two clocks passes a synchronizer, so the two clocks need no phase relation at the block's pins. In the
@@ -298,8 +296,8 @@ The port delays of the block count from the clock arrival at a reference registe
 reference is the top's register nearest the mean arrival over the top's own registers of that clock, and sign-off
 checks the budgets and the skew at those registers. Every flop of the hierarchy aims at one arrival, so the same
 reference stands for the SLICER's ingress registers, which capture ``ig_``. Your side of each path therefore ends
-at that arrival, about 460 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
-as ``-reference_pin`` on every port delay. In run 8 (``build/r9``) the references were these:
+at that arrival, about 474 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
+as ``-reference_pin`` on every port delay. In the release run (run 10) the references were these:
 
 .. list-table::
    :header-rows: 1
@@ -313,33 +311,33 @@ as ``-reference_pin`` on every port delay. In run 8 (``build/r9``) the reference
    * - func
      - ``ig_``, ``eg_``
      - SS
-     - ``u_buffer.g_row[5].word[1045]$_DFF_P_/CLK``
-     - 460.1
+     - ``u_buffer.g_row[15].word[269]$_DFF_P_/CLK``
+     - 474.3
    * - func
      - ``ig_``, ``eg_``
      - FF
-     - ``u_buffer.g_row[11].word[611]$_DFF_P_/CLK``
-     - 271.0
+     - ``u_buffer.g_row[4].word[870]$_DFF_P_/CLK``
+     - 281.3
    * - func, shift
      - ``apb_p*``
      - SS
-     - ``u_apb_bridge.apb_pslverr$_DFFE_PP_/CLK``
-     - 54.1
+     - ``u_apb_bridge.state[0]$_DFFE_PP_/CLK``
+     - 53.9
    * - func, shift
      - ``apb_p*``
      - FF
-     - ``u_apb_bridge.request_addr[0]$_DFFE_PP_/CLK``
+     - ``u_apb_bridge.apb_prdata[4]$_DFFE_PP_/CLK``
      - 32.2
    * - shift
      - ``ig_``, ``eg_``, core ``scan_``
      - SS
-     - ``core_rst_n$_DFF_P_/CLK``
-     - 459.4
+     - ``u_egress.eg_valid$_DFFE_PP_/CLK``
+     - 473.0
    * - shift
      - ``ig_``, ``eg_``, core ``scan_``
      - FF
-     - ``u_registers.response_data[7]$_DFFE_PP_/CLK``
-     - 271.1
+     - ``u_registers.u_egress_count.count[12]$_DFF_P_/CLK``
+     - 286.2
 
 Arrivals are midway between early and late, with the extracted top and its partitions' views. The register can
 change with every run, so take it from the SDC of the run you integrate.
@@ -416,7 +414,7 @@ register. The minimum delay of every port is 0. The table holds in both modes, w
      - 238 ps
 
 Each partition instance's clock port gets the arrival target (480 ps at SS) less its partition's mean internal
-insertion, as the top's tree was built in run 8:
+insertion, as the top's tree was built in the release run (run 10):
 
 .. list-table::
    :header-rows: 1
@@ -428,32 +426,32 @@ insertion, as the top's tree was built in run 8:
      - Port arrival, tree (ps)
      - Port arrival, extracted (ps)
    * - ``u_lane0``
-     - 164.6
-     - 315.4
-     - 311.1
-     - 299.1
+     - 164.1
+     - 315.9
+     - 309.3
+     - 304.6
    * - ``u_lane1``
-     - 164.6
-     - 315.4
-     - 311.1
-     - 292.1
-   * - ``u_lane2``
-     - 164.6
-     - 315.4
-     - 321.4
-     - 300.0
-   * - ``u_lane3``
-     - 164.6
-     - 315.4
-     - 314.7
-     - 292.2
-   * - ``u_slicer``
-     - 168.6
+     - 164.1
+     - 315.9
      - 311.4
-     - 307.8
-     - 276.9
+     - 300.8
+   * - ``u_lane2``
+     - 164.1
+     - 315.9
+     - 319.7
+     - 307.6
+   * - ``u_lane3``
+     - 164.1
+     - 315.9
+     - 315.1
+     - 300.9
+   * - ``u_slicer``
+     - 176.1
+     - 303.9
+     - 305.1
+     - 282.5
 
-The top's own flops aim at the target directly (480 ps budget, 460.1 ps extracted mean in run 8). The whole
+The top's own flops aim at the target directly (480 ps budget, 474.3 ps extracted mean in run 10). The whole
 budget file, with the reference register and its arrival for every port group of every level, mode and corner,
 is ``build/handoff/budgets.rst`` (``scripts/handoff_budgets.py``).
 
@@ -489,9 +487,9 @@ must write the job windows again after a core reset. While the core is in reset,
 Power
 -----
 
-The supply is 0.63 V at the slow corner. The static drop limit of 2.5% per rail is shared out: 0.5% inside each
-partition, from its M6 supply pins, and 2.0% in the top, from the bumps. The drops add along the path from bump to
-cell. The limit counts from the bumps.
+The static drop limit of 2.5% per rail is shared out: 0.5% inside each partition, from its M6 supply pins, and 2.0%
+in the top, from the bumps. The drops add along the path from bump to cell. The drop is judged at the typical
+corner (0.7 V) on the sustained workload.
 
 The block is fed from VDD and VSS bumps with 16 um pads, each rail on a 40 um grid and VSS half a pitch off VDD in
 both directions:
@@ -502,7 +500,7 @@ both directions:
 
    * - Rail
      - Bump centres (um, from the die's lower left corner)
-     - Count on the run 2 die
+     - Count
    * - VDD
      - x = 20 + 40i, y = 20 + 40j
      - 9 x 6 = 54
@@ -510,20 +508,24 @@ both directions:
      - x = 40 + 40i, y = 40 + 40j
      - 9 x 6 = 54
 
-Under each pad the bump feeds three M9 straps of its rail, 6.4 um apart, at three points each. M9 runs vertically
-and M8 horizontally over the whole die. The grid below M8 and the straps in each partition are given in the
-specification, section Power grid and IR drop. Every SRAM is charged at 1.5 mW (an estimate) in the drop analysis,
-and the top's analysis charges each partition instance with its own workload power. No power or IR-drop run has
-been made yet.
+Under each pad the bump feeds three M9 straps of its rail, 6.4 um apart, at three points each. These 486 points of
+each rail are where the sign-off analysis feeds the grid (``signoff/ralu_top.bumps.toml``). M9 runs vertically and
+M8 horizontally over the whole die. The grid below M8 and the straps in each partition are given in the
+specification, section Power grid and IR drop.
+
+On the sustained workload each LANE draws about 44 mW, the SLICER about 13 mW and the top's own cells about 16 mW,
+some 205 mW in all, 294 mA on each rail at 0.7 V (run 9; the partitions' figures come from their own runs). Every
+SRAM is charged at 1.5 mW, which is an estimate, since the SRAM views carry no internal power. The drop figures of
+each level are in the run records.
 
 Keep-out
 --------
 
-The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 152.244 to 197.244 um and y 71.128
-to 116.128 um in run 2, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
-and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7 cover it. Only the M8 and M9
-power straps cross it, as the requirements allow. No signal route has been checked against it yet, because no level
-is routed.
+The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 160.236 to 205.236 um and y 71.128
+to 116.128 um in run 9, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
+and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7 cover it, in the layout and in
+the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements allow. The routed top of run 9
+has no cell and no M1 to M7 wire in it (``make check-layout``).
 
 Scan
 ----
@@ -539,7 +541,7 @@ stays in one level and one clock domain. The index map is in the interface docum
    * - Level and domain
      - Chains
      - Bits
-     - Flops per chain (run 2)
+     - Flops per chain (run 10)
    * - top, ``clk``
      - 10
      - 9 to 0
@@ -560,9 +562,28 @@ stays in one level and one clock domain. The index map is in the interface docum
 A full load takes 2,313 shift cycles, 23.1 us at 100 MHz. ``scan_en`` must be 0 in functional operation. The
 chains are stitched by location after placement and again by leaf clock net after the clock tree, so their order
 is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make scan-shift`` shifts a pattern
-through every chain of every level, the top flat with its partitions, and checks it at ``scan_out``. In run 8 every
-chain shifts correctly end to end, but the listing of the top's own chains does not give the routed netlist's flop
-order, so for those chains take the order from the netlist until that is mended (``signoff/pending``).
+through every chain of every level, the top flat with its partitions, and checks it at ``scan_out`` and at every
+flop of the chain. In the release run (run 10) all 31 chains shift correctly, every flop in its listed place, and a
+copy with one link cut fails that chain alone.
+
+What was not checked
+--------------------
+
+These checks were not made, or were made only in part, and you should allow for them:
+
+- The SRAM views are the kit's stand-ins, with typical timing only and no layout. Paths into and out of the SRAMs
+  are timed at SS and FF from the typical view with a 10% derate, their clock pin figures are estimates, and their
+  power is charged at 1.5 mW each. The GDS holds empty cells for them, so DRC and LVS see their pins and
+  obstructions only.
+- The sign-off DRC runs the kit's deck on a sample of windows of the die (203 of 1,014 at the top in run 9), and
+  leaves out 16 rules that the kit's own blocks break too.
+- The kit has no antenna rules, so no antenna check was made.
+- The drop analysis is static, at the typical corner, on one workload. Dynamic drop, electromigration and current
+  density are not judged.
+- The kit's extraction rules hold one RC model, so the max and min RC parasitics are the same.
+- Crosstalk and signal integrity were not analyzed.
+- The block's timing views are used as given at the top, and its flat timing is checked by ``make flat-timing``
+  only at the two corners SS and FF.
 
 Open items
 ----------

@@ -916,10 +916,11 @@ channel, on M5.
 The SLICER's queue memory stands in its south-west corner and its context memory in its north-west corner, both
 mirrored so that their pins face east into the logic across a channel of at least 10 um. Every beat fans out to
 both ends of the column, so the middle of the column is left to the north-south wires, and the ingress pins enter
-there, in the middle of its west edge. They stand 8 to the micron over about 133 um, which is about the length of
-column that the three ingress entries fill, so the input nets run across the column to their registers. In run 8
-the pins stood 12 to the micron over 88 um, the nets to the entries north of them ran along the column, and global
-routing overflowed by 675 tracks at the north end of the pins. The decoded slices for LANE0 and LANE2 leave the
+there, in the middle of its west edge. Their region is 133 um long (8 pins to the micron), about the length of
+column that the three ingress entries fill (y 75 to 200 um). The pin placer packs them at 12 to the micron in the
+part of it nearest their registers, y 85 to 173 um in run 9, so the input nets run across the column to their
+registers. In run 8 the region was 88 um long and centred (y 62 to 150 um), the nets to the entries north of it
+ran along the column, and global routing overflowed by 675 tracks at the north end of the pins. The decoded slices for LANE0 and LANE2 leave the
 north and south ends of its east edge and cross the 8 um channel, those for LANE1 and LANE3 leave its north and
 south edges into the edge channels. The control and status ports face the middle channel from the middle of its
 east edge, beside its clock pin on M4.
@@ -934,9 +935,9 @@ The west margin between the die edge and the SLICER is the ingress port region. 
 inputs that reach the SLICER (1,024 data bits, the 37 used descriptor bits, ``ig_valid`` and ``ig_last``) and
 ``ig_ready`` has a top buffer there, and hold repair pads the ingress paths there, since the port's minimum input
 delay of 0 ns counts from the mean clock arrival. Run 8 placed about 1,200 hold cells in the old 4 um margin, about
-one a bit. The pins stand 8 to the micron over some 133 um of the edge, so each micron of that band holds about 8
-port buffers (0.087 um² each) and 8 hold cells (about 0.08 um² each), 1.3 um² in all, which needs only 3 um of
-width at half the row space. The width is set by routing instead. Every ingress net now drops from its M4 or M6
+one a bit. The pins stand 12 to the micron over some 88 um of the edge (y 104 to 192 um in run 9), so each micron
+of that band holds about 12 port buffers (0.087 um² each) and 12 hold cells (about 0.08 um² each), 2.0 um² in all,
+which needs only 4 um of width at half the row space. The width is set by routing instead. Every ingress net now drops from its M4 or M6
 track to its buffer's pins on M1 and climbs again, and with all buffers at the middle of an 8 um margin the first
 pass of detailed routing in run 9 left 33,800 violations there. So the margin is 12 um wide, and placement puts
 neighbouring buffers at four points across it, a fifth of the way apart, after which that pass left no cluster of
@@ -1147,7 +1148,9 @@ the strap to 1.8 um, the widest that still needs only one cut row and keeps the 
 strap width of 0.544 um (its width table stops there, and M7.W.2 caps it at 0.64 um). Its pitch of 5.76 um is two
 thirds of the M5 pitch, so that no M7 strap lies over an M5 strap. pdngen leaves out the via stack from M5 to M8
 under an M7 strap without a warning, and the power grid stage now fails on any M5 strap without one. Over a LANE,
-each M7 strap is fed every 5.6 um by M8, so its own drop stays below 0.2 mV.
+each M7 strap is fed every 5.6 um by M8, so its own drop stays below 0.2 mV. The via stacks from M5 to M8 hold
+seven rows of cuts, so that their M6 pads stay within M6's maximum width of 0.64 um across its direction and their
+V6 and V7 arrays have the same rows.
 
 The hand estimate leaves out how the analysis spreads a partition's current over its pins, so the figures of the
 grid come from the sign-off runs. Run 8's grid (M7 0.8 um every 7.2 um, M8 1.6 um every 10 um) broke M7.W.2 and
@@ -1155,7 +1158,9 @@ read 8.47% on VSS, at ingress hold buffers in the old 4 um west margin, whose VS
 grid above was chosen from drop estimates of the power grid stage of run 9 with every partition charged at its
 run 8 power (``make grid-drop``). M8 at 1.8 um every 5.6 um took the worst drop from 1.95% to about 1%, and feeding
 at the bump points instead of the whole M9 straps added 0.2 to 0.4 points, to 1.19% on VDD and 1.34% on VSS. The
-sign-off figures of each run are in the run records.
+stacks of seven rows add 0.2 points on VSS (1.54%). The sign-off analysis of run 9, with the partitions charged at
+their own runs' power, read 1.54% (10.8 mV) with the taller stacks. The sign-off figures of each run are in the run
+records.
 
 Known limits
 ------------

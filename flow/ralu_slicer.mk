@@ -13,9 +13,10 @@ ralu_slicer.SYNTH_LEFS = $(ralu_slicer.ADDITIONAL_LEFS)
 
 # Floorplan
 ralu_slicer.CORE_UTILIZATION = 62
-# The three ingress entries fill about 125 um of the column. At 12 pins a micron (88 um) the input nets climbed out of
-# the pin span to reach them, and global routing overflowed by 675 tracks at its north end in run 8. At 8 pins a
-# micron (133 um) they run across the column.
+# The three ingress entries fill about 125 um of the column. In a centred region of 88 um (12 pins a micron) the input
+# nets climbed out of the pin span to reach them, and global routing overflowed by 675 tracks at its north end in
+# run 8. In a region of 133 um (8 pins a micron) the pin placer puts the pins level with the entries, and the nets
+# run across the column.
 ralu_slicer.INGRESS_PIN_DENSITY = 8.0
 ralu_slicer.FLOORPLAN_LEVEL_TCL = flow/floorplan_ralu_slicer.tcl
 ralu_slicer.FLOORPLAN_INPUTS = $(BUILD)/ralu_lane/floorplan.json

@@ -211,6 +211,54 @@ the hold buffers' share of cell area. A record of each run that decided somethin
      - 40 tracks
      - 0
      - 66.8%, hold 3.5%
+   * - 9
+     - ralu_lane
+     - GDS
+     - +11.0 / 0
+     - +31.4 / +9.5
+     - 4 tracks
+     - 0
+     - 64.9%, hold 1.5%
+   * - 9
+     - ralu_slicer
+     - GDS
+     - +9.9 / 0
+     - +21.0 / +2.3
+     - 1 track
+     - 0
+     - 69.8%, hold 2.7%
+   * - 9
+     - ralu_top
+     - GDS
+     - +45.5 / 0
+     - +29.6 / +9.2
+     - 52 tracks
+     - 0
+     - 65.5%, hold 3.7%
+   * - 10
+     - ralu_lane
+     - GDS
+     - +11.0 / 0
+     - +31.4 / +9.5
+     - 4 tracks
+     - 0
+     - 64.9%, hold 1.5%
+   * - 10
+     - ralu_slicer
+     - GDS
+     - +9.9 / 0
+     - +21.0 / +2.3
+     - 1 track
+     - 0
+     - 69.8%, hold 2.7%
+   * - 10
+     - ralu_top
+     - GDS
+     - +45.7 / 0
+     - +28.3 / +8.8
+     - 24 tracks
+     - 0
+     - 65.5%, hold 3.5%
 
 Run 1, first synthesis and placement
 ------------------------------------
@@ -483,3 +531,228 @@ at the 7.2 um pitch, which no run has tried yet. The ``levels`` failure is one o
 signed off on one build of run 8 and the top on a second, clean build of the same commit, whose GDS files differ
 only in their header dates. The partitions' whole runs must be repeated on the top's build. The figures of each
 whole run are written to ``runs/signoff.csv`` by the sign-off command (``signoff run --record``).
+
+Run 9, the top's port region and grid, and the flow timed as sign-off times it
+--------------------------------------------------------------------------------
+
+Run 9 answers the top's five open items of run 8 and the margins that run 8 gave away. Its changes, each named in
+its commit:
+
+- RTL. The SLICER's ``ig_desc`` and ``iss_eg_desc`` ports carry the 37 used descriptor bits only. Run 8's
+  electrical report listed ``ig_desc[37]`` to ``ig_desc[63]`` as ports with no buffer, and the SLICER ignored
+  them. The reserved inputs now end at the top's ports, listed as unread there. The bench passes at the SLICER and
+  the top.
+- Top floorplan. The west margin is a port region 12 um wide with an M5 supply pair. Every port that runs straight
+  into a partition keeps a top buffer, placed on the line from the port to the partition's pin.
+- Top grid. M7 straps are 0.544 um wide every 5.76 um, M8 straps 1.8 um wide every 5.6 um, and the power grid
+  stage fails on an M5 strap without a via stack to M8. The sign-off drop analysis is fed at the 486 bump points of
+  each rail.
+- Flow. Stages behind the tree price the wires before they read the constraints, because the port budgets pick
+  their reference register as the constraints are read. Hold repair keeps the setup margin, the routed repair
+  also runs where setup is under its margin and repairs hold to 2 ps, and the SLICER leaves hold to the tree stage
+  and the extracted wires.
+- SLICER. Ingress pins stand 8 to the micron over the 133 um of its ingress entries, and its SRAM clock window is
+  40 ps.
+- GDS without timestamps.
+
+The first builds of run 9 (an exploratory build folder, top only after the partitions) failed in three ways before
+the top routed clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top build
+     - Margin and port buffers
+     - Result
+   * - a
+     - 8 um, no soft blockage in the margin
+     - placement pulled 3,292 of the top's cells into the margin (305 result-capture flops among them),
+       global-route overflow 203 tracks, mostly in the north edge channel; routed with 2 violations
+   * - b
+     - 8 um, soft blockage back, every buffer at the margin's middle
+     - first detailed-routing pass 33,795 violations, 2,522 of them M7 shorts in the margin, rising to 302,534;
+       stopped at pass 15 with 79,723
+   * - c
+     - 12 um, buffers at four points across it
+     - first pass 14,132 violations, none clustered in the margin; routed to one short on M6 between two M7 scan
+       pins two tracks apart at the north edge. The routed repair undid each of its three rounds because each left
+       a second marker there, so hold at FF stayed at -4.1 ps
+   * - d
+     - as c, north pins at least four tracks apart
+     - no router violation, setup +48.1 ps at SS, hold +9.3 ps at FF
+
+The grid was sized at the power grid stage, each partition charged at its run 8 power (44.1 mW a LANE, 13.6 mW
+the SLICER) and the top's 15.6 mW spread over its taps, with the drop solver of the open tools. The widths below
+are all legal, and the worst rail is given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 (width / pitch, um)
+     - M8 (width / pitch, um)
+     - Fed at
+     - Worst drop
+   * - 0.8 / 7.2 (run 8)
+     - 1.6 / 10
+     - M9 straps
+     - 1.90% (VSS)
+   * - 0.544 / 7.2
+     - 1.6 / 10
+     - M9 straps
+     - 1.95% (VSS)
+   * - 0.544 / 3.6
+     - 1.6 / 10
+     - M9 straps
+     - 1.49% (VSS)
+   * - 0.544 / 5.4
+     - 1.8 / 5.6
+     - M9 straps
+     - 0.95% (VSS), but 18 M5 straps had no via stack to M8 under M7 straps
+   * - 0.544 / 5.76
+     - 1.8 / 5.6
+     - M9 straps
+     - 1.18% (VSS), every M5 strap joined
+   * - 0.544 / 5.76
+     - 1.8 / 5.6
+     - bump points
+     - 1.34% (VSS), 1.19% (VDD): ``make grid-drop``
+
+An M8 pitch of 5.0 um with 0.7 um spacing read a little better but breaks the spacing that M8 wires over 1 um wide
+need. A scratch sign-off run of the power and drop checks on build d, with the partitions charged at their run 8
+power, read 1.54% (10.8 mV) fed at the bumps, and failed only on the pending row of run 8, which it asked to
+remove.
+
+Two clean builds of commit a8ebbce (the CI run and the first whole run below) gave the same GDS bytes at every
+level (SHA-256 ``7711cfe6f5fc2bc6...`` LANE, ``18cef61330d4f487...`` SLICER, ``cc38acc1416b4824...`` top). CI on
+a clean clone of that commit: 20 passed, 0 failed, 15 min 53 s.
+
+The flow's figures of run 9 are in the table above. The SLICER's global-route overflow fell from 675 tracks
+before repair and 514 after in run 8 to one track, and its SRAM clock pins now land 6 to 14 ps before its flops'
+mean. Setup at SS is +11.0 ps (LANE), +9.9 ps (SLICER) and +45.5 ps (top), hold at FF +9.5, +2.3 and +9.2 ps.
+
+Run 9, whole sign-off runs
+--------------------------
+
+``make signoff`` ran from a clean clone of commit a8ebbce (build folder empty), the partitions first. Both
+partitions signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ralu_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ralu_slicer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+LANE setup +11.2 ps at SS and hold +10.0 ps at FF; SLICER setup +12.2 ps and hold +0.9 ps, against +0.011 ps
+setup in run 8. (``lock`` is not applicable in a clone that stands alone, CI and the working checkout run it.)
+
+The top failed, but only one of its failures was real:
+
+.. code-block:: text
+
+   FAIL  ir           fail pending/*: nothing fails under the pending row ralu_top:ir: remove the row
+   FAIL  slack        fail pending/*: nothing fails under the pending row ralu_top:slack: remove the row
+   FAIL  electrical   fail pending/*: nothing fails under the pending row ralu_top:electrical: remove the row
+   FAIL  levels       fail pending/*: nothing fails under the pending row ralu_top:levels: remove the row
+   open  drc          fail rule/M6.W.2: 756 of 'Max. vertical width of M6 : 640nm' at (359.71, 173.88) ...
+                      fail rule/V7.M7.EN.1: 161 of 'Min. enclosure of V7 by M7 on at least two opposite sides ...
+   SIGNOFF FAIL ralu_top (not signed off): 23 passed; failed: ir, slack, electrical, levels; open: drc
+
+The four stale rows of run 8 were cleared from ``signoff/pending`` in commit ca90065, after this run's clone was
+taken: those checks now pass. The drop is 1.54% (10.8 mV) fed at the bumps, with the partitions charged at their
+own runs' power (189.6 mW in all); worst setup +45.5 ps at SS, worst hold +0.3 ps (shift mode, FF).
+
+The DRC markers sit at the via stacks from M5 up to the 1.8 um M8 straps. Each stack was as tall as the strap,
+so its M6 pad was 1.7 um across M6's direction, over the 0.64 um that M6.W.2 allows, and its V7 array had one row
+more than its V6 array, so the end cut of V7 had no M7 around it. Run 8's 361 M6.W.2 markers had the same cause;
+its record put them on the M7 width. The stacks now hold seven rows of cuts (commit 94c9666). On the whole grid of
+the power grid stage, M1 to M4 left out, the kit's deck then finds no M6.W.2 and no V7.M7.EN.1 marker, where the
+grid of this run gave 1,870 M6.W.2 markers. ``make grid-drop`` reads 1.23% VDD and 1.54% VSS with the shorter
+stacks, 0.2 points more on VSS.
+
+Run 10, the release run
+-----------------------
+
+Run 10 is ``make signoff`` from a clean clone of commit 94c9666 (release 1.0), with ``build/`` linked to an empty
+folder. It took 4,802 s (80 min) and ended with no failed step:
+
+.. code-block:: text
+
+   signoff: PASS flow
+   signoff: PASS bumps
+   signoff: PASS ralu_lane
+   signoff: PASS ralu_slicer
+   signoff: PASS ralu_top
+   signoff: PASS floorplan
+   signoff: PASS layout
+   signoff: PASS flat-timing
+   signoff: PASS latency-table
+   signoff: PASS scan-shift
+   signoff: PASS handoff-ports
+   signoff: PASS handoff-check
+   signoff: PASS xprop
+   signoff: failed steps: none
+
+The sign-off command's verdicts, each level run whole on the same build, partitions first, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ralu_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ralu_slicer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ralu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LANE
+     - SLICER
+     - Top
+   * - Setup slack, worst mode and corner (ps)
+     - +11.2
+     - +12.2
+     - +45.5
+   * - Hold slack, worst mode and corner (ps)
+     - +10.0
+     - +0.9
+     - +4.0 (shift, FF)
+   * - Static drop
+     - 0.34%
+     - 0.47%
+     - 1.54% (10.8 mV), partitions charged at 189.6 mW
+   * - Power on the workload (mW)
+     - 44.1
+     - 13.1
+     - 205.5 in all
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Die area (um2)
+     - 10,405
+     - 6,830
+     - 96,119
+
+The project's own checks of the same build: flat timing +12.4 ps setup at SS and +5.1 ps hold at FF (worst across
+a boundary: 12.8 ps hold from ``ig_data[101]`` into the SLICER at FF); the latency table 486.9 ps most insertion
+and 45.6 ps skew at SS, 296.6 ps and 48.6 ps at FF (``doc/clock_report.rst``); hold buffers 1.46%, 2.70% and
+3.51%; SLVT 0%; all 31 scan chains shift, and a cut link fails only its chain; the hand-off SDC matches the
+committed constraints at every port (0.000 ps); the integration trial times the top at SS and FF in both modes
+from the hand-off folder alone (worst hold 6.3 ps, shift, FF) and catches both spoiled inputs; and the four-state
+reset simulation passes.
+
+CI on a clean clone of the same commit passed (20 passed, 0 failed, 17 min 36 s), and its build gave the same GDS
+bytes at every level as the release run: SHA-256 ``7711cfe6f5fc2bc6...`` (LANE), ``18cef61330d4f487...`` (SLICER),
+``3b87f43b5d9c7898...`` (top). The partitions' GDS equal run 9's, whose layout they share.
+
+Each level was then run with ``--release`` in the same clone and build, into folders of their own:
+
+.. code-block:: text
+
+   SIGNOFF PASS ralu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ralu_slicer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ralu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Weaknesses that the run shows, none of them a failure: the SLICER's hold at FF is +0.9 ps at sign-off, although
+the flow repairs hold on the extracted wires to 2 ps; the top's shift hold at FF is +4.0 ps. Two mutants survive
+in the top's mutant draw (a reset value stuck at 1 in a LANE ALU stage register, and the APB bridge's idle
+condition stuck at 1), within the check's bars but not yet caught by a test. ``lock`` is not applicable in a clone
+that stands alone; CI and the working checkout run it. DRC ran on 203 of the top's 1,014 windows.

@@ -9,45 +9,74 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top (run 7): the SLICER column on the west, the 2 x 2 LANE array, the centre column
-with the keep-out south of the middle channel, and the result path in the east column. The routed partitions are
-in `doc/images/ralu_lane_final.png` and `doc/images/ralu_slicer_final.png`.
+The picture shows the routed top of release 1.0 (run 10): the SLICER column on the west beside the ingress port
+region, the 2 x 2 LANE array, the centre column with the keep-out south of the middle channel, and the result path
+in the east column. The routed partitions are in `doc/images/ralu_lane_final.png` and
+`doc/images/ralu_slicer_final.png`, the west margin in `doc/images/ralu_top_margin.png`.
 
-The design is **not signed off**. Every level is routed to GDS and has had a whole run of the sign-off command;
-what still fails is listed in `signoff/pending` with its figure and cause.
+Every level is signed off: the release run (run 10) gave `SIGNOFF PASS` at `ralu_lane`, `ralu_slicer` and
+`ralu_top` from one clean build, and the project's own checks pass. See Release 1.0 below.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle | 32.0 | bench `workload`, RTL |
-| Same-row reissue | at most 6 cycles | 6 | bench `same_row`, RTL |
-| Format change | at most 1 bubble cycle | 0 | bench `format_change`, RTL |
-| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +9.6, SLICER +3.4, top +43.2 ps (flow); flat +14.5 ps | run 8 |
-| Hold at SS and FF | 0 | FF: LANE +8.4, SLICER +0.3, top +10.3 ps; flat +3.1 ps | run 8 |
-| Clock insertion, root to any flop or macro pin | at most 646 ps | 497.2 ps (SS), 291.0 ps (FF) | run 8, latency table |
-| Skew over the hierarchy | at most 120 ps | 97.6 ps (SS), 59.6 ps (FF) | run 8, latency table |
-| Hold buffers | under 7% of cell area | LANE 1.2%, SLICER 3.6%, top 3.5% | run 8 |
-| SLVT share | at most 25% of cells | 0% at every level | run 8 |
-| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1% (floorplan check passes) | run 8 |
-| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | run 8 |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | partitions pass their 0.5%; top VSS 8.47%, at ingress hold buffers in the west margin (open) | run 8, sign-off |
-| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313 | run 8 |
-| Sign-off | `SIGNOFF PASS` at every level | LANE PASS, SLICER PASS; top passes 24 checks and fails ir, drc (M7 straps over the maximum width), electrical (33 unbuffered ports), one shift hold path (-2.7 ps) and levels, listed in `signoff/pending` | run 8 |
+Figures come from the release run, run 10 of `runs/runs.rst`, on commit 94c9666.
 
-Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches
-an SRAM. The figures come from the flow and sign-off runs of commit 990bb1e (run 8 of `runs/runs.rst`).
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 (`bench_sustained_elements_per_cycle=32`) | bench `workload`, sign-off bench check, run 10 |
+| Same-row reissue | at most 6 cycles | 6 | bench `same_row`, run 10 |
+| Format change | at most 1 bubble cycle | 0 | bench `format_change`, run 10 |
+| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +11.2, SLICER +12.2, top +45.5 ps; flat +12.4 ps | sign-off, flat timing, run 10 |
+| Hold at SS and FF | 0 | LANE +10.0, SLICER +0.9, top +4.0 ps (worst corner); flat +5.1 ps (FF) | sign-off, flat timing, run 10 |
+| Clock insertion, root to any flop or macro pin | at most 646 ps | 486.9 ps (SS), 296.6 ps (FF) | latency table, run 10 |
+| Skew over the hierarchy | at most 120 ps | 45.6 ps (SS), 48.6 ps (FF) | latency table, run 10 |
+| Hold buffers | under 7% of cell area | LANE 1.46%, SLICER 2.70%, top 3.51% | layout check, run 10 |
+| SLVT share | at most 25% of cells | 0% at every level | layout check, run 10 |
+| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1% | floorplan check, run 10 |
+| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | layout check, run 10 |
+| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | sign-off goals, run 10 |
+| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.34%, SLICER 0.47%, top 1.54% (fed at the bumps, partitions charged) | sign-off, run 10 |
+| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift, run 10 |
+| DRC, LVS, router | no marker | 0 at every level | sign-off, run 10 |
+| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | run 10 |
+
+Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
+SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
-sign-off command's bench check at every level. Figures that rest on the SRAMs' typical-only views (macro clock
-pins, paths into and out of SRAMs, SRAM power) are estimates.
+sign-off command's bench check at every level.
+
+## Release 1.0
+
+Release 1.0 is commit 94c9666. Its release run is run 10 of `runs/runs.rst`: `make signoff` from a clean clone
+with `build/` linked to an empty folder, 4,802 s (80 min) in all.
+
+| Level | Sign-off (whole run) | `--release` |
+|---|---|---|
+| `ralu_lane` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `ralu_slicer` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `ralu_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+
+The project's own checks of that run pass: bump feed points, floorplan and layout checks, flat timing, the clock
+latency table (`doc/clock_report.rst`), scan shift through all 31 chains, the hand-off port comparison, the
+integration trial of the hand-off views and the four-state reset simulation. Two clean builds of the commit (the
+release run and CI) gave the same GDS bytes at every level.
+
+Closed in this release: the top's drop (1.54% against 8.47% in run 8), its DRC (no marker, against 917 in run 9),
+every port buffered, shift hold at the ports, one build judged at every level, the SLICER's setup margin (+12.2 ps
+against +0.011 ps), its congestion (1 track of global-route overflow against 675) and the skew (45.6 ps against
+97.6 ps). Nothing is listed in `signoff/pending`. Open, as weaknesses rather than failures: the SLICER's hold
+margin at FF is thin (+0.9 ps at sign-off), two mutants of the top's draw survive with no test that catches them
+(a LANE ALU stage register's reset value stuck at 1, the APB bridge's idle condition stuck at 1), and the figures that rest on the SRAMs' stand-in views are estimates
+(doc/integration.rst, What was not checked).
 
 ## RTL freeze
 
 The RTL is frozen at commit 7596f17, whose last change (the SLICER's ingress clock-gate enable) answered a setup
 miss of run 3. From there on an RTL change needs a reason from a report, a review or a failing test, named in its
-commit and in `runs/runs.rst`. Coverage (90% of lines and branches, 100% measured) and mutants run in CI.
+commit and in `runs/runs.rst`. The one change since took the reserved descriptor bits off the SLICER's ports
+(commit eb41458), after run 8's electrical report listed them as ports with no buffer. Coverage (90% of lines and branches, 100% measured) and mutants run in CI.
 
 ## Building and testing
 
@@ -60,18 +89,22 @@ the flow at full size through detailed routing and GDS at every level. Then come
 placed level, the floorplan and scan check (`scripts/check_floorplan.py`), the routed check of router violations,
 wiring and slack at both corners (`scripts/check_route.py`), the layout targets on the routed levels
 (`scripts/check_layout.py`: hold buffers, SLVT, keep-out, channels, chains) and the equivalence of each level's
-routed netlist with its RTL. Each check fails unless `signoff/pending` lists the miss. CI closes with a count of
-passed and failed steps.
+routed netlist with its RTL, and the check of the sign-off configuration's bump feed points against the top's grid
+(`make check-bumps`). Each check fails unless `signoff/pending` lists the miss. CI closes with a count of passed
+and failed steps.
 
-`make signoff` rebuilds every level to GDS with its views and hand-off files, runs the sign-off command whole on
-each level, partitions first, and then the project's own checks: the floorplan and layout checks, flat timing
-across the hierarchy at the slow and fast corners (`make flat-timing`), the clock latency table
-(`make latency-table`), the scan shift simulation through every chain (`make scan-shift`) and the four-state reset
-simulation (`make xprop`). It runs outside CI.
+`make signoff` rebuilds every level to GDS with its views and hand-off files, checks the bump feed points, runs the
+sign-off command whole on each level, partitions first, on that one build, recording the figures in
+`runs/signoff.csv`, and then the project's own checks: the floorplan and layout checks, flat timing across the
+hierarchy at the slow and fast corners (`make flat-timing`), the clock latency table (`make latency-table`, which
+rewrites `doc/clock_report.rst`), the scan shift simulation through every chain (`make scan-shift`), the
+comparison of the hand-off SDC with the committed constraints at every port (`make handoff-ports`), the
+integration trial of the hand-off views (`make handoff-check`) and the four-state reset simulation (`make xprop`).
+It runs outside CI, in about 80 minutes.
 
 Other targets: `make route` (every level to GDS), `make views` (partition abstracts and timing views, one corner a
 session), `make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in
-`build/handoff/`), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`.
+`build/handoff/`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`.
 Stages are redone when the content of their inputs changes. Build results go to `build/`.
 
 ## Tools

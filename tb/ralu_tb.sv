@@ -1557,6 +1557,38 @@ module ralu_tb;
       drain("reset_core mid-chunk");
     end
 
+    say($sformatf("PHASE reset_core: a window and a packet for every job, core reset, packets without a new window"));
+    for (int job = 0; job < JOBS; job++) begin
+      write_window(job, 4 * job);
+      send_passthrough(job, 1, 0, complete);
+    end
+    drain("reset_core every window");
+
+    // Assert the reset in the cycle after the beat, so that its commit meets the edge at which the reset clears
+    // the job flops.
+    send_passthrough(JOBS - 1, 1, 0, complete);
+    assert_core_reset();
+    wait_core_minimum();
+    rst_n = 1'b1;
+    core_cycles(RESET_SETTLE_CYCLES);
+    apply_mark_now();
+    for (int job = 0; job < JOBS; job++) begin
+      send_beat(0, 1'b1, with_reserved_noise(make_desc(job, FMT_FP32, OP_SUM, 1, bench_chunk, 1)), random_beat(),
+                taken);
+      bench_chunk++;
+    end
+    core_cycles(RESET_SETTLE_CYCLES);
+    apb_check(1'b0, REG_DROP_COUNT, 32'(JOBS), 1'b0, "reset_core no window");
+    apb_check(1'b0, REG_DROP_STATUS, 32'h8000_0000 | 32'(DROP_NO_WINDOW), 1'b0, "reset_core no window");
+    apb_check(1'b0, REG_JOB_WINDOW + 12'(4 * (JOBS - 1)), 32'h0, 1'b0, "reset_core no window");
+
+    // give every job its window back
+    for (int job = 0; job < JOBS; job++) begin
+      write_window(job, 4 * job);
+      send_passthrough(job, 1, 0, complete);
+    end
+    drain("reset_core windows written again");
+
     say($sformatf("PHASE reset_core: core reset at each cycle of an APB transfer"));
     reset_across_transfer(1'b1, 1'b0, "reset_core transfer");
     drain("reset_core");

@@ -431,6 +431,25 @@ The cause codes in DROP_STATUS are those of the ARETE-RALU specification, sectio
 answered from the per-job flops. The base row and the low chunk bits, which are held in the context SRAM,
 cannot be read back.
 
+Abandoned transfers
+~~~~~~~~~~~~~~~~~~~
+
+The bridge takes the address, direction and write data of a transfer at the first rising edge of ``apb_clk`` at
+which ``apb_psel`` and ``apb_penable`` are both 1. From that edge the transfer is carried out as it was taken,
+whatever the bus does before ``apb_pready``. A master that is reset while ``apb_rst_n`` stays high, or one that
+abandons an access, may drop ``apb_psel`` and ``apb_penable``, or change ``apb_paddr``, ``apb_pwrite`` and
+``apb_pwdata``, before that. The transfer then completes with the address, direction and data of its first access
+cycle, and no other register is touched. ``apb_pready`` is 1 for one cycle at the same edge as for a transfer held
+to the end, with that transfer's ``apb_pslverr`` and ``apb_prdata``, whether or not ``apb_psel`` is still 1. A
+setup phase that ends without an access phase has no effect and gets no ``apb_pready``.
+
+After an abandoned transfer, the next setup phase must not be sampled before the edge that follows its
+``apb_pready`` pulse. A transfer that is already in its access phase at the pulse completes there with the abandoned
+transfer's ``apb_pslverr`` and ``apb_prdata`` and has no effect. One whose setup phase is sampled at the pulse is
+carried out with the abandoned transfer's address, direction and data. This is how the block answers a master that
+breaks the APB protocol, and a master must not rely on it. The bench run ``+test=apb`` changes the bus after the
+first access edge of a read that is held to the end and of a write that is dropped.
+
 Where requests meet
 -------------------
 

@@ -1125,6 +1125,8 @@ module ralu_tb;
       apb_reset_sequences();
     end else if (test_name == "reset_both") begin
       both_reset_sequences();
+    end else if (test_name == "apb") begin
+      apb_changed_bus_sequences();
     end
 
     finish_run();
@@ -1684,6 +1686,97 @@ module ralu_tb;
     write_window(BENCH_JOB_STREAM, BENCH_BASE_STREAM);
     passthrough_traffic(3, "reset_both after loop");
     drain("reset_both");
+  endtask
+
+  // transfers whose bus the master changes before apb_pready
+  localparam int BENCH_JOB_HELD = 44;
+  localparam int BENCH_JOB_LATE = 45;
+  localparam int PULSE_WATCH_CYCLES = 4;
+
+  // Hold the access phase for one edge, then drive the late direction, address and data until the pulse, with
+  // apb_psel and apb_penable held high or dropped.
+  task automatic apb_changed_transfer(logic write, logic [11:0] address, logic [31:0] write_data, logic hold,
+                                      logic late_write, logic [11:0] late_address, logic [31:0] late_data,
+                                      logic [31:0] expected_data, string context_text);
+    logic [31:0] read_data;
+    logic slave_error;
+    int waits;
+    int pulses;
+
+    // start the transfer
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waiting_on_dut = 1'b1;
+    @(posedge apb_sample);
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("%s: apb_pready is %b in the first access cycle", context_text, apb_pready));
+    end
+
+    // change the bus
+    @(negedge apb_clk);
+    apb_psel = hold;
+    apb_penable = hold;
+    apb_pwrite = late_write;
+    apb_paddr = late_address;
+    apb_pwdata = late_data;
+
+    // wait for the pulse, then watch for another
+    waits = 1;
+    pulses = 0;
+    read_data = '0;
+    slave_error = 1'b0;
+    while (pulses == 0 && waits < APB_WAIT_LIMIT) begin
+      @(posedge apb_sample);
+      if (apb_pready === 1'b1) begin
+        pulses++;
+        read_data = apb_prdata;
+        slave_error = apb_pslverr;
+        last_progress_cycle = core_cycle;
+      end else begin
+        waits++;
+      end
+    end
+    waiting_on_dut = 1'b0;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (PULSE_WATCH_CYCLES) begin
+      @(posedge apb_sample);
+      if (apb_pready !== 1'b0) begin
+        pulses++;
+      end
+    end
+    say($sformatf("PHASE apb: %s, %0d wait states, %0d pulses, pslverr %b, prdata %h", context_text, waits, pulses,
+                  slave_error, read_data));
+    if (pulses != 1 || slave_error !== 1'b0 || read_data !== expected_data) begin
+      fail($sformatf("%s: %0d apb_pready pulses, pslverr %b, prdata %h, expected one pulse, pslverr 0, prdata %h",
+                     context_text, pulses, slave_error, read_data, expected_data));
+    end
+    @(negedge clk);
+  endtask
+
+  // only the first access cycle of each transfer may reach the core
+  task automatic apb_changed_bus_sequences();
+    logic [11:0] held_window;
+    logic [11:0] late_window;
+    held_window = REG_JOB_WINDOW + 12'(4 * BENCH_JOB_HELD);
+    late_window = REG_JOB_WINDOW + 12'(4 * BENCH_JOB_LATE);
+
+    say($sformatf("PHASE apb: read whose address, direction and data change before apb_pready"));
+    apb_changed_transfer(1'b0, REG_ID, '0, 1'b1, 1'b1, late_window, 32'h0000_0060, ID_VALUE, "read of ID held");
+    apb_check(1'b0, late_window, 32'h0, 1'b0, "late window after the held read");
+
+    say($sformatf("PHASE apb: write abandoned with another address and data before apb_pready"));
+    apb_changed_transfer(1'b1, held_window, 32'h0000_0030, 1'b0, 1'b1, late_window, 32'h0000_0060, '0,
+                         "window write dropped");
+    apb_check(1'b0, held_window, 32'h8000_0000, 1'b0, "window of the dropped write");
+    apb_check(1'b0, late_window, 32'h0, 1'b0, "late window after the dropped write");
   endtask
 
 endmodule

@@ -752,7 +752,186 @@ Each level was then run with ``--release`` in the same clone and build, into fol
    SIGNOFF PASS ralu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Weaknesses that the run shows, none of them a failure: the SLICER's hold at FF is +0.9 ps at sign-off, although
-the flow repairs hold on the extracted wires to 2 ps; the top's shift hold at FF is +4.0 ps. Two mutants survive
+the flow's routed repair aims at 2 ps (the next record gives the cause); the top's shift hold at FF is +4.0 ps. Two mutants survive
 in the top's mutant draw (a reset value stuck at 1 in a LANE ALU stage register, and the APB bridge's idle
 condition stuck at 1), within the check's bars but not yet caught by a test. ``lock`` is not applicable in a clone
 that stands alone; CI and the working checkout run it. DRC ran on 203 of the top's 1,014 windows.
+
+Run 10, the SLICER's hold margin at FF
+--------------------------------------
+
+In run 10 the sign-off command reads the SLICER's worst hold at FF as +0.9 ps (+0.887 ps), and the flow's final
+stage read +2.3 ps (+2.27 ps) on the same layout. Both report the same path in functional mode. It runs from the
+ingress port ``ig_data[15]`` through its port buffer ``input109`` and the delay cell ``hold5894`` into
+``u_ingress.g_entry[2].data_q[15]$_DFF_P_``. Shift mode gives the same path and slack at sign-off. The port's
+minimum input delay of 0 counts from the budgets' reference register, so the check sets that register's early clock
+against the late clock of the capturing flop, with 5% derates on both, 8 ps of hold uncertainty and no
+reconvergence credit. The final database of run 10 was timed again on 2026-12-25, in the sign-off command's timer
+and in the flow's timer, with one ingredient swapped at a time.
+
+The lines below are from run 10's reports. The sign-off command reports in ns and the flow in ps:
+
+.. code-block:: text
+
+   sign-off command, func, FF (ns)
+                       0.0217    0.0028    0.1051 ^ u_ingress.g_entry[2].data_q[475]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.1051 v input external delay
+        2    4.0388    0.0136    0.0132    0.1189 v input109/Y (BUFx2_ASAP7_75t_L)
+        2    1.2400    0.0145    0.0295    0.1484 v hold5894/Y (HB2xp67_ASAP7_75t_R)
+                       0.0231    0.0035    0.1349 ^ u_ingress.g_entry[2].data_q[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0000    0.1429   clock reconvergence pessimism
+                                 0.0047    0.1476   library hold time
+                                           0.0009   slack (MET)
+
+   flow, final stage, fast corner (ps)
+      3.34  105.81 ^ u_ingress.g_entry[2].data_q[360]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      0.00  105.81 v input external delay
+     13.93  120.29 v input109/Y (BUFx2_ASAP7_75t_L)
+     29.55  149.85 v hold5894/Y (HB2xp67_ASAP7_75t_R)
+      3.56  135.06 ^ u_ingress.g_entry[2].data_q[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      4.63  147.69   library hold time
+              2.27   slack (MET)
+
+Cause
+~~~~~
+
+The gap of 1.38 ps between the final stage and sign-off comes almost entirely from the parasitics. The flow's timer
+uses the router's own extraction, in the routed repair and in the final report. That extraction gives the SLICER's
+nets 8.5% more capacitance in total than the sign-off command's extraction of the same DEF, and 13% more on the
+median net, with resistance within 2%. The kit has one set of extraction rules, so the sign-off command uses one
+SPEF at all three corners. With the reference register held at ``data_q[360]``, the sign-off command's lighter wires
+bring the reference register's early clock 1.01 ps sooner and make the port path 0.73 ps faster. Most of the port
+path's share is the port buffer, whose output net reads 3.21 fF at sign-off against 3.69 fF in the flow. The
+required time falls by only 0.08 ps. Picked again on the lighter wires, the reference register moves to
+``data_q[692]``, which gives back 0.37 ps, so the wires cost the path 1.29 ps in all. The flow's mean flop insertion
+at FF was 115.6 ps in run 10, and the sign-off command's mean over its 6,400 register clock pins was 114.9 ps.
+
+The rest of the gap, 0.09 ps, is the reference register's corner set. The final stage holds the slow and the fast
+corner in one session, and the port budgets then take the register nearest the mean at both corners. The sign-off
+command's session holds FF alone and takes ``data_q[475]``. Libraries, derates, the SRAM views, the second reading
+of the SPEF and reconvergence credit change nothing on this path. Given the same wires and corners, the two timers
+agree to within 0.01 ps.
+
+The margin of 2 ps was never reached in the first place. The route stage reads the constraints on placement
+estimates, before there are routed wires, and in the re-timing its port budgets count from
+``u_issue.g_packet[2].entry_q[33]``. Against that register the routed repair kept its first round at +0.55 ps and
+undid the other two, and its log says that it ended short of both targets and held back at ends where more hold
+padding would have cost the setup margin. After fill the route stage read +0.6 ps. The final stage reads the
+constraints again on extracted wires, takes ``data_q[360]`` and reads the same wires as +2.27 ps, the figure in the
+table of runs.
+
+Slack of the path at FF in the re-timing of run 10 on 2026-12-25. Each row swaps one ingredient of the sign-off
+command's session for the flow's, and is timed in the sign-off command's timer unless it names the flow's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference register
+     - Slack (ps)
+   * - Sign-off command's session, reproduced (run 10: +0.887)
+     - ``u_ingress.g_entry[2].data_q[475]``
+     - +0.887
+   * - The flow's cell libraries (the sign-off command's copies of the sequential views differ at the clock gates)
+     - ``data_q[475]``
+     - +0.887
+   * - SPEF read once, before the constraints, as the flow does
+     - ``data_q[475]``
+     - +0.887
+   * - Reconvergence credit off (neither timer credits the 3.5 ps that the shared clock root spreads)
+     - ``data_q[475]``
+     - +0.887
+   * - SRAM derate of 5% for 10% (same constraints in both, and the path meets no SRAM)
+     - ``data_q[475]``
+     - +0.887
+   * - Slow and fast corners in one session
+     - ``data_q[692]``
+     - +0.973
+   * - Slow and fast corners, reference held at ``data_q[475]``
+     - ``data_q[475]``
+     - +0.887
+   * - The router's extraction (run 10's final SPEF), FF alone
+     - ``u_unpack.dec_data_q[919]``
+     - +3.511
+   * - The router's extraction, reference held at ``data_q[475]``
+     - ``data_q[475]``
+     - +2.455
+   * - The router's extraction and both corners, the final stage's session
+     - ``data_q[360]``
+     - +2.262
+   * - The flow's timer, the final stage's way (run 10: +2.27)
+     - ``data_q[360]``
+     - +2.265
+   * - The flow's timer with the sign-off command's SPEF, FF alone
+     - ``data_q[238]``
+     - +0.885
+   * - The flow's timer, the route stage's way (run 10: +0.6)
+     - ``u_issue.g_packet[2].entry_q[33]``
+     - +0.614
+   * - The route stage's way with the sign-off command's SPEF
+     - ``u_issue.g_packet[2].entry_q[33]``
+     - -0.654
+
+From the final stage's session to the sign-off command's, in the re-timing of 2026-12-25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reference's early clock (ps)
+     - Port to D (ps)
+     - Required (ps)
+     - Slack (ps)
+   * - The final stage's session (``data_q[360]``)
+     - 105.827
+     - 44.151
+     - 147.716
+     - +2.262
+   * - The sign-off command's SPEF (``data_q[360]`` held)
+     - 104.816
+     - 43.420
+     - 147.634
+     - +0.602
+   * - The reference picked again, both corners (``data_q[692]``)
+     - 105.187
+     - 43.420
+     - 147.634
+     - +0.973
+   * - FF alone, the sign-off command's session (``data_q[475]``)
+     - 105.101
+     - 43.420
+     - 147.634
+     - +0.887
+
+The difference reaches beyond this path. Of the 3,982 functional FF hold endpoints under 20 ps in both the final
+stage's session and the sign-off command's (re-timing of 2026-12-25), the flow reads the median 0.35 ps better and
+the worst 2.15 ps better (``ig_data[21]`` into ``u_ingress.g_entry[2].data_q[21]$_DFF_P_``, +5.52 ps against
++3.37 ps). Nine endpoints are under 2 ps at sign-off and none in the flow. For setup the heavier wires make the flow
+pessimistic instead. In run 10 the flow read +9.9 ps at SS, and the sign-off command read +12.2 ps.
+
+Next layout release
+~~~~~~~~~~~~~~~~~~~
+
+No setting of the flow removes the difference between the two extractions, but how the routed repair is set up is
+the flow's choice, and three changes follow from this record:
+
+- Run the routed repair in a session that reads the constraints after extraction, as the final stage does, so that
+  the repair and the final report count the port budgets from the same reference register.
+- Raise ``ROUTED_HOLD_MARGIN`` to 4.5 ps, the present 2 ps plus the largest gap measured (2.15 ps), and name the
+  extraction as the reason in the common settings. The reference registers that its present comment names account
+  for 0.09 ps here.
+- Check the routed repair's log for a margin that it did not reach, and raise ``ROUTED_REPAIR_ROUNDS`` where rounds
+  ran out. In run 10 three rounds ended short of both the setup and the hold target.
+
+Picking the reference at the fast corner alone in the flow would not help. With the router's wires it takes
+``u_unpack.dec_data_q[919]`` and reads +3.51 ps, further from sign-off.
+
+Not checked
+~~~~~~~~~~~
+
+Only the functional mode's FF hold was bisected. Shift mode has the same worst path and the same sign-off figure in
+run 10, but it was not timed again. The SS corner was not bisected (hold +21.0 ps in the flow against +21.2 ps at
+sign-off in run 10). The two extractions were not compared with a field solver, and the sign-off command's reading
+stands as the judge. None of the three changes was tried, so their cost in hold cells and in ingress setup slack is
+unknown. That cost may be real, because 44 ingress endpoints have under 20 ps of setup at SS at sign-off in run 10.
+The kit has no FF view of the SRAMs, so no corner view could be swapped in. The LANE and the top were not examined.

@@ -6,8 +6,9 @@ group of eight ports. The block contains one SLICER partition and four LANE part
 and the top level, which holds the result path, the APB registers and the clock root. Its ports, registers and
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
-Outline, pin, keep-out, clock, timing and power figures below come from run 9 of the runs table in
-``runs/runs.rst``, the layout of this release. Where a figure is an estimate, the text says so.
+Outline, pin, keep-out, clock, timing and power figures below come from run 10 of the runs table in
+``runs/runs.rst``, the release run, whose layout is the one delivered. Where a figure is an estimate, the text
+says so.
 
 Hand-off views
 --------------
@@ -155,7 +156,7 @@ its signals on M1 to M7 and uses M8 and M9 for its power grid alone.
 
    * - Ports
      - Edge
-     - Position (run 9)
+     - Position (run 10)
      - Layers
    * - ``ig_*``
      - west
@@ -168,7 +169,7 @@ its signals on M1 to M7 and uses M8 and M9 for its power grid alone.
      - M4 and M6
    * - ``clk``
      - north
-     - x = 191.808 um, the middle of the edge
+     - x = 191.808 to 191.832 um, at the middle of the edge
      - M5
    * - ``apb_*``, ``apb_clk``, ``apb_rst_n``, ``rst_n``, ``scan_*``
      - north
@@ -187,7 +188,7 @@ Clock
 
 One clock tree in the top drives the four LANE clock ports, the SLICER's clock port and the top's own flops
 from the ``clk`` pin. The switch's spine must deliver the core clock at that pin, which is on M5 at the middle of
-the north edge (x = 191.808 um in run 9).
+the north edge (x = 191.808 to 191.832 um in run 10).
 
 Every flop of the hierarchy aims at one arrival target, and each partition instance's port latency is budgeted as
 that target less the partition's mean internal insertion, as the specification derives in section Clock
@@ -514,7 +515,8 @@ M8 horizontally over the whole die. The grid below M8 and the straps in each par
 specification, section Power grid and IR drop.
 
 On the sustained workload each LANE draws about 44 mW, the SLICER about 13 mW and the top's own cells about 16 mW,
-some 205 mW in all, 294 mA on each rail at 0.7 V (run 9; the partitions' figures come from their own runs). Every
+some 205 mW in all, 294 mA on each rail at 0.7 V (run 10; the partitions' figures come from their own sign-off
+runs of the same build). Every
 SRAM is charged at 1.5 mW, which is an estimate, since the SRAM views carry no internal power. The drop figures of
 each level are in the run records.
 
@@ -522,9 +524,9 @@ Keep-out
 --------
 
 The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 160.236 to 205.236 um and y 71.128
-to 116.128 um in run 9, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
+to 116.128 um in run 10, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
 and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7 cover it, in the layout and in
-the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements allow. The routed top of run 9
+the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements allow. The routed top of run 10
 has no cell and no M1 to M7 wire in it (``make check-layout``).
 
 Scan
@@ -575,8 +577,9 @@ These checks were not made, or were made only in part, and you should allow for 
   are timed at SS and FF from the typical view with a 10% derate, their clock pin figures are estimates, and their
   power is charged at 1.5 mW each. The GDS holds empty cells for them, so DRC and LVS see their pins and
   obstructions only.
-- The sign-off DRC runs the kit's deck on a sample of windows of the die (203 of 1,014 at the top in run 9), and
-  leaves out 16 rules that the kit's own blocks break too.
+- The sign-off DRC runs the kit's deck on a sample of windows of the die (in run 10, 203 of 1,014 at the top, 36 of 121 in
+  the LANE and 36 of 88 in the SLICER), and does not judge the markers of the rules that the kit's own blocks break
+  too (in run 10, 290,054 markers in 16 rules at the top, 17,867 in 12 in the LANE, 21,436 in 11 in the SLICER).
 - The kit has no antenna rules, so no antenna check was made.
 - The drop analysis is static, at the typical corner, on one workload. Dynamic drop, electromigration and current
   density are not judged.

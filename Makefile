@@ -221,3 +221,4 @@ include ci.mk
 include pictures.mk
 include handoff.mk
 include checks.mk
+include formal.mk

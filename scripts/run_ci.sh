@@ -47,6 +47,9 @@ for level in $LEVELS; do
   signoff_step "$level.bench" run "signoff/$level.toml" --only "$BENCH_CHECKS" --out "build/ci/$level.bench"
 done
 
+# formal proofs of the surviving mutants
+step proofs make proofs
+
 # Count the flow once it has ended
 if wait "$flow_pid"; then
   passed=$((passed + 1))

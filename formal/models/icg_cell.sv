@@ -1,0 +1,22 @@
+// Clock gate cell model
+
+// The latch is open while the clock is low, so a flop on the gated clock loads at an edge exactly when enable or
+// test enable was high just before it.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule

@@ -90,8 +90,9 @@ placed level, the floorplan and scan check (`scripts/check_floorplan.py`), the r
 wiring and slack at both corners (`scripts/check_route.py`), the layout targets on the routed levels
 (`scripts/check_layout.py`: hold buffers, SLVT, keep-out, channels, chains) and the equivalence of each level's
 routed netlist with its RTL, and the check of the sign-off configuration's bump feed points against the top's grid
-(`make check-bumps`). Each check fails unless `signoff/pending` lists the miss. CI closes with a count of passed
-and failed steps.
+(`make check-bumps`). Each check fails unless `signoff/pending` lists the miss. CI also runs the formal proofs of
+the surviving mutants (`make proofs`, described in `formal/README.rst`), which fail on any failed or undecided
+proof. CI closes with a count of passed and failed steps.
 
 `make signoff` rebuilds every level to GDS with its views and hand-off files, checks the bump feed points, runs the
 sign-off command whole on each level, partitions first, on that one build, recording the figures in
@@ -104,7 +105,8 @@ It runs outside CI, in about 80 minutes.
 
 Other targets: `make route` (every level to GDS), `make views` (partition abstracts and timing views, one corner a
 session), `make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in
-`build/handoff/`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`.
+`build/handoff/`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`, `make proofs-bad` (each
+formal proof on a bad input, which must fail).
 Stages are redone when the content of their inputs changes. Build results go to `build/`.
 
 ## Tools

@@ -8,6 +8,8 @@ FORMAL_COPIES := $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL_BUILD)/mutants/$(mu
 
 .PHONY: proofs proofs-bad
 
+include formal/window_reset.mk
+
 # Write the mutated copies from the committed RTL
 $(FORMAL_BUILD)/mutants/%.sv: formal/make_mutant.py $(FORMAL_MUTANT_SOURCES)
 	@$(PYTHON) formal/make_mutant.py $* $@
@@ -15,7 +17,9 @@ $(FORMAL_BUILD)/mutants/%.sv: formal/make_mutant.py $(FORMAL_MUTANT_SOURCES)
 # Prove every survivor, and fail on a failed or undecided proof
 proofs: $(FORMAL_COPIES)
 	@$(PYTHON) formal/run_proofs.py proofs
+	@$(MAKE) --no-print-directory proof-window-reset
 
 # Run each proof on a bad input, and fail unless every one gives a counterexample
 proofs-bad: $(FORMAL_COPIES)
 	@$(PYTHON) formal/run_proofs.py bad
+	@$(MAKE) --no-print-directory proof-window-reset-bad

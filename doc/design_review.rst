@@ -10,7 +10,10 @@ ten core chains in the top and the outlines sized after the scan swap. A run mar
 and its row stays open until it passes.
 
 Rows R1 to R18 come from the first review and rows S1 to S5 from the second. Rows L1 to L4 are faults of the plan
-that came up with the RTL, the testbench and the first flow runs, with the changes that settled them.
+that came up with the RTL, the testbench and the first flow runs, with the changes that settled them. Rows M1 to M6
+are the mutants that survived the sign-off command's mutant draw in release 1.0 (run 10), each with the test that
+now catches it or the proof that it can change no output of the block. A proved mutant stays a survivor in the
+command's count, because the design and the draw are never changed to remove one.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +224,55 @@ that came up with the RTL, the testbench and the first flow runs, with the chang
      - None in the design. The interface states at most two wait states, with ``apb_pslverr`` and
        ``apb_prdata`` = 0.
      - ``+test=reset_core`` (accesses during a core reset, at most two wait states)
+   * - M1
+     - LANE draw, mutant 90: the stage 7 clock gate enable of ALU lane 6 stuck at 1
+       (``rtl/lane/ralu_alu_lane.sv``, line 466). The lane's result register loads in every cycle.
+     - none
+     - None needed. The extra loads come only in cycles without a valid row at stage 7, and every reader of the
+       stage 7 result (accumulator writes, forwarding, ``res_data``) is closed in those cycles while ``scan_en``
+       is 0. No output or later state differs. Stays a survivor.
+     - ``make proofs``: jobs ``alu_lane90``, ``lane_readers`` and ``lane_lane`` (``formal/README.rst``)
+   * - M2
+     - LANE draw, mutant 91: ``stage4_add`` of ALU lane 3 stuck at 1 (line 240). Its stage 5 and 6 add registers
+       and its result register load in every cycle.
+     - none
+     - None needed. The add and direct flags and their data registers reload with every valid operation, so
+       the result differs only in cycles without a valid row, which no reader uses. Stays a survivor.
+     - ``make proofs``: ``alu_lane91``, ``lane_readers``, ``lane_lane``
+   * - M3
+     - Top draw, mutant 1: the value of the reset statement of ``u_lane3.g_alu[6].u_alu.stage4_add`` stuck at
+       1 (line 241). In the command's mutated netlist the register holds 1 from the first edge on, as in M2.
+     - none
+     - None needed, for the reason of M2. The reading in which only the reset value is 1 is proved too. The top
+       drives the LANEs' ``scan_en`` from its own port, so no output of the top differs. Stays a survivor.
+     - ``make proofs``: ``alu_top1``, ``alu_top1_reset``, ``lane_lane``
+   * - M4
+     - SLICER draw, mutant 100: the valid bit of the oldest issue window entry stuck at 1 in ``retire``
+       (``rtl/slicer/ralu_slicer_issue.sv``, line 154), so that ``retire`` is that entry's ``done`` alone.
+     - none
+     - None needed. No state after a reset has an entry that is done but not valid, so the mutated ``retire``
+       equals the design's in every cycle. Stays a survivor.
+     - ``make proofs``: ``issue_issue``, ``issue_slicer100``
+   * - M5
+     - SLICER draw, mutant 20: the reset no longer takes priority in the load of job 55's window-valid flop
+       (``rtl/slicer/ralu_slicer_parse.sv``, line 468). A commit of job 55 in the commit register at the first
+       edge of a core reset sets the flop instead of clearing it.
+     - none
+     - None needed. The commit register is itself cleared at that edge, so the next edge of the reset clears the
+       flop again, and the top's reset synchronizer and registers hold the SLICER's reset low for at least two
+       edges. The difference lasts one cycle inside a reset and reaches no output. Stays a survivor. The
+       ``reset_core`` run now checks that a core reset takes the window of every one of the 64 jobs, which a copy
+       of the parse with one job's clear removed fails.
+     - ``make proofs``: the window reset proof (``formal/window_reset/README.rst``), parse miter and reset path;
+       ``+test=reset_core`` for every job's window
+   * - M6
+     - Top draw, mutant 110: the bridge's idle condition stuck at 1 in the load of ``request_addr``
+       (``rtl/top/ralu_apb_bridge.sv``, line 55). The captured address follows the bus while a request is
+       pending.
+     - minor
+     - None in the design. The interface now states that a transfer completes with the address, direction and
+       data of its first access cycle, whatever the bus does before ``apb_pready`` (section APB registers,
+       Abandoned transfers). A mutant of the write data's load alone would still survive, because a window base
+       cannot be read back.
+     - ``+test=apb`` (a held read and a dropped write whose bus changes after the access edge); caught in the
+       function run of release 1.0.1

@@ -591,5 +591,21 @@ These checks were not made, or were made only in part, and you should allow for 
 Open items
 ----------
 
-What still fails sign-off is listed in ``signoff/pending`` with its figure and cause, and the run records give the
-report lines. The block is not signed off.
+The block is signed off: the release run of release 1.0.1 gave ``SIGNOFF PASS`` at every level, also with
+``--release``, and nothing is listed in ``signoff/pending``. These weaknesses remain open, and none of them is
+a sign-off failure:
+
+- The SLICER's worst hold at FF is +0.9 ps at sign-off. The flow's routed repair aims at 2 ps, but it counts the
+  port budgets from a reference register picked on placement estimates, and the router's extraction reads the
+  wires about 8.5% heavier than the sign-off command's. The run record "Run 10, the SLICER's hold margin at FF"
+  gives the figures and the changes meant for the next layout release.
+- Five mutants of the sign-off command's draw survive: mutants 90 and 91 of the LANE, 20 and 100 of the SLICER
+  and 1 of the top. Each is proved to change no output of the block in any cycle after reset in functional mode
+  (``make proofs``), and they are counted as survivors all the same. A mutant of the APB bridge's write data load
+  alone would not be caught by any bench, because a window base cannot be read back.
+- An APB transfer whose setup phase is sampled at the ``apb_pready`` edge of an abandoned transfer repeats the
+  abandoned one (the interface document, section Abandoned transfers). Only a master that breaks the APB
+  protocol meets it.
+- The design review's row L1 is covered only with ``eg_ready`` high: no bench run sends chunk c+1 early while
+  ``eg_ready`` is held low.
+- Figures that rest on the SRAMs' stand-in views are estimates, as listed above.

@@ -37,7 +37,8 @@ Figures come from the release run, run 10 of `runs/runs.rst`, on commit 94c9666.
 | Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | sign-off goals, run 10 |
 | Static IR drop | 0.5% per partition, 2.0% top | LANE 0.34%, SLICER 0.47%, top 1.54% (fed at the bumps, partitions charged) | sign-off, run 10 |
 | Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift, run 10 |
-| DRC, LVS, router | no marker | 0 at every level | sign-off, run 10 |
+| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level. The kit's deck (258 rules) ran on a sample of the die's windows: 36 of 121 (LANE), 36 of 88 (SLICER), 203 of 1,014 (top). Markers in rules that the kit's own blocks break too are not judged: 17,867 in 12 rules (LANE), 21,436 in 11 (SLICER), 290,054 in 16 (top) | sign-off, run 10 |
+| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level. The kit has no LVS deck: the sign-off command traces the GDS's metal and vias to the cells' pins and extracts no device | sign-off, run 10 |
 | Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | run 10 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
@@ -76,7 +77,21 @@ margin at FF is thin (+0.9 ps at sign-off), two mutants of the top's draw surviv
 The RTL is frozen at commit 7596f17, whose last change (the SLICER's ingress clock-gate enable) answered a setup
 miss of run 3. From there on an RTL change needs a reason from a report, a review or a failing test, named in its
 commit and in `runs/runs.rst`. The one change since took the reserved descriptor bits off the SLICER's ports
-(commit eb41458), after run 8's electrical report listed them as ports with no buffer. Coverage (90% of lines and branches, 100% measured) and mutants run in CI.
+(commit eb41458), after run 8's electrical report listed them as ports with no buffer. Coverage and mutants run in CI.
+
+The sign-off command's function checks of release 1.0.1 (run 11 of `runs/runs.rst`) gave these figures. The bars
+are the command's: 90% of lines and of branches, 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn
+in control logic.
+
+| Level | Lines | Branches | Mutants, all | Mutants, control | Survivors |
+|---|---|---|---|---|---|
+| `ralu_lane` | 100% (244 of 244) | 100% (68 of 68) | 30 of 30 | 18 of 20 | 90, 91 |
+| `ralu_slicer` | 100% (456 of 456) | 100% (171 of 171) | 29 of 30 | 19 of 20 | 20, 100 |
+| `ralu_top` | 100% (1,068 of 1,068) | 100% (362 of 362) | 29 of 30 | 20 of 20 | 1 |
+
+Each of the five survivors is proved to change no output of the block in any cycle after reset in functional mode
+(`make proofs`, `formal/README.rst`), and stays counted as a survivor. The design review gives each with its reason
+(rows M1 to M5).
 
 ## Building and testing
 

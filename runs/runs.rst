@@ -259,6 +259,30 @@ the hold buffers' share of cell area. A record of each run that decided somethin
      - 24 tracks
      - 0
      - 65.5%, hold 3.5%
+   * - 11
+     - ralu_lane
+     - GDS
+     - +11.0 / 0
+     - +31.4 / +9.5
+     - 4 tracks
+     - 0
+     - 64.9%, hold 1.5%
+   * - 11
+     - ralu_slicer
+     - GDS
+     - +9.9 / 0
+     - +21.0 / +2.3
+     - 1 track
+     - 0
+     - 69.8%, hold 2.7%
+   * - 11
+     - ralu_top
+     - GDS
+     - +45.7 / 0
+     - +28.3 / +8.8
+     - 24 tracks
+     - 0
+     - 65.5%, hold 3.5%
 
 Run 1, first synthesis and placement
 ------------------------------------
@@ -935,3 +959,101 @@ sign-off in run 10). The two extractions were not compared with a field solver, 
 stands as the judge. None of the three changes was tried, so their cost in hold cells and in ingress setup slack is
 unknown. That cost may be real, because 44 ingress endpoints have under 20 ps of setup at SS at sign-off in run 10.
 The kit has no FF view of the SRAMs, so no corner view could be swapped in. The LANE and the top were not examined.
+
+Run 11, release 1.0.1
+---------------------
+
+Run 11 checks release 1.0.1, which adds tests and proofs for the six mutants that survived release 1.0's draws and
+changes no RTL, constraint or layout script. First the sign-off command's function checks ran at every level on
+the new benches, each into a folder of its own, against run 10's build (``-D build=``), whose layout inputs are
+the same (``signoff run signoff/LEVEL.toml --only function``; LANE and top on commit c4bc507, SLICER on 839ed7c,
+with the same bench):
+
+.. code-block:: text
+
+   ralu_lane:   PASS design, coverage, bench, mutants, gatesim
+                all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+                control 90 % (at least 70), 18 of 20 caught; survivors 90, 91
+   ralu_slicer: PASS design, bench, coverage, gatesim, mutants
+                all 96.667 % (at least 85), 29 of 30 caught; survivor 20
+                control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent); survivor 100
+   ralu_top:    PASS design, bench, coverage, gatesim, mutants
+                all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); survivor 1
+                control 100 % (at least 70), 20 of 20 caught (1 set aside); 110 caught by test=apb
+
+Coverage stayed at 100% of lines and branches at every level (LANE 244 and 68, SLICER 456 and 171, top 1,068 and
+362). The bench's twelve runs took 3.8 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of run 10
+     - Where it differs from the design
+     - Answer in release 1.0.1
+   * - LANE 90, stage 7 clock gate enable of ALU lane 6 stuck at 1
+     - The lane's result register in cycles without a valid row at stage 7, which no reader uses
+     - Proved to change no output (``make proofs``); stays a survivor
+   * - LANE 91, ``stage4_add`` of ALU lane 3 stuck at 1
+     - As for 90
+     - Proved; stays a survivor
+   * - Top 1, ``stage4_add`` of ``u_lane3``'s ALU lane 6, its reset statement's value stuck at 1 (in the
+       command's netlist the register holds 1 from the first edge)
+     - As for 90
+     - Proved, in both readings; stays a survivor
+   * - SLICER 100, the oldest issue window entry's valid bit stuck at 1 in ``retire``
+     - Nowhere: no state after reset has an entry done but not valid
+     - Proved; stays a survivor
+   * - SLICER 20, the reset's priority over a commit of job 55 in its window-valid flop
+     - For one cycle inside a core reset that lasts one clock edge, which the top's reset path never gives
+     - Proved at the parse and on the reset path; stays a survivor. ``+test=reset_core`` now checks every job's
+       window through a core reset, which a copy of the parse without one job's clear fails
+   * - Top 110, the APB bridge's idle condition stuck at 1 in the load of ``request_addr``
+     - ``apb_prdata`` of a later read (or ``apb_pready`` of a held read), after the bus changes under a pending
+       request
+     - Caught by ``+test=apb``
+
+``make proofs`` passed its 16 jobs in about two minutes, and ``make proofs-bad`` saw every bad input fail with a
+counterexample (formal/README.rst gives the jobs).
+
+Then ``make signoff`` ran from a clean clone of commit d16367f with ``build/`` linked to an empty folder. It took
+4,322 s (72 min) and ended with no failed step:
+
+.. code-block:: text
+
+   signoff: PASS flow
+   signoff: PASS bumps
+   signoff: PASS ralu_lane
+   signoff: PASS ralu_slicer
+   signoff: PASS ralu_top
+   signoff: PASS floorplan
+   signoff: PASS layout
+   signoff: PASS flat-timing
+   signoff: PASS latency-table
+   signoff: PASS scan-shift
+   signoff: PASS handoff-ports
+   signoff: PASS handoff-check
+   signoff: PASS xprop
+   signoff: failed steps: none
+
+The sign-off command's verdicts, each level run whole on the same build, partitions first, with ``--record``, and
+then with ``--release`` into folders of their own:
+
+.. code-block:: text
+
+   SIGNOFF PASS ralu_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ralu_slicer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ralu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   --release:
+   SIGNOFF PASS ralu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ralu_slicer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ralu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The GDS of every level is byte for byte release 1.0's: SHA-256 ``7711cfe6f5fc2bc6...`` (LANE),
+``18cef61330d4f487...`` (SLICER) and ``3b87f43b5d9c7898...`` (top), as in run 10. Every layout figure of run 10 was
+read again unchanged: setup +11.2, +12.2 and +45.5 ps, hold +10.0, +0.9 and +4.0 ps, drop 0.34%, 0.47% and
+1.54%. Flat timing gave +12.4 ps setup at SS and +5.1 ps hold at FF, and the latency table and
+``runs/signoff.csv`` were written again unchanged. The mutant lines of the whole runs equal those of the function
+runs above.
+
+The weaknesses that remain are listed in the README's section on release 1.0.1.

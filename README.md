@@ -9,17 +9,19 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of release 1.0 (run 10): the SLICER column on the west beside the ingress port
+The picture shows the routed top of release 1.0 and 1.0.1 (run 10, byte for byte the layout of run 11): the SLICER column on the west beside the ingress port
 region, the 2 x 2 LANE array, the centre column with the keep-out south of the middle channel, and the result path
 in the east column. The routed partitions are in `doc/images/ralu_lane_final.png` and
 `doc/images/ralu_slicer_final.png`, the west margin in `doc/images/ralu_top_margin.png`.
 
-Every level is signed off: the release run (run 10) gave `SIGNOFF PASS` at `ralu_lane`, `ralu_slicer` and
-`ralu_top` from one clean build, and the project's own checks pass. See Release 1.0 below.
+Every level is signed off: the release run of release 1.0.1 (run 11) gave `SIGNOFF PASS` at `ralu_lane`,
+`ralu_slicer` and `ralu_top` from one clean build, also with `--release`, and the project's own checks pass. See
+Release 1.0.1 below.
 
 ## Targets and results
 
-Figures come from the release run, run 10 of `runs/runs.rst`, on commit 94c9666.
+Figures come from release 1.0's release run, run 10 of `runs/runs.rst`, on commit 94c9666. Run 11, the release run
+of release 1.0.1 (commit d16367f), built the same GDS bytes at every level and read every figure again unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,6 +50,50 @@ Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run t
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit d16367f. It changes no RTL, constraint or layout script, and its layout is release 1.0's:
+its release run, run 11 of `runs/runs.rst` (`make signoff` from a clean clone with `build/` linked to an empty
+folder, 4,322 s), gave the same GDS bytes at every level as release 1.0 (SHA-256 `7711cfe6...` LANE, `18cef613...`
+SLICER, `3b87f43b...` top).
+
+| Level | Sign-off (whole run) | `--release` | Mutants, all | Mutants, control | Survivors |
+|---|---|---|---|---|---|
+| `ralu_lane` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | 30 of 30 | 18 of 20 | 90, 91 |
+| `ralu_slicer` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | 29 of 30 | 19 of 20 | 20, 100 |
+| `ralu_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | 29 of 30 | 20 of 20 | 1 |
+
+The project's own checks of the run pass, as in release 1.0, and `make proofs` passes all 16 of its jobs.
+
+What changed since release 1.0:
+
+- Tests. `+test=apb` now changes the bus of a held read and of a dropped write after their first access cycle,
+  which catches the top's mutant 110 (the APB bridge's address load). The interface document states what the block
+  does with such a transfer (section Abandoned transfers). `+test=reset_core` now checks that a core reset takes
+  the window of every one of the 64 jobs.
+- Proofs. The other five survivors are proved to change no output of the block in any cycle after reset in
+  functional mode (`make proofs`, `formal/README.rst`, a CI step). The design review names each one (rows M1 to
+  M6).
+- Records. The cause of the SLICER's thin hold margin at FF is in `runs/runs.rst` (Run 10, the SLICER's hold
+  margin at FF). The integration notes give the release run's figures and what is open now, and the targets table
+  says what the DRC and LVS checks ran on.
+
+Open, as weaknesses rather than failures:
+
+- The SLICER's hold at FF is +0.9 ps at sign-off, where the flow read +2.3 ps. The router's extraction reads the
+  wires about 8.5% heavier than the sign-off command's, and the routed repair counts the port budgets from a
+  reference register picked on placement estimates, so it never reached its 2 ps margin. The record names the
+  changes for the next layout release; none is made in this one.
+- Five mutants survive, each proved unable to change an output: LANE 90 and 91 (an ALU lane's stage 7 clock gate
+  enable and stage 4 add flag stuck at 1), SLICER 20 (a window-valid flop's reset priority, which only a reset of
+  one clock edge would show) and 100 (an issue window valid bit stuck at 1 in `retire`), and top 1 (the stage 4 add
+  flag of one ALU lane stuck at 1). A mutant of the APB bridge's write data load alone would survive every bench,
+  because a window base cannot be read back.
+- An APB transfer whose setup phase is sampled at the `apb_pready` edge of an abandoned transfer repeats the
+  abandoned one. Only a master that breaks the APB protocol meets it.
+- No bench run sends the next chunk of a job early while `eg_ready` is held low (design review, row L1).
+- Figures that rest on the SRAMs' stand-in views are estimates (`doc/integration.rst`, What was not checked).
+
 ## Release 1.0
 
 Release 1.0 is commit 94c9666. Its release run is run 10 of `runs/runs.rst`: `make signoff` from a clean clone
@@ -67,10 +113,9 @@ release run and CI) gave the same GDS bytes at every level.
 Closed in this release: the top's drop (1.54% against 8.47% in run 8), its DRC (no marker, against 917 in run 9),
 every port buffered, shift hold at the ports, one build judged at every level, the SLICER's setup margin (+12.2 ps
 against +0.011 ps), its congestion (1 track of global-route overflow against 675) and the skew (45.6 ps against
-97.6 ps). Nothing is listed in `signoff/pending`. Open, as weaknesses rather than failures: the SLICER's hold
-margin at FF is thin (+0.9 ps at sign-off), two mutants of the top's draw survive with no test that catches them
-(a LANE ALU stage register's reset value stuck at 1, the APB bridge's idle condition stuck at 1), and the figures that rest on the SRAMs' stand-in views are estimates
-(doc/integration.rst, What was not checked).
+97.6 ps). Nothing is listed in `signoff/pending`. Open at release 1.0, as weaknesses rather than failures:
+the SLICER's hold margin at FF (+0.9 ps at sign-off), six mutants that survived the draws of the three levels
+(release 1.0.1 answers each) and the figures that rest on the SRAMs' stand-in views.
 
 ## RTL freeze
 
@@ -138,6 +183,7 @@ the bench as the sign-off command does.
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM simulation models (`rtl/macros/`) |
 | `tb/` | the top-level testbench, the LANE unit bench, the scan shift and four-state benches, cell models for them |
 | `model/` | the bit-exact Python reference model and the generator of `tests/cases/` |
+| `formal/` | formal proofs that the surviving mutants change no output, and the bad inputs that each proof must reject |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | floorplan, power grid, scan, placement, clock tree, routing, views and timing scripts and settings; tool command lines and hooks |
 | `scripts/` | CI and sign-off drivers, the floorplan, routed and layout checks, the scan shift and four-state drivers |

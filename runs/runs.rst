@@ -1056,4 +1056,5 @@ read again unchanged: setup +11.2, +12.2 and +45.5 ps, hold +10.0, +0.9 and +4.0
 ``runs/signoff.csv`` were written again unchanged. The mutant lines of the whole runs equal those of the function
 runs above.
 
-The weaknesses that remain are listed in the README's section on release 1.0.1.
+CI on a clean clone of commit e73fae9, with an empty HOME, passed 21 steps with none failed in 13 min 53 s, the
+proofs step among them (111 s), and its build gave the same GDS bytes at every level. The weaknesses that remain are listed in the README's section on release 1.0.1.

@@ -63,7 +63,9 @@ SLICER, `3b87f43b...` top).
 | `ralu_slicer` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | 29 of 30 | 19 of 20 | 20, 100 |
 | `ralu_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | 29 of 30 | 20 of 20 | 1 |
 
-The project's own checks of the run pass, as in release 1.0, and `make proofs` passes all 16 of its jobs.
+The project's own checks of the run pass, as in release 1.0, and `make proofs` passes all 16 of its jobs. CI on a clean
+clone of the release's documents (commit e73fae9, empty HOME) passed 21 of 21 steps in 13 min 53 s and built the
+same GDS bytes.
 
 What changed since release 1.0:
 

@@ -55,6 +55,9 @@ GRT_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER HOLD_SLACK_MARG
 ROUTE_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN \
               MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TIME_LIMIT ROUTED_REPAIR_ROUNDS FILL_CELLS \
               ROUTE_RETRIES ROUTE_RETRY_REACH ROUTE_RETRY_LIMIT ROUTED_HOLD_MARGIN
+ECO_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+            DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TIME_LIMIT FILL_CELLS HOLD_DELAY_CELLS RC_EXTRACT SPARE_PREFIX \
+            ECO_KIND ECO_START ECO_CHANGE ECO_ROUNDS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 FINAL_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               MIN_CLK_ROUTING_LAYER FILL_CELLS TAP_CELL_NAME
 VIEWS_VARS := SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES CTS_WIRE_LAYER VIEW_SOURCE
@@ -73,8 +76,12 @@ $(1).DESIGN_NAME := $(1)
 $(1).RESULTS_DIR := $(BUILD)/$(1)
 $(1).REPORTS_DIR := $(BUILD)/$(1)/reports
 $(1).SDC_FILE = $$(call sdc_file,$(1))
+$(1).ECO_KIND := timing
+$(1).ECO_START :=
+$(1).ECO_CHANGE :=
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-stage-$(1) final-$(1) gds-$(1) \
+        views-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
@@ -82,6 +89,7 @@ place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
 cts-$(1): $(BUILD)/$(1)/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt.odb
 route-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+eco-stage-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 
@@ -130,11 +138,12 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	  || { tail -20 $(BUILD)/$(1)/place.log; exit 1; }
 	@$(PYTHON) flow/place_summary.py $(1) $(BUILD)/$(1) | tee $(BUILD)/$(1)/reports/place_summary.txt
 
-# Clock tree, global routing, detailed routing and the final database, each on the one before
+# Clock tree, global routing, detailed routing, the timing ECO and the final database, each on the one before
 $(call stage_rules,$(1),cts,place,flow/cts.tcl,$(CTS_VARS),flow/macro_clocks.tcl flow/top_clocks.tcl $$($(1).CTS_INPUTS))
 $(call stage_rules,$(1),grt,cts,flow/grt.tcl,$(GRT_VARS),$$($(1).CTS_INPUTS))
 $(call stage_rules,$(1),route,grt,flow/route.tcl,$(ROUTE_VARS),$$($(1).CTS_INPUTS))
-$(call stage_rules,$(1),final,route,flow/final.tcl,$(FINAL_VARS),$$($(1).CTS_INPUTS))
+$(call stage_rules,$(1),eco,route,flow/eco.tcl,$(ECO_VARS),flow/extract_rc.tcl signoff/pending $$($(1).CTS_INPUTS))
+$(call stage_rules,$(1),final,eco,flow/final.tcl,$(FINAL_VARS),$$($(1).CTS_INPUTS))
 
 # Layout of the routed level with every cell's own, merged by the open tool
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $$($(1).GDS_INPUTS)
@@ -222,3 +231,4 @@ include pictures.mk
 include handoff.mk
 include checks.mk
 include formal.mk
+include eco.mk

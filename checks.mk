@@ -40,3 +40,13 @@ grid-drop: $(BUILD)/ralu_top/pdn.odb
 	  grep -q "Percentage drop" $(BUILD)/ralu_top/grid_drop_$$net.log || { echo "grid-drop: no figure for $$net"; exit 1; }; \
 	  echo "grid-drop $$net: $$(grep 'Worstcase IR drop' $(BUILD)/ralu_top/grid_drop_$$net.log | sed 's/.*: //'), $$(grep 'Percentage drop' $(BUILD)/ralu_top/grid_drop_$$net.log | sed 's/.*: //')"; \
 	done
+
+# Parasitics of each routed level against the sign-off command's extraction of the same layout, within 1% of total
+# capacitance (specification, section Timing ECO). Run it after the sign-off command, whose folder holds its SPEF.
+.PHONY: check-extraction
+check-extraction:
+	@status=0; \
+	$(foreach level,$(LEVELS),echo "[$(level)] extraction against sign-off's"; \
+	  $(PYTHON) scripts/spef_compare.py $(BUILD)/signoff/$(level)/parasitics/SS.spef $(BUILD)/$(level)/final.spef \
+	    --max-cap-pct 1 || status=1;) \
+	exit $$status

@@ -9,10 +9,8 @@ ralu_top.TYPICAL_LIB_FILES = $(TYPICAL_LIB_FILES) $(call partition_libs,typical)
 $(eval $(call view_rules,ralu_top))
 
 # Extraction corners: max RC for the slow corner and min RC for the fast one. The kit's rules hold a single RC
-# model, so both take model 0, as sign-off does for this kit.
+# model, so both are the same extraction, as at sign-off for this kit.
 RC_CORNERS := max min
-RC_MODEL.max := 0
-RC_MODEL.min := 0
 rc_of.slow := max
 rc_of.fast := min
 spef_file = $(BUILD)/$(1)/spef/$(1)_$(2).spef
@@ -21,13 +19,13 @@ spef_file = $(BUILD)/$(1)/spef/$(1)_$(2).spef
 corner_libs = $(call setting,$(1),$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES)
 sta_inputs = DESIGN_NAME=$(1) NETLIST=$(BUILD)/$(1)/final.v
 
-# Parasitics of one level at one extraction corner, in a session of their own
+# Parasitics of one level at one extraction corner, by the same extraction as the ECO stage's
 define spef_rule
-$(call spef_file,$(1),$(2)): $(BUILD)/$(1)/final.odb flow/spef.tcl
+$(call spef_file,$(1),$(2)): $(BUILD)/$(1)/final.odb flow/extract_rc.tcl
 	@echo "[$(1)] $(2) RC parasitics"
 	@mkdir -p $(BUILD)/$(1)/spef
-	@env $$(call environment,$(1),$(COMMON_VARS)) RC_CORNER=$(2) RC_MODEL=$(RC_MODEL.$(2)) \
-	  $$(call layout_run,$(1),spef_$(2),flow/spef.tcl) \
+	@env $$(call environment,$(1),$(COMMON_VARS)) RC_DEF=$(BUILD)/$(1)/final.def RC_SPEF=$$@ \
+	  $$(call timed,$(1),spef_$(2)) $(RC_EXTRACT) > $(BUILD)/$(1)/spef_$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/spef_$(2).log; exit 1; }
 endef
 

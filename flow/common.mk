@@ -85,3 +85,10 @@ DONT_USE_CELLS += ICGx*_ASAP7_75t_R
 # picoseconds from the flow in runs 6 and 8; repair hold on the extracted wires to a small margin for the same reason
 SETUP_SLACK_MARGIN := 10
 ROUTED_HOLD_MARGIN := 2
+
+# Extraction as sign-off makes it, in OpenROAD, for the ECO stage and the hand-off parasitics
+RC_EXTRACT := openroad -no_init -no_splash -threads 4 -exit flow/extract_rc.tcl
+
+# Margins of the timing ECO on extracted wires, in ps; the specification derives them (section Timing ECO)
+ECO_HOLD_MARGIN := 2
+ECO_SETUP_MARGIN := 2

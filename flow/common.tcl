@@ -77,6 +77,13 @@ proc open_stage { stage { corners "" } { parasitics "estimate_parasitics -placem
     -clock [setting MIN_CLK_ROUTING_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
 }
 
+# Parasitics that the ECO stage extracted as sign-off does, for every corner
+proc read_eco_parasitics {} {
+  foreach corner [setting CORNERS slow] {
+    read_spef -corner $corner [result eco.spef]
+  }
+}
+
 # Tie the supply pins of cells added since the grid was built
 proc save_stage { stage } {
   global_connect

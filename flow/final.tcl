@@ -2,15 +2,16 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
+# Read the ECO stage's extraction, which matches sign-off's, before the constraints
 set ::clock_tree_built 1
-open_stage route [setting CORNERS] extract_for_timing
+open_stage eco [setting CORNERS] read_eco_parasitics
 
 # Check the wires and count what the router left
 set violations [check_routed_wires [report final_drc.rpt]]
 set wiring [wiring_faults]
 
-# Keep the extracted wires, which open_stage read before the constraints
-write_spef [result final.spef]
+# Keep the extracted wires
+file copy -force [result eco.spef] [result final.spef]
 
 # Judge the routed level
 set figures [insertion_figures clk]
@@ -36,6 +37,17 @@ foreach net [[block] getNets] {
 }
 set total [um $total]
 dict set figures wire_length_um [format %.0f $total]
+# Worst paths between registers, which flat timing compares with the same paths inside the hierarchy
+foreach corner [setting CORNERS slow] {
+  foreach side { max min } {
+    set path [lindex [find_timing_paths -path_delay $side -from [all_registers] -to [all_registers] -scenes $corner \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if { $path eq "" } {
+      error "no $side path between registers at the $corner corner"
+    }
+    dict set figures registers_${side}_${corner}_ps [format %.1f [get_property $path slack]]
+  }
+}
 stage_figures final $figures
 
 # Set each partition port's extracted clock arrival beside its budget

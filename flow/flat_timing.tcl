@@ -92,10 +92,12 @@ proc level_of { name } {
 
 set starts [dict create top [all_inputs -no_clocks]]
 set ends [dict create top [all_outputs]]
+set registers [dict create]
 foreach register [all_registers -cells] {
   set level [level_of [get_full_name $register]]
   dict lappend starts $level $register
   dict lappend ends $level $register
+  dict lappend registers $level $register
 }
 foreach gate [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
   dict lappend ends [level_of [get_full_name $gate]] $gate
@@ -157,6 +159,23 @@ foreach from $levels {
 close $crossings
 close $detail
 progress "$corner: crossings searched between $pairs ordered pairs of levels"
+
+# Find the worst paths between the registers of each level, for comparison with the level timed alone
+set inside [open [report flat_${corner}_inside.tsv] w]
+puts $inside "level\tside\tslack_ps\tstartpoint\tendpoint"
+foreach level $levels {
+  foreach side { max min } {
+    set paths [crossing_paths $side [list -from [dict get $registers $level] -to [dict get $registers $level]]]
+    if { [llength $paths] == 0 } {
+      lappend problems "no $side path inside $level"
+      continue
+    }
+    lassign [lindex $paths 0] slack start end
+    puts $inside [format "%s\t%s\t%.1f\t%s\t%s" $level $side $slack $start $end]
+    progress [format "%s: worst %s path inside %s %.1f ps, to %s" $corner $side $level $slack $end]
+  }
+}
+close $inside
 
 # Measure the clock arrival at every flop, SRAM clock pin and partition port, midway between early and late
 proc arrival_of { name } {

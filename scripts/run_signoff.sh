@@ -43,6 +43,7 @@ done
 # The project's own checks of the targets that the command does not measure
 step floorplan make check-floorplan-ralu_lane check-floorplan-ralu_slicer check-floorplan-ralu_top
 step layout make check-layout
+step extraction make check-extraction
 step flat-timing make flat-timing
 step latency-table make latency-table
 step scan-shift make scan-shift

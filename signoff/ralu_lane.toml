@@ -11,6 +11,12 @@ synth = "$build/ralu_lane/synth.v"
 def = "$build/ralu_lane/final.def"
 gds = "$build/ralu_lane/final.gds"
 
+# The timing ECO, the last layout stage, may only resize and buffer the routed database that the route stage saved
+[frozen]
+start = "$build/ralu_lane/route.def"
+keep = ["logic", "ports", "pins", "outline"]
+reason = "the timing ECO repairs hold and setup on extracted wires after detailed routing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ralu_lane_func.sdc"]

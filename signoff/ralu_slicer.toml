@@ -11,6 +11,12 @@ synth = "$build/ralu_slicer/synth.v"
 def = "$build/ralu_slicer/final.def"
 gds = "$build/ralu_slicer/final.gds"
 
+# The timing ECO, the last layout stage, may only resize and buffer the routed database that the route stage saved
+[frozen]
+start = "$build/ralu_slicer/route.def"
+keep = ["logic", "ports", "pins", "outline"]
+reason = "the timing ECO repairs hold and setup on extracted wires after detailed routing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ralu_slicer_func.sdc"]

@@ -11,6 +11,12 @@ synth = "$build/ralu_top/synth.v"
 def = "$build/ralu_top/final.def"
 gds = "$build/ralu_top/final.gds"
 
+# The timing ECO, the last layout stage, may only resize and buffer the routed database that the route stage saved
+[frozen]
+start = "$build/ralu_top/route.def"
+keep = ["logic", "ports", "pins", "outline"]
+reason = "the timing ECO repairs hold and setup on extracted wires after detailed routing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ralu_top_func.sdc"]

@@ -1,0 +1,340 @@
+# ECO on a routed database
+
+source $::env(FLOW_DIR)/common.tcl
+
+# A timing ECO may add, resize and move its own cells. A metal-only ECO may only connect spare cells and swap like
+# pins, so that the base layers, the placement and the pins stay exactly as they are.
+set kind [setting ECO_KIND timing]
+if { $kind ni { timing metal } } {
+  error "ECO_KIND is $kind; it must be timing or metal"
+}
+set start [setting ECO_START [result route.odb]]
+set change [setting ECO_CHANGE]
+if { $kind eq "metal" && $change eq "" } {
+  error "a metal-only ECO needs a change file (ECO_CHANGE)"
+}
+set rounds [setting ECO_ROUNDS 3]
+set hold_margin [setting ECO_HOLD_MARGIN 0]
+set setup_margin [setting ECO_SETUP_MARGIN 0]
+set route_args [list -droute_end_iter [setting DETAILED_ROUTE_ITERATIONS 64] \
+  -droute_time_limit [setting DETAILED_ROUTE_TIME_LIMIT 1200] \
+  -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M6]]
+
+# Change file commands
+# Each names its objects by query, so that a change file reads the same on any build of the base.
+proc eco_resize { instances master } {
+  foreach inst [get_cells $instances] {
+    replace_cell $inst [get_lib_cells $master]
+    progress "resized [get_full_name $inst] to $master"
+  }
+}
+
+proc eco_swap_pins { instance pin_a pin_b } {
+  set inst [[block] findInst [get_full_name [get_cells $instance]]]
+  set iterm_a [$inst findITerm $pin_a]
+  set iterm_b [$inst findITerm $pin_b]
+  set net_a [$iterm_a getNet]
+  set net_b [$iterm_b getNet]
+  $iterm_a disconnect
+  $iterm_b disconnect
+  $iterm_a connect $net_b
+  $iterm_b connect $net_a
+  progress "swapped [$inst getName] $pin_a and $pin_b"
+}
+
+proc eco_insert_buffer { net master args } {
+  set buffer [insert_buffer -buffer_cell $master -net [get_full_name [get_nets $net]] {*}$args]
+  progress "buffered $net with $master"
+  return $buffer
+}
+
+# Connect a pin of a spare cell to a net, taking it off its tie; -nearest picks the free spare of a master that is
+# nearest to a point or an instance
+proc eco_spare { master near } {
+  if { [llength $near] == 1 } {
+    set box [[[block] findInst [get_full_name [get_cells $near]]] getBBox]
+    set near [list [um [$box xCenter]] [um [$box yCenter]]]
+  }
+  lassign $near x y
+  set best ""
+  set best_distance 0.0
+  foreach inst [[block] getInsts] {
+    if { ![string match [setting SPARE_PREFIX spare_]* [$inst getName]] || [[$inst getMaster] getName] ne $master } {
+      continue
+    }
+    if { [spare_in_use $inst] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr { abs([um [$box xCenter]] - $x) + abs([um [$box yCenter]] - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "no free spare $master"
+  }
+  progress [format "spare %s (%s) is %.1f um from %.1f %.1f" [$best getName] $master $best_distance $x $y]
+  return [$best getName]
+}
+
+proc spare_in_use { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_connect { pin net } {
+  lassign [split $pin /] name pin_name
+  set inst [[block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "no instance $name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set target [[block] findNet [get_full_name [get_nets $net]]]
+  if { [$iterm getNet] ne "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $target
+  progress "connected $pin to [$target getName]"
+}
+
+proc eco_disconnect { pin } {
+  lassign [split $pin /] name pin_name
+  set iterm [[[block] findInst $name] findITerm $pin_name]
+  $iterm disconnect
+  progress "disconnected $pin"
+}
+
+# Placement and connections, to find what a round changed
+proc placement_snapshot {} {
+  set places [dict create]
+  foreach inst [[block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_snapshot {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if { [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Read the wires as sign-off extracts them, then the constraints, so that the port budgets pick their reference
+# register on those wires
+proc read_extracted { def } {
+  set spef [file rootname $def].spef
+  exec env RC_DEF=$def RC_SPEF=$spef {*}[setting RC_EXTRACT] >@ stdout 2>@ stderr
+  foreach corner [setting CORNERS slow] {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  return $spef
+}
+
+proc slack_figures {} {
+  set figures [dict create]
+  foreach corner [setting CORNERS slow] {
+    dict set figures setup_$corner [worst_slack -max -scene $corner]
+    dict set figures hold_$corner [worst_slack -min -scene $corner]
+  }
+  return $figures
+}
+
+# Open the base with its extracted wires
+set ::clock_tree_built 1
+read_views [setting CORNERS]
+read_db $start
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [setting DONT_USE_CELLS]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] \
+  -clock [setting MIN_CLK_ROUTING_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
+write_def [result eco_round0.def]
+set spef [read_extracted [result eco_round0.def]]
+set base_places [placement_snapshot]
+set figures [slack_figures]
+progress "start ($kind ECO): [join [lmap {name value} $figures { format {%s %.1f ps} $name $value }] {, }]"
+
+proc margins_met { figures setup_margin hold_margin } {
+  dict for { name value } $figures {
+    set margin [expr { [string match setup_* $name] ? $setup_margin : $hold_margin }]
+    if { $value < $margin } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set edited 0
+for { set round 1 } { $round <= $rounds } { incr round } {
+  if { $change eq "" && [margins_met $figures $setup_margin $hold_margin] } {
+    break
+  }
+  if { $kind eq "metal" && $round > 1 } {
+    break
+  }
+  set places [placement_snapshot]
+  set pins [net_snapshot]
+
+  # Make the edits inside an incremental routing session
+  if { $kind eq "timing" } {
+    remove_fillers
+  }
+  global_route -start_incremental
+  if { $change ne "" && !$edited } {
+    source $change
+    set edited 1
+  }
+  if { $kind eq "timing" } {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_*"]]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves
+    set_dont_use $delay_cells
+  }
+
+  # Legalize only the cells that this round added or resized, with every other cell back in its place and locked
+  set changed {}
+  set held {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName] } {
+      lappend changed $name
+      continue
+    }
+    lassign [dict get $places $name] - x y orientation
+    if { [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orientation] } {
+      $inst setOrient $orientation
+      $inst setLocation $x $y
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set removed [expr { [dict size $places] + [llength $changed] - [llength [[block] getInsts]] }]
+  if { $kind eq "metal" } {
+    if { [llength $changed] > 0 || $removed != 0 } {
+      error "a metal-only ECO added or changed [llength $changed] cells ([lrange $changed 0 9]) and removed $removed"
+    }
+  } else {
+    detailed_placement
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $places $name] && [lrange [dict get $places $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+      lappend moved $name
+    }
+  }
+  if { [llength [lsort -unique [concat $changed $moved]]] > [llength $changed] } {
+    error "legalization moved cells that the ECO did not change: [lrange $moved 0 9]"
+  }
+
+  # Take away the wires of nets whose pins changed, and route them again
+  set touched 0
+  dict for { name names } [net_snapshot] {
+    set before [expr { [dict exists $pins $name] ? [dict get $pins $name] : "" }]
+    set changed_pin 0
+    foreach pin $names {
+      if { [lindex [split $pin /] 0] in $changed } {
+        set changed_pin 1
+        break
+      }
+    }
+    if { $names ne $before || $changed_pin } {
+      set wire [[[block] findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [report eco_drc.rpt] {*}$route_args -verbose 1
+  if { $kind eq "timing" } {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+
+  # Time the round on extracted wires
+  write_def [result eco_round$round.def]
+  set spef [read_extracted [result eco_round$round.def]]
+  set figures [slack_figures]
+  progress [format "round %d: %d cells added or resized, %d nets routed again, %d router violations; %s" $round \
+    [llength $changed] $touched [detailed_route_num_drvs] \
+    [join [lmap {name value} $figures { format {%s %.1f ps} $name $value }] {, }]]
+}
+
+# Fail where the ECO ends short of its margins, unless the miss is listed as open
+set short {}
+dict for { name value } $figures {
+  set margin [expr { [string match setup_* $name] ? $setup_margin : $hold_margin }]
+  if { $value < $margin } {
+    lappend short [format "%s %.1f ps against a margin of %.1f ps" $name $value $margin]
+  }
+}
+set listed 0
+if { [file exists signoff/pending] } {
+  set handle [open signoff/pending]
+  set listed [regexp -line "^eco_margin_$::env(DESIGN_NAME)\\s" [read $handle]]
+  close $handle
+}
+set report_file [open [report eco_margins.txt] w]
+dict for { name value } $figures {
+  puts $report_file [format "%s %.2f" $name $value]
+}
+puts $report_file "setup_margin $setup_margin"
+puts $report_file "hold_margin $hold_margin"
+puts $report_file "short [llength $short]"
+close $report_file
+if { [llength $short] > 0 } {
+  if { !$listed } {
+    error "the ECO ended short of its margins: [join $short {; }]"
+  }
+  progress "short of its margins, as signoff/pending lists: [join $short {; }]"
+}
+
+# Count what the ECO changed against its start
+set added 0
+set resized 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $base_places $name] } {
+    incr added
+  } elseif { [lindex [dict get $base_places $name] 0] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+set figures [dict create eco_kind $kind eco_rounds [expr { $round - 1 }] cells_added $added cells_resized $resized \
+  cells_removed [expr { [dict size $base_places] + $added - [llength [[block] getInsts]] }]]
+if { $round > 1 } {
+  dict set figures router_violations [detailed_route_num_drvs]
+}
+stage_figures eco $figures
+
+save_stage eco
+file copy -force $spef [result eco.spef]

@@ -1090,6 +1090,90 @@ from the cycle ``rst_n`` falls, and they are timed as outputs like the others.
 The top is finally timed flat, with extracted parasitics of every level, and the budgets above are checked once
 more on the assembled design.
 
+Timing ECO and late changes
+---------------------------
+
+The last layout stage of every level is a timing ECO on the routed and filled database (``flow/eco.tcl``). The
+route stage's own repair times the wires with the router's extraction, which reads them 8.0% (LANE), 8.6% (SLICER)
+and 10.2% (top) heavier in total capacitance than the sign-off command's extraction of the same layout (run 11's
+final layouts). The ECO stage therefore writes the routed layout as DEF and extracts it with OpenROAD's extractor,
+the kit's rules (first and only model) and the via resistances of the kit's RC settings (``flow/extract_rc.tcl``).
+On run 11's layouts that extraction equals the sign-off command's in total capacitance and resistance at every
+level (0.00%). The stage reads it at both corners before the constraints, so that the port budgets pick their
+reference register on extracted wires. ``make check-extraction`` compares the final SPEF of each level with the
+sign-off command's and fails above 1% of total capacitance.
+
+A round of the stage removes the fill, repairs setup and then hold without moving any cell, puts back every cell
+that the repair moved, locks all cells that it did not add or resize, legalizes the rest, destroys the wires of
+every net whose pins changed, routes those nets again within an incremental session and refills the rows. It then
+extracts again and times the round. The stage stops once both corners meet the margins below, after at most
+``ECO_ROUNDS`` rounds (3). Where it ends short, it fails, unless ``signoff/pending`` lists the miss under
+``eco_margin_LEVEL``. The sign-off configuration of each level holds a ``[frozen]`` table against the route stage's
+database, so that the sign-off command shows that the ECO only resized cells and added buffers.
+
+Margins
+~~~~~~~
+
+The margins cover the differences between the ECO's timing and the sign-off command's timing of the same layout.
+With the same extraction, three differences are left.
+
+- Hold between the registers of one level is the same inside the flat hierarchy as in the level alone. In flat
+  timing of run 11's layouts with this extraction, the worst hold path between registers of each level differs from
+  that level's own figure by at most 0.05 ps at FF and SS (LANE 10.0 against 9.97 ps at FF, SLICER 4.3 against 4.29
+  ps, top 8.6 against 8.61 ps). Paths that cross a partition boundary have 12.8 ps or more at FF in flat timing,
+  where the partition alone reads its port paths against the budgets.
+- The ECO holds both corners in one session, and the sign-off command one corner a session. The port budgets then
+  count from another reference register. On the SLICER's worst port path of run 10 this moved the slack by 0.09 ps
+  (``runs/runs.rst``, Run 10, the SLICER's hold margin at FF).
+- The reference register is picked again in every session, on whatever wires that session reads. Between the route
+  stage's session, on placement estimates, and the final stage's, on extracted wires, it moved the SLICER's worst
+  port path by 1.7 ps in run 10.
+
+The hold margin is 2 ps (``ECO_HOLD_MARGIN``). It covers the last term, which is the largest difference seen
+between two sessions that read the same layout, with the first two on top. The setup margin is 2 ps too
+(``ECO_SETUP_MARGIN``), for the same terms. The earlier stages keep their own, larger setup margins (10 ps, 20 ps at
+the SLICER), since they repair on estimates. The sign-off target of the release is hold of at least 2 ps at FF at
+every level.
+
+Late changes
+~~~~~~~~~~~~
+
+A later change on a released level runs the same script with a change file under ``eco/``:
+
+.. code-block:: text
+
+   make eco-ralu_top ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal
+
+It starts from the level's ``final.odb``, which stays as it was, and writes the new database, netlist, SPEF, GDS
+and, for a partition, the timing and abstract views into ``build/eco/NAME/LEVEL``. A change file names every object
+by query and uses these commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Change
+   * - ``eco_resize INSTANCES MASTER``
+     - Gives the instances another cell with the same pins.
+   * - ``eco_swap_pins INSTANCE PIN PIN``
+     - Swaps the nets of two like pins.
+   * - ``eco_insert_buffer NET MASTER ...``
+     - Buffers a net, with the options of ``insert_buffer``.
+   * - ``eco_spare MASTER NEAR``
+     - Returns the name of the free spare of that cell nearest to an instance or a point.
+   * - ``eco_connect INSTANCE/PIN NET``
+     - Connects a pin, of a spare for instance, to a net, taking it off its tie.
+   * - ``eco_disconnect INSTANCE/PIN``
+     - Leaves a pin open.
+
+A metal-only ECO (``ECO_KIND=metal``) keeps the fill and every cell in place. It stops with an error if the change
+adds, removes, resizes or moves any cell, so that only spare cells and pin swaps can carry it, and the base layers
+stay as they are. A timing ECO (``ECO_KIND=timing``) may add, resize and place cells, and repairs hold and setup to
+the margins above. A change that alters function also needs the RTL change as a patch under ``eco/``, a new
+synthesis of the patched copy for the sign-off command's equivalence check, and its own sign-off configuration with
+a ``[frozen]`` table against the released layout.
+
 Power grid and IR drop
 ----------------------
 

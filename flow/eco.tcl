@@ -186,7 +186,7 @@ proc margins_met { figures setup_margin hold_margin } {
 
 set edited 0
 for { set round 1 } { $round <= $rounds } { incr round } {
-  if { $change eq "" && [margins_met $figures $setup_margin $hold_margin] } {
+  if { ($change eq "" || $edited) && [margins_met $figures $setup_margin $hold_margin] } {
     break
   }
   if { $kind eq "metal" && $round > 1 } {
@@ -215,8 +215,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # Legalize only the cells that this round added or resized, with every other cell back in its place and locked
   set changed {}
   set held {}
+  set kept 0
   foreach inst [[block] getInsts] {
     set name [$inst getName]
+    if { [dict exists $places $name] } {
+      incr kept
+    }
     if { ![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName] } {
       lappend changed $name
       continue
@@ -231,7 +235,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       lappend held $inst
     }
   }
-  set removed [expr { [dict size $places] + [llength $changed] - [llength [[block] getInsts]] }]
+  set removed [expr { [dict size $places] - $kept }]
   if { $kind eq "metal" } {
     if { [llength $changed] > 0 || $removed != 0 } {
       error "a metal-only ECO added or changed [llength $changed] cells ([lrange $changed 0 9]) and removed $removed"

@@ -34,6 +34,9 @@ module ralu_tb;
   localparam logic [11:0] REG_CONFIG = 12'h004;
   localparam logic [11:0] REG_DROP_STATUS = 12'h008;
   localparam logic [11:0] REG_DROP_COUNT = 12'h00c;
+  localparam logic [11:0] REG_PACKET_COUNT = 12'h010;
+  localparam logic [11:0] REG_ROW_COUNT = 12'h014;
+  localparam logic [11:0] REG_EGRESS_COUNT = 12'h018;
   localparam logic [11:0] REG_ABORT = 12'h020;
   localparam logic [11:0] REG_JOB_WINDOW = 12'h400;
   localparam logic [31:0] ID_VALUE = 32'h5241_4c55;
@@ -1127,6 +1130,8 @@ module ralu_tb;
       both_reset_sequences();
     end else if (test_name == "apb") begin
       apb_changed_bus_sequences();
+    end else if (test_name == "backpressure") begin
+      early_chunk_sequences();
     end
 
     finish_run();
@@ -1777,6 +1782,183 @@ module ralu_tb;
                          "window write dropped");
     apb_check(1'b0, held_window, 32'h8000_0000, 1'b0, "window of the dropped write");
     apb_check(1'b0, late_window, 32'h0, 1'b0, "late window after the dropped write");
+  endtask
+
+  // INT32 sum chunks of several beats
+  typedef logic [BEAT_BITS-1:0] packet_data_t [0:MAX_BEATS-1];
+
+  function automatic void random_packet(int beats, output packet_data_t data);
+    for (int beat = 0; beat < MAX_BEATS; beat++) begin
+      data[beat] = beat < beats ? random_beat() : '0;
+    end
+  endfunction
+
+  task automatic send_int32_packet(int job, int chunk, int count, int beats, input packet_data_t data,
+                                   output logic taken);
+    logic [DESC_BITS-1:0] desc;
+    desc = make_desc(job, FMT_INT32, OP_SUM, beats, chunk, count);
+    taken = 1'b1;
+    for (int beat = 0; beat < beats && taken; beat++) begin
+      send_beat(0, beat == beats - 1, with_reserved_noise(desc), data[beat], taken);
+    end
+  endtask
+
+  function automatic void expect_int32_sum(int job, int chunk, int count, int beats, input packet_data_t first_data,
+                                           input packet_data_t second_data);
+    logic [BEAT_BITS-1:0] sum;
+    logic [DESC_BITS-1:0] desc;
+    int first;
+    desc = make_desc(job, FMT_INT32, OP_SUM, beats, chunk, count);
+    first = expected_beat_count;
+    for (int beat = 0; beat < beats; beat++) begin
+      for (int word = 0; word < BEAT_BITS / 32; word++) begin
+        sum[32*word +: 32] = first_data[beat][32*word +: 32] + second_data[beat][32*word +: 32];
+      end
+      add_expected_beat(1'b0, beat == beats - 1, beat == 0 ? desc : '0, sum);
+    end
+    add_packet(first, beats, 1'b0);
+  endfunction
+
+  // APB read whose value the caller judges
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value, input string context_text);
+    logic slave_error;
+    int waits;
+    logic completed;
+    apb_transfer(1'b0, address, '0, 1'b0, value, slave_error, waits, completed);
+    if (!completed || slave_error !== 1'b0) begin
+      fail($sformatf("%s: APB read of %h: completed %b, pslverr %b", context_text, address, completed, slave_error));
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic clear_counters(string context_text);
+    apb_check(1'b1, REG_PACKET_COUNT, 32'd0, 1'b0, context_text);
+    apb_check(1'b1, REG_ROW_COUNT, 32'd0, 1'b0, context_text);
+    apb_check(1'b1, REG_EGRESS_COUNT, 32'd0, 1'b0, context_text);
+  endtask
+
+  // chunk c+1 of a job sent while the last packet of chunk c waits for result credits
+  localparam int BENCH_JOB_FILL = 41;
+  localparam int BENCH_JOB_EARLY = 46;
+  localparam int BENCH_BASE_FILL = 32;
+  localparam int BENCH_BASE_EARLY = 128;
+  localparam int FILL_PACKETS = 3;
+  localparam int EARLY_BEATS = 4;
+  localparam int EARLY_SETTLE_CYCLES = 64;
+  localparam int EARLY_HOLD_CYCLES = 160;
+
+  int stall_capacity = 0;
+
+  // Last rows of other jobs go first with eg_ready low from an empty egress path. With no spare credit they are
+  // more than egress can take, and the last packet of chunk c issues no row. Egress takes a few rows more than the
+  // 16 credits, because the stages after the result buffer hold a row each, so that run measures how many it
+  // takes. With spare credits the fill is that many rows fewer, and chunk c issues its first rows. Rows of chunk
+  // c+1 may issue only below the first row that chunk c still holds, which ROW_COUNT shows during the stall.
+  task automatic early_chunk_under_stall(int spare_credits, string context_text);
+    packet_data_t closing_first;
+    packet_data_t closing_last;
+    packet_data_t next_first;
+    packet_data_t next_last;
+    int fill_jobs [0:FILL_PACKETS-1];
+    logic complete;
+    logic taken;
+    int fill_rows;
+    int fill_left;
+    int fill_sent;
+    int beats;
+    int chunk;
+    int rows_expected;
+    longint arrival_cycle;
+    longint waited;
+    logic [31:0] rows_filled;
+    logic [31:0] packets;
+    logic [31:0] rows_settled;
+    logic [31:0] rows_held;
+    logic [31:0] egress_packets;
+
+    fill_jobs = '{BENCH_JOB_STREAM, BENCH_JOB_SUM, BENCH_JOB_FILL};
+    fill_rows = spare_credits == 0 ? FILL_PACKETS * MAX_BEATS : stall_capacity - spare_credits;
+    say($sformatf("PHASE backpressure: %s, eg_ready low, %0d last rows of other jobs ahead of chunk c", context_text,
+                  fill_rows));
+
+    // start with empty egress and cleared counters
+    write_window(BENCH_JOB_STREAM, BENCH_BASE_STREAM);
+    write_window(BENCH_JOB_SUM, BENCH_BASE_SUM);
+    write_window(BENCH_JOB_FILL, BENCH_BASE_FILL);
+    write_window(BENCH_JOB_EARLY, BENCH_BASE_EARLY);
+    clear_counters(context_text);
+    @(negedge clk);
+    eg_ready = 1'b0;
+
+    // take the credits with last rows of other jobs
+    fill_left = fill_rows;
+    fill_sent = 0;
+    while (fill_left > 0) begin
+      beats = fill_left < MAX_BEATS ? fill_left : MAX_BEATS;
+      send_passthrough(fill_jobs[fill_sent], beats, 0, complete);
+      fill_left -= beats;
+      fill_sent++;
+    end
+    core_cycles(EARLY_SETTLE_CYCLES);
+    apb_read(REG_ROW_COUNT, rows_filled, context_text);
+    if (spare_credits == 0) begin
+      stall_capacity = int'(rows_filled);
+      say($sformatf("PHASE backpressure: %s, egress took %0d last rows with eg_ready low", context_text,
+                    rows_filled));
+      if (rows_filled < RESULT_ROWS || rows_filled >= fill_rows) begin
+        fail($sformatf("%s: %0d of %0d last rows issued with eg_ready low, expected 16 or more and not all",
+                       context_text, rows_filled, fill_rows));
+      end
+    end else if (rows_filled != 32'(fill_rows)) begin
+      fail($sformatf("%s: %0d of %0d last rows issued with eg_ready low, expected all", context_text, rows_filled,
+                     fill_rows));
+    end
+
+    // close chunk c, then open chunk c+1 without waiting for the result
+    chunk = bench_chunk;
+    bench_chunk += 2;
+    random_packet(EARLY_BEATS, closing_first);
+    random_packet(EARLY_BEATS, closing_last);
+    random_packet(EARLY_BEATS, next_first);
+    random_packet(EARLY_BEATS, next_last);
+    expect_int32_sum(BENCH_JOB_EARLY, chunk, 2, EARLY_BEATS, closing_first, closing_last);
+    expect_int32_sum(BENCH_JOB_EARLY, chunk + 1, 2, EARLY_BEATS, next_first, next_last);
+    send_int32_packet(BENCH_JOB_EARLY, chunk, 2, EARLY_BEATS, closing_first, taken);
+    send_int32_packet(BENCH_JOB_EARLY, chunk, 2, EARLY_BEATS, closing_last, taken);
+    send_int32_packet(BENCH_JOB_EARLY, chunk + 1, 2, EARLY_BEATS, next_first, taken);
+    arrival_cycle = core_cycle;
+    send_int32_packet(BENCH_JOB_EARLY, chunk + 1, 2, EARLY_BEATS, next_last, taken);
+
+    // Chunk c issues its first contribution and as many last rows as the spare credits allow, and chunk c+1 only
+    // the rows below those.
+    rows_expected = int'(rows_filled) + EARLY_BEATS + 2 * spare_credits;
+    core_cycles(EARLY_SETTLE_CYCLES);
+    apb_read(REG_PACKET_COUNT, packets, context_text);
+    apb_read(REG_ROW_COUNT, rows_settled, context_text);
+    core_cycles(EARLY_HOLD_CYCLES);
+    apb_read(REG_ROW_COUNT, rows_held, context_text);
+    apb_read(REG_EGRESS_COUNT, egress_packets, context_text);
+    waited = core_cycle - arrival_cycle;
+    say($sformatf("PHASE backpressure: %s, chunk c+1 waited %0d cycles with eg_ready low after its first packet",
+                  context_text, waited));
+    say($sformatf("PHASE backpressure: %s, %0d packets committed, %0d then %0d rows issued (expected %0d), %0d out",
+                  context_text, packets, rows_settled, rows_held, rows_expected, egress_packets));
+    if (packets != 32'(fill_sent + 4) || egress_packets != 0 || rows_settled != 32'(rows_expected)
+        || rows_held != 32'(rows_expected)) begin
+      fail($sformatf("%s: chunk c+1 did not stand behind the last packet of chunk c as specified", context_text));
+    end
+
+    // release egress and check both results in order
+    @(negedge clk);
+    eg_ready = 1'b1;
+    drain(context_text);
+    apb_check(1'b0, REG_ROW_COUNT, 32'(fill_rows + 4 * EARLY_BEATS), 1'b0, context_text);
+    apb_check(1'b0, REG_EGRESS_COUNT, 32'(fill_sent + 2), 1'b0, context_text);
+  endtask
+
+  task automatic early_chunk_sequences();
+    early_chunk_under_stall(0, "no credit left for chunk c");
+    early_chunk_under_stall(2, "two credits left for chunk c");
   endtask
 
 endmodule

@@ -1130,6 +1130,7 @@ module ralu_tb;
       both_reset_sequences();
     end else if (test_name == "apb") begin
       apb_changed_bus_sequences();
+      window_base_sequences();
     end else if (test_name == "backpressure") begin
       early_chunk_sequences();
     end
@@ -1959,6 +1960,63 @@ module ralu_tb;
   task automatic early_chunk_sequences();
     early_chunk_under_stall(0, "no credit left for chunk c");
     early_chunk_under_stall(2, "two credits left for chunk c");
+  endtask
+
+  // window bases, which show only in the accumulator rows that a job's packets use
+  localparam int BENCH_JOB_BASE_FIRST = 48;
+  localparam int BENCH_JOB_BASE_SECOND = 49;
+  localparam int BENCH_JOB_BASE_LATE = 50;
+  localparam int BENCH_JOB_BASE_CHANGED = 51;
+  localparam int BENCH_BASE_FIRST = 'ha0;
+  localparam int BENCH_BASE_SECOND = 'hc0;
+  localparam int BENCH_BASE_LATE = 'h60;
+  localparam int BENCH_BASE_CHANGED = 'h90;
+  localparam int PROBE_BEATS = 4;
+
+  // Interleave a two-contribution chunk of each job. Rows that the two windows share take the other job's
+  // contribution in between, so both results differ from the expected sums.
+  task automatic overlap_probe(int first_job, int second_job, string context_text);
+    packet_data_t first_a;
+    packet_data_t first_b;
+    packet_data_t second_a;
+    packet_data_t second_b;
+    logic taken;
+    int chunk;
+    chunk = bench_chunk;
+    bench_chunk++;
+    random_packet(PROBE_BEATS, first_a);
+    random_packet(PROBE_BEATS, first_b);
+    random_packet(PROBE_BEATS, second_a);
+    random_packet(PROBE_BEATS, second_b);
+    expect_int32_sum(first_job, chunk, 2, PROBE_BEATS, first_a, first_b);
+    expect_int32_sum(second_job, chunk, 2, PROBE_BEATS, second_a, second_b);
+    send_int32_packet(first_job, chunk, 2, PROBE_BEATS, first_a, taken);
+    send_int32_packet(second_job, chunk, 2, PROBE_BEATS, second_a, taken);
+    send_int32_packet(first_job, chunk, 2, PROBE_BEATS, first_b, taken);
+    send_int32_packet(second_job, chunk, 2, PROBE_BEATS, second_b, taken);
+    drain(context_text);
+  endtask
+
+  task automatic window_base_sequences();
+    logic [11:0] changed_window;
+    changed_window = REG_JOB_WINDOW + 12'(4 * BENCH_JOB_BASE_CHANGED);
+
+    // A write that took the previous transfer's data would give both jobs the first base.
+    say($sformatf("PHASE apb: window writes back to back, checked through the rows of two jobs"));
+    write_window(BENCH_JOB_BASE_FIRST, BENCH_BASE_FIRST);
+    write_window(BENCH_JOB_BASE_FIRST, BENCH_BASE_FIRST);
+    write_window(BENCH_JOB_BASE_SECOND, BENCH_BASE_SECOND);
+    overlap_probe(BENCH_JOB_BASE_FIRST, BENCH_JOB_BASE_SECOND, "window writes back to back");
+
+    // The dropped write gave the held job its first data, not the late data.
+    say($sformatf("PHASE apb: base of the dropped window write against a window at its late data"));
+    write_window(BENCH_JOB_BASE_LATE, BENCH_BASE_LATE);
+    overlap_probe(BENCH_JOB_HELD, BENCH_JOB_BASE_LATE, "dropped window write");
+
+    say($sformatf("PHASE apb: window write held to the end whose data changes before apb_pready"));
+    apb_changed_transfer(1'b1, changed_window, 32'(BENCH_BASE_CHANGED), 1'b1, 1'b1, changed_window,
+                         32'(BENCH_BASE_LATE), '0, "window write with late data");
+    overlap_probe(BENCH_JOB_BASE_CHANGED, BENCH_JOB_BASE_LATE, "window write with late data");
   endtask
 
 endmodule

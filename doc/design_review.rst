@@ -200,9 +200,11 @@ command's count, because the design and the draw are never changed to remove one
      - A packet is not eligible while an older packet of the same job in the issue window has unissued rows at
        or below its row index. The first packet of chunk c+1 then waits behind the last packet of chunk c row by
        row.
-     - Not yet covered under credit stall. ``+test=workload``, ``+test=same_row`` and ``+test=credits`` send the
-       next chunk early with ``eg_ready`` high, and ``+test=backpressure`` keeps the chunk order. A bench run that
-       sends chunk c+1 early while ``eg_ready`` is held low, planned.
+     - ``+test=backpressure``, after its case, sends chunk c+1 early while ``eg_ready`` is held low, once with no
+       credit and once with two credits left for the last packet of chunk c. ROW_COUNT during the stall shows
+       chunk c+1 behind chunk c row by row, and both results must leave correct and in order. With the rule taken
+       out of a copy of the RTL the run fails. ``+test=workload``, ``+test=same_row`` and ``+test=credits`` send
+       the next chunk early with ``eg_ready`` high.
    * - L2
      - The top's core domain had eight scan chains for 23,123 scan flops, 2,890 a chain against the limit of
        2,500.

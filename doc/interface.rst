@@ -482,6 +482,12 @@ in the same or nearby cycles.
        result and the chunk closes at its commit. A further packet with the same chunk number that arrives after
        the close finds no open chunk and opens the chunk again as a first contribution. The collective library
        must send chunk c+1 of a job only after the result of chunk c has left egress.
+   * - Chunk c+1 of a job sent before the result of chunk c has left egress
+     - While chunk c is open, a packet of chunk c+1 is dropped with ``DROP_CHUNK``. Once chunk c has closed, the
+       first packet of chunk c+1 opens it, and its rows wait behind the rows of chunk c row by row, also while the
+       last packet of chunk c waits for result credits with ``eg_ready`` low. Chunk c+1 therefore leaves the
+       result of chunk c unchanged, and the two results leave in chunk order. The bench run
+       ``+test=backpressure`` sends chunk c+1 while ``eg_ready`` is held low.
    * - An APB command and ingress traffic
      - Every ABORT, JOB_WINDOW write and JOB_WINDOW read holds the parsing of beats for one cycle, whatever their
        job. A JOB_WINDOW write also takes the context SRAM port one more time, as above.

@@ -1850,11 +1850,11 @@ module ralu_tb;
 
   int stall_capacity = 0;
 
-  // Last rows of other jobs go first with eg_ready low from an empty egress path. With no spare credit they are
-  // more than egress can take, and the last packet of chunk c issues no row. Egress takes a few rows more than the
-  // 16 credits, because the stages after the result buffer hold a row each, so that run measures how many it
-  // takes. With spare credits the fill is that many rows fewer, and chunk c issues its first rows. Rows of chunk
-  // c+1 may issue only below the first row that chunk c still holds, which ROW_COUNT shows during the stall.
+  // Last rows of other jobs go first, with eg_ready low from an empty egress path. Egress takes a few rows more
+  // than the 16 credits, because each stage after the result buffer holds a row, so the pass with no spare credit
+  // sends more than it can take and measures how many it took. The pass with spare credits sends that many rows
+  // fewer, and chunk c issues its first rows. Rows of chunk c+1 may issue only below the first row that chunk c
+  // still holds, which ROW_COUNT shows during the stall.
   task automatic early_chunk_under_stall(int spare_credits, string context_text);
     packet_data_t closing_first;
     packet_data_t closing_last;
@@ -1894,7 +1894,7 @@ module ralu_tb;
     // take the credits with last rows of other jobs
     fill_left = fill_rows;
     fill_sent = 0;
-    while (fill_left > 0) begin
+    while (fill_left > 0 && fill_sent < FILL_PACKETS) begin
       beats = fill_left < MAX_BEATS ? fill_left : MAX_BEATS;
       send_passthrough(fill_jobs[fill_sent], beats, 0, complete);
       fill_left -= beats;

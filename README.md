@@ -89,9 +89,11 @@ Open, as weaknesses rather than failures:
 - Five mutants survive, each proved unable to change an output: LANE 90 and 91 (an ALU lane's stage 7 clock gate
   enable and stage 4 add flag stuck at 1), SLICER 20 (a window-valid flop's reset priority, which only a reset of
   one clock edge would show) and 100 (an issue window valid bit stuck at 1 in `retire`), and top 1 (the stage 4 add
-  flag of one ALU lane stuck at 1).
+  flag of one ALU lane stuck at 1). A mutant of the APB bridge's write data load alone would survive every bench,
+  because a window base cannot be read back.
 - An APB transfer whose setup phase is sampled at the `apb_pready` edge of an abandoned transfer repeats the
   abandoned one. Only a master that breaks the APB protocol meets it.
+- No bench run sends the next chunk of a job early while `eg_ready` is held low (design review, row L1).
 - Figures that rest on the SRAMs' stand-in views are estimates (`doc/integration.rst`, What was not checked).
 
 ## Release 1.0

@@ -42,8 +42,9 @@ of every level into ``build/handoff/LEVEL/`` and the port and clock budgets of e
      - the routed level without fill and taps
    * - SPEF
      - ``LEVEL_max.spef`` (SS), ``LEVEL_min.spef`` (FF)
-     - extraction of the routed level for each RC corner, in a session of its own (``flow/spef.tcl``). The
-       kit's rules hold one RC model, so both corners take it and the two files carry the same values.
+     - extraction of the routed level's DEF for each RC corner by OpenROAD's extractor, with the kit's rules and
+       via resistances, as the ECO stage and the sign-off command extract (``flow/extract_rc.tcl``). The kit's
+       rules hold one RC model, so the two files carry the same values.
    * - SDC
      - ``LEVEL_MODE_slow.sdc``, ``LEVEL_MODE_fast.sdc`` for the modes ``func`` and ``shift``
      - the committed constraints read by the timer on the routed level at that corner and written flat
@@ -567,6 +568,15 @@ is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make
 through every chain of every level, the top flat with its partitions, and checks it at ``scan_out`` and at every
 flop of the chain. In the release run (run 10) all 31 chains shift correctly, every flop in its listed place, and a
 copy with one link cut fails that chain alone.
+
+Late changes
+------------
+
+Every level holds spare cells for a change in metal alone, and the flow has an ECO stage for such changes
+(specification, sections Spare cells and Timing ECO and late changes). A change file under ``eco/`` names its
+objects by query, and ``make eco-LEVEL ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal`` writes the changed database, GDS,
+netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the released one, which stays as it was. The metal-only
+kind stops on any added, removed, resized or moved cell. It has not yet been used for a real change.
 
 What was not checked
 --------------------

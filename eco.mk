@@ -1,7 +1,7 @@
 # Late changes on a routed level
 
-# A change file under eco/ edits the routed and filled database of a level, which stays as it was. The result goes
-# to a build folder of its own, with its database, netlist, parasitics, GDS and, for a partition, its views:
+# A change file under eco/ edits the routed and filled database of a level, which stays as it was and is not
+# rebuilt, even where settings on the command line differ from its own. The result goes to a build folder of its own, with its database, netlist, parasitics, GDS and, for a partition, its views:
 #   make eco-ralu_top ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal
 # ECO_KIND is metal (spare cells and pin swaps only) or timing (cells may be added, resized and placed).
 ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
@@ -9,7 +9,8 @@ eco_folder = $(BUILD)/eco/$(ECO_NAME)/$(1)
 
 define eco_rules
 .PHONY: eco-$(1)
-eco-$(1): $(BUILD)/$(1)/final.odb
+eco-$(1):
+	@test -f $(BUILD)/$(1)/final.odb || { echo "no routed $(1) in $(BUILD): run make route-$(1) first"; exit 1; }
 	@test -f "$(ECO_CHANGE)" || { echo "ECO_CHANGE names no change file: '$(ECO_CHANGE)'"; exit 1; }
 	@test "$(ECO_KIND)" = metal -o "$(ECO_KIND)" = timing || { echo "ECO_KIND must be metal or timing"; exit 1; }
 	@mkdir -p $$(call eco_folder,$(1))/reports

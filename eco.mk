@@ -1,7 +1,8 @@
 # Late changes on a routed level
 
 # A change file under eco/ edits the routed and filled database of a level, which stays as it was and is not
-# rebuilt, even where settings on the command line differ from its own. The result goes to a build folder of its own, with its database, netlist, parasitics, GDS and, for a partition, its views:
+# rebuilt, even where settings on the command line differ from its own. The result goes to a build folder of its
+# own, with its database, netlist, parasitics, GDS and, for a partition, its views:
 #   make eco-ralu_top ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal
 # ECO_KIND is metal (spare cells and pin swaps only) or timing (cells may be added, resized and placed).
 ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))

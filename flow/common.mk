@@ -92,3 +92,10 @@ RC_EXTRACT := openroad -no_init -no_splash -threads 4 -exit flow/extract_rc.tcl
 # Margins of the timing ECO on extracted wires, in ps; the specification derives them (section Timing ECO)
 ECO_HOLD_MARGIN := 2
 ECO_SETUP_MARGIN := 2
+
+# Spare cells: a group of one cell of each kind and a tie cell, all RVT, on a square grid whose pitch is the
+# farthest a logic cell may lie from a group (specification, Spare cells)
+SPARE_PITCH := 13.0
+SPARE_CELLS := inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R \
+               aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
+SPARE_SCRIPT := flow/spares.tcl

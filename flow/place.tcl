@@ -71,6 +71,9 @@ buffer_every_port 0
 global_placement -incremental -timing_driven -routability_driven -density $density
 place_straight_port_buffers
 
+# Add the spare cells, which detailed placement legalizes
+source $::env(FLOW_DIR)/spares.tcl
+
 # Repair slew, load and fanout, buffer scan_en, then legalize
 estimate_parasitics -placement
 repair_design
@@ -102,6 +105,7 @@ report_logic_depth_histogram > [report place_depth.rpt]
 report_design_area
 report_wns
 report_tns
+spare_judgement [report place_spares.txt]
 
 save_stage place
 write_verilog -remove_cells [setting TAP_CELL_NAME] [result place.v]

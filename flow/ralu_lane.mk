@@ -32,6 +32,10 @@ ralu_lane.PDN_M6_PITCH = 4.32
 ralu_lane.KEEP_PORT_BUFFERS = 1
 ralu_lane.PLACE_DENSITY = 0.60
 ralu_lane.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_LANE
+# Spare groups at the row control, the forwarding selects and the write enables, found by their registers
+ralu_lane.SPARE_CONTROL = rows {stage?_row*} forwarding {stage2_forward[$$]* stage3_select_forward*} \
+                          writes {staging_write_valid* staging_write_slot* stage2_read_* stage7_valid* stage7_last*}
+ralu_lane.PLACE_INPUTS = $(SPARE_SCRIPT)
 
 # Clock tree
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come

@@ -37,6 +37,10 @@ ralu_slicer.SETUP_SLACK_MARGIN = 20
 # detailed router than elsewhere; at 0.25 half of the column overflowed at placement, at 0.1 a tenth of it
 ralu_slicer.ROUTING_LAYER_ADJUSTMENT = 0.10
 ralu_slicer.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_SLICER
+# Spare groups at parse, the issue window and the time-slicer's issue decision, found by their registers
+ralu_slicer.SPARE_CONTROL = parse {u_parse.*} window {u_issue.g_packet* u_issue.progress_q*} \
+                            slicer {u_issue.history_* u_issue.iss_* u_issue.credit_* u_issue.queue_*}
+ralu_slicer.PLACE_INPUTS = $(SPARE_SCRIPT)
 
 # Clock tree
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come

@@ -34,9 +34,16 @@ ralu_top.MAX_ROUTING_LAYER = M7
 # Keep the port buffers through repair, which at the top replaced or removed most of them
 ralu_top.KEEP_PORT_BUFFERS = 1
 ralu_top.PORT_BUFFER_COLUMNS = 4
-ralu_top.PLACE_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
+ralu_top.PLACE_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib) $(SPARE_SCRIPT)
 ralu_top.PLACE_DENSITY = 0.72
 ralu_top.SCAN_CHAIN_PLAN = clk SCAN_CHAINS_TOP_CORE apb_clk SCAN_CHAINS_TOP_APB
+# Spare groups at the APB bridge, the registers, the result read-out and the egress packer, found by their registers.
+# The first change expected is in the bridge, so its cells get groups at half the pitch.
+ralu_top.SPARE_CONTROL = bridge {u_apb_bridge.*} registers {u_registers.*} \
+                         readout {u_buffer.write_select* u_buffer.read_select* u_buffer.row_full* u_buffer.crd_valid* \
+                                  u_capture.issue_* u_capture.stage_valid*} \
+                         egress {u_egress.*valid* u_egress.*position* u_egress.*beat* u_egress.eg_last*}
+ralu_top.SPARE_DENSE_CELLS = u_apb_bridge.*
 
 # Power grid
 ralu_top.PDN_TCL = flow/pdn.tcl

@@ -59,11 +59,11 @@ proc clock_source { iterm } {
   return ""
 }
 
-# Group the scan flops by clock
+# Group the scan flops by clock; spare flops stay out of the chains, since their clock pins are tied
 array unset domain_flops
 array set domain_flops {}
 foreach inst [[block] getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

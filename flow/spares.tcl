@@ -1,0 +1,382 @@
+# Spare cells
+
+# Each group holds one cell of every kind in SPARE_CELLS and a tie cell that holds all their inputs low; their
+# outputs stay open. Groups stand on a grid over the rows, at the centroids of the control logic, and at half the
+# pitch over the cells of the first expected change (SPARE_DENSE_CELLS).
+set spare_pitch [setting SPARE_PITCH 13.0]
+set spare_kinds [setting SPARE_CELLS]
+lassign $::env(TIELO_CELL_AND_PORT) spare_tie_master spare_tie_port
+if { [llength $spare_kinds] == 0 || [llength $spare_kinds] % 2 } {
+  error "SPARE_CELLS must pair each kind with its master"
+}
+set spare_width 0
+foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    error "no master $name for the spare kind $kind"
+  }
+  incr spare_width [$master getWidth]
+}
+
+# Note where a group may not stand: on a macro or its halo, in the pin channel in front of a macro's side pin edge
+# (MACRO_CHANNEL), on a blockage (the keep-out, and at the top the channels and the port region), or off the rows.
+# The pin channels are left to the SRAM pins' wires and hold buffers, since with groups in them the LANE's router
+# left a short at a register file pin.
+lassign [setting MACRO_HALO "1.0 0.54"] halo_x halo_y
+set channel [dbu [setting MACRO_CHANNEL 0]]
+set spare_channels {}
+set spare_barred {}
+foreach inst [macros] {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] llx lly urx ury
+  lappend spare_barred [list [expr { $llx - [dbu $halo_x] }] [expr { $lly - [dbu $halo_y] }] \
+    [expr { $urx + [dbu $halo_x] }] [expr { $ury + [dbu $halo_y] }]]
+  set pins_x {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      lappend pins_x [[$iterm getBBox] xCenter]
+    }
+  }
+  if { $channel == 0 || [llength $pins_x] == 0 } {
+    continue
+  }
+  if { [tcl::mathfunc::max {*}$pins_x] - $llx < $urx - [tcl::mathfunc::min {*}$pins_x] } {
+    lappend spare_channels [list [expr { $llx - $channel }] $lly $llx $ury]
+  } else {
+    lappend spare_channels [list $urx $lly [expr { $urx + $channel }] $ury]
+  }
+}
+foreach blockage [[block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend spare_barred [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set spare_rows [lmap row [[block] getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# Whether a group centred at a point (database units) fits on one row, clear of every barred place
+proc spare_place_free { x y } {
+  set half [expr { $::spare_width / 2 }]
+  set on_row 0
+  foreach row $::spare_rows {
+    lassign $row llx lly urx ury
+    if { $y >= $lly && $y < $ury && $x - $half >= $llx && $x + $half <= $urx } {
+      set on_row 1
+      break
+    }
+  }
+  if { !$on_row } {
+    return 0
+  }
+  foreach box [concat $::spare_barred $::spare_channels] {
+    lassign $box llx lly urx ury
+    if { $x + $half > $llx && $x - $half < $urx && $y >= $lly && $y < $ury } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc inside_any { x y boxes } {
+  foreach box $boxes {
+    lassign $box llx lly urx ury
+    if { $x >= $llx && $x < $urx && $y >= $lly && $y < $ury } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The free point nearest to a point within a distance (um), by Manhattan distance on a lattice of two rows; or ""
+proc spare_nearest_free { x y distance } {
+  set step [dbu 0.54]
+  set steps [expr { int([dbu $distance] / $step) }]
+  set offsets {}
+  for { set i -$steps } { $i <= $steps } { incr i } {
+    for { set j [expr { abs($i) - $steps }] } { $j <= $steps - abs($i) } { incr j } {
+      lappend offsets [list [expr { abs($i) + abs($j) }] $i $j]
+    }
+  }
+  foreach offset [lsort -integer -index 0 $offsets] {
+    lassign $offset - i j
+    if { [spare_place_free [expr { $x + $i * $step }] [expr { $y + $j * $step }]] } {
+      return [list [expr { $x + $i * $step }] [expr { $y + $j * $step }]]
+    }
+  }
+  return ""
+}
+
+# Centres of the logic cells that a spare should be near: standard cells off macros and blockages, taps and spares
+# left out, either outside the pin channels or inside them (channels 1). Global placement may leave a cell over a
+# macro, which detailed placement moves off later.
+proc spare_logic_cells { { channels 0 } } {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { ![inside_any $x $y $::spare_barred] && [inside_any $x $y $::spare_channels] == $channels } {
+      lappend cells [list $x $y [$inst getName]]
+    }
+  }
+  return $cells
+}
+
+# Manhattan distance from each cell to its nearest group, in database units
+proc spare_distances { cells groups } {
+  return [lmap cell $cells {
+    lassign $cell x y
+    tcl::mathfunc::min {*}[lmap group $groups { expr { abs($x - [lindex $group 0]) + abs($y - [lindex $group 1]) } }]
+  }]
+}
+
+# The free place within reach of a point (database units) that comes within reach of most cells not yet covered, or ""
+proc spare_best_cover { x y cells distances reach } {
+  set open {}
+  foreach cell $cells distance $distances {
+    lassign $cell cell_x cell_y
+    if { $distance > $reach && abs($cell_x - $x) + abs($cell_y - $y) <= 2 * $reach } {
+      lappend open [list $cell_x $cell_y]
+    }
+  }
+  set step [dbu 1.08]
+  set steps [expr { $reach / $step }]
+  set candidates {}
+  for { set i -$steps } { $i <= $steps } { incr i } {
+    for { set j [expr { abs($i) - $steps }] } { $j <= $steps - abs($i) } { incr j } {
+      set point_x [expr { $x + $i * $step }]
+      set point_y [expr { $y + $j * $step }]
+      set count 0
+      foreach cell $open {
+        if { abs([lindex $cell 0] - $point_x) + abs([lindex $cell 1] - $point_y) <= $reach } {
+          incr count
+        }
+      }
+      lappend candidates [list $count $point_x $point_y]
+    }
+  }
+  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $candidate - point_x point_y
+    if { [spare_place_free $point_x $point_y] } {
+      return [list $point_x $point_y]
+    }
+  }
+  return ""
+}
+
+# Cut the core into equal squares no larger than the pitch, a group in the middle of each, so that no point of a
+# square is farther than the pitch from its middle. A middle on a barred place moves to the nearest free place within
+# half a pitch, so that the rows beside macros keep their groups. It is dropped where there is none, or where
+# another group already stands within half a pitch.
+set core [[block] getCoreArea]
+set columns [expr { int(ceil([um [$core dx]] / $spare_pitch)) }]
+set lines [expr { int(ceil([um [$core dy]] / $spare_pitch)) }]
+set groups {}
+for { set j 0 } { $j < $lines } { incr j } {
+  for { set i 0 } { $i < $columns } { incr i } {
+    set x [expr { [$core xMin] + round(($i + 0.5) * [$core dx] / $columns) }]
+    set y [expr { [$core yMin] + round(($j + 0.5) * [$core dy] / $lines) }]
+    set point [spare_nearest_free $x $y [expr { $spare_pitch / 2 }]]
+    if { $point eq "" } {
+      continue
+    }
+    set crowded 0
+    foreach group $groups {
+      if { abs([lindex $group 0] - [lindex $point 0]) + abs([lindex $group 1] - [lindex $point 1]) < [dbu $spare_pitch] / 2 } {
+        set crowded 1
+      }
+    }
+    if { !$crowded } {
+      lappend groups [list {*}$point grid]
+    }
+  }
+}
+set grid_groups [llength $groups]
+progress [format "spare grid: %d x %d squares of %.2f x %.2f um, %d groups" $columns $lines \
+  [expr { [um [$core dx]] / $columns }] [expr { [um [$core dy]] / $lines }] $grid_groups]
+
+# Add a group at the centroid of each part of the control logic, found by its registers' names, or at the free
+# place nearest to it
+foreach { label patterns } [setting SPARE_CONTROL] {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        lassign [$inst getLocation] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr count
+        break
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "no cells of the control logic $label ($patterns)"
+  }
+  set point [spare_nearest_free [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }] \
+    [expr { 3 * $spare_pitch }]]
+  if { $point eq "" } {
+    error "no free place for a spare group within three pitches of the centroid of $label"
+  }
+  lappend groups [list {*}$point $label]
+  progress [format "control logic %s: %d cells, spare group at (%.2f, %.2f)" $label $count \
+    [um [lindex $point 0]] [um [lindex $point 1]]]
+}
+
+# Add groups at half the pitch over the box that the cells of the first expected change take after placement
+set dense [setting SPARE_DENSE_CELLS]
+if { $dense ne "" } {
+  set llx ""
+  foreach inst [[block] getInsts] {
+    if { ![string match $dense [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $llx eq "" } {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] llx lly urx ury
+    }
+    set llx [expr { min($llx, [$box xMin]) }]
+    set lly [expr { min($lly, [$box yMin]) }]
+    set urx [expr { max($urx, [$box xMax]) }]
+    set ury [expr { max($ury, [$box yMax]) }]
+  }
+  if { $llx eq "" } {
+    error "no cells match SPARE_DENSE_CELLS $dense"
+  }
+  set half [expr { [dbu $spare_pitch] / 2 }]
+  set added 0
+  for { set y [expr { $lly + $half / 2 }] } { $y < $ury + $half / 2 } { incr y $half } {
+    for { set x [expr { $llx + $half / 2 }] } { $x < $urx + $half / 2 } { incr x $half } {
+      set point [spare_nearest_free $x $y [expr { $spare_pitch / 2 }]]
+      if { $point ne "" && [lsearch -exact $groups [list {*}$point dense]] < 0 } {
+        lappend groups [list {*}$point dense]
+        incr added
+      }
+    }
+  }
+  progress [format "%s takes (%.1f, %.1f) to (%.1f, %.1f): %d spare groups at half the pitch" $dense \
+    [um $llx] [um $lly] [um $urx] [um $ury] $added]
+}
+
+# Cover what the grid misses, beside macros and at the ends of rows: while a logic cell lies farther than the pitch
+# from every group, add a group within the pitch of the farthest such cell, where it reaches most of the others
+set cells [spare_logic_cells]
+set distances [spare_distances $cells $groups]
+set reach [dbu $spare_pitch]
+set covered 0
+while { 1 } {
+  set farthest $reach
+  set index -1
+  set position 0
+  foreach distance $distances {
+    if { $distance > $farthest } {
+      set farthest $distance
+      set index $position
+    }
+    incr position
+  }
+  if { $index < 0 } {
+    break
+  }
+  lassign [lindex $cells $index] x y name
+  set point [spare_best_cover $x $y $cells $distances $reach]
+  if { $point eq "" } {
+    error [format "no free place for a spare group within %.1f um of %s at (%.2f, %.2f)" $spare_pitch $name \
+      [um $x] [um $y]]
+  }
+  lappend groups [list {*}$point cover]
+  incr covered
+  lassign $point group_x group_y
+  set distances [lmap cell $cells distance $distances {
+    expr { min($distance, abs([lindex $cell 0] - $group_x) + abs([lindex $cell 1] - $group_y)) }
+  }]
+}
+progress [format "spare groups: %d on the grid, %d at the control logic and the first change, %d to cover the rest;\
+  farthest logic cell %.2f um from a group" $grid_groups [expr { [llength $groups] - $grid_groups - $covered }] \
+  $covered [um [tcl::mathfunc::max 0 {*}$distances]]]
+
+# Make each group: its cells side by side on the row of its point, every input on the net of its tie cell, and
+# list them
+set site [[lindex [[block] getRows] 0] getSite]
+set listing [open [result spares.txt] w]
+puts $listing "group\tkind\tinstance\tmaster\tx_um\ty_um\tsource"
+set number 0
+foreach group $groups {
+  lassign $group x y source
+  set net [odb::dbNet_create [block] spare_${number}_low]
+  set column [expr { [$core xMin] + round(double($x - $spare_width / 2 - [$core xMin]) / [$site getWidth]) * [$site getWidth] }]
+  set row [expr { [$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight] }]
+  foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
+    set master [[ord::get_db] findMaster $name]
+    set inst [odb::dbInst_create [block] $master spare_${number}_$kind]
+    if { $kind eq "tie" } {
+      [$inst findITerm $spare_tie_port] connect $net
+    } else {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm connect $net
+        }
+      }
+    }
+    $inst setLocation $column $row
+    $inst setPlacementStatus PLACED
+    incr column [$master getWidth]
+    puts $listing [format "%d\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $number $kind [$inst getName] $name [um $x] [um $y] $source]
+  }
+  incr number
+}
+close $listing
+
+# Keep repair, sizing and buffer removal off the spares and their tie nets, and join them to the supplies
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*_low]
+global_connect
+lassign [spare_cells] spare_count spare_area
+progress [format "%d spare groups, %d cells, %.1f um2" $number $spare_count $spare_area]
+
+# Judge the spares once placed: count and area apart from the logic, and the farthest logic cell from the middle
+# of its nearest group, outside the pin channels and inside them
+proc spare_judgement { file } {
+  array set members {}
+  foreach inst [[block] getInsts] {
+    if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] } {
+      set box [$inst getBBox]
+      lappend members($group) [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  set groups [lmap group [array names members] {
+    set points $members($group)
+    list [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }] \
+      [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+  }]
+  set distances [spare_distances [spare_logic_cells 0] $groups]
+  set beyond 0
+  foreach distance $distances {
+    if { $distance > [dbu $::spare_pitch] } {
+      incr beyond
+    }
+  }
+  set channel_distances [spare_distances [spare_logic_cells 1] $groups]
+  lassign [spare_cells] count area
+  set logic [expr { [cell_area] - $area }]
+  set handle [open $file w]
+  puts $handle "spare_groups [llength $groups]"
+  puts $handle "spare_cells $count"
+  puts $handle [format "spare_area_um2 %.1f" $area]
+  puts $handle [format "logic_area_um2 %.1f" $logic]
+  puts $handle [format "spare_pct %.2f" [expr { 100.0 * $area / $logic }]]
+  puts $handle [format "spare_pitch_um %.1f" $::spare_pitch]
+  puts $handle "logic_cells [llength $distances]"
+  puts $handle [format "farthest_logic_um %.2f" [um [tcl::mathfunc::max 0 {*}$distances]]]
+  puts $handle "logic_cells_beyond_reach $beyond"
+  puts $handle "channel_cells [llength $channel_distances]"
+  puts $handle [format "farthest_channel_um %.2f" [um [tcl::mathfunc::max 0 {*}$channel_distances]]]
+  close $handle
+}

@@ -336,6 +336,19 @@ proc cell_area {} {
   return $area
 }
 
+# Count and area of the spare cells, which are named spare_GROUP_KIND
+proc spare_cells {} {
+  set count 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      set area [expr { $area + [area_of [$inst getMaster]] }]
+      incr count
+    }
+  }
+  return [list $count $area]
+}
+
 proc instance_names {} {
   return [lmap inst [[block] getInsts] { $inst getName }]
 }
@@ -375,6 +388,10 @@ proc stage_figures { stage figures } {
   dict set figures cell_area_um2 [format %.1f $cells]
   dict set figures utilization_pct [format %.2f [expr { 100.0 * ($cells + $macro_area) / $core_area }]]
   dict set figures slvt_pct [format %.2f [slvt_share]]
+  lassign [spare_cells] spare_count spare_area
+  dict set figures spare_cells $spare_count
+  dict set figures spare_area_um2 [format %.1f $spare_area]
+  dict set figures spare_pct [format %.2f [expr { 100.0 * $spare_area / ($cells - $spare_area) }]]
   set file [open [report ${stage}_figures.txt] w]
   dict for { name value } $figures {
     puts $file "$name $value"

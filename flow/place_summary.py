@@ -33,6 +33,15 @@ def main():
           f"worst slack {figures.get('worst slack max', 0):.1f} ps (hold before the tree {figures.get('worst slack min', 0):.1f} ps)")
     if utilization:
         print(f"  design area {utilization.group(1)} um2, {utilization.group(2)}% of the core")
+    spares = {}
+    for line in (reports / "place_spares.txt").read_text().splitlines():
+        name, _, value = line.partition(" ")
+        spares[name] = value
+    print(f"  spares: {spares['spare_groups']} groups, {spares['spare_cells']} cells, {spares['spare_area_um2']} um2, "
+          f"{spares['spare_pct']}% of the other {spares['logic_area_um2']} um2 of standard cells")
+    print(f"  farthest of {spares['logic_cells']} logic cells from a spare group: {spares['farthest_logic_um']} um "
+          f"(pitch {spares['spare_pitch_um']} um, {spares['logic_cells_beyond_reach']} beyond it); of "
+          f"{spares['channel_cells']} in the SRAM pin channels: {spares['farthest_channel_um']} um")
     print("  worst register paths (slack ps, levels of logic, start -> end):")
     chosen = [path for path in paths((reports / "place_setup_paths.rpt").read_text())
               if path[0] not in ("path", "asynchronous") and path[3] is not None]

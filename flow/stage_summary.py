@@ -37,6 +37,8 @@ def main():
                        ("hold_area_pct", "hold buffers % of cell area"), ("hold_cells", "hold buffers"),
                        ("slvt_pct", "SLVT % of cells"), ("router_violations", "router violations"),
                        ("wiring_faults", "wiring faults"), ("wire_length_um", "wire length um"),
+                       ("spare_cells", "spare cells"), ("spare_area_um2", "spare area um2"),
+                       ("spare_pct", "spares % of other cell area"),
                        ("sram_pins_in_window", "SRAM clock pins in window")):
         if key in figures and not (key == "sram_pins_in_window" and level == "ralu_top"):
             print(f"  {label:28} {figures[key]}")

@@ -7,6 +7,7 @@ SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 layout_check = $(PYTHON) scripts/check_layout.py $(1) --def $(BUILD)/$(1)/final.def \
   $(foreach lef,$(TECH_LEF) $(SC_LEF) $(SLVT_LEF) $(MACRO_LEFS) $(call setting,$(1),ADDITIONAL_LEFS),--lef $(lef)) \
   --chains $(BUILD)/$(1)/scan_chains.txt --figures $(BUILD)/$(1)/reports/final_figures.txt \
+  --spares $(BUILD)/$(1)/spares.txt \
   $(if $(filter ralu_top,$(1)),$(foreach partition,$(PARTITIONS),--partition $(partition)=$(BUILD)/$(partition)/final.def)) \
   --pending signoff/pending
 

@@ -16,6 +16,8 @@ check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 	  --set CORE_UTILIZATION=$$(call setting,$(1),CORE_UTILIZATION) \
 	  --set MAX_ROUTING_LAYER=$$(call setting,$(1),MAX_ROUTING_LAYER) \
 	  $$(if $$(call setting,$(1),MACRO_CHANNEL),--set MACRO_CHANNEL=$$(call setting,$(1),MACRO_CHANNEL)) \
+	  --set SPARE_PITCH=$$(call setting,$(1),SPARE_PITCH) --set 'SPARE_CELLS=$$(call setting,$(1),SPARE_CELLS)' \
+	  --set 'TIELO_CELL_AND_PORT=$$(call setting,$(1),TIELO_CELL_AND_PORT)' \
 	  --pending signoff/pending
 endef
 

@@ -22,6 +22,11 @@ CHANNEL_LIMIT = 12.0
 KEEPOUT_SIZE = 45.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_LIMIT = 2500
+# Spare cells, as a share of the other standard cells, and the wire that an x1 spare drives with four loads within
+# the library's 320 ps slew limit at the slow corner, in um
+SPARE_SHARE = (1.0, 2.0)
+SPARE_DRIVE_REACH = 100.0
+SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)")
 # tolerances, in um and as a share of an edge
 EDGE_TOLERANCE = 0.5
 CLOCK_PIN_TOLERANCE = 0.10
@@ -467,7 +472,8 @@ def read_wiring(words, design, where, special=False):
     return found
 
 
-def read_net(words, design, where):
+def read_members(words, design):
+    """The (instance, pin) pairs of a net statement, noted in the design; returns where its wiring starts."""
     name = words[1]
     members = []
     at = 2
@@ -479,7 +485,12 @@ def read_net(words, design, where):
     design.nets[name] = members
     for owner, pin in members:
         design.connections[owner, pin] = name
-    design.wires += [(layer, rect, name) for layer, rect in read_wiring(words[at:], design, where)]
+    return at
+
+
+def read_net(words, design, where):
+    at = read_members(words, design)
+    design.wires += [(layer, rect, words[1]) for layer, rect in read_wiring(words[at:], design, where)]
 
 
 # Geometry of the level
@@ -615,7 +626,8 @@ def check_utilization(report, level, design, masters):
     cells = sum(master.width * master.height for master in logic if not master.block)
     macros = sum(master.width * master.height for master in logic if master.block)
     percent = 100.0 * (cells + macros) / area(core)
-    text = f"{percent:.2f}% of the core {show(core)}: cells {cells:.0f} um2 and macros {macros:.0f} um2 in {area(core):.0f} um2"
+    text = (f"{percent:.2f}% of the core {show(core)}: cells {cells:.0f} um2 and macros {macros:.0f} um2 in {area(core):.0f} um2, "
+            "before the spares")
     if level in PARTITIONS:
         good = abs(percent - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE
         report.result("utilization", good, f"{text} (target {STARTING_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
@@ -863,6 +875,161 @@ def check_layers(report, level, design, layers):
                   + (f"; shapes on {', '.join(supply)}" if supply else ""))
 
 
+# Spare cells
+def spare_plan(settings):
+    """{kind: master} of a spare group, its tie cell included, and the tie cell's output pin, from the settings."""
+    words = settings.get("SPARE_CELLS", "").split()
+    tie = settings.get("TIELO_CELL_AND_PORT", "").split()
+    if not words or len(words) % 2 or len(tie) != 2:
+        raise CannotCheck("the spare check needs SPARE_CELLS and TIELO_CELL_AND_PORT (--set NAME=VALUE)")
+    plan = dict(zip(words[0::2], words[1::2]))
+    plan["tie"] = tie[0]
+    return plan, tie[1]
+
+
+def spare_groups(design):
+    """{group: {kind: instance}} of the instances named spare_GROUP_KIND."""
+    groups = {}
+    for name in design.components:
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            groups.setdefault(int(match[1]), {})[match[2]] = name
+    return groups
+
+
+def check_spare_groups(report, design, masters, plan, tie_pin):
+    """Each group whole, of the planned masters, every input on the net of its own tie cell and every other output open."""
+    groups = spare_groups(design)
+    wrong = []
+    for number, members in sorted(groups.items()):
+        if set(members) != set(plan):
+            wrong.append(f"group {number} holds {', '.join(sorted(members))}")
+        for kind, name in sorted(members.items()):
+            if kind in plan and design.components[name]["master"] != plan[kind]:
+                wrong.append(f"{name} is a {design.components[name]['master']}, not {plan[kind]}")
+    kinds = ", ".join(f"{kind} {master}" for kind, master in sorted(plan.items()))
+    report.result("spares/groups", bool(groups) and not wrong, f"{len(groups)} groups, each of {kinds}"
+                  + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
+
+    faults = []
+    for number, members in sorted(groups.items()):
+        tie = members.get("tie")
+        net = design.connections.get((tie, tie_pin)) if tie else None
+        if net is None:
+            faults.append(f"group {number} has no tie net")
+            continue
+        for kind, name in sorted(members.items()):
+            master = masters[design.components[name]["master"]]
+            for pin in master.inputs():
+                if design.connections.get((name, pin)) != net:
+                    faults.append(f"{name}/{pin} is on {design.connections.get((name, pin))}, not {net}")
+            for pin in master.outputs():
+                if kind != "tie" and design.connections.get((name, pin)) is not None:
+                    faults.append(f"{name}/{pin} drives {design.connections[name, pin]}")
+        strangers = [f"{owner}/{pin}" for owner, pin in design.nets.get(net, []) if owner not in members.values()]
+        if strangers:
+            faults.append(f"{net} also reaches {', '.join(strangers[:2])}")
+    report.result("spares/tied", bool(groups) and not faults, "every input on the net of its group's tie cell, every output "
+                  "open, so no spare flop is clocked or on a chain" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+    return groups
+
+
+def spare_area(design, masters):
+    """Area of the spares and of the other standard cells, fill, taps and macros left out."""
+    spares, logic = 0.0, 0.0
+    for name, component in design.components.items():
+        master = masters[component["master"]]
+        if master.physical or master.block:
+            continue
+        if SPARE_NAME.fullmatch(name):
+            spares += master.width * master.height
+        else:
+            logic += master.width * master.height
+    return spares, logic
+
+
+def check_spare_area(report, design, masters, groups):
+    spares, logic = spare_area(design, masters)
+    share = 100.0 * spares / logic if logic else 0.0
+    count = sum(len(members) for members in groups.values())
+    report.result("spares/area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                  f"{count} spare cells of {spares:.1f} um2, {share:.2f}% of the other {logic:.1f} um2 of standard cells "
+                  f"(spares not counted; {SPARE_SHARE[0]:g} to {SPARE_SHARE[1]:g}%)")
+
+
+def pin_channels(design, masters, depth):
+    """The strip of a given depth in front of each upright macro's pin edge, partitions of the top aside."""
+    strips = []
+    for component in design.components.values():
+        master = masters[component["master"]]
+        if not master.block or master.name in PARTITIONS or component["orient"] not in UPRIGHT:
+            continue
+        box = component_box(component, masters, design)
+        edge = master_pin_edge(master)
+        if box is None or edge is None:
+            continue
+        edge = EDGE_TURN[component["orient"]].get(edge, edge)
+        strips.append({"W": (box[0] - depth, box[1], box[0], box[3]), "E": (box[2], box[1], box[2] + depth, box[3]),
+                       "S": (box[0], box[1] - depth, box[2], box[1]), "N": (box[0], box[3], box[2], box[3] + depth)}[edge])
+    return strips
+
+
+def check_spare_reach(report, design, masters, groups, pitch, depth):
+    """Manhattan distance from each logic cell off the placement blockages to the middle of its nearest group, apart
+    for the cells outside the SRAM pin channels, which must lie within the pitch, and those inside them."""
+    centres = []
+    for members in groups.values():
+        boxes = [component_box(design.components[name], masters, design) for name in members.values()]
+        if None in boxes:
+            report.result("spares/reach", False, f"a spare of {', '.join(sorted(members.values()))} is not placed")
+            return
+        centres.append((sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                        sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))))
+    blocked = [one["rect"] for one in design.blockages if one["kind"] == "PLACEMENT"]
+    channels = pin_channels(design, masters, depth)
+    farthest = {False: (0.0, "", 0, 0), True: (0.0, "", 0, 0)}
+    for name, component in design.components.items():
+        master = masters[component["master"]]
+        if master.physical or master.block or SPARE_NAME.fullmatch(name):
+            continue
+        box = component_box(component, masters, design)
+        if box is None:
+            continue
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if any(rect[0] <= x < rect[2] and rect[1] <= y < rect[3] for rect in blocked):
+            continue
+        inside = any(rect[0] <= x < rect[2] and rect[1] <= y < rect[3] for rect in channels)
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=math.inf)
+        worst, where, count, beyond = farthest[inside]
+        limit = SPARE_DRIVE_REACH if inside else pitch
+        farthest[inside] = (max(worst, distance), where if worst >= distance else name, count + 1, beyond + (distance > limit))
+    worst, where, count, beyond = farthest[False]
+    report.result("spares/reach", bool(centres) and count > 0 and beyond == 0,
+                  f"farthest of {count} logic cells off the blockages and pin channels: {where} at {worst:.2f} um from a "
+                  f"group (at most the pitch, {pitch:g} um)" + (f"; {beyond} farther" if beyond else ""))
+    worst, where, count, beyond = farthest[True]
+    if count:
+        report.result("spares/channel_reach", bool(centres) and beyond == 0,
+                      f"farthest of {count} cells in the SRAM pin channels: {where} at {worst:.2f} um from a group (at most "
+                      f"{SPARE_DRIVE_REACH:g} um, the wire an x1 spare drives)" + (f"; {beyond} farther" if beyond else ""))
+    else:
+        report.skip("spares/channel_reach", "no cell in an SRAM pin channel")
+
+
+def check_spares(report, design, masters, settings):
+    print("spare cells", flush=True)
+    plan, tie_pin = spare_plan(settings)
+    pitch = settings.get("SPARE_PITCH", "")
+    if not re.fullmatch(r"[\d.]+", pitch):
+        raise CannotCheck("the spare check needs SPARE_PITCH (--set SPARE_PITCH=UM)")
+    depth = settings.get("MACRO_CHANNEL", "0")
+    if not re.fullmatch(r"[\d.]+", depth):
+        raise CannotCheck(f"MACRO_CHANNEL = {depth} is not a width in um")
+    groups = check_spare_groups(report, design, masters, plan, tie_pin)
+    check_spare_area(report, design, masters, groups)
+    check_spare_reach(report, design, masters, groups, float(pitch), float(depth))
+
+
 def package_value(name):
     text = read_text(PACKAGE)
     values = {key: value for key, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([\w\s+*]+);", text)}
@@ -998,7 +1165,7 @@ def check_scan(report, level, design, masters, settings):
     scan_out = sorted((name for name in design.pins if base(name) == "scan_out"), key=bit)
     report.result("scan/ports", len(scan_in) == len(scan_out) == total, f"{len(scan_in)} scan_in and {len(scan_out)} scan_out bits ({total} chains)")
 
-    scan_flops = {name for name in design.components if netlist.kind(name) == "scan"}
+    scan_flops = {name for name in design.components if netlist.kind(name) == "scan" and not SPARE_NAME.fullmatch(name)}
     plain_flops = sorted(name for name in design.components if netlist.kind(name) == "flop")
     outside_sync = [name for name in plain_flops if "sync" not in name.lower()]
     report.result("scan/flops", not outside_sync, f"{len(scan_flops)} scan flops; {len(plain_flops)} plain flops, all in synchronizers"
@@ -1059,7 +1226,7 @@ def check_scan(report, level, design, masters, settings):
                   + (f"; {'; '.join(faults[:4])}" if faults else ""))
     report.result("scan/length", bool(lengths) and max(lengths) <= CHAIN_LIMIT,
                   f"longest {max(lengths, default=0)} flops, at most {CHAIN_LIMIT} (lengths {', '.join(map(str, lengths))})")
-    report.result("scan/coverage", not loose, f"every scan flop on a chain" + (f"; {len(loose)} left out: {', '.join(loose[:4])}" if loose else ""))
+    report.result("scan/coverage", not loose, f"every scan flop on a chain, spares aside" + (f"; {len(loose)} left out: {', '.join(loose[:4])}" if loose else ""))
 
 
 def chain_clock(level, chain):
@@ -1147,6 +1314,7 @@ def main():
         check_channels(report, arguments.level, placed, masters, keepout)
         check_layers(report, arguments.level, placed, layers)
         check_scan(report, arguments.level, placed, masters, settings)
+        check_spares(report, placed, masters, settings)
     except (CannotCheck, OSError, ValueError, KeyError, IndexError) as error:
         words = str(error) if isinstance(error, CannotCheck) else f"{type(error).__name__} {error}"
         reason = report.listed("run")

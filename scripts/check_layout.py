@@ -7,9 +7,10 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import (CHAIN_LIMIT, KEEPOUT_LAYERS, LEVELS, PARTITIONS, SCAN_CHAINS, SKIPPED, SKIPPED_SECTIONS, TURN,
-                             CannotCheck, Design, Report, check_channels, component_box, find_keepout, overlaps, package_value,
-                             read_blockage, read_component, read_lef, read_pin, read_text, show, statements)
+from check_floorplan import (CHAIN_LIMIT, KEEPOUT_LAYERS, LEVELS, PARTITIONS, SCAN_CHAINS, SKIPPED, SKIPPED_SECTIONS, SPARE_NAME,
+                             TURN, CannotCheck, Design, Report, check_channels, check_spare_area, check_spare_groups,
+                             component_box, find_keepout, overlaps, package_value, read_blockage, read_component, read_lef,
+                             read_members, read_pin, read_text, show, spare_area, statements)
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -397,8 +398,10 @@ def read_layout(path, technology, level, keepout_layers):
                     design.die = (min(xs[0::2]), min(xs[1::2]), max(xs[0::2]), max(xs[1::2]))
                 elif head == "ROW":
                     continue
-                elif head in ("SPECIALNETS", "NETS", "VIAS", "NONDEFAULTRULES") and not wired:
+                elif head in ("SPECIALNETS", "VIAS", "NONDEFAULTRULES") and not wired:
                     section = "skip " + head
+                elif head == "NETS" and not wired:
+                    section = head
                 elif head in ("SPECIALNETS", "NETS") and zones is None:
                     raise CannotCheck(f"{where}: {head} before the keep-out's BLOCKAGES")
                 elif head in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "VIAS", "NONDEFAULTRULES"):
@@ -437,8 +440,10 @@ def read_layout(path, technology, level, keepout_layers):
                 for shape in net_shapes(words, wiring, where, special=True):
                     zones["supply"].test(words[1], shape)
             elif section == "NETS":
-                for shape in net_shapes(words, wiring, where, special=False):
-                    zones["signal"].test(words[1], shape)
+                read_members(words, design)
+                if wired:
+                    for shape in net_shapes(words, wiring, where, special=False):
+                        zones["signal"].test(words[1], shape)
     except (IndexError, ValueError) as error:
         raise CannotCheck(f"{path}: unreadable DEF ({error})") from None
     if section is not None or not design.complete:
@@ -658,14 +663,87 @@ def check_chains(report, level, path, design):
                 wrong.append(f"{flop} is not in the DEF")
             elif not SCAN_MASTER.fullmatch(component["master"]):
                 wrong.append(f"{flop} is a {component['master']}")
-    scan_flops = {name for name, component in design.components.items() if SCAN_MASTER.fullmatch(component["master"])}
+    scan_flops = {name for name, component in design.components.items()
+                  if SCAN_MASTER.fullmatch(component["master"]) and not SPARE_NAME.fullmatch(name)}
+    wrong += [f"the spare {flop} is on chain {listed[flop]}" for flop in sorted(listed) if SPARE_NAME.fullmatch(flop)]
     loose = sorted(scan_flops - set(listed))
     report.result("scan/flops", not wrong and not loose, f"{len(listed)} listed flops, each a scan flop of the routed DEF on one chain; "
-                  f"{len(scan_flops)} scan flops in the DEF" + (f"; {'; '.join(wrong[:SHOWN])}" if wrong else "")
+                  f"{len(scan_flops)} scan flops in the DEF, spares aside" + (f"; {'; '.join(wrong[:SHOWN])}" if wrong else "")
                   + (f"; {len(loose)} on no chain: {', '.join(loose[:SHOWN])}" if loose else ""))
     print(f"  n/a   scan/clocks            chains by clock as listed: "
           + ", ".join(f"{clock} {len(ports)}" for clock, ports in clocks.items())
           + "; the placed design's clock tracing is the floorplan check's", flush=True)
+
+
+def read_spare_listing(path):
+    """{instance: (group, kind, master)} of the spares that placement added, from its listing."""
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != ["group", "kind", "instance", "master", "x_um", "y_um", "source"]:
+        raise CannotCheck(f"{path}: not a spare listing")
+    spares = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 7 or SPARE_NAME.fullmatch(fields[2]) is None:
+            raise CannotCheck(f"{path}:{number}: unreadable line: {line[:60]}")
+        spares[fields[2]] = (int(fields[0]), fields[1], fields[3])
+    if not spares:
+        raise CannotCheck(f"{path}: no spares listed")
+    return spares
+
+
+def check_spares(report, design, masters, listing_path, figures_path):
+    print(f"spare cells ({listing_path})", flush=True)
+    try:
+        listing = read_spare_listing(listing_path)
+    except CannotCheck as error:
+        report.cannot("spares/survived", str(error))
+        return
+    plan = {}
+    for group, kind, master in listing.values():
+        plan.setdefault(kind, set()).add(master)
+    if any(len(found) != 1 for found in plan.values()) or "tie" not in plan:
+        report.cannot("spares/survived", f"{listing_path}: a kind with several masters, or no tie cell")
+        return
+    plan = {kind: found.pop() for kind, found in plan.items()}
+
+    # Every listed spare as it was added, and placed
+    faults, counts = [], {}
+    for name, (_, _, master) in sorted(listing.items()):
+        component = design.components.get(name)
+        if component is None:
+            faults.append(f"{name} is gone")
+        elif component["master"] != master:
+            faults.append(f"{name} is a {component['master']}, not {master}")
+        elif component["status"] not in ("PLACED", "FIXED"):
+            faults.append(f"{name} is {component['status'] or 'unplaced'}")
+        else:
+            counts[master] = counts.get(master, 0) + 1
+    extra = sorted(name for name in design.components if SPARE_NAME.fullmatch(name) and name not in listing)
+    faults += [f"{name} is not in the listing" for name in extra[:SHOWN]]
+    masters_text = ", ".join(f"{master} {count}" for master, count in sorted(counts.items()))
+    report.result("spares/survived", not faults and not extra, f"{len(listing)} listed spares in the routed DEF, each placed and "
+                  f"of its listed master ({masters_text})" + (f"; {'; '.join(faults[:SHOWN])}" if faults else ""))
+
+    tie = masters.get(plan["tie"])
+    if tie is None or len(tie.outputs()) != 1:
+        report.cannot("spares/tied", f"no LEF gives the tie cell {plan['tie']} with one output")
+        return
+    groups = check_spare_groups(report, design, masters, plan, tie.outputs()[0])
+    check_spare_area(report, design, masters, groups)
+
+    # Compare with the flow's own figures
+    try:
+        figures = read_figures(figures_path)
+        flow_count = figure(figures, "spare_cells", figures_path)
+        flow_area = figure(figures, "spare_area_um2", figures_path)
+    except CannotCheck as error:
+        report.cannot("spares/flow_figure", str(error))
+        return
+    count = sum(len(members) for members in groups.values())
+    area = spare_area(design, masters)[0]
+    good = flow_count == count and abs(flow_area - area) <= AREA_TOLERANCE
+    report.result("spares/flow_figure", good, f"the flow's {flow_count:.0f} spare cells of {flow_area:.1f} um2 "
+                  + ("agree" if good else f"disagree with {count} of {area:.1f} um2"))
 
 
 def read_pending(path):
@@ -689,6 +767,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--chains", required=True, help="the scan chain listing of the level")
     parser.add_argument("--figures", required=True, help="the flow's figures of the routed level")
+    parser.add_argument("--spares", required=True, help="the listing of the spare cells that placement added")
     parser.add_argument("--partition", action="append", default=[], metavar="NAME=DEF", help="a partition's routed DEF, for the top")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="open items; rows layout/LEVEL/ITEM")
     arguments = parser.parse_args()
@@ -725,6 +804,7 @@ def main():
             report.skip("keepout", "the keep-out lies in the top's centre column")
             report.skip("channels", "channels lie between partitions, at the top")
         check_chains(report, arguments.level, arguments.chains, design)
+        check_spares(report, design, masters, arguments.spares, arguments.figures)
     except (CannotCheck, OSError, ValueError, KeyError, IndexError) as error:
         words = str(error) if isinstance(error, CannotCheck) else f"{type(error).__name__} {error}"
         print(f"  FAIL  run                    cannot measure: {words}", flush=True)

@@ -16,6 +16,7 @@ BENCHES = {"ralu_lane": "scan_lane_tb", "ralu_slicer": "scan_slicer_tb", "ralu_t
 SNAPSHOTS = 8
 PERIOD_NS = 10
 HEADER = re.compile(r"chain (\d+) clock (\S+) length (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]")
+SPARE_FLOP = re.compile(r"spare_\d+_flop")
 
 
 class Chain:
@@ -119,16 +120,21 @@ def check_coverage(level, build, chains, constants):
     for netlist, instance in places:
         text = (build / netlist / "final.v").read_text()
         flops = {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\(", text, re.M)}
+        spares = {name for name in flops if SPARE_FLOP.fullmatch(name)}
+        flops -= spares
         listed = [name for chain in chains if chain.instance == instance for name in chain.members]
         if len(set(listed)) != len(listed):
             gate_sim.fail(f"scan: {netlist} lists a flop twice")
+        if spares & set(listed):
+            gate_sim.fail(f"scan: {netlist}: spare flops on a chain, such as {sorted(spares & set(listed))[:3]}")
         unlisted = flops - set(listed)
         unknown = set(listed) - flops
         if unlisted or unknown:
             gate_sim.fail(f"scan: {netlist}: {len(unlisted)} scan flops on no chain (such as "
                           f"{sorted(unlisted)[:3]}), {len(unknown)} listed flops not in the netlist (such as "
                           f"{sorted(unknown)[:3]})")
-        print(f"scan: {netlist}: all {len(flops)} scan flops listed once", flush=True)
+        print(f"scan: {netlist}: all {len(flops)} scan flops listed once, {len(spares)} spare flops off the chains",
+              flush=True)
 
 
 def reference(bench, instance, name, pin):

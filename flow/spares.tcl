@@ -18,6 +18,20 @@ foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
   incr spare_width [$master getWidth]
 }
 
+# Lay each group out on two rows, the cells whose middle falls in the first half of the line on the first, so that
+# it takes about 2 x 2 um
+set spare_layout {}
+set spare_span { 0 0 }
+set filled 0
+foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
+  set width [[[ord::get_db] findMaster $name] getWidth]
+  set line [expr { 2 * $filled + $width > $spare_width ? 1 : 0 }]
+  lappend spare_layout $kind $name $line
+  lset spare_span $line [expr { [lindex $spare_span $line] + $width }]
+  incr filled $width
+}
+set spare_span [tcl::mathfunc::max {*}$spare_span]
+
 # Note where a group may not stand: on a macro or its halo, in the pin channel in front of a macro's side pin edge
 # (MACRO_CHANNEL), on a blockage (the keep-out, and at the top the channels and the port region), or off the rows.
 # The pin channels are left to the SRAM pins' wires and hold buffers, since with groups in them the LANE's router
@@ -55,24 +69,27 @@ set spare_rows [lmap row [[block] getRows] {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]
 
-# Whether a group centred at a point (database units) fits on one row, clear of every barred place
+# Whether a group at a point (database units) fits on its row and the row above, clear of every barred place
 proc spare_place_free { x y } {
-  set half [expr { $::spare_width / 2 }]
-  set on_row 0
-  foreach row $::spare_rows {
-    lassign $row llx lly urx ury
-    if { $y >= $lly && $y < $ury && $x - $half >= $llx && $x + $half <= $urx } {
-      set on_row 1
-      break
+  set half [expr { $::spare_span / 2 }]
+  set height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  foreach line_y [list $y [expr { $y + $height }]] {
+    set on_row 0
+    foreach row $::spare_rows {
+      lassign $row llx lly urx ury
+      if { $line_y >= $lly && $line_y < $ury && $x - $half >= $llx && $x + $half <= $urx } {
+        set on_row 1
+        break
+      }
     }
-  }
-  if { !$on_row } {
-    return 0
-  }
-  foreach box [concat $::spare_barred $::spare_channels] {
-    lassign $box llx lly urx ury
-    if { $x + $half > $llx && $x - $half < $urx && $y >= $lly && $y < $ury } {
+    if { !$on_row } {
       return 0
+    }
+    foreach box [concat $::spare_barred $::spare_channels] {
+      lassign $box llx lly urx ury
+      if { $x + $half > $llx && $x - $half < $urx && $line_y >= $lly && $line_y < $ury } {
+        return 0
+      }
     }
   }
   return 1
@@ -265,11 +282,12 @@ if { $dense ne "" } {
     [um $llx] [um $lly] [um $urx] [um $ury] $added]
 }
 
-# Cover what the grid misses, beside macros and at the ends of rows: while a logic cell lies farther than the pitch
-# from every group, add a group within the pitch of the farthest such cell, where it reaches most of the others
+# Cover what the grid misses, beside macros and at the ends of rows: while a logic cell lies farther than nine
+# tenths of the pitch from every group, add a group within that reach of the farthest such cell, where it reaches
+# most of the others. Legalization moves cells and groups by a micron or so, which the last tenth takes up.
 set cells [spare_logic_cells]
 set distances [spare_distances $cells $groups]
-set reach [dbu $spare_pitch]
+set reach [dbu [expr { 0.9 * $spare_pitch }]]
 set covered 0
 while { 1 } {
   set farthest $reach
@@ -288,7 +306,7 @@ while { 1 } {
   lassign [lindex $cells $index] x y name
   set point [spare_best_cover $x $y $cells $distances $reach]
   if { $point eq "" } {
-    error [format "no free place for a spare group within %.1f um of %s at (%.2f, %.2f)" $spare_pitch $name \
+    error [format "no free place for a spare group within %.1f um of %s at (%.2f, %.2f)" [um $reach] $name \
       [um $x] [um $y]]
   }
   lappend groups [list {*}$point cover]
@@ -302,8 +320,8 @@ progress [format "spare groups: %d on the grid, %d at the control logic and the 
   farthest logic cell %.2f um from a group" $grid_groups [expr { [llength $groups] - $grid_groups - $covered }] \
   $covered [um [tcl::mathfunc::max 0 {*}$distances]]]
 
-# Make each group: its cells side by side on the row of its point, every input on the net of its tie cell, and
-# list them
+# Make each group: its cells side by side on the row of its point and the row above, every input on the net of
+# its tie cell, and list them
 set site [[lindex [[block] getRows] 0] getSite]
 set listing [open [result spares.txt] w]
 puts $listing "group\tkind\tinstance\tmaster\tx_um\ty_um\tsource"
@@ -311,9 +329,10 @@ set number 0
 foreach group $groups {
   lassign $group x y source
   set net [odb::dbNet_create [block] spare_${number}_low]
-  set column [expr { [$core xMin] + round(double($x - $spare_width / 2 - [$core xMin]) / [$site getWidth]) * [$site getWidth] }]
+  set start [expr { [$core xMin] + round(double($x - $spare_span / 2 - [$core xMin]) / [$site getWidth]) * [$site getWidth] }]
+  set columns [list $start $start]
   set row [expr { [$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight] }]
-  foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
+  foreach { kind name line } $spare_layout {
     set master [[ord::get_db] findMaster $name]
     set inst [odb::dbInst_create [block] $master spare_${number}_$kind]
     if { $kind eq "tie" } {
@@ -325,9 +344,9 @@ foreach group $groups {
         }
       }
     }
-    $inst setLocation $column $row
+    $inst setLocation [lindex $columns $line] [expr { $row + $line * [$site getHeight] }]
     $inst setPlacementStatus PLACED
-    incr column [$master getWidth]
+    lset columns $line [expr { [lindex $columns $line] + [$master getWidth] }]
     puts $listing [format "%d\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $number $kind [$inst getName] $name [um $x] [um $y] $source]
   }
   incr number

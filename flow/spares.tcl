@@ -95,16 +95,6 @@ proc spare_place_free { x y } {
   return 1
 }
 
-proc inside_any { x y boxes } {
-  foreach box $boxes {
-    lassign $box llx lly urx ury
-    if { $x >= $llx && $x < $urx && $y >= $lly && $y < $ury } {
-      return 1
-    }
-  }
-  return 0
-}
-
 # The free point nearest to a point within a distance (um), by Manhattan distance on a lattice of two rows; or ""
 proc spare_nearest_free { x y distance } {
   set step [dbu 0.54]
@@ -124,9 +114,24 @@ proc spare_nearest_free { x y distance } {
   return ""
 }
 
+# Share of a box (database units) that a list of boxes covers; where two of them overlap, the overlap counts twice
+proc covered_share { llx lly urx ury boxes } {
+  set covered 0.0
+  foreach box $boxes {
+    lassign $box box_llx box_lly box_urx box_ury
+    set dx [expr { min($urx, $box_urx) - max($llx, $box_llx) }]
+    set dy [expr { min($ury, $box_ury) - max($lly, $box_lly) }]
+    if { $dx > 0 && $dy > 0 } {
+      set covered [expr { $covered + double($dx) * $dy }]
+    }
+  }
+  return [expr { $covered / (double($urx - $llx) * ($ury - $lly)) }]
+}
+
 # Centres of the logic cells that a spare should be near: standard cells off macros and blockages, taps and spares
-# left out, either outside the pin channels or inside them (channels 1). Global placement may leave a cell over a
-# macro, which detailed placement moves off later.
+# left out, either outside the pin channels or inside them (channels 1). A cell counts as off a place when less
+# than half of it lies there, since a row can straddle the seam between two blockages. Global placement may leave
+# a cell over a macro, which detailed placement moves off later.
 proc spare_logic_cells { { channels 0 } } {
   set cells {}
   foreach inst [[block] getInsts] {
@@ -135,10 +140,13 @@ proc spare_logic_cells { { channels 0 } } {
       continue
     }
     set box [$inst getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    if { ![inside_any $x $y $::spare_barred] && [inside_any $x $y $::spare_channels] == $channels } {
-      lappend cells [list $x $y [$inst getName]]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { [covered_share {*}$corners $::spare_barred] >= 0.5 } {
+      continue
+    }
+    if { ([covered_share {*}$corners $::spare_channels] >= 0.5) == $channels } {
+      lappend cells [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+        [$inst getName]]
     }
   }
   return $cells

@@ -974,9 +974,17 @@ def pin_channels(design, masters, depth):
     return strips
 
 
+def covered_share(box, rects):
+    """The share of a box that a list of rectangles covers, an overlap between two of them counted twice."""
+    covered = sum(max(0.0, min(box[2], rect[2]) - max(box[0], rect[0])) * max(0.0, min(box[3], rect[3]) - max(box[1], rect[1]))
+                  for rect in rects)
+    return covered / area(box) if area(box) else 0.0
+
+
 def check_spare_reach(report, design, masters, groups, pitch, depth):
-    """Manhattan distance from each logic cell off the placement blockages to the middle of its nearest group, apart
-    for the cells outside the SRAM pin channels, which must lie within the pitch, and those inside them."""
+    """Manhattan distance from each logic cell to the middle of its nearest group, apart for the cells outside the SRAM
+    pin channels, which must lie within the pitch, and those inside them. A cell with half its area or more on the
+    placement blockages is left out, since a row can straddle the seam between two of them."""
     centres = []
     for members in groups.values():
         boxes = [component_box(design.components[name], masters, design) for name in members.values()]
@@ -996,9 +1004,9 @@ def check_spare_reach(report, design, masters, groups, pitch, depth):
         if box is None:
             continue
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        if any(rect[0] <= x < rect[2] and rect[1] <= y < rect[3] for rect in blocked):
+        if covered_share(box, blocked) >= 0.5:
             continue
-        inside = any(rect[0] <= x < rect[2] and rect[1] <= y < rect[3] for rect in channels)
+        inside = covered_share(box, channels) >= 0.5
         distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=math.inf)
         worst, where, count, beyond = farthest[inside]
         limit = SPARE_DRIVE_REACH if inside else pitch

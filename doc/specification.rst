@@ -1164,6 +1164,8 @@ by query and uses these commands.
      - Returns the name of the free spare of that cell nearest to an instance or a point.
    * - ``eco_connect INSTANCE/PIN NET``
      - Connects a pin, of a spare for instance, to a net, taking it off its tie.
+   * - ``eco_net NAME``
+     - Creates a net, such as the output of a spare.
    * - ``eco_disconnect INSTANCE/PIN``
      - Leaves a pin open.
 

@@ -100,17 +100,39 @@ proc eco_connect { pin net } {
   }
   set iterm [$inst findITerm $pin_name]
   set target [[block] findNet [get_full_name [get_nets $net]]]
-  if { [$iterm getNet] ne "NULL" } {
+
+  # A spare and its tie net are dont_touch until a change takes them into use
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
+  set held [$target isDoNotTouch]
+  $target setDoNotTouch 0
   $iterm connect $target
+  $target setDoNotTouch $held
   progress "connected $pin to [$target getName]"
+}
+
+proc eco_net { name } {
+  odb::dbNet_create [block] $name
+  progress "created net $name"
+  return $name
 }
 
 proc eco_disconnect { pin } {
   lassign [split $pin /] name pin_name
-  set iterm [[[block] findInst $name] findITerm $pin_name]
+  set inst [[block] findInst $name]
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm disconnect
+  $net setDoNotTouch $held
   progress "disconnected $pin"
 }
 

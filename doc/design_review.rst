@@ -274,7 +274,10 @@ command's count, because the design and the draw are never changed to remove one
      - minor
      - None in the design. The interface now states that a transfer completes with the address, direction and
        data of its first access cycle, whatever the bus does before ``apb_pready`` (section APB registers,
-       Abandoned transfers). A mutant of the write data's load alone would still survive, because a window base
-       cannot be read back.
+       Abandoned transfers). A window base cannot be read back, so ``+test=apb`` also checks the write data's
+       load through the results of two jobs whose windows would share rows under a wrong base. Two forms of that
+       load stay unseen at the specified clocks: one that loads while the first access is not yet seen, and one
+       that loads on the falling edge of ``apb_clk``, both while a compliant master holds the data.
      - ``+test=apb`` (a held read and a dropped write whose bus changes after the access edge); caught in the
-       function run of release 1.0.1
+       function run of release 1.0.1. Release 1.1: the load condition of ``request_wdata`` stuck at 1, loaded in
+       IDLE alone or inverted fails ``+test=apb`` on a copy of the RTL

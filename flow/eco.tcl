@@ -344,19 +344,34 @@ if { [llength $short] > 0 } {
   progress "short of its margins, as signoff/pending lists: [join $short {; }]"
 }
 
-# Count what the ECO changed against its start
+# Count what the ECO changed against its start, fill aside
+set fill [setting FILL_CELLS]
 set added 0
 set resized 0
+set kept 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { $master in $fill } {
+    continue
+  }
   if { ![dict exists $base_places $name] } {
     incr added
-  } elseif { [lindex [dict get $base_places $name] 0] ne [[$inst getMaster] getName] } {
+  } elseif { [lindex [dict get $base_places $name] 0] ne $master } {
     incr resized
+    incr kept
+  } else {
+    incr kept
+  }
+}
+set logic 0
+dict for { name place } $base_places {
+  if { [lindex $place 0] ni $fill } {
+    incr logic
   }
 }
 set figures [dict create eco_kind $kind eco_rounds [expr { $round - 1 }] cells_added $added cells_resized $resized \
-  cells_removed [expr { [dict size $base_places] + $added - [llength [[block] getInsts]] }]]
+  cells_removed [expr { $logic - $kept }]]
 if { $round > 1 } {
   dict set figures router_violations [detailed_route_num_drvs]
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -83,6 +84,24 @@ def main():
     for name in sorted(set(pending) - used):
         failed += 1
         print(f"  FAIL  pending/{name}: nothing fails under this open item: remove the row")
+
+    # A [frozen] table in the level's sign-off configuration exactly where the ECO stage changed the layout, since
+    # the command refuses a start that is the final layout itself
+    try:
+        eco = read_figures(Path(arguments.figures).parent / "eco_figures.txt")
+        changed = sum(int(eco[key]) for key in ("cells_added", "cells_resized", "cells_removed"))
+        configuration = tomllib.loads((ROOT / f"signoff/{arguments.level}.toml").read_text())
+        frozen = "frozen" in configuration
+        if (changed > 0) == frozen:
+            state = "PASS"
+        else:
+            state = "FAIL"
+        text = f"ECO changed {changed} cells; [frozen] {'present' if frozen else 'absent'}"
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+        state, text = "FAIL", f"cannot check: {error}"
+    failed += state == "FAIL"
+    passed += state == "PASS"
+    print(f"  {state:4}  {'eco_frozen':18} {text}", flush=True)
 
     verdict = "FAIL" if failed else "OPEN" if listed else "PASS"
     print(f"ROUTE CHECK {verdict} {arguments.level}: {passed} passed, {listed} open, {failed} failed")

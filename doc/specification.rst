@@ -954,6 +954,185 @@ reaches the southern LANEs from the middle channel.
 The partitions route on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7, and over a
 partition only on M7, which is vertical. M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries groups of spare cells, so that a later change of its logic can be made in the metal and via
+layers alone. A group holds one cell of each kind below, all of the RVT flavor. Spares sit idle for the life of
+the part, so they take the flavor with less leakage than LVT, and SLVT, which the leakage budget limits, is not
+used. The weak xp cells are left out because the flow bars them, and the drives below are checked against the
+wires that a change needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Kind
+     - Cell
+     - Area (um²)
+     - Use
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 0.058
+     - Inversion, a repeater, or the select inverter of the mux
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 0.073
+     - A repeater or a small delay
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 0.087 each
+     - Two-input gates
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 0.117 each
+     - An enable or a qualifier merged into a gate
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 0.131
+     - With the group's inverter, a 2:1 mux
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 0.365
+     - A register, which can join a scan chain
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.044
+     - Holds every input of the group low
+
+A group takes 1.08 um², in two rows of about 2.2 um when it is added. The kit's library has no multiplexer cell,
+so the mux is built from the AO22 and the inverter: the select drives A2 and the inverter, the inverter drives B2,
+and the two data inputs go to A1 (taken when the select is 1) and B1. A change that needs both a mux and an
+inverter takes the inverter from a neighbouring group. The flop is the scan flop, because every register of the
+design is on a scan chain. Its SE and SI are tied low, so it acts as a plain flop, and like every SDFH cell it has
+only the inverted output QN. Its clock pin is tied low and it is on no clock tree and no chain. A change that uses
+it moves CLK in metal to the nearest leaf net of the clock tree, which is the output of the clock buffer or clock
+gate that drives the registers the change extends, and may stitch it into a chain between two flops of that leaf
+net, with SE on ``scan_en``.
+
+Every input of a group is on the net of its own tie cell, ``spare_GROUP_low``, and every output is left without a
+net. Instances are named ``spare_GROUP_KIND`` (``spare_12_nand2``, ``spare_12_tie``), so that a change file finds
+them by pattern, and placement lists each one with its group's place in ``build/LEVEL/spares.txt``. The spares and
+their tie nets are under dont_touch, so that no repair resizes, buffers or removes them. The flop is under
+dont_touch too. A dont_touch spare flop has been seen to stop the tree builder, but with its clock pin on the tie
+net the tree stage ran through at every level. The spares have no timed path, since every input is constant and no
+flop has a clock. The sign-off command's structure check finds nothing in them (an open output has no net, and a tied
+input is read), so they need no ``[[allow]]`` entry, and an entry that matches no finding fails that check.
+
+The drives follow from the longest net that a change must run from a spare. The pitch below puts a group within
+13 um of every logic cell, and from there the net may spread to a few loads beside that cell, so the local net is
+taken as 26 um with four loads of 1 fF, 8.5 fF with the platform's signal wire estimate of 0.173 fF/um. The
+specification sets no slew limit of its own, and the constraints set none, so the limit is the library's
+320 ps. From the slow corner's tables, with an input slew of 80 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Cell (SS, RVT)
+     - Slew at 8.5 fF (ps)
+     - Delay at 8.5 fF (ps)
+     - Wire at 320 ps, four loads (um)
+   * - ``INVx2``, ``BUFx2``
+     - 76, 66
+     - 59, 71
+     - 235, 234
+   * - ``NAND2x1``, ``NOR2x1``
+     - 138, 132
+     - 93, 86
+     - 103, 107
+   * - ``AOI21x1``, ``OAI21x1``
+     - 136, 137
+     - 89, 89
+     - 106, 105
+   * - ``AO22x1``
+     - 127
+     - 105
+     - 105
+   * - ``SDFHx1`` (clock to QN)
+     - 134
+     - 153
+     - 104
+
+Every x1 cell drives four times the local net within the limit, so no larger drive is needed. The inverter and
+buffer are x2, because they also serve as repeaters on a net that a change lengthens, up to about 230 um.
+
+The groups stand on a grid. The farthest that a logic cell may lie from the middle of a group, by Manhattan
+distance, is 13 um, which keeps every level within a budget of 1 to 2% of its other standard cells (see the table
+below). On a square grid of pitch p every point of a square is within p/2 + p/2 = p of its middle, so the pitch is
+13 um (``SPARE_PITCH``). Placement (``flow/spares.tcl``) cuts each core into equal squares no larger
+than the pitch and puts a group in the middle of each. A middle on a macro or its halo, on a blockage (the
+keep-out, and at the top the channels and the ingress port region, which the floorplan keeps for routing and port
+buffers), in the SRAM pin channel of 10 um in front of a macro's pin edge, or off the rows moves to the nearest free
+place within half a pitch. It is dropped where there is none, or where another group already stands within half a
+pitch. One more group goes to the centroid of each part of the control logic, found by its registers' names
+(``SPARE_CONTROL``), or to the free place nearest to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Control logic
+   * - Top
+     - APB bridge (``u_apb_bridge``), registers (``u_registers``), result read-out (the result buffer's selects
+       and the capture's issue and stage registers), egress packer (``u_egress`` valid, position and beat flags)
+   * - SLICER
+     - Parse (``u_parse``), issue window (``u_issue`` packet entries and progress), time-slicer (``u_issue``
+       history, issue, credit and queue registers)
+   * - LANE
+     - Row control (``stage1_row`` to ``stage7_row``), forwarding (``stage2_forward``, ``stage3_select_forward``),
+       write enables (the staging write, read selects and stage 7 valid and last)
+
+At the top, the first change expected is a fix of the APB bridge (ARETE-RALU interface document, section Abandoned
+transfers), so groups also stand at half the pitch over the box that the bridge's cells take after global
+placement. Last, while a logic cell outside the blockages and pin channels lies farther than nine tenths of the
+pitch from every group, a group is added within that reach of the farthest such cell, where it reaches most of the
+others. The last tenth takes up the moves of legalization. The groups go in after the scan chains are stitched and
+the design is placed globally, before repair, and the detailed placement that follows legalizes them.
+
+The SRAM pin channels are left to the SRAMs' pin wires and their hold buffers. The LANE's register file pins are
+sensitive to any change of placement: of the trial placements with spares in run 12, two ended with three router
+markers at a register file pin, one with groups in the channels and one without, and a group at the forwarding
+centroid in the middle channel took all three of the router's retries. With the groups kept out, the cells in a
+pin channel lie farther from a group than the pitch, up to about 51 um in the LANE, which is still half the wire
+that the weakest spare drives.
+
+Spares are not counted in the starting utilization, which is measured at the floorplan before they exist and
+still holds the 62% target, and the outlines do not change. The flow reports their count and area apart from the
+logic (``spare_cells``, ``spare_area_um2`` and ``spare_pct`` in the stage figures), and the floorplan and layout
+checks hold each level to whole groups, tied inputs, open outputs, a share of 1 to 2% of the other standard cells
+and the reach above. The groups of run 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 14 16 18
+
+   * - Level
+     - Groups (grid, control, bridge, cover)
+     - Cells
+     - Area (um²)
+     - Share of the other cells, routed
+     - Farthest logic cell, pin channels (um)
+   * - LANE
+     - 47 (34, 3, 0, 10)
+     - 423
+     - 50.7
+     - 1.64% of 3,095 um²
+     - 11.7, 50.7
+   * - SLICER
+     - 53 (47, 3, 0, 3)
+     - 477
+     - 57.2
+     - 1.39% of 4,102 um²
+     - 12.3, 16.0
+   * - Top
+     - 193 (135, 4, 5, 49)
+     - 1,737
+     - 208.2
+     - 1.53% of 13,603 um²
+     - 12.3, none
+
 Clock distribution
 ------------------
 

@@ -98,4 +98,5 @@ ECO_SETUP_MARGIN := 2
 SPARE_PITCH := 13.0
 SPARE_CELLS := inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R \
                aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
+# Each level names the spare script among its placement inputs, so that a change to it places the level again
 SPARE_SCRIPT := flow/spares.tcl

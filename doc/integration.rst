@@ -6,8 +6,8 @@ group of eight ports. The block contains one SLICER partition and four LANE part
 and the top level, which holds the result path, the APB registers and the clock root. Its ports, registers and
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
-Outline, pin, keep-out, clock, timing and power figures below come from run 10 of the runs table in
-``runs/runs.rst``, the release run, whose layout is the one delivered. Where a figure is an estimate, the text
+Outline, pin, keep-out, clock, timing and power figures below come from run 13 of the runs table in
+``runs/runs.rst``, the release run of release 1.1, whose layout is the one delivered. Where a figure is an estimate, the text
 says so.
 
 Hand-off views
@@ -157,7 +157,7 @@ its signals on M1 to M7 and uses M8 and M9 for its power grid alone.
 
    * - Ports
      - Edge
-     - Position (run 10)
+     - Position (runs 10 and 13)
      - Layers
    * - ``ig_*``
      - west
@@ -189,7 +189,7 @@ Clock
 
 One clock tree in the top drives the four LANE clock ports, the SLICER's clock port and the top's own flops
 from the ``clk`` pin. The switch's spine must deliver the core clock at that pin, which is on M5 at the middle of
-the north edge (x = 191.808 to 191.832 um in run 10).
+the north edge (x = 191.808 to 191.832 um in run 13, as in run 10, whose floorplan it shares).
 
 Every flop of the hierarchy aims at one arrival target, and each partition instance's port latency is budgeted as
 that target less the partition's mean internal insertion, as the specification derives in section Clock
@@ -220,7 +220,7 @@ hierarchy with every level's extracted parasitics (max RC at SS, min RC at FF). 
 gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the flops
 and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion and
 skew over the whole hierarchy. The SRAM figures are estimates, because the SRAMs have typical views only. An
-excerpt of the release run (run 10), means at SS in ps:
+excerpt of the release run (run 13), means at SS in ps:
 
 .. list-table::
    :header-rows: 1
@@ -238,54 +238,54 @@ excerpt of the release run (run 10), means at SS in ps:
      - 480.0 at its flops
      -
      -
-     - 474.3
+     - 483.2
      -
-     - 86.7
-     - 52.8
+     - 45.7
+     - 51.5
    * - ``u_lane0``
-     - 315.9
-     - 300.3
-     - 176.0
-     - 476.3
-     - 448.1
-     - 247.5
-     - 105.1
+     - 316.1
+     - 305.1
+     - 176.2
+     - 481.3
+     - 452.6
+     - 246.3
+     - 79.2
    * - ``u_lane1``
-     - 315.9
-     - 296.3
-     - 176.2
-     - 472.5
-     - 444.3
-     - 155.9
-     - 116.4
+     - 316.1
+     - 299.0
+     - 175.9
+     - 474.9
+     - 446.2
+     - 152.0
+     - 83.6
    * - ``u_lane2``
-     - 315.9
-     - 303.2
-     - 176.2
-     - 479.4
-     - 451.2
-     - 187.5
-     - 102.6
+     - 316.1
+     - 304.5
+     - 176.4
+     - 480.9
+     - 452.2
+     - 258.9
+     - 109.7
    * - ``u_lane3``
-     - 315.9
-     - 296.5
-     - 176.1
-     - 472.6
-     - 444.4
-     - 136.0
-     - 193.6
+     - 316.1
+     - 297.5
+     - 175.9
+     - 473.4
+     - 444.7
+     - 130.7
+     - 101.5
    * - ``u_slicer``
-     - 303.9
-     - 280.5
-     - 180.8
-     - 461.3
-     - 449.9
-     - 86.7
-     - 52.8
+     - 302.2
+     - 287.7
+     - 182.8
+     - 470.5
+     - 457.9
+     - 45.7
+     - 51.5
 
-Over every flop and SRAM clock pin of the hierarchy, the insertion in run 10 reaches 486.9 ps at SS and 296.6 ps at
-FF, against 646 ps, and the skew is 45.6 ps at SS and 48.6 ps at FF, against 120 ps. The worst hold across a
-boundary at FF is 12.8 ps, between the top and ``u_slicer`` (``ig_data[101]``).
+Over every flop and SRAM clock pin of the hierarchy, the insertion in run 13 reaches 502.3 ps at SS and 307.1 ps at
+FF, against 646 ps, and the skew is 60.8 ps at SS and 57.4 ps at FF, against 120 ps. The worst hold across a
+boundary at FF is 11.6 ps, between the top and ``u_slicer`` (``ig_data[906]``).
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
 between the two clocks passes a synchronizer, so the two clocks need no phase relation at the block's pins. In the
@@ -298,8 +298,8 @@ The port delays of the block count from the clock arrival at a reference registe
 reference is the top's register nearest the mean arrival over the top's own registers of that clock, and sign-off
 checks the budgets and the skew at those registers. Every flop of the hierarchy aims at one arrival, so the same
 reference stands for the SLICER's ingress registers, which capture ``ig_``. Your side of each path therefore ends
-at that arrival, about 474 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
-as ``-reference_pin`` on every port delay. In the release run (run 10) the references were these:
+at that arrival, about 483 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
+as ``-reference_pin`` on every port delay. In the release run (run 13) the references were these:
 
 .. list-table::
    :header-rows: 1
@@ -313,33 +313,33 @@ as ``-reference_pin`` on every port delay. In the release run (run 10) the refer
    * - func
      - ``ig_``, ``eg_``
      - SS
-     - ``u_buffer.g_row[15].word[269]$_DFF_P_/CLK``
-     - 474.3
+     - ``u_buffer.g_row[10].word[401]$_DFF_P_/CLK``
+     - 483.1
    * - func
      - ``ig_``, ``eg_``
      - FF
-     - ``u_buffer.g_row[4].word[870]$_DFF_P_/CLK``
-     - 281.3
+     - ``u_egress.prepared_value[21][7]$_DFF_P_/CLK``
+     - 289.3
    * - func, shift
      - ``apb_p*``
      - SS
-     - ``u_apb_bridge.state[0]$_DFFE_PP_/CLK``
-     - 53.9
+     - ``u_apb_bridge.apb_prdata[24]$_DFFE_PP_/CLK``
+     - 54.7
    * - func, shift
      - ``apb_p*``
      - FF
-     - ``u_apb_bridge.apb_prdata[4]$_DFFE_PP_/CLK``
-     - 32.2
+     - ``u_apb_bridge.request_addr[1]$_DFFE_PP_/CLK``
+     - 32.7
    * - shift
      - ``ig_``, ``eg_``, core ``scan_``
      - SS
-     - ``u_egress.eg_valid$_DFFE_PP_/CLK``
-     - 473.0
+     - ``u_registers.u_packet_count.count[17]$_DFF_P_/CLK``
+     - 475.0
    * - shift
      - ``ig_``, ``eg_``, core ``scan_``
      - FF
-     - ``u_registers.u_egress_count.count[12]$_DFF_P_/CLK``
-     - 286.2
+     - ``u_registers.u_drop_count.count[25]$_DFF_P_/CLK``
+     - 275.7
 
 Arrivals are midway between early and late, with the extracted top and its partitions' views. The register can
 change with every run, so take it from the SDC of the run you integrate.
@@ -416,7 +416,7 @@ register. The minimum delay of every port is 0. The table holds in both modes, w
      - 238 ps
 
 Each partition instance's clock port gets the arrival target (480 ps at SS) less its partition's mean internal
-insertion, as the top's tree was built in the release run (run 10):
+insertion, as the top's tree was built in the release run (run 13):
 
 .. list-table::
    :header-rows: 1
@@ -428,32 +428,32 @@ insertion, as the top's tree was built in the release run (run 10):
      - Port arrival, tree (ps)
      - Port arrival, extracted (ps)
    * - ``u_lane0``
-     - 164.1
-     - 315.9
-     - 309.3
-     - 304.6
+     - 163.9
+     - 316.1
+     - 309.1
+     - 310.9
    * - ``u_lane1``
-     - 164.1
-     - 315.9
-     - 311.4
-     - 300.8
+     - 163.9
+     - 316.1
+     - 311.2
+     - 304.6
    * - ``u_lane2``
-     - 164.1
-     - 315.9
-     - 319.7
-     - 307.6
+     - 163.9
+     - 316.1
+     - 319.5
+     - 310.5
    * - ``u_lane3``
-     - 164.1
-     - 315.9
-     - 315.1
-     - 300.9
+     - 163.9
+     - 316.1
+     - 314.9
+     - 303.1
    * - ``u_slicer``
-     - 176.1
-     - 303.9
-     - 305.1
-     - 282.5
+     - 177.8
+     - 302.2
+     - 306.8
+     - 289.8
 
-The top's own flops aim at the target directly (480 ps budget, 474.3 ps extracted mean in run 10). The whole
+The top's own flops aim at the target directly (480 ps budget, 483.2 ps extracted mean in run 13). The whole
 budget file, with the reference register and its arrival for every port group of every level, mode and corner,
 is ``build/handoff/budgets.rst`` (``scripts/handoff_budgets.py``).
 
@@ -516,7 +516,7 @@ M8 horizontally over the whole die. The grid below M8 and the straps in each par
 specification, section Power grid and IR drop.
 
 On the sustained workload each LANE draws about 44 mW, the SLICER about 13 mW and the top's own cells about 16 mW,
-some 205 mW in all, 294 mA on each rail at 0.7 V (run 10; the partitions' figures come from their own sign-off
+some 205 mW in all, 293 mA on each rail at 0.7 V (run 13; the partitions' figures come from their own sign-off
 runs of the same build). Every
 SRAM is charged at 1.5 mW, which is an estimate, since the SRAM views carry no internal power. The drop figures of
 each level are in the run records.
@@ -525,9 +525,9 @@ Keep-out
 --------
 
 The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 160.236 to 205.236 um and y 71.128
-to 116.128 um in run 10, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
+to 116.128 um in run 13, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
 and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7 cover it, in the layout and in
-the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements allow. The routed top of run 10
+the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements allow. The routed top of run 13
 has no cell and no M1 to M7 wire in it (``make check-layout``).
 
 Scan
@@ -544,7 +544,7 @@ stays in one level and one clock domain. The index map is in the interface docum
    * - Level and domain
      - Chains
      - Bits
-     - Flops per chain (run 10)
+     - Flops per chain (run 13)
    * - top, ``clk``
      - 10
      - 9 to 0
@@ -566,7 +566,7 @@ A full load takes 2,313 shift cycles, 23.1 us at 100 MHz. ``scan_en`` must be 0 
 chains are stitched by location after placement and again by leaf clock net after the clock tree, so their order
 is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make scan-shift`` shifts a pattern
 through every chain of every level, the top flat with its partitions, and checks it at ``scan_out`` and at every
-flop of the chain. In the release run (run 10) all 31 chains shift correctly, every flop in its listed place, and a
+flop of the chain. In the release run (run 13) all 31 chains shift correctly, every flop in its listed place, and a
 copy with one link cut fails that chain alone.
 
 Late changes
@@ -587,9 +587,9 @@ These checks were not made, or were made only in part, and you should allow for 
   are timed at SS and FF from the typical view with a 10% derate, their clock pin figures are estimates, and their
   power is charged at 1.5 mW each. The GDS holds empty cells for them, so DRC and LVS see their pins and
   obstructions only.
-- The sign-off DRC runs the kit's deck on a sample of windows of the die (in run 10, 203 of 1,014 at the top, 36 of 121 in
+- The sign-off DRC runs the kit's deck on a sample of windows of the die (in run 13, 203 of 1,014 at the top, 36 of 121 in
   the LANE and 36 of 88 in the SLICER), and does not judge the markers of the rules that the kit's own blocks break
-  too (in run 10, 290,054 markers in 16 rules at the top, 17,867 in 12 in the LANE, 21,436 in 11 in the SLICER).
+  too (in run 13, 295,352 markers in 16 rules at the top, 18,068 in 11 in the LANE, 22,148 in 12 in the SLICER).
 - The kit has no antenna rules, so no antenna check was made.
 - The drop analysis is static, at the typical corner, on one workload. Dynamic drop, electromigration and current
   density are not judged.
@@ -601,21 +601,20 @@ These checks were not made, or were made only in part, and you should allow for 
 Open items
 ----------
 
-The block is signed off: the release run of release 1.0.1 gave ``SIGNOFF PASS`` at every level, also with
-``--release``, and nothing is listed in ``signoff/pending``. These weaknesses remain open, and none of them is
-a sign-off failure:
+The block is signed off: the release run of release 1.1 (run 13) gave ``SIGNOFF PASS`` at every level, also with
+``--release``, and nothing is listed in ``signoff/pending``. These weaknesses remain open, and none of them is a
+sign-off failure:
 
-- The SLICER's worst hold at FF is +0.9 ps at sign-off. The flow's routed repair aims at 2 ps, but it counts the
-  port budgets from a reference register picked on placement estimates, and the router's extraction reads the
-  wires about 8.5% heavier than the sign-off command's. The run record "Run 10, the SLICER's hold margin at FF"
-  gives the figures and the changes meant for the next layout release.
+- The timing ECO repairs hold to 2 ps in the functional mode only. At sign-off the top's worst hold at FF is
+  +5.3 ps on a shift-mode port path, 3.0 ps under the ECO's own figure, and the LANE's is +5.6 ps on a port path
+  whose budget counts from another reference register than in the ECO's session.
+- ``[frozen]`` stands in the SLICER's sign-off configuration alone, since the LANE's and the top's ECO changed
+  nothing and the command refuses a start equal to the final layout.
+- The metal-only ECO has not been used for a real change. Its first expected use is the APB bridge's abandoned
+  transfer (the interface document, section Abandoned transfers), which only a master that breaks the APB
+  protocol meets, and for which the top holds spare groups over the bridge.
 - Five mutants of the sign-off command's draw survive: mutants 90 and 91 of the LANE, 20 and 100 of the SLICER
   and 1 of the top. Each is proved to change no output of the block in any cycle after reset in functional mode
-  (``make proofs``), and they are counted as survivors all the same. A mutant of the APB bridge's write data load
-  alone would not be caught by any bench, because a window base cannot be read back.
-- An APB transfer whose setup phase is sampled at the ``apb_pready`` edge of an abandoned transfer repeats the
-  abandoned one (the interface document, section Abandoned transfers). Only a master that breaks the APB
-  protocol meets it.
-- The design review's row L1 is covered only with ``eg_ready`` high: no bench run sends chunk c+1 early while
-  ``eg_ready`` is held low.
+  (``make proofs``), and they are counted as survivors all the same.
+- Cells in the LANE's SRAM pin channels lie up to 50.7 um from a spare group.
 - Figures that rest on the SRAMs' stand-in views are estimates, as listed above.

@@ -1102,7 +1102,7 @@ Spares are not counted in the starting utilization, which is measured at the flo
 still holds the 62% target, and the outlines do not change. The flow reports their count and area apart from the
 logic (``spare_cells``, ``spare_area_um2`` and ``spare_pct`` in the stage figures), and the floorplan and layout
 checks hold each level to whole groups, tied inputs, open outputs, a share of 1 to 2% of the other standard cells
-and the reach above. The groups of run 12:
+and the reach above. The groups of run 13, the release run of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -1124,14 +1124,14 @@ and the reach above. The groups of run 12:
      - 53 (47, 3, 0, 3)
      - 477
      - 57.2
-     - 1.39% of 4,102 um²
+     - 1.39% of 4,111 um²
      - 12.3, 16.0
    * - Top
-     - 193 (135, 4, 5, 49)
-     - 1,737
-     - 208.2
-     - 1.53% of 13,603 um²
-     - 12.3, none
+     - 192 (135, 4, 5, 48)
+     - 1,728
+     - 207.2
+     - 1.54% of 13,415 um²
+     - 12.6, none
 
 Clock distribution
 ------------------
@@ -1309,7 +1309,10 @@ With the same extraction, three differences are left.
   port path by 1.7 ps in run 10.
 
 The hold margin is 2 ps (``ECO_HOLD_MARGIN``). It covers the last term, which is the largest difference seen
-between two sessions that read the same layout, with the first two on top. The setup margin is 2 ps too
+between two sessions that read the same layout, with the first two on top. In the release run of release 1.1
+(run 13) the second term was larger than on the path of run 10: the LANE read 0.9 ps less hold at FF at sign-off
+than in the ECO's session, on a port path. The top read 3.0 ps less, on a port path of the shift mode, which the
+ECO does not time. Both stayed above 2 ps at sign-off, but the margin does not cover the shift mode. The setup margin is 2 ps too
 (``ECO_SETUP_MARGIN``), for the same terms. The earlier stages keep their own, larger setup margins (10 ps, 20 ps at
 the SLICER), since they repair on estimates. The sign-off target of the release is hold of at least 2 ps at FF at
 every level.

@@ -9,39 +9,41 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of release 1.0 and 1.0.1 (run 10, byte for byte the layout of run 11): the SLICER column on the west beside the ingress port
+The picture shows the routed top of release 1.1 (run 13): the SLICER column on the west beside the ingress port
 region, the 2 x 2 LANE array, the centre column with the keep-out south of the middle channel, and the result path
 in the east column. The routed partitions are in `doc/images/ralu_lane_final.png` and
 `doc/images/ralu_slicer_final.png`, the west margin in `doc/images/ralu_top_margin.png`.
 
-Every level is signed off: the release run of release 1.0.1 (run 11) gave `SIGNOFF PASS` at `ralu_lane`,
+Every level is signed off: the release run of release 1.1 (run 13) gave `SIGNOFF PASS` at `ralu_lane`,
 `ralu_slicer` and `ralu_top` from one clean build, also with `--release`, and the project's own checks pass. See
-Release 1.0.1 below.
+Release 1.1 below.
 
 ## Targets and results
 
-Figures come from release 1.0's release run, run 10 of `runs/runs.rst`, on commit 94c9666. Run 11, the release run
-of release 1.0.1 (commit d16367f), built the same GDS bytes at every level and read every figure again unchanged.
+Figures of release 1.1 come from its release run, run 13 of `runs/runs.rst`, on commit 34f3b5e. Those of release
+1.0 come from its release run, run 10, whose layout release 1.0.1 kept.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 (`bench_sustained_elements_per_cycle=32`) | bench `workload`, sign-off bench check, run 10 |
-| Same-row reissue | at most 6 cycles | 6 | bench `same_row`, run 10 |
-| Format change | at most 1 bubble cycle | 0 | bench `format_change`, run 10 |
-| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +11.2, SLICER +12.2, top +45.5 ps; flat +12.4 ps | sign-off, flat timing, run 10 |
-| Hold at SS and FF | 0 | LANE +10.0, SLICER +0.9, top +4.0 ps (worst corner); flat +5.1 ps (FF) | sign-off, flat timing, run 10 |
-| Clock insertion, root to any flop or macro pin | at most 646 ps | 486.9 ps (SS), 296.6 ps (FF) | latency table, run 10 |
-| Skew over the hierarchy | at most 120 ps | 45.6 ps (SS), 48.6 ps (FF) | latency table, run 10 |
-| Hold buffers | under 7% of cell area | LANE 1.46%, SLICER 2.70%, top 3.51% | layout check, run 10 |
-| SLVT share | at most 25% of cells | 0% at every level | layout check, run 10 |
-| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1% | floorplan check, run 10 |
-| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | layout check, run 10 |
-| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | sign-off goals, run 10 |
-| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.34%, SLICER 0.47%, top 1.54% (fed at the bumps, partitions charged) | sign-off, run 10 |
-| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift, run 10 |
-| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level. The kit's deck (258 rules) ran on a sample of the die's windows: 36 of 121 (LANE), 36 of 88 (SLICER), 203 of 1,014 (top). Markers in rules that the kit's own blocks break too are not judged: 17,867 in 12 rules (LANE), 21,436 in 11 (SLICER), 290,054 in 16 (top) | sign-off, run 10 |
-| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level. The kit has no LVS deck: the sign-off command traces the GDS's metal and vias to the cells' pins and extracts no device | sign-off, run 10 |
-| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | run 10 |
+| Target | Limit | Release 1.1 (run 13) | Release 1.0 (run 10) | Source |
+|---|---|---|---|---|
+| Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 | 32.0 | bench `workload`, sign-off bench check |
+| Same-row reissue | at most 6 cycles | 6 | 6 | bench `same_row` |
+| Format change | at most 1 bubble cycle | 0 | 0 | bench `format_change` |
+| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +12.0, SLICER +16.1, top +31.6 ps; flat +21.1 ps | LANE +11.2, SLICER +12.2, top +45.5 ps; flat +12.4 ps | sign-off, flat timing |
+| Hold at SS and FF | 0 | LANE +5.6, SLICER +2.5, top +5.3 ps (FF); flat +8.3 ps (FF) | LANE +10.0, SLICER +0.9, top +4.0 ps; flat +5.1 ps | sign-off, flat timing |
+| Hold at FF after the timing ECO | at least 2 ps (specification, Timing ECO and late changes) | LANE +5.6, SLICER +2.5, top +5.3 ps | no ECO stage; SLICER +0.9 ps | sign-off |
+| Clock insertion, root to any flop or macro pin | at most 646 ps | 502.3 ps (SS), 307.1 ps (FF) | 486.9 ps (SS), 296.6 ps (FF) | latency table |
+| Skew over the hierarchy | at most 120 ps | 60.8 ps (SS), 57.4 ps (FF) | 45.6 ps (SS), 48.6 ps (FF) | latency table |
+| Hold buffers | under 7% of cell area | LANE 1.47%, SLICER 4.02%, top 3.05% | LANE 1.46%, SLICER 2.70%, top 3.51% | layout check |
+| SLVT share | at most 25% of cells | 0% at every level | 0% at every level | layout check |
+| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1%, spares not counted | LANE and SLICER within 62 +- 1% | floorplan check |
+| Spare cells | about 1 to 2% of standard-cell area | LANE 1.64%, SLICER 1.39%, top 1.54% | none | flow figures, layout check |
+| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | 8.0 and 8.1 um | layout check |
+| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | the same | sign-off goals |
+| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.37%, SLICER 0.47%, top 1.54% (fed at the bumps, partitions charged) | LANE 0.34%, SLICER 0.47%, top 1.54% | sign-off |
+| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | the same | scan shift |
+| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level (sampled windows, as in run 10) | 0 judged markers | sign-off |
+| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same | sign-off |
+| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | the same | run 13, run 10 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
 SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
@@ -49,6 +51,61 @@ SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level.
+
+## Release 1.1
+
+Release 1.1 is commit 34f3b5e. It changes no RTL. Its layout is new at every level: spare cells, and a timing ECO
+as the last layout stage. Its release run, run 13 of `runs/runs.rst`, ran `make signoff` from a clean clone with
+`build/` linked to an empty folder.
+
+| Level | Sign-off (whole run) | `--release` | GDS (SHA-256) |
+|---|---|---|---|
+| `ralu_lane` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | `63029682...` |
+| `ralu_slicer` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | `5a822b8a...` |
+| `ralu_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, @REL_TOP@ passed | `101a31f5...` |
+
+| Level | Spare groups | Spare cells | Spare area (um2) | Share of the other standard cells |
+|---|---|---|---|---|
+| `ralu_lane` | 47 | 423 | 50.7 | 1.64% |
+| `ralu_slicer` | 53 | 477 | 57.2 | 1.39% |
+| `ralu_top` | 192 | 1,728 | 207.2 | 1.54% |
+
+What changed since release 1.0.1:
+
+- Spare cells. Every level holds groups of nine RVT cells (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1,
+  the scan flop SDFHx1 and a TIELO), on a 13 um grid and at the control logic, with extra groups over the top's APB
+  bridge (specification, section Spare cells). Their inputs are tied, their outputs open, and they are kept out of
+  repair and the scan chains. The sign-off command finds nothing to list in them, and it fails an `[[allow]]`
+  entry that matches no finding, so the configurations hold none for them.
+- ECO stage. `flow/eco.tcl` edits a routed and filled database through a change file under `eco/`, or repairs it
+  (specification, section Timing ECO and late changes). It extracts with OpenROAD's extractor, which matches the
+  sign-off command's extraction exactly (`make check-extraction`), where the router's own read 8 to 10% heavier. A
+  timing ECO is the last layout stage of every level. A metal-only kind refuses any cell change, and
+  `make eco-LEVEL` writes a later change into a folder of its own. No change file is committed yet.
+- SLICER hold at FF: +0.9 ps in release 1.0.1, +2.5 ps now, after the ECO added 157 cells and resized 102.
+  The LANE and the top met the ECO's margins as routed, and their ECO changed nothing.
+- Tests. `+test=backpressure` now sends chunk c+1 early while `eg_ready` is held low (design review, row L1), and
+  `+test=apb` checks the write data's load through the results of two jobs whose windows would share rows under a
+  wrong base.
+
+Open, as weaknesses rather than failures:
+
+- `[frozen]` stands only in the SLICER's configuration. The LANE's and the top's ECO leave the route stage's
+  database byte for byte as it was, and the sign-off command refuses a start that is the final layout itself. The
+  route check of each level fails where an ECO change and a `[frozen]` table do not come together.
+- The ECO's 2 ps hold margin does not cover the shift mode, which the ECO does not time. At sign-off the top's
+  worst hold at FF (+5.3 ps) is a shift-mode port path, 3.0 ps under the ECO's functional figure, and the LANE's
+  (+5.6 ps) a port path 0.9 ps under it, whose budget counts from another reference register.
+- Five mutants survive, each proved unable to change an output (LANE 90 and 91, SLICER 20 and 100, top 1). Two
+  forms of the APB bridge's write data load stay unseen, since only a master that breaks APB could tell them apart
+  (design review, row M6).
+- An APB transfer whose setup phase is sampled at the `apb_pready` edge of an abandoned transfer repeats the
+  abandoned one. The top's spares near the bridge are sized for that fix in metal, which this release does not make.
+- The cells in the LANE's SRAM pin channels lie up to 50.7 um from a spare group, since groups in those channels
+  left router markers at a register file pin. Any change of the LANE's placement can bring such markers back.
+- A placement that runs again and writes the same database leaves the scan listing of placement in place of the
+  tree stage's; the scan shift then fails until the tree stage runs again. A clean build is not affected.
+- Figures that rest on the SRAMs' stand-in views are estimates (`doc/integration.rst`, What was not checked).
 
 ## Release 1.0.1
 
@@ -126,7 +183,8 @@ miss of run 3. From there on an RTL change needs a reason from a report, a revie
 commit and in `runs/runs.rst`. The one change since took the reserved descriptor bits off the SLICER's ports
 (commit eb41458), after run 8's electrical report listed them as ports with no buffer. Coverage and mutants run in CI.
 
-The sign-off command's function checks of release 1.0.1 (run 11 of `runs/runs.rst`) gave these figures. The bars
+The sign-off command's function checks of release 1.1 (run 13 of `runs/runs.rst`) gave these figures, the same as
+those of release 1.0.1 (run 11). The bars
 are the command's: 90% of lines and of branches, 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn
 in control logic.
 
@@ -163,9 +221,11 @@ hierarchy at the slow and fast corners (`make flat-timing`), the clock latency t
 rewrites `doc/clock_report.rst`), the scan shift simulation through every chain (`make scan-shift`), the
 comparison of the hand-off SDC with the committed constraints at every port (`make handoff-ports`), the
 integration trial of the hand-off views (`make handoff-check`) and the four-state reset simulation (`make xprop`).
-It runs outside CI, in about 80 minutes.
+It then compares each level's final SPEF with the sign-off command's extraction (`make check-extraction`). It runs
+outside CI, in about 80 minutes.
 
-Other targets: `make route` (every level to GDS), `make views` (partition abstracts and timing views, one corner a
+Other targets: `make route` (every level to GDS, its last layout stage the timing ECO), `make eco-LEVEL
+ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal` (a later change on a routed level, into `build/eco/NAME/LEVEL`), `make views` (partition abstracts and timing views, one corner a
 session), `make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in
 `build/handoff/`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`, `make proofs-bad` (each
 formal proof on a bad input, which must fail).

@@ -1277,8 +1277,8 @@ route stage's own repair times the wires with the router's extraction, which rea
 and 10.2% (top) heavier in total capacitance than the sign-off command's extraction of the same layout (run 11's
 final layouts). The ECO stage therefore writes the routed layout as DEF and extracts it with OpenROAD's extractor,
 the kit's rules (first and only model) and the via resistances of the kit's RC settings (``flow/extract_rc.tcl``).
-On run 11's layouts that extraction equals the sign-off command's in total capacitance and resistance at every
-level (0.00%). The stage reads it at both corners before the constraints, so that the port budgets pick their
+On run 11's layouts, and again in the release run of release 1.1 (run 13), that extraction equals the sign-off
+command's in total capacitance and resistance at every level (0.00%). The stage reads it at both corners before the constraints, so that the port budgets pick their
 reference register on extracted wires. ``make check-extraction`` compares the final SPEF of each level with the
 sign-off command's and fails above 1% of total capacitance.
 

@@ -43,8 +43,9 @@ foreach line [split $annotation \n] {
   if { $pin eq "" } {
     continue
   }
+  # A spare cell's output has no net, which the timer gives as NULL
   set net [get_nets -quiet -of_objects $pin]
-  if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+  if { $net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
     incr loaded
   }
 }

@@ -61,7 +61,7 @@ only in their reference pins. Times are in ps and capacitances in fF.
 ``make handoff-ports`` times every port of every level at SS and FF in both modes, once under the committed
 constraints and once under the hand-off ones, in the same OpenSTA session setup (the level's netlist, the SPEF of
 the corner and the corner's Liberty), and fails where a port's slack differs by more than 1 ps. In the release run
-(run 10) the two agree exactly at every port:
+(run 13) the two agree exactly at every port:
 
 .. list-table::
    :header-rows: 1
@@ -76,42 +76,42 @@ the corner and the corner's Liberty), and fails where a port's slack differs by 
    * - ``ralu_lane``
      - func
      - 551
-     - 11.1, 110.6
-     - 33.1, 9.4
+     - 11.8, 110.5
+     - 34.5, 5.7
      - 0.000
    * - ``ralu_lane``
      - shift
      - 551
-     - 2273.7, 2373.3
-     - 57.0, 19.2
+     - 2278.7, 2372.0
+     - 34.7, 7.9
      - 0.000
    * - ``ralu_slicer``
      - func
      - 2,320
-     - 8.9, 108.6
-     - 23.2, 3.5
+     - 16.5, 110.9
+     - 20.8, 2.3
      - 0.000
    * - ``ralu_slicer``
      - shift
      - 2,320
-     - 2303.1, 2384.0
-     - 24.4, 5.3
+     - 2298.2, 2384.3
+     - 19.9, 7.0
      - 0.000
    * - ``ralu_top``
      - func
      - 2,327
-     - 46.5, 217.9
-     - 33.3, 9.9
+     - 32.9, 209.8
+     - 31.2, 8.5
      - 0.000
    * - ``ralu_top``
      - shift
      - 2,327
-     - 185.2, 334.3
-     - 28.1, 6.3
+     - 161.3, 294.4
+     - 25.8, 3.6
      - 0.000
 
-These sessions read the flow's SPEF, not sign-off's own extraction, so their slack is close to sign-off's and not
-equal to it.
+These sessions read the hand-off SPEF, which is the sign-off command's extraction, but they pick their reference
+registers in OpenSTA sessions of their own, so their slack is close to sign-off's and not always equal to it.
 
 ``make handoff-check`` tries the hand-off as you would. It copies ``build/handoff`` into a fresh folder and times
 the top there in plain OpenSTA at SS and FF in both modes, from the top's netlist, the kit's Liberty of the
@@ -121,9 +121,10 @@ does not list. It then reads every level's GDS beside its LEF in KLayout and com
 layer, shapes and label, and the obstructions. It finishes by spoiling two copies (the top's ``clk`` pin moved
 1 um in the LEF, and an SDC line on a port that does not exist) and fails unless both are caught.
 
-In the release run the trial read every file without a warning beyond the kit's own libraries (20 a session),
-found no loaded net without parasitics, matched all 2,332 pins of the top, 555 of the LANE and 2,324 of the SLICER
-between GDS and LEF, and caught both spoiled copies. Its slack, in ps:
+In the release run (run 13, with the check's script corrected for the spares' open outputs, as the run record
+says) the trial read every file without a warning beyond the kit's own libraries (20 a session), found no loaded
+net without parasitics, matched all 2,332 pins of the top, 555 of the LANE and 2,324 of the SLICER between GDS and
+LEF, and caught both spoiled copies. Its slack, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +136,15 @@ between GDS and LEF, and caught both spoiled copies. Its slack, in ps:
      - Setup FF
      - Hold FF
    * - func
-     - 46.5
-     - 28.3
-     - 217.9
-     - 8.8
+     - 32.9
+     - 31.2
+     - 209.8
+     - 8.5
    * - shift
-     - 185.2
-     - 28.1
-     - 334.3
-     - 6.3
+     - 161.3
+     - 25.8
+     - 294.4
+     - 3.6
 
 Outline and pins
 ----------------

@@ -54,9 +54,11 @@ sign-off command's bench check at every level.
 
 ## Release 1.1
 
-Release 1.1 is commit 34f3b5e. It changes no RTL. Its layout is new at every level: spare cells, and a timing ECO
-as the last layout stage. Its release run, run 13 of `runs/runs.rst`, ran `make signoff` from a clean clone with
-`build/` linked to an empty folder.
+Release 1.1 is the layout that its release run, run 13 of `runs/runs.rst`, built from commit 34f3b5e with
+`make signoff` in a clean clone, `build/` linked to an empty folder. It changes no RTL. Its layout is new at every
+level: spare cells, and a timing ECO as the last layout stage. The commits after 34f3b5e change documents and the
+hand-off trial's script, which failed in the run on the spares' open outputs and passed on the same build once
+corrected (commit 34b9214). Every other check of the run passed.
 
 | Level | Sign-off (whole run) | `--release` | GDS (SHA-256) |
 |---|---|---|---|

@@ -64,7 +64,7 @@ corrected (commit 34b9214). Every other check of the run passed.
 |---|---|---|---|
 | `ralu_lane` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | `63029682...` |
 | `ralu_slicer` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | `5a822b8a...` |
-| `ralu_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, @REL_TOP@ passed | `101a31f5...` |
+| `ralu_top` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | `101a31f5...` |
 
 | Level | Spare groups | Spare cells | Spare area (um2) | Share of the other standard cells |
 |---|---|---|---|---|

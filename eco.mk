@@ -5,7 +5,7 @@
 # own, with its database, netlist, parasitics, GDS and, for a partition, its views:
 #   make eco-ralu_top ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal
 # ECO_KIND is metal (spare cells and pin swaps only) or timing (cells may be added, resized and placed).
-ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
+ECO_NAME = $(if $(filter eco/,$(dir $(ECO_CHANGE))),$(basename $(notdir $(ECO_CHANGE))),$(notdir $(patsubst %/,%,$(dir $(ECO_CHANGE)))))
 eco_folder = $(BUILD)/eco/$(ECO_NAME)/$(1)
 
 define eco_rules
@@ -41,3 +41,26 @@ eco-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Sources of a late change: the locked RTL, bench, test inputs and model, copied with the change's patches applied
+ECO_SOURCE_DIRS := rtl tb tests model
+ECO_CHANGES := $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/change.tcl))))
+eco_source = $(BUILD)/eco/$(1)/source
+eco_patches = $(sort $(wildcard eco/$(1)/*.patch))
+
+define eco_source_rules
+.PHONY: eco-source-$(1)
+eco-source-$(1): $(call eco_source,$(1))/applied
+$(call eco_source,$(1)).sig: FORCE
+	@mkdir -p $(BUILD)/eco/$(1)
+	@$(STAMP) $$@ $$(call eco_patches,$(1)) $$(shell git ls-files $(ECO_SOURCE_DIRS))
+$(call eco_source,$(1))/applied: $(call eco_source,$(1)).sig
+	@echo "[$(1)] patched sources"
+	@rm -rf $(call eco_source,$(1))
+	@mkdir -p $(call eco_source,$(1))
+	@tar -cf - $$(shell git ls-files $(ECO_SOURCE_DIRS)) | tar -xf - -C $(call eco_source,$(1))
+	@$$(foreach patch,$$(call eco_patches,$(1)),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(call eco_source,$(1)) < $$(patch) || exit 1;)
+	@touch $$@
+endef
+
+$(foreach change,$(ECO_CHANGES),$(eval $(call eco_source_rules,$(change))))

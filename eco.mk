@@ -1,43 +1,51 @@
 # Late changes on a routed level
 
-# A change file under eco/ edits the routed and filled database of a level, which stays as it was and is not
-# rebuilt, even where settings on the command line differ from its own. The result goes to a build folder of its
-# own, with its database, netlist, parasitics, GDS and, for a partition, its views:
+# A change file edits the routed and filled database of a level, which stays as it was and is not rebuilt, even
+# where settings on the command line differ from its own. The result goes to a build folder of its own, with its
+# database, netlist, parasitics, GDS and, for a partition, its views:
 #   make eco-ralu_top ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal
 # ECO_KIND is metal (spare cells and pin swaps only) or timing (cells may be added, resized and placed).
 ECO_NAME = $(if $(filter eco/,$(dir $(ECO_CHANGE))),$(basename $(notdir $(ECO_CHANGE))),$(notdir $(patsubst %/,%,$(dir $(ECO_CHANGE)))))
-eco_folder = $(BUILD)/eco/$(ECO_NAME)/$(1)
+eco_folder = $(BUILD)/eco/$(1)/$(2)
 
+# eco_steps NAME LEVEL CHANGE KIND TOP_LAYER: the ECO, its final database, GDS, parasitics and views
+define eco_steps
+	@mkdir -p $(call eco_folder,$(1),$(2))/reports
+	@echo "[$(2)] $(4) ECO $(1)"
+	@env $(call environment,$(2),$(COMMON_VARS) $(ECO_VARS)) ECO_KIND=$(4) ECO_CHANGE=$(3) ECO_TOP_LAYER=$(5) \
+	  ECO_START=$(BUILD)/$(2)/final.odb RESULTS_DIR=$(call eco_folder,$(1),$(2)) \
+	  REPORTS_DIR=$(call eco_folder,$(1),$(2))/reports \
+	  $(call layout_run,eco/$(1)/$(2),eco,flow/eco.tcl) \
+	  || { tail -20 $(call eco_folder,$(1),$(2))/eco.log; exit 1; }
+	@echo "[$(2)] final database of ECO $(1)"
+	@env $(call environment,$(2),$(COMMON_VARS) $(FINAL_VARS)) \
+	  RESULTS_DIR=$(call eco_folder,$(1),$(2)) REPORTS_DIR=$(call eco_folder,$(1),$(2))/reports \
+	  $(call layout_run,eco/$(1)/$(2),final,flow/final.tcl) \
+	  || { tail -20 $(call eco_folder,$(1),$(2))/final.log; exit 1; }
+	@echo "[$(2)] GDS of ECO $(1)"
+	@klayout -zz -r flow/gds_merge.py -rd def=$(call eco_folder,$(1),$(2))/final.def \
+	  -rd output=$(call eco_folder,$(1),$(2))/final.gds -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(TECH_LEF) $(SC_LEF) $(call setting,$(2),ADDITIONAL_LEFS)' \
+	  -rd cells='$(CELL_GDS) $($(2).GDS_INPUTS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(call eco_folder,$(1),$(2))/gds.log 2>&1 || { tail -20 $(call eco_folder,$(1),$(2))/gds.log; exit 1; }
+	@mkdir -p $(call eco_folder,$(1),$(2))/spef
+	@$(foreach rc,$(RC_CORNERS),cp $(call eco_folder,$(1),$(2))/final.spef $(call eco_folder,$(1),$(2))/spef/$(2)_$(rc).spef;)
+	@$(if $(filter $(2),$(PARTITIONS)),$(foreach corner,$(VIEW_CORNERS),\
+	  env $(call environment,$(2),$(COMMON_VARS) $(VIEWS_VARS)) VIEW_CORNER=$(corner) VIEW_SOURCE=final \
+	  RESULTS_DIR=$(call eco_folder,$(1),$(2)) REPORTS_DIR=$(call eco_folder,$(1),$(2))/reports \
+	  $(call layout_run,eco/$(1)/$(2),views_$(corner),flow/views.tcl) \
+	  || { tail -20 $(call eco_folder,$(1),$(2))/views_$(corner).log; exit 1; };),true)
+	@echo "[$(2)] ECO $(1) written to $(call eco_folder,$(1),$(2))"
+endef
+
+# A trial change on any routed level, run again at each call
 define eco_rules
 .PHONY: eco-$(1)
 eco-$(1):
 	@test -f $(BUILD)/$(1)/final.odb || { echo "no routed $(1) in $(BUILD): run make route-$(1) first"; exit 1; }
 	@test -f "$(ECO_CHANGE)" || { echo "ECO_CHANGE names no change file: '$(ECO_CHANGE)'"; exit 1; }
 	@test "$(ECO_KIND)" = metal -o "$(ECO_KIND)" = timing || { echo "ECO_KIND must be metal or timing"; exit 1; }
-	@mkdir -p $$(call eco_folder,$(1))/reports
-	@echo "[$(1)] $(ECO_KIND) ECO $$(ECO_NAME)"
-	@env $$(call environment,$(1),$(COMMON_VARS) $(ECO_VARS)) ECO_KIND=$(ECO_KIND) ECO_CHANGE=$(ECO_CHANGE) \
-	  ECO_START=$(BUILD)/$(1)/final.odb RESULTS_DIR=$$(call eco_folder,$(1)) REPORTS_DIR=$$(call eco_folder,$(1))/reports \
-	  $$(call layout_run,eco/$$(ECO_NAME)/$(1),eco,flow/eco.tcl) \
-	  || { tail -20 $$(call eco_folder,$(1))/eco.log; exit 1; }
-	@echo "[$(1)] final database of ECO $$(ECO_NAME)"
-	@env $$(call environment,$(1),$(COMMON_VARS) $(FINAL_VARS)) \
-	  RESULTS_DIR=$$(call eco_folder,$(1)) REPORTS_DIR=$$(call eco_folder,$(1))/reports \
-	  $$(call layout_run,eco/$$(ECO_NAME)/$(1),final,flow/final.tcl) \
-	  || { tail -20 $$(call eco_folder,$(1))/final.log; exit 1; }
-	@echo "[$(1)] GDS of ECO $$(ECO_NAME)"
-	@klayout -zz -r flow/gds_merge.py -rd def=$$(call eco_folder,$(1))/final.def -rd output=$$(call eco_folder,$(1))/final.gds \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(SC_LEF) $$(call setting,$(1),ADDITIONAL_LEFS)' \
-	  -rd cells='$(CELL_GDS) $$($(1).GDS_INPUTS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  > $$(call eco_folder,$(1))/gds.log 2>&1 || { tail -20 $$(call eco_folder,$(1))/gds.log; exit 1; }
-	@mkdir -p $$(call eco_folder,$(1))/spef
-	@$(foreach rc,$(RC_CORNERS),cp $$(call eco_folder,$(1))/final.spef $$(call eco_folder,$(1))/spef/$(1)_$(rc).spef;)
-	@$(if $(filter $(1),$(PARTITIONS)),$(foreach corner,$(VIEW_CORNERS),\
-	  env $$(call environment,$(1),$(COMMON_VARS) $(VIEWS_VARS)) VIEW_CORNER=$(corner) VIEW_SOURCE=final \
-	  RESULTS_DIR=$$(call eco_folder,$(1)) REPORTS_DIR=$$(call eco_folder,$(1))/reports \
-	  $$(call layout_run,eco/$$(ECO_NAME)/$(1),views_$(corner),flow/views.tcl) \
-	  || { tail -20 $$(call eco_folder,$(1))/views_$(corner).log; exit 1; };),true)
-	@echo "[$(1)] ECO $$(ECO_NAME) written to $$(call eco_folder,$(1))"
+	$$(call eco_steps,$$(ECO_NAME),$(1),$(ECO_CHANGE),$(ECO_KIND),$(ECO_TOP_LAYER))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
@@ -64,3 +72,41 @@ $(call eco_source,$(1))/applied: $(call eco_source,$(1)).sig
 endef
 
 $(foreach change,$(ECO_CHANGES),$(eval $(call eco_source_rules,$(change))))
+
+# A committed change, eco/NAME: its level, kind and top routing layer in eco/NAME/settings.mk, its netlist change in
+# eco/NAME/change.tcl and its RTL, bench and test changes in eco/NAME/*.patch. make eco-NAME synthesizes the
+# patched RTL with the base's script and settings, for the equivalence checks, and runs the change on the base's
+# routed level. Both steps run again only when their inputs change.
+define eco_change_rules
+include eco/$(1)/settings.mk
+$(1).FOLDER := $(BUILD)/eco/$(1)/$$($(1).LEVEL)
+$(1).VERILOG_FILES = $$(patsubst %,$(call eco_source,$(1))/%,$$(call setting,$$($(1).LEVEL),VERILOG_FILES))
+
+.PHONY: eco-$(1) eco-synth-$(1) equiv-eco-$(1)
+eco-$(1): $$($(1).FOLDER)/final.gds $$($(1).FOLDER)/synth.v
+eco-synth-$(1): $$($(1).FOLDER)/synth.v
+
+# Synthesis of the patched RTL
+$$($(1).FOLDER)/synth.sig: $(call eco_source,$(1))/applied FORCE
+	@mkdir -p $$($(1).FOLDER)/reports
+	@$(STAMP) $$@ tools/synth.tcl $$($(1).VERILOG_FILES) $$(call setting,$$($(1).LEVEL),SDC_FILE) \
+	  -- $$(call stamped,$$($(1).LEVEL),$(COMMON_VARS) $(SYNTH_VARS))
+$$($(1).FOLDER)/synth.v: $$($(1).FOLDER)/synth.sig
+	@echo "[$(1)] synthesis of the patched RTL"
+	@env $$(call environment,$$($(1).LEVEL),$(COMMON_VARS) $(SYNTH_VARS)) VERILOG_FILES='$$($(1).VERILOG_FILES)' \
+	  RESULTS_DIR=$$($(1).FOLDER) REPORTS_DIR=$$($(1).FOLDER)/reports $$(call synth_run,eco/$(1)/$$($(1).LEVEL)) \
+	  || { tail -20 $$($(1).FOLDER)/synth.log; exit 1; }
+	@$(PYTHON) flow/synth_summary.py $$($(1).LEVEL) $$($(1).FOLDER) | tee $$($(1).FOLDER)/reports/synth_summary.txt
+
+# The change on the base's routed database
+$$($(1).FOLDER)/eco.sig: $(BUILD)/$$($(1).LEVEL)/final.odb FORCE
+	@mkdir -p $$($(1).FOLDER)
+	@$(STAMP) $$@ $(BUILD)/$$($(1).LEVEL)/final.odb eco/$(1)/change.tcl eco/$(1)/settings.mk flow/common.tcl \
+	  $(LAYOUT_HOOKS) flow/eco.tcl flow/eco_wiring.py flow/extract_rc.tcl flow/final.tcl flow/gds_merge.py \
+	  $$(call setting,$$($(1).LEVEL),SDC_FILE) \
+	  -- $$(call stamped,$$($(1).LEVEL),$(COMMON_VARS) $(ECO_VARS) $(FINAL_VARS))
+$$($(1).FOLDER)/final.gds: $$($(1).FOLDER)/eco.sig
+	$$(call eco_steps,$(1),$$($(1).LEVEL),eco/$(1)/change.tcl,$$($(1).KIND),$$($(1).TOP_LAYER))
+endef
+
+$(foreach change,$(ECO_CHANGES),$(eval $(call eco_change_rules,$(change))))

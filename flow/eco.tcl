@@ -16,6 +16,9 @@ if { $kind eq "metal" && $change eq "" } {
 set rounds [setting ECO_ROUNDS 3]
 set hold_margin [setting ECO_HOLD_MARGIN 0]
 set setup_margin [setting ECO_SETUP_MARGIN 0]
+# A metal-only change is routed globally up to its own top layer, and fails where the router changed a wire above
+# it. The detailed router keeps every layer, because the partitions' pins need the upper ones for access.
+set metal_top_layer [setting ECO_TOP_LAYER [setting MAX_ROUTING_LAYER M6]]
 set route_args [list -droute_end_iter [setting DETAILED_ROUTE_ITERATIONS 64] \
   -droute_time_limit [setting DETAILED_ROUTE_TIME_LIMIT 1200] \
   -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M6]]
@@ -221,6 +224,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   if { $kind eq "timing" } {
     remove_fillers
   }
+  if { $kind eq "metal" } {
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER M2]-$metal_top_layer
+  }
   global_route -start_incremental
   if { $change ne "" && !$edited } {
     source $change
@@ -281,6 +287,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   # Take away the wires of nets whose pins changed, and route them again
   set touched 0
+  set touched_nets {}
   dict for { name names } [net_snapshot] {
     set before [expr { [dict exists $pins $name] ? [dict get $pins $name] : "" }]
     set changed_pin 0
@@ -291,11 +298,19 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       }
     }
     if { $names ne $before || $changed_pin } {
+      # Keep the wires of a net that a metal-only change only gave new pins, and let the router join them
+      set gained [expr { $kind eq "metal" && $before ne "" && !$changed_pin }]
+      foreach pin $before {
+        if { $pin ni $names } {
+          set gained 0
+        }
+      }
       set wire [[[block] findNet $name] getWire]
-      if { $wire ne "NULL" } {
+      if { $wire ne "NULL" && !$gained } {
         odb::dbWire_destroy $wire
       }
       incr touched
+      lappend touched_nets $name
     }
   }
   global_route -end_incremental
@@ -308,6 +323,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   # Time the round on extracted wires
   write_def [result eco_round$round.def]
+  if { $kind eq "metal" } {
+    set handle [open [report eco_touched_nets.txt] w]
+    puts $handle [join $touched_nets \n]
+    close $handle
+    exec python3 $::env(FLOW_DIR)/eco_wiring.py [result eco_round0.def] [result eco_round$round.def] \
+      --touched [report eco_touched_nets.txt] --top-layer $metal_top_layer --report [report eco_wiring.tsv] \
+      >@ stdout 2>@ stderr
+  }
   set spef [read_extracted [result eco_round$round.def]]
   set figures [slack_figures]
   progress [format "round %d: %d cells added or resized, %d nets routed again, %d router violations; %s" $round \

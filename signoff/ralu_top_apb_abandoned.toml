@@ -14,8 +14,30 @@ gds = "$build/eco/apb_abandoned/ralu_top/final.gds"
 [frozen]
 start = "$build/ralu_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change on release 1.1's top: two spare cells rewired, the layers from M5 up held"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "a metal-only change on release 1.1's routed top: two spare cells joined to the bridge's load logic, routed on M1 to M4"
+
+# The change adds, removes, resizes and moves no cell. Its six nets are the three that it joins (the hold select
+# and the two state bits), the two new ones and the tie net of the spare group.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6
 
 [[mode]]
 name = "func"

@@ -110,3 +110,5 @@ $$($(1).FOLDER)/final.gds: $$($(1).FOLDER)/eco.sig
 endef
 
 $(foreach change,$(ECO_CHANGES),$(eval $(call eco_change_rules,$(change))))
+
+$(foreach change,$(ECO_CHANGES),$(eval $(call equiv_eco_rule,$(change))))

@@ -52,7 +52,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # Sources of a late change: the locked RTL, bench, test inputs and model, copied with the change's patches applied
 ECO_SOURCE_DIRS := rtl tb tests model
-ECO_CHANGES := $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/change.tcl))))
+ECO_CHANGES := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/change.tcl eco/*/*.patch)))))
 eco_source = $(BUILD)/eco/$(1)/source
 eco_patches = $(sort $(wildcard eco/$(1)/*.patch))
 

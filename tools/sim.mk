@@ -21,3 +21,7 @@ xprop:
 	@mkdir -p $(VERIFY_DIR)/xprop
 	@$(PYTHON) scripts/xprop_reset.py --build $(BUILD) --out $(VERIFY_DIR)/xprop --kit $(CELL_MODELS) \
 	  --simulate '$(simulate_command)' --rtl $(ralu_top.VERILOG_FILES) 2>&1 | tee $(VERIFY_DIR)/xprop/xprop.log
+
+# The top's RTL bench in four states, for runs outside sign-off. The scripts fill in {files} and {plusargs}, and
+# run it from the folder that holds the case files.
+rtl_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top ralu_tb {plusargs}

@@ -53,6 +53,8 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 # Sources of a late change: the locked RTL, bench, test inputs and model, copied with the change's patches applied
 ECO_SOURCE_DIRS := rtl tb tests model
 ECO_CHANGES := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/change.tcl eco/*/*.patch)))))
+ECO_LAYOUT_CHANGES := $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/change.tcl))))
+include $(wildcard eco/*/settings.mk)
 eco_source = $(BUILD)/eco/$(1)/source
 eco_patches = $(sort $(wildcard eco/$(1)/*.patch))
 
@@ -73,12 +75,28 @@ endef
 
 $(foreach change,$(ECO_CHANGES),$(eval $(call eco_source_rules,$(change))))
 
+# Trials of a late change: its bench run (NAME.TRIAL_RUN in its settings) must fail on release 1.1's RTL and on
+# each partial RTL patch under eco/NAME/trials, and pass on the change's own patched sources
+
+# The SRAM and clock gate models are listed here, because the sign-off command adds its own.
+ECO_TRIAL_FILES = $(ralu_top.VERILOG_FILES) $(sort $(wildcard rtl/macros/*.sv)) tb/models/ICGx1_ASAP7_75t_R.sv \
+                  tb/ralu_tb.sv
+ECO_TRIAL_CHANGES := $(patsubst eco/%/trials/,%,$(wildcard eco/*/trials/))
+
+define eco_trial_rules
+.PHONY: eco-trials-$(1)
+eco-trials-$(1): $(call eco_source,$(1))/applied
+	@$(PYTHON) scripts/eco_trials.py $(1) --run '$($(1).TRIAL_RUN)' --files $(ECO_TRIAL_FILES) \
+	  --source $(call eco_source,$(1)) --out $(BUILD)/eco/$(1)/trials --simulate '$(rtl_bench_command)'
+endef
+
+$(foreach change,$(ECO_TRIAL_CHANGES),$(eval $(call eco_trial_rules,$(change))))
+
 # A committed change, eco/NAME: its level, kind and top routing layer in eco/NAME/settings.mk, its netlist change in
 # eco/NAME/change.tcl and its RTL, bench and test changes in eco/NAME/*.patch. make eco-NAME synthesizes the
 # patched RTL with the base's script and settings, for the equivalence checks, and runs the change on the base's
 # routed level. Both steps run again only when their inputs change.
 define eco_change_rules
-include eco/$(1)/settings.mk
 $(1).FOLDER := $(BUILD)/eco/$(1)/$$($(1).LEVEL)
 $(1).VERILOG_FILES = $$(patsubst %,$(call eco_source,$(1))/%,$$(call setting,$$($(1).LEVEL),VERILOG_FILES))
 
@@ -109,6 +127,6 @@ $$($(1).FOLDER)/final.gds: $$($(1).FOLDER)/eco.sig
 	$$(call eco_steps,$(1),$$($(1).LEVEL),eco/$(1)/change.tcl,$$($(1).KIND),$$($(1).TOP_LAYER))
 endef
 
-$(foreach change,$(ECO_CHANGES),$(eval $(call eco_change_rules,$(change))))
+$(foreach change,$(ECO_LAYOUT_CHANGES),$(eval $(call eco_change_rules,$(change))))
 
-$(foreach change,$(ECO_CHANGES),$(eval $(call equiv_eco_rule,$(change))))
+$(foreach change,$(ECO_LAYOUT_CHANGES),$(eval $(call equiv_eco_rule,$(change))))

@@ -444,11 +444,38 @@ to the end, with that transfer's ``apb_pslverr`` and ``apb_prdata``, whether or 
 setup phase that ends without an access phase has no effect and gets no ``apb_pready``.
 
 After an abandoned transfer, the next setup phase must not be sampled before the edge that follows its
-``apb_pready`` pulse. A transfer that is already in its access phase at the pulse completes there with the abandoned
-transfer's ``apb_pslverr`` and ``apb_prdata`` and has no effect. One whose setup phase is sampled at the pulse is
-carried out with the abandoned transfer's address, direction and data. This is how the block answers a master that
-breaks the APB protocol, and a master must not rely on it. The bench run ``+test=apb`` changes the bus after the
-first access edge of a read that is held to the end and of a write that is dropped.
+``apb_pready`` pulse. A master that breaks this rule meets the outcomes below, in which E is the ``apb_clk`` edge at
+which the abandoned transfer's ``apb_pready`` is 1. Release 1.1.1 changes one of them: the bridge also takes the
+address, direction and write data at E + 1, while its request to the core is low. A master must not rely on any
+of these outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Next transfer
+     - Release 1.1
+     - Release 1.1.1
+   * - Setup phase sampled at E + 1, access phase from E + 2 (the first that APB allows)
+     - Carried out as issued
+     - Carried out as issued
+   * - Setup phase sampled at E, access phase from E + 1
+     - Carried out with the abandoned transfer's address, direction and write data
+     - Carried out as issued
+   * - Setup phase sampled at E, bus idle at E + 1
+     - No effect and no ``apb_pready``
+     - No effect and no ``apb_pready``
+   * - Setup phase sampled at E - 1, access phase at E
+     - Completes at E with the abandoned transfer's ``apb_pslverr`` and ``apb_prdata``, and has no effect
+     - Same as release 1.1
+   * - Setup phase sampled at E - 2, access phase at E - 1 and at E
+     - Completes at E with the abandoned transfer's ``apb_pslverr`` and ``apb_prdata``, and has no effect
+     - Same as release 1.1
+
+A transfer that is carried out takes the usual wait states from its access phase. The bench run ``+test=apb``
+changes the bus after the first access edge of a read that is held to the end and of a write that is dropped.
+Release 1.1.1's bench also runs every row of the table, the second one after an abandoned read and after an
+abandoned write.
 
 Where requests meet
 -------------------

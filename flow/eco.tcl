@@ -176,6 +176,40 @@ proc read_extracted { def } {
   return $spef
 }
 
+# Driver, loads and worst slew of each net that a metal-only change touched, at every corner, so that a spare's
+# drive is judged on the net's real load
+proc report_net_slews { nets file } {
+  set handle [open $file w]
+  puts $handle "net\tdriver\tloads\tcorner\tworst_pin\tslew_ps"
+  foreach name $nets {
+    set pins [get_pins -quiet -of_objects [get_nets $name]]
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    set loads [expr { [llength $pins] - [llength $driver] }]
+    if { $driver eq "" } {
+      error "net $name has no driver"
+    }
+    foreach corner [setting CORNERS slow] {
+      set worst 0.0
+      set worst_pin ""
+      foreach pin $pins {
+        with_output_to_variable text { report_slews -corner $corner $pin }
+        if { ![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall] } {
+          error "no slew for [get_full_name $pin] at the $corner corner: $text"
+        }
+        set slew [expr { max($rise, $fall) }]
+        if { $slew > $worst } {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      puts $handle [format "%s\t%s\t%d\t%s\t%s\t%.1f" $name [get_full_name $driver] $loads $corner $worst_pin $worst]
+      progress [format "%s: %s drives %d loads, worst slew %.1f ps at the %s corner (%s)" $name [get_full_name $driver] \
+        $loads $worst $corner $worst_pin]
+    }
+  }
+  close $handle
+}
+
 proc slack_figures {} {
   set figures [dict create]
   foreach corner [setting CORNERS slow] {
@@ -333,6 +367,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   set spef [read_extracted [result eco_round$round.def]]
   set figures [slack_figures]
+  if { $kind eq "metal" } {
+    report_net_slews $touched_nets [report eco_net_slews.tsv]
+  }
   progress [format "round %d: %d cells added or resized, %d nets routed again, %d router violations; %s" $round \
     [llength $changed] $touched [detailed_route_num_drvs] \
     [join [lmap {name value} $figures { format {%s %.1f ps} $name $value }] {, }]]

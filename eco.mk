@@ -130,3 +130,15 @@ endef
 $(foreach change,$(ECO_LAYOUT_CHANGES),$(eval $(call eco_change_rules,$(change))))
 
 $(foreach change,$(ECO_LAYOUT_CHANGES),$(eval $(call equiv_eco_rule,$(change))))
+
+# The same proofs on a late change's patched sources: a copy of the project whose rtl, tb, tests and model are the
+# patched ones, with a build folder of its own
+.PHONY: $(foreach change,$(ECO_CHANGES),proofs-eco-$(change))
+$(foreach change,$(ECO_CHANGES),proofs-eco-$(change)): proofs-eco-%: eco-source-%
+	@echo "[$*] proofs on the patched sources"
+	@rm -rf $(BUILD)/eco/$*/proofs
+	@mkdir -p $(BUILD)/eco/$*/proofs
+	@for entry in $$(git ls-files | cut -d/ -f1 | sort -u); do \
+	  case $$entry in rtl|tb|tests|model) source=$(abspath $(call eco_source,$*))/$$entry ;; *) source=$(CURDIR)/$$entry ;; esac; \
+	  ln -s $$source $(BUILD)/eco/$*/proofs/$$entry; done
+	@$(MAKE) --no-print-directory -C $(BUILD)/eco/$*/proofs proofs

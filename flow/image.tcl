@@ -15,4 +15,18 @@ if { [info exists ::env(IMAGE_AREA)] } {
 } else {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
+# Highlight the named nets, each in a colour of its own, and show no other wire; this needs the GUI (openroad -gui)
+if { [info exists ::env(IMAGE_NETS)] } {
+  set group 0
+  foreach name $::env(IMAGE_NETS) {
+    if { [[ord::get_db_block] findNet $name] ne "NULL" } {
+      select -type Net -name $name -highlight $group
+    }
+    incr group
+  }
+  foreach kind { Signal Power Ground Clock } {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
 save_image {*}$options $::env(IMAGE_FILE)
+exit

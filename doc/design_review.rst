@@ -13,7 +13,9 @@ Rows R1 to R18 come from the first review and rows S1 to S5 from the second. Row
 that came up with the RTL, the testbench and the first flow runs, with the changes that settled them. Rows M1 to M6
 are the mutants that survived the sign-off command's mutant draw in release 1.0 (run 10), each with the test that
 now catches it or the proof that it can change no output of the block. A proved mutant stays a survivor in the
-command's count, because the design and the draw are never changed to remove one.
+command's count, because the design and the draw are never changed to remove one. Row A1 is the fault that release
+1.1.1 fixes, and rows E1 to E7 are the faults found when the plan of that fix was reviewed: its test, its metal
+change and its sign-off set-up.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +283,67 @@ command's count, because the design and the draw are never changed to remove one
      - ``+test=apb`` (a held read and a dropped write whose bus changes after the access edge); caught in the
        function run of release 1.0.1. Release 1.1: the load condition of ``request_wdata`` stuck at 1, loaded in
        IDLE alone or inverted fails ``+test=apb`` on a copy of the RTL
+   * - A1
+     - A transfer whose setup phase is sampled at the ``apb_pready`` edge of an abandoned transfer is carried out
+       with the abandoned transfer's address, direction and write data. A master that is reset while
+       ``apb_rst_n`` stays high, and starts again at once, writes a register that it never addressed.
+     - minor
+     - Release 1.1.1: the bridge also loads its request registers in FINISH, where the request is low
+       (``eco/apb_abandoned/rtl.patch``), made in metal on release 1.1's top from one spare AOI21 and one spare
+       inverter (``eco/apb_abandoned/change.tcl``). The interface document gives the outcome of this case and
+       of its neighbours in both releases (section Abandoned transfers).
+     - Patched ``+test=apb``, which fails on release 1.1's RTL; ``make equiv-eco-apb_abandoned``; the
+       ``ralu_top_apb_abandoned`` sign-off run
+   * - E1
+     - A fix that loads address and direction in FINISH but leaves the write data to IDLE writes the register at
+       the edge with the abandoned transfer's data. A window base cannot be read back, so a test that only reads
+       the registers back passes it.
+     - serious
+     - The transfer at the edge carries the complement of the abandoned transfer's address and data, and the
+       bench sees the data through its effect: two jobs whose windows would share rows under a wrong base.
+       Six partial fixes are kept as trials, each loading a different part of the payload in FINISH.
+     - ``make eco-trials-apb_abandoned``: release 1.1 and all six partial fixes fail the patched ``+test=apb``,
+       the fix passes
+   * - E2
+     - The load condition reaches 22 hold muxes. An x1 spare that drove the whole select with its wire would
+       exceed the library's 320 ps slew limit at SS, though it passes a check against the drive table's four
+       loads.
+     - serious
+     - The spare AOI21 drives only the existing first buffer of the select's tree, and the spare INVx2 drives
+       only the AOI21. The metal ECO reports the driver, loads and worst slew of every net that it touched at
+       both corners (``reports/eco_net_slews.tsv``).
+     - The ECO's slew report; the ``ralu_top_apb_abandoned`` electrical check
+   * - E3
+     - The stage destroyed the whole wire of every net whose pins changed, and the router may move neighbours, so
+       a change that joined a net wired on M5 or above could not hold those layers.
+     - serious
+     - The join points are nets wired on M1 to M4 in release 1.1. The metal ECO keeps the wires of nets that only
+       gained pins, routes its nets globally up to M4, and fails where another net's wiring or a wire above M4
+       changed (``flow/eco_wiring.py``). The sign-off configuration holds M5 to M9 and V4 to V9, and bounds the
+       rerouted nets by the trial's count.
+     - The ``ralu_top_apb_abandoned`` frozen check with its layers, and its goal on ``nets_rerouted``
+   * - E4
+     - The frozen start named a database, where the other sign-off configurations read the flow's layouts as DEF.
+     - minor
+     - ``start`` is release 1.1's ``final.def`` of the top, as the same build rebuilds it.
+     - The ``ralu_top_apb_abandoned`` frozen check
+   * - E5
+     - The plan counted 45 payload registers, where synthesis keeps 22 (the write data bits that no register
+       holds are gone).
+     - minor
+     - The change file finds the 22 registers by name, checks that each holds through a mux whose select comes
+       from the one tree that it re-drives, and stops on any other count.
+     - The ECO's log (``22 payload registers hold through the select's tree``)
+   * - E6
+     - Two of the neighbouring cases of the plan were the same transfer, and the setup phase alone at the edge,
+       which must start no request, was missing.
+     - minor
+     - The cases are setup one edge after the ready edge, access at the edge, setup two edges before it, and
+       setup alone at it, each in the interface document with its outcome in both releases.
+     - Patched ``+test=apb``, which checks that the ready edge fell where each case needs it
+   * - E7
+     - Top mutant 1 is proved unable to change an output, so no test can catch it if it is drawn again on the
+       patched copy.
+     - minor
+     - The existing proofs run on the patched copy.
+     - ``make proofs-eco-apb_abandoned``

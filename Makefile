@@ -10,6 +10,10 @@ SHELL := /bin/bash
 PYTHON := python3
 STAMP := $(PYTHON) flow/stamp.py
 
+# Routed layout of a level that the checks read: its own build folder, unless LEVEL_FOLDER.LEVEL names another,
+# such as a late change's folder
+level_folder = $(or $(LEVEL_FOLDER.$(1)),$(BUILD)/$(1))
+
 include flow/common.mk
 include tools/tools.mk
 include $(foreach level,$(LEVELS),flow/$(level).mk)

@@ -8,9 +8,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PACKAGE = ROOT / "rtl/common/ralu_pkg.sv"
-OWN_MODELS = ROOT / "tb/models"
-MACRO_MODELS = ROOT / "rtl/macros"
+SOURCES = ROOT
+PACKAGE = SOURCES / "rtl/common/ralu_pkg.sv"
+OWN_MODELS = SOURCES / "tb/models"
+MACRO_MODELS = SOURCES / "rtl/macros"
 
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
@@ -20,6 +21,31 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endm
 def fail(message):
     print(message, flush=True)
     sys.exit(1)
+
+
+def use_sources(folder):
+    """Take the package, models and benches from a copy of the sources, such as a late change's patched copy."""
+    global SOURCES, PACKAGE, OWN_MODELS, MACRO_MODELS
+    SOURCES = Path(folder).resolve()
+    PACKAGE = SOURCES / "rtl/common/ralu_pkg.sv"
+    OWN_MODELS = SOURCES / "tb/models"
+    MACRO_MODELS = SOURCES / "rtl/macros"
+    for path in (PACKAGE, OWN_MODELS, MACRO_MODELS):
+        if not path.exists():
+            fail(f"sources: {path} is missing")
+    print(f"sources: package, models and benches from {SOURCES}", flush=True)
+
+
+def routed_netlists(build, levels, given):
+    """The routed netlist of each level: build/LEVEL/final.v, or the file given as LEVEL=FILE."""
+    paths = {level: build / level / "final.v" for level in levels}
+    for entry in given or []:
+        level, separator, name = entry.partition("=")
+        if not separator or level not in paths:
+            fail(f"netlists: '{entry}' is not LEVEL=FILE with LEVEL one of {', '.join(levels)}")
+        paths[level] = Path(name)
+        print(f"netlists: {level} from {name}", flush=True)
+    return paths
 
 
 def package_constants():

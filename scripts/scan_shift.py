@@ -57,6 +57,7 @@ def read_listing(path, level, instance, offset):
     for chain in chains:
         if len(chain.members) != chain.length:
             gate_sim.fail(f"scan: chain {chain.index} of {path} lists {len(chain.members)} flops for length {chain.length}")
+    print(f"scan: {len(chains)} chains of {instance or level} listed in {path}", flush=True)
     return chains
 
 
@@ -89,16 +90,16 @@ def plan_chains(level, build, constants):
     return sorted(chains, key=lambda chain: chain.port)
 
 
-def netlists_of(level, build, constants):
+def netlists_of(level, routed, constants):
     names = [level] + (list(partitions(constants)) if level == "ralu_top" else [])
-    paths = [build / name / "final.v" for name in names]
+    paths = [routed[name] for name in names]
     for path in paths:
         if not path.exists():
             gate_sim.fail(f"scan: no routed netlist {path} (make route views)")
     return paths
 
 
-def clock_gates(level, build, constants):
+def clock_gates(level, routed, constants):
     """Every clock gate instance below the level, as (partition instance, name)."""
     places = [(level, "")]
     if level == "ralu_top":
@@ -106,19 +107,19 @@ def clock_gates(level, build, constants):
                    for instance in instances]
     gates = []
     for netlist, instance in places:
-        text = (build / netlist / "final.v").read_text()
+        text = routed[netlist].read_text()
         for name in re.findall(r"^\s*ICGx\w+\s+(\\\S+|\w+)\s*\(", text, re.M):
             gates.append((instance, name.lstrip("\\")))
     return gates
 
 
-def check_coverage(level, build, chains, constants):
+def check_coverage(level, routed, chains, constants):
     """Fail unless the listed flops are exactly the scan flops of each netlist."""
     places = [(level, "")]
     if level == "ralu_top":
         places += [(partition, instances[0]) for partition, instances in partitions(constants).items()]
     for netlist, instance in places:
-        text = (build / netlist / "final.v").read_text()
+        text = routed[netlist].read_text()
         flops = {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\(", text, re.M)}
         spares = {name for name in flops if SPARE_FLOP.fullmatch(name)}
         flops -= spares
@@ -282,6 +283,9 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="folder of this level's run")
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
+    parser.add_argument("--netlist", action="append", metavar="LEVEL=FILE",
+                        help="routed netlist of a level in place of build/LEVEL/final.v")
+    parser.add_argument("--source", type=Path, help="copy of the sources to take the package and benches from")
     parser.add_argument("--seed", default="1")
     arguments = parser.parse_args()
     level = arguments.level
@@ -289,20 +293,23 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     # Read the listings and the netlists
+    if arguments.source:
+        gate_sim.use_sources(arguments.source)
     constants = gate_sim.package_constants()
+    routed = gate_sim.routed_netlists(arguments.build, list(BENCHES), arguments.netlist)
     chains = plan_chains(level, arguments.build, constants)
-    netlists = netlists_of(level, arguments.build, constants)
-    check_coverage(level, arguments.build, chains, constants)
+    netlists = netlists_of(level, routed, constants)
+    check_coverage(level, routed, chains, constants)
     print(f"scan: {level}: {len(chains)} chains, {sum(c.length for c in chains)} flops, longest "
           f"{max(c.length for c in chains)}", flush=True)
 
     # Prepare the models and the plan
     cells, defined = gate_sim.prepare_cells(arguments.kit, folder.parent / "cells")
     gate_sim.check_models(netlists, defined)
-    gates = clock_gates(level, arguments.build, constants)
+    gates = clock_gates(level, routed, constants)
     bench = BENCHES[level]
     cycles, members, plan, probes = write_plan(folder, level, chains, gates, bench, arguments.seed)
-    tb = gate_sim.ROOT / "tb/scan"
+    tb = gate_sim.SOURCES / "tb/scan"
     bench_files = [plan, tb / "scan_checker.sv", probes, tb / f"{bench}.sv"]
     print(f"scan: {cycles} shift cycles at {PERIOD_NS} ns, {len(members)} flops and {len(gates)} clock gates "
           f"probed", flush=True)

@@ -11,7 +11,6 @@ from pathlib import Path
 
 import gate_sim
 
-BENCH = gate_sim.ROOT / "tb/xprop/xprop_tb.sv"
 CONTROLS = ("ig_ready", "eg_valid", "eg_last", "apb_pready", "apb_pslverr")
 NETLISTS = ("ralu_top", "ralu_slicer", "ralu_lane")
 
@@ -40,12 +39,19 @@ def main():
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
     parser.add_argument("--rtl", nargs="+", required=True, help="the top's RTL sources, package first")
+    parser.add_argument("--netlist", action="append", metavar="LEVEL=FILE",
+                        help="routed netlist of a level in place of build/LEVEL/final.v")
+    parser.add_argument("--source", type=Path, help="copy of the sources to take the package, models and bench from")
     arguments = parser.parse_args()
     folder = arguments.out.resolve()
     folder.mkdir(parents=True, exist_ok=True)
 
     # Models and sources of each design
-    netlists = [arguments.build / name / "final.v" for name in NETLISTS]
+    if arguments.source:
+        gate_sim.use_sources(arguments.source)
+    bench = gate_sim.SOURCES / "tb/xprop/xprop_tb.sv"
+    routed = gate_sim.routed_netlists(arguments.build, NETLISTS, arguments.netlist)
+    netlists = [routed[name] for name in NETLISTS]
     for path in netlists:
         if not path.exists():
             gate_sim.fail(f"xprop: no routed netlist {path} (make route views)")
@@ -53,6 +59,12 @@ def main():
     gate_sim.check_models(netlists, defined)
     package = gate_sim.PACKAGE
     rtl = [Path(name) for name in arguments.rtl]
+    for path in rtl:
+        if not path.is_file():
+            gate_sim.fail(f"xprop: no RTL source {path}")
+        if arguments.source and not path.resolve().is_relative_to(gate_sim.SOURCES):
+            gate_sim.fail(f"xprop: RTL source {path} lies outside {gate_sim.SOURCES}")
+    print(f"xprop: {len(rtl)} RTL files of the top, package {rtl[0]}", flush=True)
     models = sorted(gate_sim.OWN_MODELS.glob("*.sv")) + sorted(gate_sim.MACRO_MODELS.glob("*.sv"))
     broken = folder / "no_core_reset" / "ralu_top.v"
     broken.parent.mkdir(parents=True, exist_ok=True)
@@ -80,7 +92,7 @@ def main():
                                 f"  localparam bit UNKNOWN_DATA = 1'b{int(unknown_data)};\n\n"
                                 "endpackage\n")
         files = case_folder / "files.f"
-        gate_sim.write_file_list(files, sources + [case_package, BENCH])
+        gate_sim.write_file_list(files, sources + [case_package, bench])
         log = case_folder / "run.log"
         code, seconds = gate_sim.simulate(arguments.simulate, files, "xprop_tb", log, f"xprop {name}")
         unknown, data, known_line = parse(log)

@@ -8,6 +8,12 @@ CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 # fill in {files} and {top}.
 simulate_command = poppy sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top {top}
 
+# Each level's routed netlist from its folder (level_folder), and the package, models and benches from SOURCE_DIR
+# where it names a patched copy of the sources
+SOURCE_DIR :=
+routed_netlists = $(foreach level,$(LEVELS),--netlist $(level)=$(call level_folder,$(level))/final.v)
+source_option = $(if $(SOURCE_DIR),--source $(SOURCE_DIR))
+
 # The levels run one at a time, each on SIM_THREADS threads
 .PHONY: scan-shift xprop $(foreach level,$(LEVELS),scan-shift-$(level))
 .NOTPARALLEL: scan-shift
@@ -15,12 +21,14 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	@mkdir -p $(VERIFY_DIR)/scan
 	@$(PYTHON) scripts/scan_shift.py $* --build $(BUILD) --out $(VERIFY_DIR)/scan/$* --kit $(CELL_MODELS) \
-	  --simulate '$(simulate_command)' 2>&1 | tee $(VERIFY_DIR)/scan/$*.log
+	  $(routed_netlists) $(source_option) --simulate '$(simulate_command)' 2>&1 | tee $(VERIFY_DIR)/scan/$*.log
 
 xprop:
 	@mkdir -p $(VERIFY_DIR)/xprop
 	@$(PYTHON) scripts/xprop_reset.py --build $(BUILD) --out $(VERIFY_DIR)/xprop --kit $(CELL_MODELS) \
-	  --simulate '$(simulate_command)' --rtl $(ralu_top.VERILOG_FILES) 2>&1 | tee $(VERIFY_DIR)/xprop/xprop.log
+	  $(routed_netlists) $(source_option) --simulate '$(simulate_command)' \
+	  --rtl $(if $(SOURCE_DIR),$(addprefix $(SOURCE_DIR)/,$(ralu_top.VERILOG_FILES)),$(ralu_top.VERILOG_FILES)) \
+	  2>&1 | tee $(VERIFY_DIR)/xprop/xprop.log
 
 # The top's RTL bench in four states, for runs outside sign-off. The scripts fill in {files} and {plusargs}, and
 # run it from the folder that holds the case files.

@@ -1,5 +1,6 @@
 # Flat timing across the hierarchy and the clock latency table
 
+# Each level is read from its folder (level_folder), so a late change is timed with the other levels as built
 TIMING_DIR := $(BUILD)/timing
 TIMING_CORNERS := slow fast
 
@@ -8,7 +9,7 @@ CLOCK_INSERTION_LIMIT := 646
 CLOCK_SKEW_LIMIT := 120
 
 # Budgets that the top's tree aimed at, with its own extracted port arrivals beside them
-CLOCK_BUDGET = $(BUILD)/ralu_top/reports/clock_budget_final.tsv
+CLOCK_BUDGET = $(call level_folder,ralu_top)/reports/clock_budget_final.tsv
 
 # The top's functional constraints time the whole hierarchy, since the partitions' own add no exception inside
 FLAT_SDC := constraints/ralu_top_func.sdc
@@ -20,13 +21,13 @@ TIMING_LIBS.fast = $(FAST_LIB_FILES) $(MACRO_LIBS)
 # Each corner reads every level's parasitics of its own extraction corner: max RC at slow, min RC at fast
 TIMING_RC.slow := max
 TIMING_RC.fast := min
-timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v \
-                  $(foreach rc,max min,$(BUILD)/$(level)/spef/$(level)_$(rc).spef)) \
+timing_inputs = $(foreach level,$(LEVELS),$(call level_folder,$(level))/final.v \
+                  $(foreach rc,max min,$(call level_folder,$(level))/spef/$(level)_$(rc).spef)) \
                 $(FLAT_SDC) flow/flat_timing.tcl flow/common.tcl
 flat_settings = DESIGN_NAME=ralu_top FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
                 SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' MACRO_NAMES='$(MACRO_NAMES)' \
-                SDC_FILE=$(FLAT_SDC) TOP_FOLDER=$(BUILD)/ralu_top \
-                PARTITION_FOLDERS='$(foreach level,$(PARTITIONS),$(level) $(BUILD)/$(level))' \
+                SDC_FILE=$(FLAT_SDC) TOP_FOLDER=$(call level_folder,ralu_top) \
+                PARTITION_FOLDERS='$(foreach level,$(PARTITIONS),$(level) $(call level_folder,$(level)))' \
                 RESULTS_DIR=$(TIMING_DIR) REPORTS_DIR=$(TIMING_DIR)
 
 .PHONY: flat-timing latency-table
@@ -36,7 +37,7 @@ $(TIMING_DIR)/flat_%_summary.txt: $(timing_inputs)
 	@echo "[flat] $* corner"
 	@mkdir -p $(TIMING_DIR)
 	@env $(flat_settings) TIMING_CORNER=$* RC_CORNER=$(TIMING_RC.$*) LIB_FILES='$(TIMING_LIBS.$*)' \
-	  $(call layout_run,timing,flat_$*,flow/flat_timing.tcl) \
+	  $(call layout_run,$(patsubst $(BUILD)/%,%,$(TIMING_DIR)),flat_$*,flow/flat_timing.tcl) \
 	  || { tail -20 $(TIMING_DIR)/flat_$*.log; exit 1; }
 $(TIMING_DIR)/flat_fast_summary.txt: | $(TIMING_DIR)/flat_slow_summary.txt
 
@@ -45,9 +46,9 @@ timing_summaries = $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/flat_$(corne
 flat-timing: $(timing_summaries)
 	@$(PYTHON) flow/timing_tables.py slack --folder $(TIMING_DIR) --corners $(TIMING_CORNERS)
 
-# The clock report is committed: doc/clock_report.rst, written again by each run of the table unless
-# CLOCK_REPORT is set empty on the command line
-CLOCK_REPORT := doc/clock_report.rst
+# The committed clock report, doc/clock_report.rst, describes the hand-off top and is written only where
+# CLOCK_REPORT names it (make clock-report)
+CLOCK_REPORT :=
 
 latency-table: $(timing_summaries)
 	@$(PYTHON) flow/timing_tables.py latency --folder $(TIMING_DIR) --corners $(TIMING_CORNERS) \

@@ -44,10 +44,13 @@ grid-drop: $(BUILD)/ralu_top/pdn.odb
 
 # Parasitics of each routed level against the sign-off command's extraction of the same layout, within 1% of total
 # capacitance (specification, section Timing ECO). Run it after the sign-off command, whose folder holds its SPEF.
+# extraction_check NAME SIGNOFF_FOLDER SPEF
+extraction_check = echo "[$(1)] extraction against sign-off's"; \
+  $(PYTHON) scripts/spef_compare.py $(2)/parasitics/SS.spef $(3) --max-cap-pct 1
+
 .PHONY: check-extraction
 check-extraction:
 	@status=0; \
-	$(foreach level,$(LEVELS),echo "[$(level)] extraction against sign-off's"; \
-	  $(PYTHON) scripts/spef_compare.py $(BUILD)/signoff/$(level)/parasitics/SS.spef $(BUILD)/$(level)/final.spef \
-	    --max-cap-pct 1 || status=1;) \
+	$(foreach level,$(LEVELS),$(call extraction_check,$(level),$(BUILD)/signoff/$(level),$(BUILD)/$(level)/final.spef) \
+	  || status=1;) \
 	exit $$status

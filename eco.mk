@@ -18,6 +18,8 @@ define eco_steps
 	  $(call layout_run,eco/$(1)/$(2),eco,flow/eco.tcl) \
 	  || { tail -20 $(call eco_folder,$(1),$(2))/eco.log; exit 1; }
 	@echo "[$(2)] final database of ECO $(1)"
+	@test ! -f $(BUILD)/$(2)/reports/clock_budget.tsv || cp $(BUILD)/$(2)/reports/clock_budget.tsv \
+	  $(call eco_folder,$(1),$(2))/reports/
 	@env $(call environment,$(2),$(COMMON_VARS) $(FINAL_VARS)) \
 	  RESULTS_DIR=$(call eco_folder,$(1),$(2)) REPORTS_DIR=$(call eco_folder,$(1),$(2))/reports \
 	  $(call layout_run,eco/$(1)/$(2),final,flow/final.tcl) \
@@ -95,7 +97,8 @@ $(foreach change,$(ECO_TRIAL_CHANGES),$(eval $(call eco_trial_rules,$(change))))
 # A committed change, eco/NAME: its level, kind and top routing layer in eco/NAME/settings.mk, its netlist change in
 # eco/NAME/change.tcl and its RTL, bench and test changes in eco/NAME/*.patch. make eco-NAME synthesizes the
 # patched RTL with the base's script and settings, for the equivalence checks, and runs the change on the base's
-# routed level. Both steps run again only when their inputs change.
+# routed level. Both steps run again only when their inputs change. The top's clock budgets are among the change's
+# inputs, because its final stage sets the change's extracted port arrivals beside them.
 define eco_change_rules
 $(1).FOLDER := $(BUILD)/eco/$(1)/$$($(1).LEVEL)
 $(1).VERILOG_FILES = $$(patsubst %,$(call eco_source,$(1))/%,$$(call setting,$$($(1).LEVEL),VERILOG_FILES))
@@ -122,8 +125,11 @@ $$($(1).FOLDER)/eco.sig: $(BUILD)/$$($(1).LEVEL)/final.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$$($(1).LEVEL)/final.odb eco/$(1)/change.tcl eco/$(1)/settings.mk flow/common.tcl \
 	  $(LAYOUT_HOOKS) flow/eco.tcl flow/eco_wiring.py flow/extract_rc.tcl flow/final.tcl flow/gds_merge.py \
 	  $$(call setting,$$($(1).LEVEL),SDC_FILE) \
+	  $$(if $$(call setting,$$($(1).LEVEL),TOP_CLOCK_PLAN),$(BUILD)/$$($(1).LEVEL)/reports/clock_budget.tsv) \
 	  -- $$(call stamped,$$($(1).LEVEL),$(COMMON_VARS) $(ECO_VARS) $(FINAL_VARS))
-$$($(1).FOLDER)/final.gds: $$($(1).FOLDER)/eco.sig
+$(1).OUTPUTS = $$(addprefix $$($(1).FOLDER)/,final.odb final.def final.v final.spef final.gds \
+                $$(foreach rc,$(RC_CORNERS),spef/$$($(1).LEVEL)_$$(rc).spef))
+$$($(1).OUTPUTS) &: $$($(1).FOLDER)/eco.sig
 	$$(call eco_steps,$(1),$$($(1).LEVEL),eco/$(1)/change.tcl,$$($(1).KIND),$$($(1).TOP_LAYER))
 endef
 
@@ -142,3 +148,43 @@ $(foreach change,$(ECO_CHANGES),proofs-eco-$(change)): proofs-eco-%: eco-source-
 	  case $$entry in rtl|tb|tests|model) source=$(abspath $(call eco_source,$*))/$$entry ;; *) source=$(CURDIR)/$$entry ;; esac; \
 	  ln -s $$source $(BUILD)/eco/$*/proofs/$$entry; done
 	@$(MAKE) --no-print-directory -C $(BUILD)/eco/$*/proofs proofs
+
+# The project's own checks of a committed change: flat timing and the latency table, scan shift, the four-state
+# reset on the patched sources and the extraction against the sign-off command's. The changed level is read from
+# the change's folder and every other level from its own, and the results go to build/eco/NAME/timing and
+# build/eco/NAME/verify. The extraction reads the SPEF of the sign-off run of the change's configuration, in
+# build/signoff/LEVEL_NAME unless SIGNOFF_FOLDER names another folder.
+ECO_CHECKS := flat-timing latency-table scan-shift xprop extraction
+
+define eco_check_rules
+$(1).CHECK_SETTINGS = LEVEL_FOLDER.$$($(1).LEVEL)=$$($(1).FOLDER) TIMING_DIR=$(BUILD)/eco/$(1)/timing \
+  VERIFY_DIR=$(BUILD)/eco/$(1)/verify SOURCE_DIR=$(call eco_source,$(1))
+$(1).SIGNOFF_FOLDER = $$(or $$(SIGNOFF_FOLDER),$(BUILD)/signoff/$$($(1).LEVEL)_$(1))
+
+.PHONY: eco-checks-$(1) $(foreach check,$(ECO_CHECKS),eco-$(check)-$(1))
+eco-flat-timing-$(1) eco-latency-table-$(1): eco-%-$(1): $$($(1).FOLDER)/final.gds
+	@$$(MAKE) --no-print-directory $$($(1).CHECK_SETTINGS) $$*
+
+# Shift through the top, whose chains run through every partition instance
+eco-scan-shift-$(1): $$($(1).FOLDER)/final.gds $(call eco_source,$(1))/applied
+	@$$(MAKE) --no-print-directory $$($(1).CHECK_SETTINGS) $$(addprefix scan-shift-,$$(sort $$($(1).LEVEL) ralu_top))
+
+eco-xprop-$(1): $$($(1).FOLDER)/final.gds $(call eco_source,$(1))/applied
+	@$$(MAKE) --no-print-directory $$($(1).CHECK_SETTINGS) xprop
+
+eco-extraction-$(1): $$($(1).FOLDER)/final.gds
+	@test -f $$($(1).SIGNOFF_FOLDER)/parasitics/SS.spef \
+	  || { echo "[$(1)] no sign-off SPEF in $$($(1).SIGNOFF_FOLDER): run the sign-off command first"; exit 1; }
+	@$$(call extraction_check,$(1),$$($(1).SIGNOFF_FOLDER),$$($(1).FOLDER)/final.spef)
+
+# Every check, then a failure if any failed
+eco-checks-$(1): $$($(1).FOLDER)/final.gds $(call eco_source,$(1))/applied
+	@failed=; \
+	for check in $(ECO_CHECKS); do \
+	  $$(MAKE) --no-print-directory eco-$$$$check-$(1) || failed="$$$$failed $$$$check"; \
+	done; \
+	echo "[$(1)] checks failed:$$$${failed:- none}"; \
+	test -z "$$$$failed"
+endef
+
+$(foreach change,$(ECO_LAYOUT_CHANGES),$(eval $(call eco_check_rules,$(change))))

@@ -4,6 +4,12 @@ HANDOFF := $(BUILD)/handoff
 MODES := func shift
 STA := sta -no_splash -exit
 
+# Release 1.1.1 hands off the top as the metal-only change apb_abandoned left it, with the partitions of release 1.1.
+# A level's hand-off is read from its folder here: its layout, netlist, parasitics, views and port tables.
+HANDOFF_ECO := apb_abandoned
+handoff_folder = $(if $(filter ralu_top,$(1)),$(BUILD)/eco/$(HANDOFF_ECO)/ralu_top,$(BUILD)/$(1))
+handoff_spef = $(call handoff_folder,$(1))/spef/$(1)_$(2).spef
+
 # The top's own timing views, with its partitions' views at each corner
 ralu_top.TYPICAL_LIB_FILES = $(TYPICAL_LIB_FILES) $(call partition_libs,typical)
 $(eval $(call view_rules,ralu_top))
@@ -17,7 +23,7 @@ spef_file = $(BUILD)/$(1)/spef/$(1)_$(2).spef
 
 # Timing sessions read the flow's libraries of the level at a corner, the top's with its partitions' views
 corner_libs = $(call setting,$(1),$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES)
-sta_inputs = DESIGN_NAME=$(1) NETLIST=$(BUILD)/$(1)/final.v
+sta_inputs = DESIGN_NAME=$(1) NETLIST=$(call handoff_folder,$(1))/final.v
 
 # Parasitics of one level at one extraction corner, by the same extraction as the ECO stage's
 define spef_rule
@@ -32,49 +38,68 @@ endef
 # Flat constraints of one level, mode and corner from the timer, every port delay with its reference pin written
 # out. Sign-off picks the reference pins in a session for each corner, so the hand-off has a file for each.
 define sdc_rule
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl \
-  $(call spef_file,$(1),$(rc_of.$(3))) $(if $(filter ralu_top,$(1)),$(call partition_libs,$(3)))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call handoff_folder,$(1))/final.odb constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl \
+  $(call handoff_spef,$(1),$(rc_of.$(3))) $(if $(filter ralu_top,$(1)),$(call partition_libs,$(3)))
 	@echo "[$(1)] $(2) hand-off constraints at the $(3) corner"
 	@mkdir -p $(HANDOFF)/$(1)
 	@env $(call sta_inputs,$(1)) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1)_$(2).sdc OUTPUT=$$@ \
-	  LIB_FILES='$$(call corner_libs,$(1),$(3))' SPEF=$(call spef_file,$(1),$(rc_of.$(3))) \
-	  $(STA) flow/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$(2)_$(3).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/handoff_$(2)_$(3).log; rm -f $$@; exit 1; }
-	@tail -1 $(BUILD)/$(1)/handoff_$(2)_$(3).log
+	  LIB_FILES='$$(call corner_libs,$(1),$(3))' SPEF=$(call handoff_spef,$(1),$(rc_of.$(3))) \
+	  $(STA) flow/handoff_sdc.tcl > $(call handoff_folder,$(1))/handoff_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(call handoff_folder,$(1))/handoff_$(2)_$(3).log; rm -f $$@; exit 1; }
+	@tail -1 $(call handoff_folder,$(1))/handoff_$(2)_$(3).log
 endef
 
 # Slack at every port at one corner, under the committed constraints (signoff) or the hand-off ones (handoff)
 define port_slack_rule
-$(BUILD)/$(1)/ports/$(2)_$(3)_$(4).tsv: $(if $(filter handoff,$(4)),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,constraints/$(1)_$(2).sdc) \
-  flow/port_slack.tcl $(call spef_file,$(1),$(rc_of.$(3)))
+$(call handoff_folder,$(1))/ports/$(2)_$(3)_$(4).tsv: \
+  $(if $(filter handoff,$(4)),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,constraints/$(1)_$(2).sdc) \
+  flow/port_slack.tcl $(call handoff_spef,$(1),$(rc_of.$(3)))
 	@echo "[$(1)] $(2) port slack at the $(3) corner, $(4) constraints"
-	@mkdir -p $(BUILD)/$(1)/ports
-	@env $(call sta_inputs,$(1)) LIB_FILES='$$(call corner_libs,$(1),$(3))' SPEF=$(call spef_file,$(1),$(rc_of.$(3))) \
-	  SDC_FILE=$$< OUTPUT=$$@ $(STA) flow/port_slack.tcl > $(BUILD)/$(1)/ports/$(2)_$(3)_$(4).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/ports/$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
+	@mkdir -p $(call handoff_folder,$(1))/ports
+	@env $(call sta_inputs,$(1)) LIB_FILES='$$(call corner_libs,$(1),$(3))' SPEF=$(call handoff_spef,$(1),$(rc_of.$(3))) \
+	  SDC_FILE=$$< OUTPUT=$$@ $(STA) flow/port_slack.tcl > $(call handoff_folder,$(1))/ports/$(2)_$(3)_$(4).log 2>&1 \
+	  || { tail -20 $(call handoff_folder,$(1))/ports/$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
 endef
 
 port_tables = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(foreach kind,signoff handoff,\
-  $(BUILD)/$(1)/ports/$(mode)_$(corner)_$(kind).tsv)))
+  $(call handoff_folder,$(1))/ports/$(mode)_$(corner)_$(kind).tsv)))
 
 # Copy one level's layout, abstract, timing views, netlist and parasitics beside its constraints
+handoff_views = $(call handoff_folder,$(1))/views/$(1).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(call handoff_folder,$(1))/views/$(1)_$(corner).lib)
+
 define handoff_rule
 .PHONY: handoff-$(1) handoff-ports-$(1)
-handoff-$(1): $(BUILD)/$(1)/final.gds views-$(1) $(foreach rc,$(RC_CORNERS),$(call spef_file,$(1),$(rc))) \
+handoff-$(1): $(call handoff_folder,$(1))/final.gds $(call handoff_views,$(1)) \
+  $(foreach rc,$(RC_CORNERS),$(call handoff_spef,$(1),$(rc))) \
   $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(foreach rc,$(RC_CORNERS),$(call spef_file,$(1),$(rc))) $(HANDOFF)/$(1)/
-	@echo "[$(1)] hand-off views in $(HANDOFF)/$(1)"
+	cp $(call handoff_folder,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_views,$(1)) $(HANDOFF)/$(1)/
+	cp $(call handoff_folder,$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(foreach rc,$(RC_CORNERS),$(call handoff_spef,$(1),$(rc))) $(HANDOFF)/$(1)/
+	@echo "[$(1)] hand-off views in $(HANDOFF)/$(1), from $(call handoff_folder,$(1))"
 
 # Compare the port slack of the two sets of constraints
 handoff-ports-$(1): $(call port_tables,$(1))
-	$(PYTHON) scripts/handoff_ports.py $(1) --folder $(BUILD)/$(1)/ports --modes $(MODES) --corners slow fast \
-	  --limit 1.0 | tee $(HANDOFF)/$(1)/port_slack.txt
+	$(PYTHON) scripts/handoff_ports.py $(1) --folder $(call handoff_folder,$(1))/ports --modes $(MODES) \
+	  --corners slow fast --limit 1.0 | tee $(HANDOFF)/$(1)/port_slack.txt
 endef
+
+# Views of the hand-off top from the change's final database, one session a corner as for the base's views
+define handoff_top_view_rule
+$(call handoff_folder,ralu_top)/views/ralu_top_$(1).lib: $(call handoff_folder,ralu_top)/final.odb flow/views.tcl \
+  $(call partition_libs,$(1))
+	@echo "[ralu_top] $(1) views of ECO $(HANDOFF_ECO)"
+	@mkdir -p $(call handoff_folder,ralu_top)/views
+	@env $$(call environment,ralu_top,$(COMMON_VARS) $(VIEWS_VARS)) VIEW_CORNER=$(1) VIEW_SOURCE=final \
+	  RESULTS_DIR=$(call handoff_folder,ralu_top) REPORTS_DIR=$(call handoff_folder,ralu_top)/reports \
+	  $$(call layout_run,eco/$(HANDOFF_ECO)/ralu_top,views_$(1),flow/views.tcl) \
+	  || { tail -20 $(call handoff_folder,ralu_top)/views_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_top_view_rule,$(corner))))
+$(call handoff_folder,ralu_top)/views/ralu_top.lef: $(call handoff_folder,ralu_top)/views/ralu_top_slow.lib
 
 $(foreach level,$(LEVELS),\
   $(foreach rc,$(RC_CORNERS),$(eval $(call spef_rule,$(level),$(rc))))\
@@ -82,16 +107,20 @@ $(foreach level,$(LEVELS),\
     $(foreach kind,signoff handoff,$(eval $(call port_slack_rule,$(level),$(mode),$(corner),$(kind))))))\
   $(eval $(call handoff_rule,$(level))))
 
-# Budgets of every port and clock port, from the hand-off constraints and the top's tree
+# Budgets of every port and clock port, from the hand-off constraints and the hand-off top's tree
 $(HANDOFF)/budgets.rst: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,slow fast,\
   $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
-  scripts/handoff_budgets.py
+  $(call handoff_folder,ralu_top)/final.gds scripts/handoff_budgets.py
 	$(PYTHON) scripts/handoff_budgets.py --handoff $(HANDOFF) --levels $(LEVELS) --modes $(MODES) \
-	  --clock-budget $(BUILD)/ralu_top/reports/clock_budget_final.tsv --output $@
+	  --clock-budget $(call handoff_folder,ralu_top)/reports/clock_budget_final.tsv --output $@
 
-.PHONY: handoff handoff-ports handoff-check
+.PHONY: handoff handoff-ports handoff-check clock-report
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(HANDOFF)/budgets.rst
 handoff-ports: $(foreach level,$(LEVELS),handoff-ports-$(level))
+
+# The committed clock report describes the hand-off top, so it is written from that top's flat timing
+clock-report:
+	@$(MAKE) --no-print-directory eco-latency-table-$(HANDOFF_ECO) CLOCK_REPORT=doc/clock_report.rst
 
 # Try the hand-off as chip integration would: a fresh folder with the hand-off views and the installed tools
 handoff-check: handoff

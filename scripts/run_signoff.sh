@@ -28,15 +28,15 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"' _ "$@"
 }
 
-# Rebuild every level to GDS with its views and hand-off files
+# Rebuild every level to GDS with its views, the late changes and the hand-off files
 step flow make route views handoff
 
 # The bump feed points that the top's drop analysis is given, against the grid as built
 step bumps make check-bumps
 
-# The sign-off command on each level, partitions first, one at a time, recording each level's figures in
-# runs/signoff.csv for the record check of later runs
-for level in ralu_lane ralu_slicer ralu_top; do
+# The sign-off command on each level, partitions first, then the top after its late change, one at a time,
+# recording each level's figures in runs/signoff.csv for the record check of later runs
+for level in ralu_lane ralu_slicer ralu_top ralu_top_apb_abandoned; do
   signoff_step "$level" run "signoff/$level.toml" --record
 done
 
@@ -50,6 +50,10 @@ step scan-shift make scan-shift
 step handoff-ports make handoff-ports
 step handoff-check make handoff-check
 step xprop make xprop
+
+# The same checks on the hand-off top, which is the top after the change apb_abandoned, and its clock report
+step eco-checks make eco-checks-apb_abandoned
+step clock-report make clock-report
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]

@@ -17,6 +17,11 @@ Every view is built by ``make`` from a clean checkout, and none is committed. ``
 of every level into ``build/handoff/LEVEL/`` and the port and clock budgets of every level into
 ``build/handoff/budgets.rst``. The table gives each view and how the flow writes it.
 
+Release 1.1.1 hands off the top as the metal-only change ``apb_abandoned`` leaves it, so every view of
+``ralu_top`` is written from ``build/eco/apb_abandoned/ralu_top`` (section Late changes), and the clock budgets
+from that folder's ``reports/clock_budget_final.tsv``. The partitions' views come from their own folders of
+release 1.1, which the change leaves as they are.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 36 50
@@ -216,8 +221,10 @@ distribution.
 The insertion target of 646 ps matches the neighboring engines on the shared spine, so it counts from the ``clk``
 pin.
 
-The clock report is ``doc/clock_report.rst``, which ``make latency-table`` writes from flat timing of the whole
-hierarchy with every level's extracted parasitics (max RC at SS, min RC at FF). For each instance at SS and FF it
+The clock report is ``doc/clock_report.rst``, which ``make clock-report`` writes from flat timing of the whole
+hierarchy as handed off, the top after the change ``apb_abandoned`` with the partitions of release 1.1, with every
+level's extracted parasitics (max RC at SS, min RC at FF). ``make latency-table`` gives the same table for the
+top of release 1.1 in ``build/timing`` and leaves the report as it is. For each instance at SS and FF it
 gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the flops
 and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion and
 skew over the whole hierarchy. The SRAM figures are estimates, because the SRAMs have typical views only. An

@@ -219,17 +219,20 @@ proof. CI closes with a count of passed and failed steps.
 `make signoff` rebuilds every level to GDS with its views and hand-off files, checks the bump feed points, runs the
 sign-off command whole on each level, partitions first, on that one build, recording the figures in
 `runs/signoff.csv`, and then the project's own checks: the floorplan and layout checks, flat timing across the
-hierarchy at the slow and fast corners (`make flat-timing`), the clock latency table (`make latency-table`, which
-rewrites `doc/clock_report.rst`), the scan shift simulation through every chain (`make scan-shift`), the
-comparison of the hand-off SDC with the committed constraints at every port (`make handoff-ports`), the
-integration trial of the hand-off views (`make handoff-check`) and the four-state reset simulation (`make xprop`).
-It then compares each level's final SPEF with the sign-off command's extraction (`make check-extraction`). It runs
+hierarchy at the slow and fast corners (`make flat-timing`), the clock latency table (`make latency-table`), the
+scan shift simulation through every chain (`make scan-shift`), the comparison of the hand-off SDC with the
+committed constraints at every port (`make handoff-ports`), the integration trial of the hand-off views
+(`make handoff-check`) and the four-state reset simulation (`make xprop`). It then compares each level's final SPEF
+with the sign-off command's extraction (`make check-extraction`). `make eco-checks-apb_abandoned` runs flat timing,
+the latency table, scan shift, the four-state reset on the patched sources and the extraction comparison again on
+the top after the change `apb_abandoned`, which is the top handed off, into `build/eco/apb_abandoned/`, and
+`make clock-report` writes `doc/clock_report.rst` from that top's latency table. It runs
 outside CI, in about 80 minutes.
 
 Other targets: `make route` (every level to GDS, its last layout stage the timing ECO), `make eco-LEVEL
 ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal` (a later change on a routed level, into `build/eco/NAME/LEVEL`), `make views` (partition abstracts and timing views, one corner a
 session), `make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in
-`build/handoff/`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`, `make proofs-bad` (each
+`build/handoff/`, the top's from the change `apb_abandoned`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`, `make proofs-bad` (each
 formal proof on a bad input, which must fail).
 Stages are redone when the content of their inputs changes. Build results go to `build/`.
 

@@ -53,6 +53,12 @@ step xprop make xprop
 
 # The same checks on the hand-off top, which is the top after the change apb_abandoned, and its clock report
 step eco-checks make eco-checks-apb_abandoned
+
+# The change's routed netlist against its patched RTL and the base's against its own, the trials that its partial
+# forms fail, and the proofs of the surviving mutants on the patched sources
+step eco-equiv make equiv-ralu_top equiv-eco-apb_abandoned
+step eco-trials make eco-trials-apb_abandoned
+step eco-proofs make proofs-eco-apb_abandoned
 step clock-report make clock-report
 
 echo "signoff: failed steps: ${failures[*]:-none}"

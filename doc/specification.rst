@@ -1320,15 +1320,14 @@ every level.
 Late changes
 ~~~~~~~~~~~~
 
-A later change on a released level runs the same script with a change file under ``eco/``:
-
-.. code-block:: text
-
-   make eco-ralu_top ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal
-
-It starts from the level's ``final.odb``, which stays as it was, and writes the new database, netlist, SPEF, GDS
-and, for a partition, the timing and abstract views into ``build/eco/NAME/LEVEL``. A change file names every object
-by query and uses these commands.
+A later change on a released level runs the same script with a change file. A committed change is a folder
+``eco/NAME`` that holds the change file (``change.tcl``), its level, kind and top routing layer (``settings.mk``)
+and, for a change of function, the RTL and bench changes as patches against the locked sources. ``make eco-NAME``
+copies the sources with the patches applied into ``build/eco/NAME/source``, synthesizes the patched RTL with the
+base's script and settings, and runs the change on the level's ``final.odb``, which stays as it was. The new
+database, netlist, SPEF, GDS and, for a partition, the timing and abstract views go into ``build/eco/NAME/LEVEL``.
+A trial change file runs the same way with ``make eco-LEVEL ECO_CHANGE=FILE ECO_KIND=metal``. A change file names
+every object by query and uses these commands.
 
 .. list-table::
    :header-rows: 1
@@ -1353,10 +1352,27 @@ by query and uses these commands.
 
 A metal-only ECO (``ECO_KIND=metal``) keeps the fill and every cell in place. It stops with an error if the change
 adds, removes, resizes or moves any cell, so that only spare cells and pin swaps can carry it, and the base layers
-stay as they are. A timing ECO (``ECO_KIND=timing``) may add, resize and place cells, and repairs hold and setup to
-the margins above. A change that alters function also needs the RTL change as a patch under ``eco/``, a new
-synthesis of the patched copy for the sign-off command's equivalence check, and its own sign-off configuration with
-a ``[frozen]`` table against the released layout.
+stay as they are. Each mask that the change touches is a new mask, so the metal-only kind also keeps every wire
+that it can:
+
+- It keeps the wires of a net that only gained pins and lets the router join the new pins to them. Only nets that
+  lost a pin, and new nets, are routed from scratch.
+- It routes globally up to ``ECO_TOP_LAYER`` (M4 for the APB fix), so that the changed nets take M1 to M4 and their
+  vias. The detailed router keeps its full layer range, because the partitions' pins need the upper layers for
+  access. A detailed route capped at M3 stopped with no access point on 4,879 of them.
+- After routing it compares the wiring of every net with the start (``flow/eco_wiring.py``). It fails where a net
+  whose pins it did not touch, or any wire above ``ECO_TOP_LAYER``, changed. The change's sign-off configuration
+  then holds the layers above in its ``[frozen]`` table.
+- It reports the driver, loads and worst slew of every net that it touched at both corners
+  (``reports/eco_net_slews.tsv``), so that a spare's drive is judged on the net's real load.
+
+Choose join points on nets that are wired on ``ECO_TOP_LAYER`` and below in the released layout. A timing ECO
+(``ECO_KIND=timing``) may add, resize and place cells, and repairs hold and setup to the margins above. A change
+that alters function also needs its own sign-off configuration, which names the patched sources and the patched
+synthesis, and holds a ``[frozen]`` table against the released layout. ``make equiv-eco-NAME`` proves the change's
+routed netlist equal to the patched RTL, ``make proofs-eco-NAME`` runs the mutant proofs on the patched sources,
+and ``make eco-checks-NAME`` runs the project's own checks with the changed level read from the change's folder.
+The APB bridge fix of release 1.1.1 (``eco/apb_abandoned``) is the first such change.
 
 Power grid and IR drop
 ----------------------

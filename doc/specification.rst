@@ -1359,7 +1359,8 @@ that it can:
   lost a pin, and new nets, are routed from scratch.
 - It routes globally up to ``ECO_TOP_LAYER`` (M4 for the APB fix), so that the changed nets take M1 to M4 and their
   vias. The detailed router keeps its full layer range, because the partitions' pins need the upper layers for
-  access. A detailed route capped at M3 stopped with no access point on 4,879 of them.
+  access. A detailed route capped at M3 stopped with no access point on 4,879 of them (``runs/runs.rst``, Run 14,
+  trial 3).
 - After routing it compares the wiring of every net with the start (``flow/eco_wiring.py``). It fails where a net
   whose pins it did not touch, or any wire above ``ECO_TOP_LAYER``, changed. The change's sign-off configuration
   then holds the layers above in its ``[frozen]`` table.

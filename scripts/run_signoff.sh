@@ -31,6 +31,9 @@ signoff_step() {
 # Rebuild every level to GDS with its views, the late changes and the hand-off files
 step flow make route views handoff
 
+# The base levels' GDS, which must stay release 1.1's byte for byte, since the late change applies to them
+step base-gds sha256sum -c eco/apb_abandoned/base.sha256
+
 # The bump feed points that the top's drop analysis is given, against the grid as built
 step bumps make check-bumps
 

@@ -65,6 +65,13 @@ from the expected sums. After a dropped write, a read of ID at the ready edge sh
 The bench places the setup phase of B from the wait states of a plain transfer of the same direction and address
 as A. It then checks that the ready edge of A fell where that count put it, and fails if the case was not met.
 
+Base
+----
+
+The change applies to release 1.1's routed top. ``base.sha256`` holds the SHA-256 of release 1.1's GDS at every
+level, written by ``sha256sum`` from the layouts of its release run (run 13 in ``runs/runs.rst``), and
+``make signoff`` checks the rebuilt base against it before anything of the change runs.
+
 Patches
 -------
 

@@ -65,6 +65,31 @@ from the expected sums. After a dropped write, a read of ID at the ready edge sh
 The bench places the setup phase of B from the wait states of a plain transfer of the same direction and address
 as A. It then checks that the ready edge of A fell where that count put it, and fails if the case was not met.
 
+Metal change
+------------
+
+In release 1.1's routed top each of the bridge's 22 payload registers (12 address bits, the direction and the nine
+write data bits that synthesis keeps) holds through an AO32 mux. The mux's A1 input takes the hold select, the
+OR3 ``_049609_`` of the two state bits and the seen access phase (high outside IDLE, or once the access phase is
+seen), through the buffers ``rebuffer7414`` and ``load_slew41985``. Its B1 input takes the load select, an
+inverter of the hold select, through two more buffers. Both state bits reach the OR3 through inverters on the state
+registers' QN (``_025611_`` is ``state[0]``, ``_025616_`` is ``state[1]``), and FINISH is both bits high.
+
+``change.tcl`` finds all of this by query from the register names and stops if any of it differs. It then puts
+two spares of group 140 between the OR3 and the first buffer:
+
+.. code-block:: text
+
+   idle_load = INVx2(hold)                                  spare_140_inv, about 2.2 um from the OR3
+   hold'     = AOI21x1(state[0], state[1], idle_load)       spare_140_aoi21, about 1.3 um from the state inverters
+                                                            and 3.8 um from rebuffer7414
+
+so that the select holds in FINISH too, and the load select follows it through the existing inverter. The AOI21
+drives one buffer input and the inverter one gate input. Six nets are routed again: the three that the change
+joins, the two new ones (``u_apb_bridge_idle_load``, ``u_apb_bridge_payload_hold``) and the group's tie net
+``spare_140_low``. All were wired on M1 to M4 in release 1.1, and the change keeps M5 to M9 and every via above
+V3 as they were. ``make eco-apb_abandoned`` runs it with the settings of ``settings.mk``.
+
 Base
 ----
 

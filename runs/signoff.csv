@@ -48,3 +48,20 @@ ralu_top,setup_slack_ns,0.031585
 ralu_top,synth_cells,46361
 ralu_top,timed_endpoints,99590
 ralu_top,wire_length_um,816717
+ralu_top_apb_abandoned,bench_cycles,1819
+ralu_top_apb_abandoned,bench_format_change_bubble_cycles,0
+ralu_top_apb_abandoned,bench_same_row_reissue_cycles,6
+ralu_top_apb_abandoned,bench_sustained_elements_per_cycle,32
+ralu_top_apb_abandoned,cell_area_um2,13622.2
+ralu_top_apb_abandoned,core_area_um2,94753.7
+ralu_top_apb_abandoned,die_area_um2,96118.8
+ralu_top_apb_abandoned,excepted_endpoints,384
+ralu_top_apb_abandoned,exceptions,22
+ralu_top_apb_abandoned,hold_slack_ns,0.005256
+ralu_top_apb_abandoned,max_delays_ns,5.952
+ralu_top_apb_abandoned,period_ns,0.952
+ralu_top_apb_abandoned,power_mw,205.335
+ralu_top_apb_abandoned,setup_slack_ns,0.031585
+ralu_top_apb_abandoned,synth_cells,46291
+ralu_top_apb_abandoned,timed_endpoints,99590
+ralu_top_apb_abandoned,wire_length_um,816724

@@ -29,7 +29,7 @@ signoff_step() {
 }
 
 # Rebuild every level to GDS with its views, the late changes and the hand-off files
-step flow make route views handoff
+step flow make route views eco-apb_abandoned handoff
 
 # The base levels' GDS, which must stay release 1.1's byte for byte, since the late change applies to them
 step base-gds sha256sum -c eco/apb_abandoned/base.sha256

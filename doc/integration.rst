@@ -7,8 +7,9 @@ and the top level, which holds the result path, the APB registers and the clock 
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
 Outline, pin, keep-out, clock, timing and power figures below come from run 13 of the runs table in
-``runs/runs.rst``, the release run of release 1.1, whose layout is the one delivered. Where a figure is an estimate, the text
-says so.
+``runs/runs.rst``, the release run of release 1.1. Release 1.1.1 (run 14) delivers the same partitions and the same
+top with six nets changed in metal (section Late changes), and run 14 read the same figures on it. Where a figure
+is an estimate, the text says so.
 
 Hand-off views
 --------------
@@ -581,10 +582,39 @@ Late changes
 ------------
 
 Every level holds spare cells for a change in metal alone, and the flow has an ECO stage for such changes
-(specification, sections Spare cells and Timing ECO and late changes). A change file under ``eco/`` names its
-objects by query, and ``make eco-LEVEL ECO_CHANGE=eco/NAME.tcl ECO_KIND=metal`` writes the changed database, GDS,
-netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the released one, which stays as it was. The metal-only
-kind stops on any added, removed, resized or moved cell. It has not yet been used for a real change.
+(specification, sections Spare cells and Timing ECO and late changes). A committed change is a folder under
+``eco/`` with its change file, its settings and its RTL and bench patches, and ``make eco-NAME`` writes the changed
+database, GDS, netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the released level, which stays as it was.
+
+Release 1.1.1 is the first such change, the APB bridge fix ``apb_abandoned`` (interface document, section
+Abandoned transfers). It is made in metal on release 1.1's routed top with two spare cells of group 140, and it
+leaves every cell, the fill, the clock tree, the pins and the outline in place. Only six nets are wired again, on M1
+to M4, and M5 to M9 with every via above V3 are unchanged, so the change touches seven masks (M1 to M4, V1 to V3).
+The partitions are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Hand-off file
+     - Release 1.1.1 against release 1.1 (the hand-off of run 14 against that of run 13)
+   * - ``ralu_top.gds``
+     - Changed: the six nets on M1 to M4 and V1 to V3
+   * - ``ralu_top.v``
+     - Changed: the two spare cells' connections and two new nets
+   * - ``ralu_top_max.spef``, ``ralu_top_min.spef``
+     - Changed: the six nets
+   * - ``ralu_top.lef``, ``ralu_top_*_*.sdc``
+     - Unchanged, byte for byte
+   * - ``ralu_top_*_*_references.tsv``
+     - Written again: the APB ports' reference register (``u_apb_bridge.apb_prdata[24]``) is reached 0.01 ps
+       later (54.69 ps at SS)
+   * - ``ralu_top_slow.lib``, ``ralu_top_typical.lib``, ``ralu_top_fast.lib``
+     - Written again from the changed top, with table values that differ from release 1.1's in the last digits
+   * - Every ``ralu_lane`` and ``ralu_slicer`` file
+     - Unchanged, but for the date line of the SPEF
+   * - ``budgets.rst``
+     - Written again from the changed top's clock budgets, with the APB reference 0.01 ps later
 
 What was not checked
 --------------------
@@ -609,8 +639,8 @@ These checks were not made, or were made only in part, and you should allow for 
 Open items
 ----------
 
-The block is signed off: the release run of release 1.1 (run 13) gave ``SIGNOFF PASS`` at every level, also with
-``--release``, and nothing is listed in ``signoff/pending``. These weaknesses remain open, and none of them is a
+The block is signed off: the release run of release 1.1.1 (run 14) gave ``SIGNOFF PASS`` at every level and on the
+changed top, also with ``--release``, and nothing is listed in ``signoff/pending``. These weaknesses remain open, and none of them is a
 sign-off failure:
 
 - The timing ECO repairs hold to 2 ps in the functional mode only. At sign-off the top's worst hold at FF is
@@ -618,11 +648,13 @@ sign-off failure:
   whose budget counts from another reference register than in the ECO's session.
 - ``[frozen]`` stands in the SLICER's sign-off configuration alone, since the LANE's and the top's ECO changed
   nothing and the command refuses a start equal to the final layout.
-- The metal-only ECO has not been used for a real change. Its first expected use is the APB bridge's abandoned
-  transfer (the interface document, section Abandoned transfers), which only a master that breaks the APB
-  protocol meets, and for which the top holds spare groups over the bridge.
 - Five mutants of the sign-off command's draw survive: mutants 90 and 91 of the LANE, 20 and 100 of the SLICER
   and 1 of the top. Each is proved to change no output of the block in any cycle after reset in functional mode
   (``make proofs``), and they are counted as survivors all the same.
+- The bench of the APB fix gives the transfer at the ready edge write data that differs from the abandoned
+  transfer's in bit 31 too, but no check reads that bit there.
+- A metal-only ECO routes globally up to its top layer, but the detailed router keeps its whole range, which the
+  partitions' pin access needs. The stage's wiring check and the sign-off ``frozen`` table catch a wire above the
+  top layer, and nothing else keeps the router from one.
 - Cells in the LANE's SRAM pin channels lie up to 50.7 um from a spare group.
 - Figures that rest on the SRAMs' stand-in views are estimates, as listed above.

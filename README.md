@@ -9,19 +9,22 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of release 1.1 (run 13): the SLICER column on the west beside the ingress port
+The picture shows the routed top of release 1.1 (run 13), which release 1.1.1 changes only in six nets beside the
+APB bridge (`doc/images/ralu_top_bridge_before.png` and `doc/images/ralu_top_bridge_after.png`): the SLICER column on the west beside the ingress port
 region, the 2 x 2 LANE array, the centre column with the keep-out south of the middle channel, and the result path
 in the east column. The routed partitions are in `doc/images/ralu_lane_final.png` and
 `doc/images/ralu_slicer_final.png`, the west margin in `doc/images/ralu_top_margin.png`.
 
-Every level is signed off: the release run of release 1.1 (run 13) gave `SIGNOFF PASS` at `ralu_lane`,
-`ralu_slicer` and `ralu_top` from one clean build, also with `--release`, and the project's own checks pass. See
-Release 1.1 below.
+Every level is signed off: the release run of release 1.1.1 (run 14) gave `SIGNOFF PASS` at `ralu_lane`,
+`ralu_slicer`, `ralu_top` and the top after the APB fix, `ralu_top_apb_abandoned`, from one clean build, also with
+`--release`, and the project's own checks pass. See Release 1.1.1 below.
 
 ## Targets and results
 
 Figures of release 1.1 come from its release run, run 13 of `runs/runs.rst`, on commit 34f3b5e. Those of release
-1.0 come from its release run, run 10, whose layout release 1.0.1 kept.
+1.0 come from its release run, run 10, whose layout release 1.0.1 kept. Release 1.1.1 (run 14) rebuilt release
+1.1's levels byte for byte and changed six nets of the top in metal. Its figures equal release 1.1's but where
+Release 1.1.1 below gives its own.
 
 | Target | Limit | Release 1.1 (run 13) | Release 1.0 (run 10) | Source |
 |---|---|---|---|---|
@@ -51,6 +54,59 @@ SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level.
+
+## Release 1.1.1
+
+Release 1.1.1 fixes the APB bridge in metal on release 1.1's routed top. A transfer whose setup phase is sampled
+at the `apb_pready` edge of an abandoned transfer is now carried out with its own address, direction and write
+data, where release 1.1 carried it out with the abandoned transfer's (interface document, section Abandoned
+transfers). The bridge loads its request registers in FINISH as well (`eco/apb_abandoned/rtl.patch`), and
+`eco/apb_abandoned/README.rst` describes the change, its bench patch and its trials.
+
+Its release run is run 14 of `runs/runs.rst`: `make signoff` from a clean clone with `build/` linked to an empty
+folder, whose second pass ran on commit 0cd37b9 in 77 min (the first pass, on 95df68d, did not build the patched
+sources that the change's configuration names). The partitions and the base top are rebuilt as release 1.1 and
+checked against its GDS hashes, and the change runs on that top.
+
+| Configuration | Sign-off (whole run) | `--release` | GDS (SHA-256) |
+|---|---|---|---|
+| `ralu_lane` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | `63029682...`, release 1.1's |
+| `ralu_slicer` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | `5a822b8a...`, release 1.1's |
+| `ralu_top` (release 1.1's top) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | `101a31f5...`, release 1.1's |
+| `ralu_top_apb_abandoned` (the top handed off) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | `457971f5...` |
+
+- Spares. The change uses `spare_140_aoi21` and `spare_140_inv`, about 2 um from the bridge's OR gate, and leaves
+  1,726 of the top's 1,728 spare cells free (every other group whole, and seven cells of group 140).
+- Metal. No cell is added, removed, resized or moved, and the fill stays. Six nets are wired again on M1 to M4, and
+  M5 to M9 and every via above V3 are held, so the change touches seven masks (M1 to M4, V1 to V3). The sign-off
+  command's `frozen` check holds base layers, ports, pins, pin order, outline, clock tree and the layers from M5
+  up, and the configuration's goals bound the added, removed, resized and moved cells at 0 and the rerouted nets
+  at 6.
+- Equivalence. The change's routed netlist is equivalent to the patched RTL (`make equiv-eco-apb_abandoned`, and
+  the command's `equiv` against the patched synthesis and `rtl`). Release 1.1's routed top is not.
+- Tests. `+test=apb` runs the transfer at the ready edge after an abandoned read and an abandoned write, and the
+  neighbouring cases. It fails on release 1.1's RTL and on six partial fixes (`make eco-trials-apb_abandoned`).
+  On the patched sources all twelve bench runs, 100% of lines and branches and 29 of 30 mutants pass, and the one
+  survivor, top mutant 1, is proved on them as before (`make proofs-eco-apb_abandoned`).
+
+| Top, run 14 | Release 1.1.1 (`ralu_top_apb_abandoned`) | Release 1.1 (`ralu_top`) |
+|---|---|---|
+| Setup at SS (func, shift) | +31.6, +161.3 ps | +31.6, +161.3 ps |
+| Hold at FF (func, shift) | +8.5, +5.3 ps | +8.5, +5.3 ps |
+| Flat timing, setup SS / hold FF | +21.1 / +8.3 ps | +21.1 / +8.3 ps |
+| Clock insertion and skew over the hierarchy at SS | 502.3 / 60.8 ps | 502.3 / 60.8 ps |
+| Drop | 1.54% | 1.54% |
+
+Open, as weaknesses rather than failures:
+
+- Bit 31 of the write data differs between the abandoned transfer and the one at the edge in the bench, but no
+  check reads it there. The JOB_WINDOW write keeps bits 7 to 0, and the bridge loads the write data as one register.
+- The detailed router keeps its whole layer range in a metal-only ECO, since the partitions' pins need the upper
+  layers. The stage's own wiring check and the `frozen` table catch any wire above M4, but nothing keeps the router
+  from one.
+- The notes beside the top's views (`views/source_*.txt`) name `build/ralu_top/final.odb` as their source, though
+  the views are written from the change's database, because the view script names that path.
+- The open items of release 1.1 stay, but for the abandoned transfer, which this release closes.
 
 ## Release 1.1
 

@@ -34,6 +34,10 @@ foreach dir [setting VERILOG_INCLUDE_DIRS] { lappend options -include $dir }
 foreach module [setting SYNTH_BLACKBOXES] { lappend options -blackbox $module }
 read_rtl {*}$options {*}$::env(VERILOG_FILES)
 
+# The constraints at synthesis's own core period (SYNTH_CORE_PERIOD_PS), which the layout stages may shorten
+if { [setting SYNTH_CORE_PERIOD_PS] ne "" } {
+  set ::env(CORE_PERIOD_PS) [setting SYNTH_CORE_PERIOD_PS]
+}
 read_sdc -read_dir [setting SDC_READ_DIR .] $::env(SDC_FILE)
 
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $results/synth_stages

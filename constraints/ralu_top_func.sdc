@@ -2,8 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ps. It is the constraints' only difference between the speed grades (specification, section
+# Speed grade 1.15 GHz): the grade's configurations and the layout stages give CORE_PERIOD_PS = 869, and without it
+# the period is the requirements' 952.
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_period $::env(CORE_PERIOD_PS) } else { set core_period 952 }
+
 # core clock
-set core_period 952
 create_clock -name clk -period $core_period [get_ports clk]
 
 # APB clock

@@ -80,7 +80,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # The asynchronous resets and the crossings keep their functional bounds, because their paths are the same
 # in shift.
-set core_bound 952
+# The core bound is the functional core period (see constraints/ralu_top_func.sdc), which the speed grade sets.
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_bound $::env(CORE_PERIOD_PS) } else { set core_bound 952 }
 set apb_bound 5000
 
 # Bound the raw core reset, and leave its removal side untimed, because it is asynchronous to both clocks.

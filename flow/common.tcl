@@ -546,8 +546,9 @@ proc repair_scan_enable {} {
 # Hold repair keeps the setup margin too. Without it, it padded the SLICER's ingress ports down to 0.4 ps of setup
 # slack at global route in run 8.
 proc repair_hold { margin } {
-  set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_*"]]
-  unset_dont_use $delay_cells
+  set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R"]]
+  if { [llength $delay_cells] } { unset_dont_use $delay_cells }
   repair_timing -hold -hold_margin $margin -setup_margin [setting SETUP_SLACK_MARGIN 0]
-  set_dont_use $delay_cells
+  if { [llength $delay_cells] } { set_dont_use $delay_cells }
 }
+

@@ -268,10 +268,10 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   if { $kind eq "timing" } {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-    set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_*"]]
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves
-    set_dont_use $delay_cells
+    set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R"]]
+    if { [llength $delay_cells] } { unset_dont_use $delay_cells }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -hold_missed_only
+    if { [llength $delay_cells] } { set_dont_use $delay_cells }
   }
 
   # Legalize only the cells that this round added or resized, with every other cell back in its place and locked

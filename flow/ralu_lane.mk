@@ -5,6 +5,7 @@ ralu_lane.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pk
                           $(sort $(wildcard rtl/lane/*.sv))
 ralu_lane.MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
 ralu_lane.LIB_FILES = $(SLOW_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
+ralu_lane.SYNTH_LIB_FILES = $(SYNTH_SLOW_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
 ralu_lane.SLOW_LIB_FILES = $(SLOW_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
 ralu_lane.FAST_LIB_FILES = $(FAST_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
 ralu_lane.TYPICAL_LIB_FILES = $(TYPICAL_LIB_FILES) $(ralu_lane.MACRO_LIB_FILES)
@@ -41,3 +42,6 @@ ralu_lane.PLACE_INPUTS = $(SPARE_SCRIPT)
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
 # straight from a port keep the budget's time.
 ralu_lane.CTS_CLONE_GATES = 1
+# The staging registers that capture the decoded input are clocked within a skew of 15 ps, for the same reason as the
+# SLICER's ingress entries
+ralu_lane.CTS_MAX_SKEW = 15

@@ -5,6 +5,7 @@ ralu_slicer.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_
                             $(sort $(wildcard rtl/slicer/*.sv))
 ralu_slicer.MACRO_LIB_FILES = $(MACRO_LIBS)
 ralu_slicer.LIB_FILES = $(SLOW_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
+ralu_slicer.SYNTH_LIB_FILES = $(SYNTH_SLOW_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
 ralu_slicer.SLOW_LIB_FILES = $(SLOW_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
 ralu_slicer.FAST_LIB_FILES = $(FAST_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
 ralu_slicer.TYPICAL_LIB_FILES = $(TYPICAL_LIB_FILES) $(ralu_slicer.MACRO_LIB_FILES)
@@ -52,6 +53,11 @@ ralu_slicer.CTS_CLONE_GATES = 1
 ralu_slicer.MACRO_CLOCK_EARLY = 40
 ralu_slicer.MACRO_CLOCK_TOLERANCE = 4
 
+# The ingress entries' flops, which share each port's input buffer, are clocked within a skew of 15 ps, since a late
+# flop of one entry needs hold delay that an early flop of another then misses setup by (run 15)
+ralu_slicer.CTS_MAX_SKEW = 15
+
 # Global routing
 # Hold is not repaired on the global routes, whose clock estimate padded the ingress paths past their setup margin
 ralu_slicer.GRT_REPAIR_HOLD = 0
+

@@ -4,7 +4,7 @@
 ralu_top.VERILOG_FILES = rtl/common/ralu_pkg.sv $(filter-out rtl/common/ralu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                          $(sort $(wildcard rtl/lane/*.sv rtl/slicer/*.sv rtl/top/*.sv))
 ralu_top.SYNTH_BLACKBOXES = ralu_lane ralu_slicer
-ralu_top.SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+ralu_top.SYNTH_LIB_FILES = $(SYNTH_SLOW_LIB_FILES)
 partition_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
 ralu_top.LIB_FILES = $(SLOW_LIB_FILES) $(call partition_libs,slow)
 ralu_top.SLOW_LIB_FILES = $(SLOW_LIB_FILES) $(call partition_libs,slow)

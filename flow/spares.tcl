@@ -230,28 +230,36 @@ progress [format "spare grid: %d x %d squares of %.2f x %.2f um, %d groups" $col
 foreach { label patterns } [setting SPARE_CONTROL] {
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
+  set members {}
   foreach inst [[block] getInsts] {
     foreach pattern $patterns {
       if { [string match $pattern [$inst getName]] } {
         lassign [$inst getLocation] x y
         set sum_x [expr { $sum_x + $x }]
         set sum_y [expr { $sum_y + $y }]
-        incr count
+        lappend members [list $x $y]
         break
       }
     }
   }
-  if { $count == 0 } {
+  if { [llength $members] == 0 } {
     error "no cells of the control logic $label ($patterns)"
   }
-  set point [spare_nearest_free [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }] \
-    [expr { 3 * $spare_pitch }]]
+
+  # Start from the register nearest the centroid, since a part whose registers lie on both sides of a partition
+  # has its centroid over the partition, far from any row
+  set centre_x [expr { $sum_x / [llength $members] }]
+  set centre_y [expr { $sum_y / [llength $members] }]
+  set start [lindex [lsort -real -index 0 [lmap member $members {
+    lassign $member x y
+    list [expr { abs($x - $centre_x) + abs($y - $centre_y) }] $x $y
+  }]] 0]
+  set point [spare_nearest_free [lindex $start 1] [lindex $start 2] [expr { 3 * $spare_pitch }]]
   if { $point eq "" } {
     error "no free place for a spare group within three pitches of the centroid of $label"
   }
   lappend groups [list {*}$point $label]
-  progress [format "control logic %s: %d cells, spare group at (%.2f, %.2f)" $label $count \
+  progress [format "control logic %s: %d cells, spare group at (%.2f, %.2f)" $label [llength $members] \
     [um [lindex $point 0]] [um [lindex $point 1]]]
 }
 

@@ -4,10 +4,8 @@ HANDOFF := $(BUILD)/handoff
 MODES := func shift
 STA := sta -no_splash -exit
 
-# Release 1.1.1 hands off the top as the metal-only change apb_abandoned left it, with the partitions of release 1.1.
 # A level's hand-off is read from its folder here: its layout, netlist, parasitics, views and port tables.
-HANDOFF_ECO := apb_abandoned
-handoff_folder = $(if $(filter ralu_top,$(1)),$(BUILD)/eco/$(HANDOFF_ECO)/ralu_top,$(BUILD)/$(1))
+handoff_folder = $(BUILD)/$(1)
 handoff_spef = $(call handoff_folder,$(1))/spef/$(1)_$(2).spef
 
 # The top's own timing views, with its partitions' views at each corner
@@ -86,21 +84,6 @@ handoff-ports-$(1): $(call port_tables,$(1))
 	  --corners slow fast --limit 1.0 | tee $(HANDOFF)/$(1)/port_slack.txt
 endef
 
-# Views of the hand-off top from the change's final database, one session a corner as for the base's views
-define handoff_top_view_rule
-$(call handoff_folder,ralu_top)/views/ralu_top_$(1).lib: $(call handoff_folder,ralu_top)/final.odb flow/views.tcl \
-  $(call partition_libs,$(1))
-	@echo "[ralu_top] $(1) views of ECO $(HANDOFF_ECO)"
-	@mkdir -p $(call handoff_folder,ralu_top)/views
-	@env $$(call environment,ralu_top,$(COMMON_VARS) $(VIEWS_VARS)) VIEW_CORNER=$(1) VIEW_SOURCE=final \
-	  RESULTS_DIR=$(call handoff_folder,ralu_top) REPORTS_DIR=$(call handoff_folder,ralu_top)/reports \
-	  $$(call layout_run,eco/$(HANDOFF_ECO)/ralu_top,views_$(1),flow/views.tcl) \
-	  || { tail -20 $(call handoff_folder,ralu_top)/views_$(1).log; exit 1; }
-endef
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_top_view_rule,$(corner))))
-$(call handoff_folder,ralu_top)/views/ralu_top.lef: $(call handoff_folder,ralu_top)/views/ralu_top_slow.lib
-
 $(foreach level,$(LEVELS),\
   $(foreach rc,$(RC_CORNERS),$(eval $(call spef_rule,$(level),$(rc))))\
   $(foreach mode,$(MODES),$(foreach corner,slow fast,$(eval $(call sdc_rule,$(level),$(mode),$(corner)))\
@@ -120,7 +103,7 @@ handoff-ports: $(foreach level,$(LEVELS),handoff-ports-$(level))
 
 # The committed clock report describes the hand-off top, so it is written from that top's flat timing
 clock-report:
-	@$(MAKE) --no-print-directory eco-latency-table-$(HANDOFF_ECO) CLOCK_REPORT=doc/clock_report.rst
+	@$(MAKE) --no-print-directory latency-table CLOCK_REPORT=doc/clock_report.rst
 
 # Try the hand-off as chip integration would: a fresh folder with the hand-off views and the installed tools
 handoff-check: handoff

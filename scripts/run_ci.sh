@@ -47,12 +47,6 @@ for level in $LEVELS; do
   signoff_step "$level.bench" run "signoff/$level.toml" --only "$BENCH_CHECKS" --out "build/ci/$level.bench"
 done
 
-# the APB bridge fix of release 1.1.1 on its patched sources: the bench, and the trials that its partial forms fail
-step apb_abandoned.source make eco-source-apb_abandoned
-signoff_step apb_abandoned.bench run signoff/ralu_top_apb_abandoned.toml --only lock,design,bench \
-  --out build/ci/apb_abandoned.bench
-step apb_abandoned.trials make eco-trials-apb_abandoned
-
 # formal proofs of the surviving mutants
 step proofs make proofs
 
@@ -95,10 +89,6 @@ done
 for level in $LEVELS; do
   step "$level.equiv" make "equiv-$level"
 done
-
-# the metal-only ECO of the APB bridge fix on the routed top, and its netlist against the patched RTL
-step apb_abandoned.eco make eco-apb_abandoned
-step apb_abandoned.equiv make equiv-eco-apb_abandoned
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -28,18 +28,15 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"' _ "$@"
 }
 
-# Rebuild every level to GDS with its views, the late changes and the hand-off files
-step flow make route views eco-apb_abandoned handoff
-
-# The base levels' GDS, which must stay release 1.1's byte for byte, since the late change applies to them
-step base-gds sha256sum -c eco/apb_abandoned/base.sha256
+# Rebuild every level to GDS with its views and the hand-off files
+step flow make route views handoff
 
 # The bump feed points that the top's drop analysis is given, against the grid as built
 step bumps make check-bumps
 
-# The sign-off command on each level, partitions first, then the top after its late change, one at a time,
-# recording each level's figures in runs/signoff.csv for the record check of later runs
-for level in ralu_lane ralu_slicer ralu_top ralu_top_apb_abandoned; do
+# The sign-off command on each level, partitions first, one at a time, recording each level's figures in
+# runs/signoff.csv for the record check of later runs
+for level in ralu_lane ralu_slicer ralu_top; do
   signoff_step "$level" run "signoff/$level.toml" --record
 done
 
@@ -54,14 +51,8 @@ step handoff-ports make handoff-ports
 step handoff-check make handoff-check
 step xprop make xprop
 
-# The same checks on the hand-off top, which is the top after the change apb_abandoned, and its clock report
-step eco-checks make eco-checks-apb_abandoned
-
-# The change's routed netlist against its patched RTL and the base's against its own, the trials that its partial
-# forms fail, and the proofs of the surviving mutants on the patched sources
-step eco-equiv make equiv-ralu_top equiv-eco-apb_abandoned
-step eco-trials make eco-trials-apb_abandoned
-step eco-proofs make proofs-eco-apb_abandoned
+# The top's routed netlist against its RTL, and the clock report from the top's latency table
+step equiv make equiv-ralu_top
 step clock-report make clock-report
 
 echo "signoff: failed steps: ${failures[*]:-none}"

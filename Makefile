@@ -241,3 +241,4 @@ include handoff.mk
 include checks.mk
 include formal.mk
 include eco.mk
+include trials.mk

@@ -47,6 +47,9 @@ for level in $LEVELS; do
   signoff_step "$level.bench" run "signoff/$level.toml" --only "$BENCH_CHECKS" --out "build/ci/$level.bench"
 done
 
+# the APB run, which must pass on the RTL and fail on the bridge without its fix and on six partial fixes
+step apb.trials make apb-trials
+
 # formal proofs of the surviving mutants
 step proofs make proofs
 

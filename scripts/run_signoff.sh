@@ -50,6 +50,7 @@ step scan-shift make scan-shift
 step handoff-ports make handoff-ports
 step handoff-check make handoff-check
 step xprop make xprop
+step apb-trials make apb-trials
 
 # The top's routed netlist against its RTL, and the clock report from the top's latency table
 step equiv make equiv-ralu_top

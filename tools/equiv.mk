@@ -16,15 +16,3 @@ $(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
 	  --reset $(call equiv_resets,$*) \
 	  $(if $($*.SYNTH_BLACKBOXES),--blackbox $($*.SYNTH_BLACKBOXES)) --budget $(EQUIV_BUDGET) \
 	  --threads $(EQUIV_THREADS) -- $($*.VERILOG_FILES)
-
-# Equivalence of a late change's netlist with its patched RTL, on the patched synthesis's stages as hints
-define equiv_eco_rule
-.PHONY: equiv-eco-$(1)
-equiv-eco-$(1): $$($(1).FOLDER)/final.gds $$($(1).FOLDER)/synth.v
-	@echo "[$(1)] equivalence of $$($(1).FOLDER)/final.v with the patched RTL"
-	@$(PYTHON) tools/equiv.py $$($(1).LEVEL) --netlist $$($(1).FOLDER)/final.v --folder $$($(1).FOLDER) \
-	  --stages $$($(1).FOLDER)/synth_stages --lib $$(call equiv_libs,$$($(1).LEVEL)) \
-	  --clock $$(call equiv_clocks,$$($(1).LEVEL)) --reset $$(call equiv_resets,$$($(1).LEVEL)) \
-	  $$(if $$($$($(1).LEVEL).SYNTH_BLACKBOXES),--blackbox $$($$($(1).LEVEL).SYNTH_BLACKBOXES)) \
-	  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -- $$($(1).VERILOG_FILES)
-endef

@@ -51,3 +51,11 @@ eco-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Check of the metal-only kind on a routed level: tests/cases/eco_spare_link joins two spare cells of one group by a
+# new net, routed on M4 and below, and the stage fails on any cell change or any other net's wiring changed
+ECO_SPARE_LINK := tests/cases/eco_spare_link/change.tcl
+
+.PHONY: $(foreach level,$(LEVELS),eco-spare-link-$(level))
+$(foreach level,$(LEVELS),eco-spare-link-$(level)): eco-spare-link-%:
+	@$(MAKE) --no-print-directory eco-$* ECO_CHANGE=$(ECO_SPARE_LINK) ECO_KIND=metal ECO_TOP_LAYER=M4

@@ -63,6 +63,12 @@ data, where release 1.1 carried it out with the abandoned transfer's (interface 
 transfers). The bridge loads its request registers in FINISH as well (`eco/apb_abandoned/rtl.patch`), and
 `eco/apb_abandoned/README.rst` describes the change, its bench patch and its trials.
 
+Release 1.1.1 builds from commit 1a0f5ed: run `git checkout 1a0f5ed`, then `make signoff`. That commit holds the
+folder `eco/apb_abandoned`, the change's sign-off configuration and the make, CI and sign-off steps that apply the
+change to release 1.1's top. Main holds the work of the speed grade, whose RTL contains the fix and whose layout
+is new, so the metal change no longer applies there and has left its build. The trials that the partial fixes
+fail are kept against the RTL as `make apb-trials`.
+
 Its release run is run 14 of `runs/runs.rst`: `make signoff` from a clean clone with `build/` linked to an empty
 folder, whose second pass ran on commit 0cd37b9 in 77 min (the first pass, on 95df68d, did not build the patched
 sources that the change's configuration names). The partitions and the base top are rebuilt as release 1.1 and
@@ -270,33 +276,28 @@ wiring and slack at both corners (`scripts/check_route.py`), the layout targets 
 routed netlist with its RTL, and the check of the sign-off configuration's bump feed points against the top's grid
 (`make check-bumps`). Each check fails unless `signoff/pending` lists the miss. CI also runs the formal proofs of
 the surviving mutants (`make proofs`, described in `formal/README.rst`), which fail on any failed or undecided
-proof. For the APB fix of release 1.1.1 it runs the lock, design and bench checks of its configuration on the
-patched sources, its trials (`make eco-trials-apb_abandoned`), the metal-only ECO on the routed top
-(`make eco-apb_abandoned`) and the equivalence of its netlist with the patched RTL (`make equiv-eco-apb_abandoned`).
-CI closes with a count of passed and failed steps.
+proof. Beside the benches it runs the APB trials (`make apb-trials`), in which `+test=apb` must pass on the RTL
+and fail on the bridge of release 1.1 and on six partial fixes of it. Their patches, in `tests/cases/apb_trials/`,
+are written from the RTL by `make apb-trial-patches`. CI closes with a count of passed and failed steps.
 
-`make signoff` rebuilds every level to GDS with its views, the APB fix and the hand-off files, checks that the
-base levels' GDS are release 1.1's byte for byte (`eco/apb_abandoned/base.sha256`) and the bump feed points, and
-runs the sign-off command whole on each level, partitions first, then on the top after the APB fix
-(`signoff/ralu_top_apb_abandoned.toml`), all on that one build, recording the figures in `runs/signoff.csv`. Then
-come the project's own checks: the floorplan and layout checks, the comparison of each level's final SPEF with the
-sign-off command's extraction (`make check-extraction`), flat timing across the hierarchy at the slow and fast
-corners (`make flat-timing`), the clock latency table (`make latency-table`), the scan shift simulation through
-every chain (`make scan-shift`), the comparison of the hand-off SDC with the committed constraints at every port
-(`make handoff-ports`), the integration trial of the hand-off views (`make handoff-check`) and the four-state reset
-simulation (`make xprop`). `make eco-checks-apb_abandoned` runs flat timing, the latency table, scan shift, the
-four-state reset on the patched sources and the extraction comparison again on the top after the change, which is
-the top handed off, into `build/eco/apb_abandoned/`, and `make clock-report` writes `doc/clock_report.rst` from that
-top's latency table. Last come the equivalence of the base top and of the changed top with their RTL, the fix's
-trials and the mutant proofs on the patched sources (`make proofs-eco-apb_abandoned`). It runs outside CI, in about
-two hours.
+`make signoff` rebuilds every level to GDS with its views and the hand-off files, checks the bump feed points, and
+runs the sign-off command whole on each level, partitions first, all on that one build, recording the figures in
+`runs/signoff.csv`. Then come the project's own checks: the floorplan and layout checks, the comparison of each
+level's final SPEF with the sign-off command's extraction (`make check-extraction`), flat timing across the
+hierarchy at the slow and fast corners (`make flat-timing`), the clock latency table (`make latency-table`), the
+scan shift simulation through every chain (`make scan-shift`), the comparison of the hand-off SDC with the committed
+constraints at every port (`make handoff-ports`), the integration trial of the hand-off views (`make
+handoff-check`), the four-state reset simulation (`make xprop`) and the APB trials (`make apb-trials`). Last come
+the equivalence of the routed top with its RTL and `make clock-report`, which writes `doc/clock_report.rst` from the
+top's latency table. It runs outside CI.
 
-Other targets: `make route` (every level to GDS, its last layout stage the timing ECO), `make eco-NAME` (a
-committed late change under `eco/NAME`, into `build/eco/NAME/LEVEL`), `make eco-LEVEL ECO_CHANGE=FILE
-ECO_KIND=metal` (a trial change on a routed level), `make views` (partition abstracts and timing views, one corner a
-session), `make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in
-`build/handoff/`, the top's from the change `apb_abandoned`), `make grid-drop` (drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make check-layout-LEVEL`, `make pictures`, `make proofs-bad` (each
-formal proof on a bad input, which must fail).
+Other targets: `make route` (every level to GDS, its last layout stage the timing ECO), `make eco-LEVEL
+ECO_CHANGE=FILE ECO_KIND=metal` (a change file on a routed level, into `build/eco/NAME/LEVEL`), `make
+eco-spare-link-LEVEL` (the metal-only ECO on a routed level with the spare link of `tests/cases/eco_spare_link/`,
+which changes no function), `make views` (partition abstracts and timing views, one corner a session), `make
+handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff/`), `make grid-drop`
+(drop estimate of the top's grid at the power grid stage), `make equiv-LEVEL`, `make check-floorplan-LEVEL`, `make
+check-layout-LEVEL`, `make pictures`, `make proofs-bad` (each formal proof on a bad input, which must fail).
 Stages are redone when the content of their inputs changes. Build results go to `build/`.
 
 ## Tools
@@ -316,8 +317,8 @@ the bench as the sign-off command does.
 | `formal/` | formal proofs that the surviving mutants change no output, and the bad inputs that each proof must reject |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | floorplan, power grid, scan, placement, clock tree, routing, views and timing scripts and settings; tool command lines and hooks |
-| `scripts/` | CI and sign-off drivers, the floorplan, routed and layout checks, the scan shift and four-state drivers |
-| `eco/` | late changes: the APB fix of release 1.1.1, its metal change file, RTL and bench patches, and trials |
+| `scripts/` | CI and sign-off drivers, the floorplan, routed and layout checks, the scan shift and four-state drivers, the bench trials and the writer of their patches |
+| `tests/cases/` | the bench's case files, the APB trial patches (`apb_trials/`) and the spare link change of the metal-only ECO check (`eco_spare_link/`) |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, the run records and the sign-off record (`runs/signoff.csv`) |

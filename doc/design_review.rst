@@ -293,7 +293,8 @@ change and its sign-off set-up.
        inverter (``eco/apb_abandoned/change.tcl``). The interface document gives the outcome of this case and
        of its neighbours in both releases (section Abandoned transfers).
      - Patched ``+test=apb``, which fails on release 1.1's RTL; ``make equiv-eco-apb_abandoned``; the
-       ``ralu_top_apb_abandoned`` sign-off run
+       ``ralu_top_apb_abandoned`` sign-off run (release 1.1.1, commit 1a0f5ed). From release 1.2 on, the fix is in
+       the RTL and ``+test=apb`` is a bench run of the locked bench
    * - E1
      - A fix that loads address and direction in FINISH but leaves the write data to IDLE writes the register at
        the edge with the abandoned transfer's data. A window base cannot be read back, so a test that only reads
@@ -302,8 +303,8 @@ change and its sign-off set-up.
      - The transfer at the edge carries the complement of the abandoned transfer's address and data, and the
        bench sees the data through its effect: two jobs whose windows would share rows under a wrong base.
        Six partial fixes are kept as trials, each loading a different part of the payload in FINISH.
-     - ``make eco-trials-apb_abandoned``: release 1.1 and all six partial fixes fail the patched ``+test=apb``,
-       the fix passes
+     - ``make apb-trials``: release 1.1's bridge and all six partial fixes fail ``+test=apb``, and the RTL passes.
+       Release 1.1.1 ran the same trials on its patched sources (``make eco-trials-apb_abandoned``)
    * - E2
      - The load condition reaches 22 hold muxes. An x1 spare that drove the whole select with its wire would
        exceed the library's 320 ps slew limit at SS, though it passes a check against the drive table's four
@@ -346,4 +347,5 @@ change and its sign-off set-up.
        patched copy.
      - minor
      - The existing proofs run on the patched copy.
-     - ``make proofs-eco-apb_abandoned``
+     - ``make proofs-eco-apb_abandoned`` in release 1.1.1, and ``make proofs`` on the RTL, which holds the fix from
+       release 1.2 on

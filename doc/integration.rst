@@ -18,10 +18,10 @@ Every view is built by ``make`` from a clean checkout, and none is committed. ``
 of every level into ``build/handoff/LEVEL/`` and the port and clock budgets of every level into
 ``build/handoff/budgets.rst``. The table gives each view and how the flow writes it.
 
-Release 1.1.1 hands off the top as the metal-only change ``apb_abandoned`` leaves it, so every view of
-``ralu_top`` is written from ``build/eco/apb_abandoned/ralu_top`` (section Late changes), and the clock budgets
-from that folder's ``reports/clock_budget_final.tsv``. The partitions' views come from their own folders of
-release 1.1, which the change leaves as they are.
+Every level's views are written from its own build folder, and the clock budgets from the top's
+``reports/clock_budget_final.tsv``. Release 1.1.1 handed off the top as the metal-only change ``apb_abandoned``
+left it, with every view of ``ralu_top`` written from ``build/eco/apb_abandoned/ralu_top`` and the partitions'
+views from their own folders of release 1.1. That hand-off builds from commit 1a0f5ed (section Late changes).
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +223,13 @@ The insertion target of 646 ps matches the neighboring engines on the shared spi
 pin.
 
 The clock report is ``doc/clock_report.rst``, which ``make clock-report`` writes from flat timing of the whole
-hierarchy as handed off, the top after the change ``apb_abandoned`` with the partitions of release 1.1, with every
-level's extracted parasitics (max RC at SS, min RC at FF). ``make latency-table`` gives the same table for the
-top of release 1.1 in ``build/timing`` and leaves the report as it is. For each instance at SS and FF it
-gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the flops
-and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion and
-skew over the whole hierarchy. The SRAM figures are estimates, because the SRAMs have typical views only. An
-excerpt of the release run (run 13), means at SS in ps:
+hierarchy as built, with every level's extracted parasitics (max RC at SS, min RC at FF). The committed report is
+that of release 1.1.1, the top after the change ``apb_abandoned`` with the partitions of release 1.1. ``make
+latency-table`` gives the same table in ``build/timing`` and leaves the report as it is. For each instance at SS and
+FF it gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the
+flops and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion and
+skew over the whole hierarchy. The SRAM figures are estimates, because the SRAMs have typical views only. An excerpt
+of the release run (run 13), means at SS in ps:
 
 .. list-table::
    :header-rows: 1
@@ -582,15 +582,17 @@ Late changes
 ------------
 
 Every level holds spare cells for a change in metal alone, and the flow has an ECO stage for such changes
-(specification, sections Spare cells and Timing ECO and late changes). A committed change is a folder under
-``eco/`` with its change file, its settings and its RTL and bench patches, and ``make eco-NAME`` writes the changed
-database, GDS, netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the released level, which stays as it was.
+(specification, sections Spare cells and Timing ECO and late changes). ``make eco-LEVEL ECO_CHANGE=FILE
+ECO_KIND=metal`` writes the changed database, GDS, netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the
+routed level, which stays as it was.
 
-Release 1.1.1 is the first such change, the APB bridge fix ``apb_abandoned`` (interface document, section
-Abandoned transfers). It is made in metal on release 1.1's routed top with two spare cells of group 140, and it
-leaves every cell, the fill, the clock tree, the pins and the outline in place. Only six nets are wired again, on M1
-to M4, and M5 to M9 with every via above V3 are unchanged, so the change touches seven masks (M1 to M4, V1 to V3).
-The partitions are release 1.1's.
+Release 1.1.1 was such a change, the APB bridge fix ``apb_abandoned`` (interface document, section Abandoned
+transfers). It was made in metal on release 1.1's routed top with two spare cells of group 140, and it left every
+cell, the fill, the clock tree, the pins and the outline in place. Only six nets were wired again, on M1 to M4, and
+M5 to M9 with every via above V3 were unchanged, so the change touched seven masks (M1 to M4, V1 to V3). The
+partitions are release 1.1's. The change, with its RTL and bench patches in ``eco/apb_abandoned``, builds from
+commit 1a0f5ed with ``make signoff``. From release 1.2 on the fix is in the RTL and the layout is new, so that folder
+and its steps are no longer part of the build.
 
 .. list-table::
    :header-rows: 1

@@ -1320,14 +1320,9 @@ every level.
 Late changes
 ~~~~~~~~~~~~
 
-A later change on a released level runs the same script with a change file. A committed change is a folder
-``eco/NAME`` that holds the change file (``change.tcl``), its level, kind and top routing layer (``settings.mk``)
-and, for a change of function, the RTL and bench changes as patches against the locked sources. ``make eco-NAME``
-copies the sources with the patches applied into ``build/eco/NAME/source``, synthesizes the patched RTL with the
-base's script and settings, and runs the change on the level's ``final.odb``, which stays as it was. The new
-database, netlist, SPEF, GDS and, for a partition, the timing and abstract views go into ``build/eco/NAME/LEVEL``.
-A trial change file runs the same way with ``make eco-LEVEL ECO_CHANGE=FILE ECO_KIND=metal``. A change file names
-every object by query and uses these commands.
+A later change on a released level runs the same script with a change file. ``make eco-LEVEL ECO_CHANGE=FILE
+ECO_KIND=metal`` runs it on the level's ``final.odb``, which stays as it was, and writes the new database, netlist,
+SPEF, GDS and, for a partition, the timing and abstract views into ``build/eco/NAME/LEVEL``. A change file names every object by query and uses these commands.
 
 .. list-table::
    :header-rows: 1
@@ -1357,10 +1352,10 @@ that it can:
 
 - It keeps the wires of a net that only gained pins and lets the router join the new pins to them. Only nets that
   lost a pin, and new nets, are routed from scratch.
-- It routes globally up to ``ECO_TOP_LAYER`` (M4 for the APB fix), so that the changed nets take M1 to M4 and their
-  vias. The detailed router keeps its full layer range, because the partitions' pins need the upper layers for
-  access. A detailed route capped at M3 stopped with no access point on 4,879 of them (``runs/runs.rst``, Run 14,
-  trial 3).
+- It routes globally up to ``ECO_TOP_LAYER`` (M4 for the APB fix of release 1.1.1), so that the changed nets take
+  M1 to M4 and their vias. The detailed router keeps its full layer range, because the partitions' pins need the
+  upper layers for access. A detailed route capped at M3 stopped with no access point on 4,879 of them
+  (``runs/runs.rst``, Run 14, trial 3).
 - After routing it compares the wiring of every net with the start (``flow/eco_wiring.py``). It fails where a net
   whose pins it did not touch, or any wire above ``ECO_TOP_LAYER``, changed. The change's sign-off configuration
   then holds the layers above in its ``[frozen]`` table.
@@ -1369,11 +1364,15 @@ that it can:
 
 Choose join points on nets that are wired on ``ECO_TOP_LAYER`` and below in the released layout. A timing ECO
 (``ECO_KIND=timing``) may add, resize and place cells, and repairs hold and setup to the margins above. A change
-that alters function also needs its own sign-off configuration, which names the patched sources and the patched
-synthesis, and holds a ``[frozen]`` table against the released layout. ``make equiv-eco-NAME`` proves the change's
-routed netlist equal to the patched RTL, ``make proofs-eco-NAME`` runs the mutant proofs on the patched sources,
-and ``make eco-checks-NAME`` runs the project's own checks with the changed level read from the change's folder.
-The APB bridge fix of release 1.1.1 (``eco/apb_abandoned``) is the first such change.
+that alters function also needs its RTL and bench changes as patches on a copy of the sources, a synthesis of the
+patched RTL, its own sign-off configuration with a ``[frozen]`` table against the released layout, and a proof that
+its routed netlist equals the patched RTL. The APB bridge fix of release 1.1.1 was such a change. Its folder
+``eco/apb_abandoned`` and the make rules for these steps are at commit 1a0f5ed, and from release 1.2 on the fix is
+in the RTL.
+
+``make eco-spare-link-LEVEL`` runs the metal-only kind on any routed level with a change that joins the inverter
+and the buffer of one spare group by a new net, up to M4. It alters no function, and it shows on each new layout
+that the metal-only kind routes a change within its layers and leaves the wiring of every other net as it was.
 
 Power grid and IR drop
 ----------------------

@@ -54,8 +54,10 @@ SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
 DONT_USE_CELLS += ICGx*DC_ASAP7*
 # SLVT buffers, delay cells and clock gates are barred, so that hold repair, slew repair and the clock tree never
 # use SLVT; setup repair may swap a logic cell or flop to its SLVT twin on the same footprint. A repair that finds
-# SLVT barred swaps such cells back, so the other SLVT cells stay free at every stage.
+# SLVT barred swaps such cells back, so the other SLVT cells stay free at every stage. Setup repair alone may also
+# take SLVT buffers (SETUP_SLVT_CELLS), since the top's port paths are chains of buffers.
 DONT_USE_CELLS += BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+SETUP_SLVT_CELLS := BUF*_ASAP7_75t_SL
 
 TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_R H
 TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L

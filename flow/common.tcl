@@ -527,6 +527,27 @@ proc buffer_every_port { { keep_scan 1 } { pattern * } } {
   progress "$added bare ports buffered, $kept port buffers kept through repair"
 }
 
+# Lock the kept port buffers where placement put them, between each port and its partition pin. Repairs behind the
+# tree legalize their own cells around them; at the top they pushed them 40 um along the SLICER's west channel in
+# run 15, and global routing then overflowed there by 7,300 tracks.
+proc lock_port_buffers {} {
+  set locked 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        incr locked
+      }
+    }
+  }
+  progress "$locked port buffers locked in place"
+}
+
 # Repair the slew and load of the scan enable, which the functional constraints hold at a constant and so keep
 # out of repair, without timing it at the functional clock
 proc repair_scan_enable {} {
@@ -539,6 +560,18 @@ proc repair_scan_enable {} {
   repair_design
   unset_path_exceptions -from $port
   set_case_analysis [expr { [setting SCAN_MODE 0] }] $port
+}
+
+# Repair setup with the SLVT buffers allowed, which every other repair leaves barred
+proc repair_setup { args } {
+  set cells [get_lib_cells -quiet [lmap pattern [setting SETUP_SLVT_CELLS] { string cat */ $pattern }]]
+  if { [llength $cells] } {
+    unset_dont_use $cells
+  }
+  repair_timing -setup {*}$args
+  if { [llength $cells] } {
+    set_dont_use $cells
+  }
 }
 
 # Repair hold with the kit's delay cells allowed, which give about 1.7 times the delay of a buffer of the same

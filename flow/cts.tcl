@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/macro_clocks.tcl
 # Price clock wires as the M5 they are mostly routed on, not at the platform's clock estimate (open_stage)
 open_stage place [setting CORNERS]
 estimate_parasitics -placement
+lock_port_buffers
 
 # Build the tree over the flops and their clock gates, with the SRAM clock gates or the partitions apart
 set top_level [expr { [setting TOP_CLOCK_PLAN 0] == 1 }]
@@ -42,7 +43,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners; the hold cells are counted apart
 set margin [setting HOLD_SLACK_MARGIN 5]
 repair_design
-repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
+repair_setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 set before_hold [instance_names]
 repair_hold $margin
 lassign [added_area $before_hold] hold_count hold_area

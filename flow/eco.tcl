@@ -267,7 +267,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     set edited 1
   }
   if { $kind eq "timing" } {
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    repair_setup -setup_margin $setup_margin -skip_cell_moves
     set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R"]]
     if { [llength $delay_cells] } { unset_dont_use $delay_cells }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -hold_missed_only

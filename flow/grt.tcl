@@ -20,7 +20,7 @@ progress "before repair: setup [format %.1f [worst_slack -max]] ps, hold [format
 global_route -start_incremental
 repair_scan_enable
 repair_design
-repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
+repair_setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 set before_hold [instance_names]
 if { [setting GRT_REPAIR_HOLD 1] == 1 } {
   repair_hold [setting HOLD_SLACK_MARGIN 5]

@@ -85,7 +85,7 @@ improve_placement
 
 # Repair setup against the ideal clock
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
+repair_setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 detailed_placement
 check_placement
 

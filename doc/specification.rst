@@ -12,7 +12,8 @@ resets, power and pins) in the ARETE-RALU integration notes.
 
 The block is built in ASAP7 at 1.05 GHz as three hardened levels: one SLICER partition (``ralu_slicer``), four
 copies of the LANE partition (``ralu_lane``) and the top (``ralu_top``), which holds the result path, the APB
-registers and the clock root. The switch carries eight instances of the block.
+registers and the clock root. The switch carries eight instances of the block. From release 1.2 the same layout
+also serves a faster speed grade at 1.15 GHz (see Speed grade 1.15 GHz).
 
 Data flow
 ---------
@@ -710,7 +711,9 @@ Tapb the ``apb_clk`` period (5.0 ns).
        by then, because one caught at that edge would complete the bridge's next access with the old answer. One
        caught earlier only holds the next access back until it falls.
 
-The specified minimum lengths cover these bounds with margin.
+The specified minimum lengths cover these bounds with margin. At the 1.15 GHz speed grade (Tclk = 0.869 ns) the
+bound at a core reset becomes 4.13 ns, still within one ``apb_clk`` cycle, and the bound at an APB reset stays
+below zero, so the same lengths hold.
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +755,8 @@ The block has two modes.
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
      - ``scan_en`` = 1
+
+At the 1.15 GHz speed grade ``clk`` runs at 0.869 ns in the func mode, and the other clocks stay as they are.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV on cells and nets and 10% on the
 SRAMs, which have a typical view only.
@@ -1235,6 +1240,7 @@ own part of the path, between its port and its port register. Its constraints th
 delays of 75% of the period (714 ps), counted from the mean clock arrival at its port registers. The remaining 50%
 (476 ps) is for the top's route between the partitions and for the clock mismatch between the two instances. With
 every flop aimed at one target, that mismatch is bounded by the skew budget, and the top's route keeps the rest.
+At the 1.15 GHz speed grade the same shares apply to 869 ps (see Speed grade 1.15 GHz, Budgets).
 
 The top's own ports follow the requirements.
 
@@ -1287,8 +1293,11 @@ that the repair moved, locks all cells that it did not add or resize, legalizes 
 every net whose pins changed, routes those nets again within an incremental session and refills the rows. It then
 extracts again and times the round. The stage stops once both corners meet the margins below, after at most
 ``ECO_ROUNDS`` rounds (3). Where it ends short, it fails, unless ``signoff/pending`` lists the miss under
-``eco_margin_LEVEL``. The sign-off configuration of each level holds a ``[frozen]`` table against the route stage's
-database, so that the sign-off command shows that the ECO only resized cells and added buffers.
+``eco_margin_LEVEL``. Where the ECO changes a level's layout, the level's sign-off configurations hold a
+``[frozen]`` table against the route stage's database, so that the sign-off command shows that the ECO only resized
+cells and added buffers. A level that meets the margins as routed has no table, because its ECO stage leaves the
+route stage's database as it is, and the command refuses a start that is the final layout itself. Both grades'
+configurations of a level carry the same table.
 
 Margins
 ~~~~~~~
@@ -1445,6 +1454,140 @@ at the bump points instead of the whole M9 straps added 0.2 to 0.4 points, to 1.
 stacks of seven rows add 0.2 points on VSS (1.54%). The sign-off analysis of run 9, with the partitions charged at
 their own runs' power, read 1.54% (10.8 mV) with the taller stacks. The sign-off figures of each run are in the run
 records.
+
+Speed grade 1.15 GHz
+--------------------
+
+From release 1.2 the block has a second speed grade, in which the core runs at 1.15 GHz, a period of 0.869 ns at
+SS, 0.63 V and 100 C. Every other target is the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Both grades
+   * - Uncertainty and derates
+     - 30 ps for setup and 8 ps for hold, 5% OCV, and 10% on the SRAMs, whose views are typical only
+   * - Other clocks
+     - ``apb_clk`` at 5 ns, scan shift at 10 ns
+   * - Top port delays
+     - ingress 430 ps, egress 475 ps, APB 2.0 ns
+   * - Clock tree
+     - insertion of at most 646 ps, skew of at most 120 ps
+   * - Cells
+     - hold buffers under 7% of cell area, SLVT at most 25% of each level's cells
+   * - Floorplan
+     - 62% starting utilization in each partition, plain channels of at most 12 um
+   * - Static IR drop
+     - 2.5% per rail, shared as 0.5% in each partition and 2.0% in the top
+   * - Scan
+     - chains of at most 2,500 flops, each within one level
+   * - Bench
+     - 32 elements per cycle, at least seven eighths of peak sustained, a same-row reissue within 6 cycles and at
+       most one bubble cycle per format change
+
+One layout is built at every level, and it is closed at 0.869 ns. The same GDS is signed off under both grades,
+by ``signoff/NAME.toml`` at 0.952 ns and by ``signoff/NAME_1150.toml`` at 0.869 ns, where NAME is ``ralu_lane``,
+``ralu_slicer`` or ``ralu_top``. Each grade configuration includes its own locked limits
+(``signoff/NAME_1150.limits.toml``) and names its own design file (``designs/NAME_1150.json``, with ``clk`` at
+0.869 ns), because the bench and the power check run the workload at the design file's period. The top's grade
+configuration takes each partition's power and verdict from that partition's grade run. Both configurations of a
+level judge the same ``route.def`` and ``final.def``, so they carry the same ``[frozen]`` table, set from what the
+timing ECO did to that layout.
+
+The constraints of both grades are one set of files, and the core period is their only difference. They read it
+in picoseconds from ``CORE_PERIOD_PS``, which is 869 in the grade's configurations and in the layout stages. If
+you leave it unset, the constraints take 952. Synthesis keeps 952 (``SYNTH_CORE_PERIOD_PS``), so that its netlist
+fits the 62% start in the outlines of release 1.1. A netlist synthesized at 0.869 ns has more cell area, and the
+SLICER's outline has almost no room left under its die-area goal. The outlines, the floorplan, macro and pin
+placement and the structure of the clock tree are therefore those of release 1.1, and the die-area goals stand in
+both grades' limits.
+
+Budgets
+~~~~~~~
+
+The budgets follow from the period with the shares of Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Budget
+     - Release 1.1 (0.952 ns)
+     - Grade (0.869 ns)
+   * - Partition's own share of a boundary path (25%)
+     - 238 ps
+     - 217 ps
+   * - Top's route and instance clock mismatch (50%)
+     - 476 ps
+     - 435 ps
+   * - Ingress, port to the SLICER's registers, less uncertainty
+     - 492 ps
+     - 409 ps
+   * - Egress, top's registers to the port, less uncertainty
+     - 447 ps
+     - 364 ps
+   * - Static drop of the SLICER, LANE and top
+     - 0.47%, 0.37%, 1.54%
+     - at most 0.52%, 0.41%, 1.69%
+
+A partition keeps a quarter of 869 ps, 217 ps, for its own part of a boundary path, and its constraints set input
+and output delays of 652 ps (75%) from the mean clock arrival at its port registers. The top keeps the other half,
+435 ps, for its route between the partitions and the clock mismatch between the two instances. An ingress path has
+869 - 430 - 30 = 409 ps from the port to the SLICER's ingress registers, and an egress path 869 - 475 - 30 =
+364 ps from the top's egress registers to the port. The drop of each level is scaled from release 1.1 by the
+frequency ratio of 1.096. That is an upper bound, because the SRAMs' 1.5 mW is fixed and only the power of the
+cells rises with the clock.
+
+Closing the period
+~~~~~~~~~~~~~~~~~~
+
+The 83 ps between the two periods are closed after the floorplan, where repair does not count in the starting
+utilization. The levers are taken in this order:
+
+1. Threshold voltage. An SLVT cell goes on a path that misses setup, on the same footprint as its LVT twin.
+   Synthesis maps to LVT and RVT only, and the layout stages add the SLVT libraries, in which setup repair may swap
+   a logic cell or a flop for its SLVT twin. SLVT buffers, delay cells and clock gates are barred, so hold repair,
+   slew repair and the clock tree never use SLVT, and the spare cells stay RVT. The layout check counts the SLVT
+   share of each level, and of the chip, against 25%, without fill, decaps and taps.
+2. Sizing, buffering and placement, judged on the paths at placement.
+3. Useful skew, within the insertion and skew targets, where the register at the other end of a failing path has
+   slack to spare. The SRAM paths have about 600 ps of slack at 0.869 ns and give little.
+4. RTL retiming inside the existing pipeline. Logic may move between stages, but the number of stages, the cycle
+   in which each port is driven and sampled, the accumulate loop (read at C+2, write at C+8, forwarding at a
+   reissue distance of 6) and the depth of the result path stay as they are. A retiming goes into the design
+   review with the path that called for it.
+
+Port paths
+~~~~~~~~~~
+
+At 0.869 ns the port paths of a partition, into the SLICER's ingress entries and the LANE's staging registers,
+leave 26 to 60 ps between setup at SS and hold at FF. In run 15 the SLICER's 3,186 ingress endpoints, timed on the
+route database with the ECO's extraction, had a window of 26.1 ps at the least, 32.6 ps at the 5th percentile and
+45.5 ps at the median. Delay added for hold at FF is paid again at SS, and a delay cell costs about three times at
+SS what it gives at FF, a buffer about twice. The layout is set up for that window at every level:
+
+- Hold repair takes buffers alone at every level (``HOLD_DELAY_CELLS`` is ``none``).
+- The partitions' trees are built with a skew bound of 15 ps (``CTS_MAX_SKEW``). The flops of several ingress
+  entries share a port's input buffer, and a late flop of one entry needs hold delay that an early flop of another
+  then misses setup by.
+- The route stage repairs hold to 6 ps (``ROUTED_HOLD_MARGIN``), because hold at FF reads about 3.5 ps better in
+  the router's extraction than in the ECO's, which matches the sign-off command's.
+- The kept port buffers are locked in place from the clock tree stage on. At the top, the repairs after the tree
+  pushed them 40 um along the port region west of the SLICER in run 15, and global routing overflowed there by
+  7,300 tracks. With the buffers locked the overflow was 294.
+
+IR drop
+~~~~~~~
+
+In run 15 the SLICER's partition layout, charged at the 14.57 mW that its workload draws with the grade's design
+file, read a drop of 0.477% (3.34 mV), against 0.475% at 0.952 ns in release 1.1. The worst point is at the
+context SRAM, whose 1.5 mW does not change with the clock, so the drop stays under the partition's 0.5% share
+without a change of the grid. The figure rests on the estimated SRAM power and is an estimate.
+
+The measured figures of this section come from run 15 (see the run records), and the release run of release 1.2
+will restate them.
 
 Known limits
 ------------

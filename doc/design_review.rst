@@ -15,7 +15,9 @@ are the mutants that survived the sign-off command's mutant draw in release 1.0 
 now catches it or the proof that it can change no output of the block. A proved mutant stays a survivor in the
 command's count, because the design and the draw are never changed to remove one. Row A1 is the fault that release
 1.1.1 fixes, and rows E1 to E7 are the faults found when the plan of that fix was reviewed: its test, its metal
-change and its sign-off set-up.
+change and its sign-off set-up. Rows G1 to G4 are the faults found when the plan of the 1.15 GHz speed grade of
+release 1.2 was reviewed, in which one layout is closed at 0.869 ns and signed off at both grades. Their rows name
+the checks that cover them, and the release run of release 1.2 gives the results.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +351,37 @@ change and its sign-off set-up.
      - The existing proofs run on the patched copy.
      - ``make proofs-eco-apb_abandoned`` in release 1.1.1, and ``make proofs`` on the RTL, which holds the fix from
        release 1.2 on
+   * - G1
+     - The lock still covered ``rtl/`` and release 1.1's bench. Moving the APB fix into ``rtl/``, or any retiming,
+       therefore failed the lock check of every configuration and of CI, and the steps of release 1.1.1, which
+       patch the base sources, compare their hashes and run the trials on them, failed on the new sources.
+     - serious
+     - ``rtl/`` is no longer locked, and the locked bench is the patched bench of release 1.1.1. The fix is in
+       ``rtl/top/ralu_apb_bridge.sv``. ``eco/apb_abandoned`` and its make steps have left main's build, and release
+       1.1.1 builds from commit 1a0f5ed. The trials are kept, written against the new RTL.
+     - ``signoff lock`` in the configurations of both grades. ``make apb-trials`` (CI step ``apb.trials``), which
+       ends with TRIALS PASS only when the RTL passes ``+test=apb`` and all 7 trial sources fail it
+   * - G2
+     - Synthesized at 0.869 ns, the netlist grows. The SLICER's die has only 140 um² left under its locked area
+       goal and already starts at the edge of 62 ± 1%, so about 2% more SLICER cells fail either the goals
+       or the starting utilization.
+     - serious
+     - Synthesis stays at 0.952 ns (``SYNTH_CORE_PERIOD_PS``), so the outlines and the area goals hold. The 83 ps
+       are closed after the floorplan with SLVT cells on their LVT footprints, sizing and placement.
+     - Floorplan check of starting utilization, and the ``goals`` check in the configurations of both grades
+   * - G3
+     - Both configurations of a level judge the one layout that the timing ECO leaves. A configuration without a
+       ``[frozen]`` table fails the route check once the ECO changes a cell, and one whose table starts from the
+       route database fails ``frozen`` once the ECO changes nothing, because the start is then the final layout.
+     - minor
+     - Each level's ``[frozen]`` table follows from what the ECO did to its layout, and is the same in the
+       configurations of both grades.
+     - ``frozen`` in the configurations of both grades, at every level
+   * - G4
+     - The bench and the ``power`` check run the workload at the design file's period. A grade configuration that
+       named ``designs/NAME.json`` (0.952 ns) would run the workload 9.6% slower than its 0.869 ns constraints and
+       fail ``power``, which leaves the grade's drop without a figure.
+     - minor
+     - Every level has a design file of the grade, ``designs/NAME_1150.json``, with ``clk`` at 0.869 ns, which its
+       grade configuration names.
+     - ``power`` and ``ir`` in the grade's configurations

@@ -45,3 +45,7 @@ ralu_lane.CTS_CLONE_GATES = 1
 # The staging registers that capture the decoded input are clocked within a skew of 15 ps, for the same reason as the
 # SLICER's ingress entries
 ralu_lane.CTS_MAX_SKEW = 15
+
+# Setup repair keeps to LVT and RVT buffers: SLVT buffers on the port paths shortened their hold side at FF, and
+# the SLICER's timing ECO then ended 1.2 ps short of its hold margin (run 15)
+ralu_lane.SETUP_SLVT_CELLS =

@@ -61,3 +61,6 @@ ralu_slicer.CTS_MAX_SKEW = 15
 # Hold is not repaired on the global routes, whose clock estimate padded the ingress paths past their setup margin
 ralu_slicer.GRT_REPAIR_HOLD = 0
 
+# Setup repair keeps to LVT and RVT buffers: SLVT buffers on the port paths shortened their hold side at FF, and
+# the SLICER's timing ECO then ended 1.2 ps short of its hold margin (run 15)
+ralu_slicer.SETUP_SLVT_CELLS =

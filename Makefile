@@ -61,7 +61,7 @@ ROUTE_VARS := CORE_PERIOD_PS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYE
               ROUTE_RETRIES ROUTE_RETRY_REACH ROUTE_RETRY_LIMIT ROUTED_HOLD_MARGIN
 ECO_VARS := SETUP_SLVT_CELLS CORE_PERIOD_PS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
             DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TIME_LIMIT FILL_CELLS HOLD_DELAY_CELLS RC_EXTRACT SPARE_PREFIX \
-            ECO_KIND ECO_START ECO_CHANGE ECO_ROUNDS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TOP_LAYER
+            ECO_KIND ECO_START ECO_CHANGE ECO_ROUNDS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_TOP_LAYER ECO_SDC_FILES
 FINAL_VARS := CORE_PERIOD_PS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               MIN_CLK_ROUTING_LAYER FILL_CELLS TAP_CELL_NAME
 VIEWS_VARS := CORE_PERIOD_PS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES CTS_WIRE_LAYER VIEW_SOURCE
@@ -85,6 +85,7 @@ $(1).DESIGN_NAME := $(1)
 $(1).RESULTS_DIR := $(BUILD)/$(1)
 $(1).REPORTS_DIR := $(BUILD)/$(1)/reports
 $(1).SDC_FILE = $$(call sdc_file,$(1))
+$(1).ECO_SDC_FILES = $$(call sdc_file,$(1)) constraints/$(1)_shift.sdc
 $(1).ECO_KIND := timing
 $(1).ECO_START :=
 $(1).ECO_CHANGE :=
@@ -151,7 +152,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 $(call stage_rules,$(1),cts,place,flow/cts.tcl,$(CTS_VARS),flow/macro_clocks.tcl flow/top_clocks.tcl $$($(1).CTS_INPUTS))
 $(call stage_rules,$(1),grt,cts,flow/grt.tcl,$(GRT_VARS),$$($(1).CTS_INPUTS))
 $(call stage_rules,$(1),route,grt,flow/route.tcl,$(ROUTE_VARS),$$($(1).CTS_INPUTS))
-$(call stage_rules,$(1),eco,route,flow/eco.tcl,$(ECO_VARS),flow/extract_rc.tcl signoff/pending $$($(1).CTS_INPUTS))
+$(call stage_rules,$(1),eco,route,flow/eco.tcl,$(ECO_VARS),flow/extract_rc.tcl signoff/pending $$(call setting,$(1),ECO_SDC_FILES) $$($(1).CTS_INPUTS))
 $(call stage_rules,$(1),final,eco,flow/final.tcl,$(FINAL_VARS),$$($(1).CTS_INPUTS))
 
 # Layout of the routed level with every cell's own, merged by the open tool

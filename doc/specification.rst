@@ -1285,13 +1285,15 @@ final layouts). The ECO stage therefore writes the routed layout as DEF and extr
 the kit's rules (first and only model) and the via resistances of the kit's RC settings (``flow/extract_rc.tcl``).
 On run 11's layouts, and again in the release run of release 1.1 (run 13), that extraction equals the sign-off
 command's in total capacitance and resistance at every level (0.00%). The stage reads it at both corners before the constraints, so that the port budgets pick their
-reference register on extracted wires. ``make check-extraction`` compares the final SPEF of each level with the
+reference register on extracted wires. It times both modes in one session, the functional constraints and the
+shift constraints (``ECO_SDC_FILES``) each at both corners, so that every repair and every check below sees all
+four. ``make check-extraction`` compares the final SPEF of each level with the
 sign-off command's and fails above 1% of total capacitance.
 
 A round of the stage removes the fill, repairs setup and then hold without moving any cell, puts back every cell
 that the repair moved, locks all cells that it did not add or resize, legalizes the rest, destroys the wires of
 every net whose pins changed, routes those nets again within an incremental session and refills the rows. It then
-extracts again and times the round. The stage stops once both corners meet the margins below, after at most
+extracts again and times the round. The stage stops once both modes meet the margins below at both corners, after at most
 ``ECO_ROUNDS`` rounds (3). Where it ends short, it fails, unless ``signoff/pending`` lists the miss under
 ``eco_margin_LEVEL``. Where the ECO changes a level's layout, the level's sign-off configurations hold a
 ``[frozen]`` table against the route stage's database, so that the sign-off command shows that the ECO only resized
@@ -1321,7 +1323,8 @@ The hold margin is 2 ps (``ECO_HOLD_MARGIN``). It covers the last term, which is
 between two sessions that read the same layout, with the first two on top. In the release run of release 1.1
 (run 13) the second term was larger than on the path of run 10: the LANE read 0.9 ps less hold at FF at sign-off
 than in the ECO's session, on a port path. The top read 3.0 ps less, on a port path of the shift mode, which the
-ECO does not time. Both stayed above 2 ps at sign-off, but the margin does not cover the shift mode. The setup margin is 2 ps too
+ECO did not time then. Both stayed above 2 ps at sign-off. From release 1.2 the ECO holds the shift mode to the same margins.
+The setup margin is 2 ps too
 (``ECO_SETUP_MARGIN``), for the same terms. The earlier stages keep their own, larger setup margins (10 ps, 20 ps at
 the SLICER), since they repair on estimates. The sign-off target of the release is hold of at least 2 ps at FF at
 every level.

@@ -163,16 +163,35 @@ proc net_snapshot {} {
   return $pins
 }
 
-# Read the wires as sign-off extracts them, then the constraints, so that the port budgets pick their reference
-# register on those wires
+# Modes and their constraints, the functional mode first; a mode takes its name from its file (LEVEL_MODE.sdc)
+# Every mode is timed at every corner in the one session, so that each repair and each check sees them all. The
+# corners' own scenes belong to the first mode, and each other mode gets a scene MODE_CORNER at each corner.
+set mode_files {}
+foreach file [setting ECO_SDC_FILES $::env(SDC_FILE)] {
+  dict set mode_files [regsub "^$::env(DESIGN_NAME)_" [file rootname [file tail $file]] ""] $file
+}
+set first_mode [lindex [dict keys $mode_files] 0]
+set scenes {}
+dict for { mode file } $mode_files {
+  foreach corner [setting CORNERS slow] {
+    lappend scenes $mode $corner [expr { $mode eq $first_mode ? $corner : "${mode}_$corner" }]
+  }
+}
+
+# Read the wires as sign-off extracts them, then each mode's constraints, so that the port budgets pick their
+# reference register on those wires
 proc read_extracted { def } {
   set spef [file rootname $def].spef
   exec env RC_DEF=$def RC_SPEF=$spef {*}[setting RC_EXTRACT] >@ stdout 2>@ stderr
-  foreach corner [setting CORNERS slow] {
-    read_spef -corner $corner $spef
+  foreach { mode corner scene } $::scenes {
+    read_spef -corner $scene $spef
   }
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  dict for { mode file } $::mode_files {
+    read_sdc -mode $mode $file
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode $::first_mode
   return $spef
 }
 
@@ -212,9 +231,9 @@ proc report_net_slews { nets file } {
 
 proc slack_figures {} {
   set figures [dict create]
-  foreach corner [setting CORNERS slow] {
-    dict set figures setup_$corner [worst_slack -max -scene $corner]
-    dict set figures hold_$corner [worst_slack -min -scene $corner]
+  foreach { mode corner scene } $::scenes {
+    dict set figures setup_${mode}_$corner [worst_slack -max -scene $scene]
+    dict set figures hold_${mode}_$corner [worst_slack -min -scene $scene]
   }
   return $figures
 }
@@ -222,6 +241,14 @@ proc slack_figures {} {
 # Open the base with its extracted wires
 set ::clock_tree_built 1
 read_views [setting CORNERS]
+set_mode $first_mode
+foreach { mode corner scene } $scenes {
+  if { $mode ne $first_mode } {
+    set_mode $mode
+    define_scene $scene -mode $mode -liberty [corner_libs $corner]
+  }
+}
+set_mode $first_mode
 read_db $start
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [setting DONT_USE_CELLS]
@@ -393,6 +420,7 @@ set report_file [open [report eco_margins.txt] w]
 dict for { name value } $figures {
   puts $report_file [format "%s %.2f" $name $value]
 }
+puts $report_file "modes [dict keys $mode_files]"
 puts $report_file "setup_margin $setup_margin"
 puts $report_file "hold_margin $hold_margin"
 puts $report_file "short [llength $short]"
@@ -434,6 +462,12 @@ set figures [dict create eco_kind $kind eco_rounds [expr { $round - 1 }] cells_a
   cells_removed [expr { $logic - $kept }]]
 if { $round > 1 } {
   dict set figures router_violations [detailed_route_num_drvs]
+}
+foreach { mode corner scene } $scenes {
+  if { $mode ne $first_mode } {
+    dict set figures setup_wns_$scene [format %.1f [worst_slack -max -scene $scene]]
+    dict set figures hold_wns_$scene [format %.1f [worst_slack -min -scene $scene]]
+  }
 }
 stage_figures eco $figures
 

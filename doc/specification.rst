@@ -1089,7 +1089,8 @@ pitch. One more group goes to the centroid of each part of the control logic, fo
      - Row control (``stage1_row`` to ``stage7_row``), forwarding (``stage2_forward``, ``stage3_select_forward``),
        write enables (the staging write, read selects and stage 7 valid and last)
 
-At the top, the first change expected is a fix of the APB bridge (ARETE-RALU interface document, section Abandoned
+Where the centroid lies deeper than three pitches inside a partition, as the read-out's does in the top, the group
+goes beside the part's register nearest to the centroid. At the top, the first change expected is a fix of the APB bridge (ARETE-RALU interface document, section Abandoned
 transfers), so groups also stand at half the pitch over the box that the bridge's cells take after global
 placement. Last, while a logic cell outside the blockages and pin channels lies farther than nine tenths of the
 pitch from every group, a group is added within that reach of the farthest such cell, where it reaches most of the

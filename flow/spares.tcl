@@ -226,41 +226,41 @@ progress [format "spare grid: %d x %d squares of %.2f x %.2f um, %d groups" $col
   [expr { [um [$core dx]] / $columns }] [expr { [um [$core dy]] / $lines }] $grid_groups]
 
 # Add a group at the centroid of each part of the control logic, found by its registers' names, or at the free
-# place nearest to it
+# place nearest to it. Where the centroid lies deeper than three pitches inside a partition, as the top's read-out
+# does, the group goes beside the logic's own register nearest to the centroid.
 foreach { label patterns } [setting SPARE_CONTROL] {
-  set sum_x 0.0
-  set sum_y 0.0
-  set members {}
+  set places {}
   foreach inst [[block] getInsts] {
     foreach pattern $patterns {
       if { [string match $pattern [$inst getName]] } {
-        lassign [$inst getLocation] x y
-        set sum_x [expr { $sum_x + $x }]
-        set sum_y [expr { $sum_y + $y }]
-        lappend members [list $x $y]
+        lappend places [$inst getLocation]
         break
       }
     }
   }
-  if { [llength $members] == 0 } {
+  set count [llength $places]
+  if { $count == 0 } {
     error "no cells of the control logic $label ($patterns)"
   }
-
-  # Start from the register nearest the centroid, since a part whose registers lie on both sides of a partition
-  # has its centroid over the partition, far from any row
-  set centre_x [expr { $sum_x / [llength $members] }]
-  set centre_y [expr { $sum_y / [llength $members] }]
-  set start [lindex [lsort -real -index 0 [lmap member $members {
-    lassign $member x y
-    list [expr { abs($x - $centre_x) + abs($y - $centre_y) }] $x $y
-  }]] 0]
-  set point [spare_nearest_free [lindex $start 1] [lindex $start 2] [expr { 3 * $spare_pitch }]]
+  set centre_x [expr { round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double($count)) }]
+  set centre_y [expr { round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double($count)) }]
+  set point [spare_nearest_free $centre_x $centre_y [expr { 3 * $spare_pitch }]]
+  set nearest [lsort -integer -index 0 [lmap place $places {
+    list [expr { abs([lindex $place 0] - $centre_x) + abs([lindex $place 1] - $centre_y) }] {*}$place
+  }]]
+  foreach entry $nearest {
+    if { $point ne "" } {
+      break
+    }
+    set point [spare_nearest_free [lindex $entry 1] [lindex $entry 2] [expr { $spare_pitch / 2 }]]
+  }
   if { $point eq "" } {
-    error "no free place for a spare group within three pitches of the centroid of $label"
+    error [format "no free place for a spare group near the control logic %s (%d cells, centroid %.2f %.2f)" \
+      $label $count [um $centre_x] [um $centre_y]]
   }
   lappend groups [list {*}$point $label]
-  progress [format "control logic %s: %d cells, spare group at (%.2f, %.2f)" $label [llength $members] \
-    [um [lindex $point 0]] [um [lindex $point 1]]]
+  progress [format "control logic %s: %d cells, centroid (%.2f, %.2f), spare group at (%.2f, %.2f)" $label $count \
+    [um $centre_x] [um $centre_y] [um [lindex $point 0]] [um [lindex $point 1]]]
 }
 
 # Add groups at half the pitch over the box that the cells of the first expected change take after placement

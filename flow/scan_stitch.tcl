@@ -366,7 +366,10 @@ foreach clock [array names domain_flops] {
   }
 }
 
-set listing [open [result scan_chains.txt] w]
+# List placement's chains apart from the tree stage's scan_chains.txt, which the checks and scan shift read. A
+# placement run again that leaves its database as it was does not run the tree stage again, and with one file its
+# order replaced the tree stage's.
+set listing [open [result [expr { $scan_stitch_order eq "leaf" ? "scan_chains.txt" : "scan_chains_place.txt" }]] w]
 set port [setting SCAN_PORT_OFFSET 0]
 set total 0
 set link_length 0.0

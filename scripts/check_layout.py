@@ -8,9 +8,9 @@ import sys
 from pathlib import Path
 
 from check_floorplan import (CHAIN_LIMIT, KEEPOUT_LAYERS, LEVELS, PARTITIONS, SCAN_CHAINS, SKIPPED, SKIPPED_SECTIONS, SPARE_NAME,
-                             TURN, CannotCheck, Design, Report, check_channels, check_spare_area, check_spare_groups,
-                             component_box, find_keepout, overlaps, package_value, read_blockage, read_component, read_lef,
-                             read_members, read_pin, read_text, show, spare_area, statements)
+                             TURN, CannotCheck, Design, Netlist, Report, base, check_channels, check_spare_area,
+                             check_spare_groups, component_box, find_keepout, overlaps, package_value, read_blockage,
+                             read_component, read_lef, read_members, read_pin, read_text, show, spare_area, statements)
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -610,7 +610,7 @@ def check_keepout(report, design, masters, zones):
     return keepout
 
 
-def check_chains(report, level, path, design):
+def check_chains(report, level, path, design, masters):
     print(f"scan chains ({path})", flush=True)
     if not Path(path).is_file():
         report.cannot("scan/listing", f"no {path}")
@@ -670,9 +670,48 @@ def check_chains(report, level, path, design):
     report.result("scan/flops", not wrong and not loose, f"{len(listed)} listed flops, each a scan flop of the routed DEF on one chain; "
                   f"{len(scan_flops)} scan flops in the DEF, spares aside" + (f"; {'; '.join(wrong[:SHOWN])}" if wrong else "")
                   + (f"; {len(loose)} on no chain: {', '.join(loose[:SHOWN])}" if loose else ""))
+
+    # Hold the listing's order to the chains as the routed DEF wires them, so that scan shift reads this layout's
+    # chains and not those of an earlier stitch
+    netlist = Netlist(design, masters)
+    departed = []
+    for chain in chains:
+        wired, end = wired_chain(netlist, design, chain["port"])
+        if wired != chain["flops"] or end != f"scan_out[{chain['port']}]":
+            step = next((at for at, (one, other) in enumerate(zip(wired, chain["flops"])) if one != other),
+                        min(len(wired), len(chain["flops"])))
+            departed.append(f"chain {chain['port']} leaves the wiring at flop {step + 1} (listed "
+                            f"{chain['flops'][step] if step < len(chain['flops']) else 'end'}, wired "
+                            f"{wired[step] if step < len(wired) else end})")
+    report.result("scan/order", bool(chains) and not departed, f"{len(chains)} listed chains in the order that the routed DEF "
+                  "wires them, scan_in to scan_out" + (f"; {'; '.join(departed[:SHOWN])}" if departed else ""))
     print(f"  n/a   scan/clocks            chains by clock as listed: "
           + ", ".join(f"{clock} {len(ports)}" for clock, ports in clocks.items())
           + "; the placed design's clock tracing is the floorplan check's", flush=True)
+
+
+def wired_chain(netlist, design, port):
+    """The flops from scan_in[port] on, through buffers, as the DEF connects them, and where the walk ends."""
+    net = design.pins.get(f"scan_in[{port}]", {}).get("net")
+    if net is None:
+        return [], f"scan_in[{port}] unconnected"
+    flops = []
+    for _ in range(CHAIN_LIMIT * 4):
+        nexts = [item for item in netlist.follow(net)
+                 if item[0] == "flop" or (item[0] == "port" and base(item[1]) == "scan_out")]
+        if len(nexts) != 1:
+            return flops, f"{len(nexts)} branches" if nexts else "nothing"
+        kind, where = nexts[0]
+        if kind == "port":
+            return flops, where
+        if where in flops:
+            return flops, f"a loop at {where}"
+        flops.append(where)
+        outputs = netlist.output_net(where)
+        if not outputs:
+            return flops, f"{where} driving nothing"
+        net = outputs[0]
+    return flops, "no end"
 
 
 def read_spare_listing(path):
@@ -803,7 +842,7 @@ def main():
             report.skip("utilization", "the starting utilization is the floorplan check's, on the floorplan DEF")
             report.skip("keepout", "the keep-out lies in the top's centre column")
             report.skip("channels", "channels lie between partitions, at the top")
-        check_chains(report, arguments.level, arguments.chains, design)
+        check_chains(report, arguments.level, arguments.chains, design, masters)
         check_spares(report, design, masters, arguments.spares, arguments.figures)
     except (CannotCheck, OSError, ValueError, KeyError, IndexError) as error:
         words = str(error) if isinstance(error, CannotCheck) else f"{type(error).__name__} {error}"

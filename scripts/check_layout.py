@@ -22,6 +22,7 @@ FIGURE_TOLERANCE = 0.006
 AREA_TOLERANCE = 0.06
 
 HOLD_NAME = re.compile(r"hold\d+")
+DELAY_CELL = re.compile(r"HB\d.*")
 FLAVOR = re.compile(r".*_ASAP7_75t_(R|L|SL|SRAM)")
 SCAN_MASTER = re.compile(r"SDF.*")
 # Cuts between the layers of the keep-out; V7 lands on M7, so its M7 enclosure already counts
@@ -373,6 +374,7 @@ def read_layout(path, technology, level, keepout_layers):
     if not Path(path).is_file():
         raise CannotCheck(f"no DEF {path}")
     design = Design(path)
+    design.clock_nets = set()
     wiring, zones = None, None
     wired = level == "ralu_top"
     section = None
@@ -441,6 +443,9 @@ def read_layout(path, technology, level, keepout_layers):
                     zones["supply"].test(words[1], shape)
             elif section == "NETS":
                 read_members(words, design)
+                if "CLOCK" in words and any(word == "USE" and words[at - 1] == "+" and words[at + 1] == "CLOCK"
+                                            for at, word in enumerate(words)):
+                    design.clock_nets.add(words[1])
                 if wired:
                     for shape in net_shapes(words, wiring, where, special=False):
                         zones["signal"].test(words[1], shape)
@@ -714,6 +719,68 @@ def wired_chain(netlist, design, port):
     return flops, "no end"
 
 
+# Cells that keep to the LVT and RVT flavors: hold repair, spares, and the clock network, which is also of one flavor
+CLOCK_SINKS = ("scan", "flop", "latch")
+
+
+def clock_cells(design, masters, netlist):
+    """Standard cells on the DEF's clock nets other than the registers and latches that these clock: the clock's
+    buffers, inverters and gates, those that drive the SRAMs' clock pins included."""
+    cells = set()
+    for net in design.clock_nets:
+        for owner, pin in design.nets.get(net, []):
+            if owner == "PIN":
+                continue
+            master = masters[design.components[owner]["master"]]
+            if master.block or master.physical:
+                continue
+            if netlist.kind(owner) in CLOCK_SINKS and pin not in master.outputs():
+                continue
+            cells.add(owner)
+    return cells
+
+
+def flavor_counts(names, design):
+    """{flavor: count} of some standard cells."""
+    counts = {}
+    for name in names:
+        flavor = FLAVOR.fullmatch(design.components[name]["master"])[1]
+        counts[flavor] = counts.get(flavor, 0) + 1
+    return counts
+
+
+def check_kept_flavors(report, design, masters):
+    print("flavors of hold, spare and clock cells", flush=True)
+    standard = [name for name, component in design.components.items()
+                if not masters[component["master"]].block and not masters[component["master"]].physical]
+    hold = [name for name in standard if HOLD_NAME.fullmatch(name) or DELAY_CELL.fullmatch(design.components[name]["master"])]
+    spares = [name for name in standard if SPARE_NAME.fullmatch(name)]
+    if not design.clock_nets:
+        report.cannot("slvt/clock", f"{design.path} marks no net USE CLOCK")
+        report.cannot("clock/flavor", f"{design.path} marks no net USE CLOCK")
+        clock = None
+    else:
+        clock = clock_cells(design, masters, Netlist(design, masters))
+    for item, names, what in (("slvt/hold", hold, "hold cells (hold buffers and HB delay cells)"),
+                              ("slvt/spares", spares, "spare cells"),
+                              ("slvt/clock", clock, f"clock cells on {len(design.clock_nets)} clock nets")):
+        if names is None:
+            continue
+        counts = flavor_counts(names, design)
+        slvt = [f"{name} ({design.components[name]['master']})" for name in sorted(names)
+                if FLAVOR.fullmatch(design.components[name]["master"])[1] == "SL"]
+        report.result(item, not slvt, f"{len(slvt)} SLVT of {len(names)} {what} ({flavor_text(counts)})"
+                      + (f": {', '.join(slvt[:SHOWN])}" if slvt else ""))
+    if clock is not None:
+        counts = flavor_counts(clock, design)
+        report.result("clock/flavor", len(counts) == 1, f"{len(clock)} clock cells by flavor: {flavor_text(counts)} "
+                      "(all must be of one flavor)")
+
+
+def flavor_text(counts):
+    return ", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "none"
+
+
 def read_spare_listing(path):
     """{instance: (group, kind, master)} of the spares that placement added, from its listing."""
     lines = read_text(path).splitlines()
@@ -834,6 +901,7 @@ def main():
         design, zones = read_layout(arguments.layout, technology, arguments.level, KEEPOUT_LAYERS + KEEPOUT_CUTS)
         cells = Cells(design, masters)
         check_cells(report, cells, arguments.figures)
+        check_kept_flavors(report, design, masters)
         if arguments.level == "ralu_top":
             check_chip(report, cells, partitions, masters)
             keepout = check_keepout(report, design, masters, zones)

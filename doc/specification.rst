@@ -1094,21 +1094,29 @@ goes beside the part's register nearest to the centroid. At the top, the first c
 transfers), so groups also stand at half the pitch over the box that the bridge's cells take after global
 placement. Last, while a logic cell outside the blockages and pin channels lies farther than nine tenths of the
 pitch from every group, a group is added within that reach of the farthest such cell, where it reaches most of the
-others. The last tenth takes up the moves of legalization. The groups go in after the scan chains are stitched and
-the design is placed globally, before repair, and the detailed placement that follows legalizes them.
+others. The groups go in after the scan chains are stitched and the design is placed globally, before repair, and
+the detailed placement that follows legalizes them. Legalization moved some groups in the top and the SLICER by a
+few microns, more than the last tenth of the pitch, so once the placement is legal, a cell that lies farther than the pitch from every group gets
+a group in the same way, and the rows are legalized again.
 
-The SRAM pin channels are left to the SRAMs' pin wires and their hold buffers. The LANE's register file pins are
-sensitive to any change of placement: of the trial placements with spares in run 12, two ended with three router
-markers at a register file pin, one with groups in the channels and one without, and a group at the forwarding
-centroid in the middle channel took all three of the router's retries. With the groups kept out, the cells in a
-pin channel lie farther from a group than the pitch, up to about 51 um in the LANE, which is still half the wire
-that the weakest spare drives.
+Whole groups stay out of the SRAM pin channels. The LANE's register file pins are sensitive to any change of
+placement: of the trial placements with spares in run 12, two ended with three router markers at a register file
+pin, one with groups in the channels and one without, and a group at the forwarding centroid in the middle channel
+took all three of the router's retries. With all groups kept out, the cells in the LANE's channels lay up to
+51 um from a group. The channels are therefore covered in the same way by small groups of a tie cell, ``inv``,
+``buf``, ``nand2`` and ``nor2`` (0.35 um², ``SPARE_CHANNEL_KINDS``), which keep 4 um clear of the pin edge that the
+channel faces (``SPARE_CHANNEL_CLEARANCE``). The LANE's channels are 10 um wide with pins on both sides, so its
+small groups stand in the middle 2 um. The channels' ends and the 1.8 um between the pin rows of two stacked
+register files alone would leave cells up to about 21 um from a group. On a build at 952 ps the LANE took 15 small
+groups, the SLICER 2, and both routed with no router marker and no wiring fault. The placement report
+(``reports/place_spares.txt``) gives the farthest logic cell from a group outside the channels, inside them and
+over all (``farthest_cell_um``).
 
 Spares are not counted in the starting utilization, which is measured at the floorplan before they exist and
 still holds the 62% target, and the outlines do not change. The flow reports their count and area apart from the
 logic (``spare_cells``, ``spare_area_um2`` and ``spare_pct`` in the stage figures), and the floorplan and layout
-checks hold each level to whole groups, tied inputs, open outputs, a share of 1 to 2% of the other standard cells
-and the reach above. The groups of run 13, the release run of release 1.1:
+checks hold each level to whole groups and the small ones in the channels, tied inputs, open outputs, a share of 1
+to 2% of the other standard cells and the reach above, inside the channels too. The groups of run 13, the release run of release 1.1:
 
 .. list-table::
    :header-rows: 1

@@ -87,6 +87,7 @@ improve_placement
 estimate_parasitics -placement
 repair_setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 detailed_placement
+spare_top_up
 check_placement
 
 # Judge the placement

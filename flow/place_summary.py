@@ -39,9 +39,11 @@ def main():
         spares[name] = value
     print(f"  spares: {spares['spare_groups']} groups, {spares['spare_cells']} cells, {spares['spare_area_um2']} um2, "
           f"{spares['spare_pct']}% of the other {spares['logic_area_um2']} um2 of standard cells")
-    print(f"  farthest of {spares['logic_cells']} logic cells from a spare group: {spares['farthest_logic_um']} um "
-          f"(pitch {spares['spare_pitch_um']} um, {spares['logic_cells_beyond_reach']} beyond it); of "
-          f"{spares['channel_cells']} in the SRAM pin channels: {spares['farthest_channel_um']} um")
+    print(f"  spares: {spares['small_groups']} of the groups small ones in the SRAM pin channels")
+    print(f"  farthest logic cell from a spare group: {spares['farthest_cell_um']} um (pitch {spares['spare_pitch_um']} um); "
+          f"of {spares['logic_cells']} outside the SRAM pin channels {spares['farthest_logic_um']} um, "
+          f"{spares['logic_cells_beyond_reach']} beyond the pitch; of {spares['channel_cells']} inside them "
+          f"{spares['farthest_channel_um']} um, {spares['channel_cells_beyond_reach']} beyond the pitch")
     print("  worst register paths (slack ps, levels of logic, start -> end):")
     chosen = [path for path in paths((reports / "place_setup_paths.rpt").read_text())
               if path[0] not in ("path", "asynchronous") and path[3] is not None]

@@ -2,43 +2,59 @@
 
 # Each group holds one cell of every kind in SPARE_CELLS and a tie cell that holds all their inputs low; their
 # outputs stay open. Groups stand on a grid over the rows, at the centroids of the control logic, and at half the
-# pitch over the cells of the first expected change (SPARE_DENSE_CELLS).
+# pitch over the cells of the first expected change (SPARE_DENSE_CELLS). Smaller groups of the kinds in
+# SPARE_CHANNEL_KINDS cover the SRAM pin channels.
 set spare_pitch [setting SPARE_PITCH 13.0]
 set spare_kinds [setting SPARE_CELLS]
 lassign $::env(TIELO_CELL_AND_PORT) spare_tie_master spare_tie_port
 if { [llength $spare_kinds] == 0 || [llength $spare_kinds] % 2 } {
   error "SPARE_CELLS must pair each kind with its master"
 }
-set spare_width 0
-foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
-  set master [[ord::get_db] findMaster $name]
-  if { $master eq "NULL" } {
-    error "no master $name for the spare kind $kind"
+set spare_channel_kinds {}
+foreach kind [setting SPARE_CHANNEL_KINDS "inv buf nand2 nor2"] {
+  if { ![dict exists $spare_kinds $kind] } {
+    error "SPARE_CHANNEL_KINDS names $kind, which SPARE_CELLS does not"
   }
-  incr spare_width [$master getWidth]
+  lappend spare_channel_kinds $kind [dict get $spare_kinds $kind]
 }
 
-# Lay each group out on two rows, the cells whose middle falls in the first half of the line on the first, so that
-# it takes about 2 x 2 um
-set spare_layout {}
-set spare_span { 0 0 }
-set filled 0
-foreach { kind name } [concat [list tie $spare_tie_master] $spare_kinds] {
-  set width [[[ord::get_db] findMaster $name] getWidth]
-  set line [expr { 2 * $filled + $width > $spare_width ? 1 : 0 }]
-  lappend spare_layout $kind $name $line
-  lset spare_span $line [expr { [lindex $spare_span $line] + $width }]
-  incr filled $width
+# Lay a group out on two rows, the cells whose middle falls in the first half of the line on the first, so that a
+# whole group takes about 2 x 2 um; returns { kind master line ... } and the wider row's width
+proc spare_group_layout { kinds } {
+  set cells [concat [list tie $::spare_tie_master] $kinds]
+  set total 0
+  foreach { kind name } $cells {
+    set master [[ord::get_db] findMaster $name]
+    if { $master eq "NULL" } {
+      error "no master $name for the spare kind $kind"
+    }
+    incr total [$master getWidth]
+  }
+  set layout {}
+  set span { 0 0 }
+  set filled 0
+  foreach { kind name } $cells {
+    set width [[[ord::get_db] findMaster $name] getWidth]
+    set line [expr { 2 * $filled + $width > $total ? 1 : 0 }]
+    lappend layout $kind $name $line
+    lset span $line [expr { [lindex $span $line] + $width }]
+    incr filled $width
+  }
+  return [list $layout [tcl::mathfunc::max {*}$span]]
 }
-set spare_span [tcl::mathfunc::max {*}$spare_span]
+lassign [spare_group_layout $spare_kinds] spare_layout spare_span
+lassign [spare_group_layout $spare_channel_kinds] spare_channel_layout spare_channel_span
 
-# Note where a group may not stand: on a macro or its halo, in the pin channel in front of a macro's side pin edge
-# (MACRO_CHANNEL), on a blockage (the keep-out, and at the top the channels and the port region), or off the rows.
-# The pin channels are left to the SRAM pins' wires and hold buffers, since with groups in them the LANE's router
-# left a short at a register file pin.
+# Note where a group may not stand: on a macro or its halo, on a blockage (the keep-out, and at the top the channels
+# and the port region), or off the rows. A whole group also stays out of the pin channel in front of a macro's side
+# pin edge (MACRO_CHANNEL), and a small one out of the strip of SPARE_CHANNEL_CLEARANCE in front of the pins, which
+# is left to the SRAM pins' wires and hold buffers: with whole groups next to the pins, the LANE's router left a
+# short at a register file pin in run 12.
 lassign [setting MACRO_HALO "1.0 0.54"] halo_x halo_y
 set channel [dbu [setting MACRO_CHANNEL 0]]
+set clearance [dbu [setting SPARE_CHANNEL_CLEARANCE 4.0]]
 set spare_channels {}
+set spare_pin_zones {}
 set spare_barred {}
 foreach inst [macros] {
   set box [$inst getBBox]
@@ -56,9 +72,12 @@ foreach inst [macros] {
   }
   if { [tcl::mathfunc::max {*}$pins_x] - $llx < $urx - [tcl::mathfunc::min {*}$pins_x] } {
     lappend spare_channels [list [expr { $llx - $channel }] $lly $llx $ury]
+    set edge $llx
   } else {
     lappend spare_channels [list $urx $lly [expr { $urx + $channel }] $ury]
+    set edge $urx
   }
+  lappend spare_pin_zones [list [expr { $edge - $clearance }] $lly [expr { $edge + $clearance }] $ury]
 }
 foreach blockage [[block] getBlockages] {
   set box [$blockage getBBox]
@@ -69,9 +88,11 @@ set spare_rows [lmap row [[block] getRows] {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]
 
-# Whether a group at a point (database units) fits on its row and the row above, clear of every barred place
-proc spare_place_free { x y } {
-  set half [expr { $::spare_span / 2 }]
+# Whether a group at a point (database units) fits on its row and the row above, clear of every barred place and
+# of the pin channels; a small group (channel 1) may stand in a channel, clear of the strips in front of the pins
+proc spare_place_free { x y { channel 0 } } {
+  set half [expr { ($channel ? $::spare_channel_span : $::spare_span) / 2 }]
+  set kept [concat $::spare_barred [expr { $channel ? $::spare_pin_zones : $::spare_channels }]]
   set height [[[lindex [[block] getRows] 0] getSite] getHeight]
   foreach line_y [list $y [expr { $y + $height }]] {
     set on_row 0
@@ -85,7 +106,7 @@ proc spare_place_free { x y } {
     if { !$on_row } {
       return 0
     }
-    foreach box [concat $::spare_barred $::spare_channels] {
+    foreach box $kept {
       lassign $box llx lly urx ury
       if { $x + $half > $llx && $x - $half < $urx && $line_y >= $lly && $line_y < $ury } {
         return 0
@@ -161,7 +182,7 @@ proc spare_distances { cells groups } {
 }
 
 # The free place within reach of a point (database units) that comes within reach of most cells not yet covered, or ""
-proc spare_best_cover { x y cells distances reach } {
+proc spare_best_cover { x y cells distances reach { channel 0 } } {
   set open {}
   foreach cell $cells distance $distances {
     lassign $cell cell_x cell_y
@@ -187,7 +208,7 @@ proc spare_best_cover { x y cells distances reach } {
   }
   foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
     lassign $candidate - point_x point_y
-    if { [spare_place_free $point_x $point_y] } {
+    if { [spare_place_free $point_x $point_y $channel] } {
       return [list $point_x $point_y]
     }
   }
@@ -300,59 +321,73 @@ if { $dense ne "" } {
 
 # Cover what the grid misses, beside macros and at the ends of rows: while a logic cell lies farther than nine
 # tenths of the pitch from every group, add a group within that reach of the farthest such cell, where it reaches
-# most of the others. Legalization moves cells and groups by a micron or so, which the last tenth takes up.
-set cells [spare_logic_cells]
-set distances [spare_distances $cells $groups]
-set reach [dbu [expr { 0.9 * $spare_pitch }]]
-set covered 0
-while { 1 } {
-  set farthest $reach
-  set index -1
-  set position 0
-  foreach distance $distances {
-    if { $distance > $farthest } {
-      set farthest $distance
-      set index $position
+# most of the others. Legalization moves most cells and groups by a micron or so, which the last tenth takes up.
+# A trigger (um) other than that reach adds groups only for cells beyond it. Returns the largest distance left, in
+# database units.
+proc spare_cover { cells source { trigger "" } } {
+  set distances [spare_distances $cells $::groups]
+  set reach [dbu [expr { 0.9 * $::spare_pitch }]]
+  set trigger [expr { $trigger eq "" ? $reach : [dbu $trigger] }]
+  while { 1 } {
+    set farthest $trigger
+    set index -1
+    set position 0
+    foreach distance $distances {
+      if { $distance > $farthest } {
+        set farthest $distance
+        set index $position
+      }
+      incr position
     }
-    incr position
+    if { $index < 0 } {
+      break
+    }
+    lassign [lindex $cells $index] x y name
+    set point [spare_best_cover $x $y $cells $distances $reach [expr { $source eq "channel" }]]
+    if { $point eq "" } {
+      error [format "no free place for a %s spare group within %.1f um of %s at (%.2f, %.2f)" $source [um $reach] \
+        $name [um $x] [um $y]]
+    }
+    lappend ::groups [list {*}$point $source]
+    lassign $point group_x group_y
+    set distances [lmap cell $cells distance $distances {
+      expr { min($distance, abs([lindex $cell 0] - $group_x) + abs([lindex $cell 1] - $group_y)) }
+    }]
   }
-  if { $index < 0 } {
-    break
-  }
-  lassign [lindex $cells $index] x y name
-  set point [spare_best_cover $x $y $cells $distances $reach]
-  if { $point eq "" } {
-    error [format "no free place for a spare group within %.1f um of %s at (%.2f, %.2f)" [um $reach] $name \
-      [um $x] [um $y]]
-  }
-  lappend groups [list {*}$point cover]
-  incr covered
-  lassign $point group_x group_y
-  set distances [lmap cell $cells distance $distances {
-    expr { min($distance, abs([lindex $cell 0] - $group_x) + abs([lindex $cell 1] - $group_y)) }
-  }]
+  return [tcl::mathfunc::max 0 {*}$distances]
 }
-progress [format "spare groups: %d on the grid, %d at the control logic and the first change, %d to cover the rest;\
-  farthest logic cell %.2f um from a group" $grid_groups [expr { [llength $groups] - $grid_groups - $covered }] \
-  $covered [um [tcl::mathfunc::max 0 {*}$distances]]]
+set placed [llength $groups]
+set farthest [spare_cover [spare_logic_cells] cover]
+set covered [expr { [llength $groups] - $placed }]
 
-# Make each group: its cells side by side on the row of its point and the row above, every input on the net of
-# its tie cell, and list them
-set site [[lindex [[block] getRows] 0] getSite]
-set listing [open [result spares.txt] w]
-puts $listing "group\tkind\tinstance\tmaster\tx_um\ty_um\tsource"
-set number 0
-foreach group $groups {
-  lassign $group x y source
+# Cover the pin channels with small groups in the same way
+set farthest_channel [spare_cover [spare_logic_cells 1] channel]
+set channel_groups [expr { [llength $groups] - $placed - $covered }]
+progress [format "spare groups: %d on the grid, %d at the control logic and the first change, %d to cover the rest,\
+  %d small ones in the pin channels; farthest logic cell %.2f um from a group, %.2f um in the channels" $grid_groups \
+  [expr { $placed - $grid_groups }] $covered $channel_groups [um $farthest] [um $farthest_channel]]
+
+# Make a group: its cells side by side on the row of its point and the row above, every input on the net of its
+# tie cell, kept from repair, sizing and buffer removal, and listed
+proc spare_make_group { x y source listing } {
+  set number $::spare_groups_made
+  set layout $::spare_layout
+  set span $::spare_span
+  if { $source eq "channel" } {
+    set layout $::spare_channel_layout
+    set span $::spare_channel_span
+  }
+  set core [[block] getCoreArea]
+  set site [[lindex [[block] getRows] 0] getSite]
   set net [odb::dbNet_create [block] spare_${number}_low]
-  set start [expr { [$core xMin] + round(double($x - $spare_span / 2 - [$core xMin]) / [$site getWidth]) * [$site getWidth] }]
+  set start [expr { [$core xMin] + round(double($x - $span / 2 - [$core xMin]) / [$site getWidth]) * [$site getWidth] }]
   set columns [list $start $start]
   set row [expr { [$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight] }]
-  foreach { kind name line } $spare_layout {
+  foreach { kind name line } $layout {
     set master [[ord::get_db] findMaster $name]
     set inst [odb::dbInst_create [block] $master spare_${number}_$kind]
     if { $kind eq "tie" } {
-      [$inst findITerm $spare_tie_port] connect $net
+      [$inst findITerm $::spare_tie_port] connect $net
     } else {
       foreach iterm [$inst getITerms] {
         if { [$iterm isInputSignal] } {
@@ -365,20 +400,24 @@ foreach group $groups {
     lset columns $line [expr { [lindex $columns $line] + [$master getWidth] }]
     puts $listing [format "%d\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $number $kind [$inst getName] $name [um $x] [um $y] $source]
   }
-  incr number
+  set_dont_touch [get_cells spare_${number}_*]
+  set_dont_touch [get_nets spare_${number}_low]
+  incr ::spare_groups_made
+}
+
+set spare_groups_made 0
+set listing [open [result spares.txt] w]
+puts $listing "group\tkind\tinstance\tmaster\tx_um\ty_um\tsource"
+foreach group $groups {
+  spare_make_group {*}$group $listing
 }
 close $listing
-
-# Keep repair, sizing and buffer removal off the spares and their tie nets, and join them to the supplies
-set_dont_touch [get_cells spare_*]
-set_dont_touch [get_nets spare_*_low]
 global_connect
 lassign [spare_cells] spare_count spare_area
-progress [format "%d spare groups, %d cells, %.1f um2" $number $spare_count $spare_area]
+progress [format "%d spare groups, %d cells, %.1f um2" $spare_groups_made $spare_count $spare_area]
 
-# Judge the spares once placed: count and area apart from the logic, and the farthest logic cell from the middle
-# of its nearest group, outside the pin channels and inside them
-proc spare_judgement { file } {
+# Middles of the groups as placed, in database units
+proc spare_middles {} {
   array set members {}
   foreach inst [[block] getInsts] {
     if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] } {
@@ -386,23 +425,60 @@ proc spare_judgement { file } {
       lappend members($group) [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     }
   }
-  set groups [lmap group [array names members] {
+  return [lmap group [lsort -integer [array names members]] {
     set points $members($group)
     list [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }] \
-      [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+      [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }] [llength $points]
   }]
-  set distances [spare_distances [spare_logic_cells 0] $groups]
-  set beyond 0
-  foreach distance $distances {
-    if { $distance > [dbu $::spare_pitch] } {
-      incr beyond
+}
+
+# Top up the groups once the placement is legal, since legalization moved some groups in the top and the SLICER by a
+# few microns, more than the last tenth of the pitch: while a logic cell lies farther than the pitch from every
+# group as placed, cover it as above and legalize again, at most three times
+proc spare_top_up {} {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set ::groups [spare_middles]
+    set before [llength $::groups]
+    set listing [open [result spares.txt] a]
+    foreach { channel source } { 0 cover 1 channel } {
+      spare_cover [spare_logic_cells $channel] $source $::spare_pitch
     }
+    foreach group [lrange $::groups $before end] {
+      spare_make_group {*}$group $listing
+    }
+    close $listing
+    if { [llength $::groups] == $before } {
+      return
+    }
+    global_connect
+    detailed_placement
+    progress "spare top-up $round: [expr { [llength $::groups] - $before }] groups added after legalization"
   }
+}
+
+# Judge the spares once placed: count and area apart from the logic, and the farthest logic cell from the middle
+# of its nearest group, outside the pin channels, inside them and over all
+proc spare_judgement { file } {
+  set groups [spare_middles]
+  set small 0
+  foreach group $groups {
+    incr small [expr { [lindex $group 2] < [llength $::spare_layout] / 3 }]
+  }
+  set distances [spare_distances [spare_logic_cells 0] $groups]
   set channel_distances [spare_distances [spare_logic_cells 1] $groups]
+  set beyond 0
+  set channel_beyond 0
+  foreach distance $distances {
+    incr beyond [expr { $distance > [dbu $::spare_pitch] }]
+  }
+  foreach distance $channel_distances {
+    incr channel_beyond [expr { $distance > [dbu $::spare_pitch] }]
+  }
   lassign [spare_cells] count area
   set logic [expr { [cell_area] - $area }]
   set handle [open $file w]
   puts $handle "spare_groups [llength $groups]"
+  puts $handle "small_groups $small"
   puts $handle "spare_cells $count"
   puts $handle [format "spare_area_um2 %.1f" $area]
   puts $handle [format "logic_area_um2 %.1f" $logic]
@@ -413,5 +489,7 @@ proc spare_judgement { file } {
   puts $handle "logic_cells_beyond_reach $beyond"
   puts $handle "channel_cells [llength $channel_distances]"
   puts $handle [format "farthest_channel_um %.2f" [um [tcl::mathfunc::max 0 {*}$channel_distances]]]
+  puts $handle "channel_cells_beyond_reach $channel_beyond"
+  puts $handle [format "farthest_cell_um %.2f" [um [tcl::mathfunc::max 0 {*}$distances {*}$channel_distances]]]
   close $handle
 }

@@ -22,10 +22,9 @@ CHANNEL_LIMIT = 12.0
 KEEPOUT_SIZE = 45.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_LIMIT = 2500
-# Spare cells, as a share of the other standard cells, and the wire that an x1 spare drives with four loads within
-# the library's 320 ps slew limit at the slow corner, in um
+# Spare cells, as a share of the other standard cells, and the kinds of the small groups in the SRAM pin channels
 SPARE_SHARE = (1.0, 2.0)
-SPARE_DRIVE_REACH = 100.0
+CHANNEL_KINDS = {"tie", "inv", "buf", "nand2", "nor2"}
 SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)")
 # tolerances, in um and as a share of an edge
 EDGE_TOLERANCE = 0.5
@@ -898,17 +897,21 @@ def spare_groups(design):
 
 
 def check_spare_groups(report, design, masters, plan, tie_pin):
-    """Each group whole, of the planned masters, every input on the net of its own tie cell and every other output open."""
+    """Each group whole or a small one of the channel kinds, of the planned masters, every input on the net of its own
+    tie cell and every other output open."""
     groups = spare_groups(design)
     wrong = []
     for number, members in sorted(groups.items()):
-        if set(members) != set(plan):
+        if set(members) != set(plan) and set(members) != CHANNEL_KINDS:
             wrong.append(f"group {number} holds {', '.join(sorted(members))}")
         for kind, name in sorted(members.items()):
             if kind in plan and design.components[name]["master"] != plan[kind]:
                 wrong.append(f"{name} is a {design.components[name]['master']}, not {plan[kind]}")
     kinds = ", ".join(f"{kind} {master}" for kind, master in sorted(plan.items()))
-    report.result("spares/groups", bool(groups) and not wrong, f"{len(groups)} groups, each of {kinds}"
+    whole = sum(set(members) == set(plan) for members in groups.values())
+    small = sum(set(members) == CHANNEL_KINDS for members in groups.values())
+    report.result("spares/groups", bool(groups) and not wrong, f"{whole} whole groups, each of {kinds}, and "
+                  f"{small} small ones of {', '.join(sorted(CHANNEL_KINDS))}"
                   + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
 
     faults = []
@@ -982,8 +985,8 @@ def covered_share(box, rects):
 
 
 def check_spare_reach(report, design, masters, groups, pitch, depth):
-    """Manhattan distance from each logic cell to the middle of its nearest group, apart for the cells outside the SRAM
-    pin channels, which must lie within the pitch, and those inside them. A cell with half its area or more on the
+    """Manhattan distance from each logic cell to the middle of its nearest group, which must be within the pitch, apart
+    for the cells outside the SRAM pin channels and those inside them. A cell with half its area or more on the
     placement blockages is left out, since a row can straddle the seam between two of them."""
     centres = []
     for members in groups.values():
@@ -1009,8 +1012,7 @@ def check_spare_reach(report, design, masters, groups, pitch, depth):
         inside = covered_share(box, channels) >= 0.5
         distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=math.inf)
         worst, where, count, beyond = farthest[inside]
-        limit = SPARE_DRIVE_REACH if inside else pitch
-        farthest[inside] = (max(worst, distance), where if worst >= distance else name, count + 1, beyond + (distance > limit))
+        farthest[inside] = (max(worst, distance), where if worst >= distance else name, count + 1, beyond + (distance > pitch))
     worst, where, count, beyond = farthest[False]
     report.result("spares/reach", bool(centres) and count > 0 and beyond == 0,
                   f"farthest of {count} logic cells off the blockages and pin channels: {where} at {worst:.2f} um from a "
@@ -1019,7 +1021,7 @@ def check_spare_reach(report, design, masters, groups, pitch, depth):
     if count:
         report.result("spares/channel_reach", bool(centres) and beyond == 0,
                       f"farthest of {count} cells in the SRAM pin channels: {where} at {worst:.2f} um from a group (at most "
-                      f"{SPARE_DRIVE_REACH:g} um, the wire an x1 spare drives)" + (f"; {beyond} farther" if beyond else ""))
+                      f"the pitch, {pitch:g} um)" + (f"; {beyond} farther" if beyond else ""))
     else:
         report.skip("spares/channel_reach", "no cell in an SRAM pin channel")
 

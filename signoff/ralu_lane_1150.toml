@@ -1,0 +1,50 @@
+# ARETE-RALU LANE partition at the 1.15 GHz speed grade
+include = "signoff/ralu_lane_1150.limits.toml"
+design = "designs/ralu_lane_1150.json"
+
+# Build folder of the layouts under judgement (signoff run -D build=FOLDER)
+[vars]
+build = "build"
+
+[files]
+synth = "$build/ralu_lane/synth.v"
+def = "$build/ralu_lane/final.def"
+gds = "$build/ralu_lane/final.gds"
+
+# No [frozen] table: this level meets the timing ECO's margins as routed, so the ECO stage leaves the route stage's
+# database byte for byte as it is, and the command refuses a start that is the final layout itself. A level whose
+# ECO changes its layout holds the table (see signoff/ralu_slicer.toml).
+
+# Constraints at the grade's core period, 869 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/ralu_lane_func.sdc"]
+vars = { CORE_PERIOD_PS = "869" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ralu_lane_shift.sdc"]
+
+# Partition port budgets: 75% of the period outside, from the mean clock arrival at the port registers
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Staging and accumulator SRAMs, with the project's simulation model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The SLICER's context SRAM, simulated where the bench runs this partition inside the top
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and again by leaf clock net after the clock tree"

@@ -15,9 +15,11 @@ gds = "$build/ralu_lane/final.gds"
 # database byte for byte as it is, and the command refuses a start that is the final layout itself. A level whose
 # ECO changes its layout holds the table (see signoff/ralu_slicer.toml).
 
+# Constraints at the requirements' core period, 952 ps, whatever the environment holds
 [[mode]]
 name = "func"
 sdc = ["constraints/ralu_lane_func.sdc"]
+vars = { CORE_PERIOD_PS = "952" }
 
 [[mode]]
 name = "shift"

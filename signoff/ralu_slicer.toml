@@ -17,9 +17,11 @@ start = "$build/ralu_slicer/route.def"
 keep = ["logic", "ports", "pins", "outline"]
 reason = "the timing ECO repairs hold and setup on extracted wires after detailed routing"
 
+# Constraints at the requirements' core period, 952 ps, whatever the environment holds
 [[mode]]
 name = "func"
 sdc = ["constraints/ralu_slicer_func.sdc"]
+vars = { CORE_PERIOD_PS = "952" }
 
 [[mode]]
 name = "shift"

@@ -5,6 +5,8 @@ design = "designs/ralu_top.json"
 # Build folder of the layouts under judgement (signoff run -D build=FOLDER)
 [vars]
 build = "build"
+# Sign-off runs of the partitions' release 1.1 configurations, whose power and verdict the top takes (-D runs=FOLDER)
+runs = "build/signoff"
 
 [files]
 synth = "$build/ralu_top/synth.v"
@@ -15,13 +17,16 @@ gds = "$build/ralu_top/final.gds"
 # database byte for byte as it is, and the command refuses a start that is the final layout itself. A level whose
 # ECO changes its layout holds the table (see signoff/ralu_slicer.toml).
 
+# Constraints at the requirements' core period, 952 ps, whatever the environment holds
 [[mode]]
 name = "func"
 sdc = ["constraints/ralu_top_func.sdc"]
+vars = { CORE_PERIOD_PS = "952" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ralu_top_shift.sdc"]
+vars = { CORE_PERIOD_PS = "952" }
 
 # Clock and reset pins, which the specification's port entries leave out
 [[timing.port]]
@@ -64,12 +69,14 @@ load_ff = 4.0
 # Hardened partitions, placed from their own runs
 [[macro]]
 name = "ralu_slicer"
+report = "$runs/ralu_slicer/report.json"
 lef = "$build/ralu_slicer/views/ralu_slicer.lef"
 gds = "$build/ralu_slicer/final.gds"
 lib = { slow = "$build/ralu_slicer/views/ralu_slicer_slow.lib", typical = "$build/ralu_slicer/views/ralu_slicer_typical.lib", fast = "$build/ralu_slicer/views/ralu_slicer_fast.lib" }
 
 [[macro]]
 name = "ralu_lane"
+report = "$runs/ralu_lane/report.json"
 lef = "$build/ralu_lane/views/ralu_lane.lef"
 gds = "$build/ralu_lane/final.gds"
 lib = { slow = "$build/ralu_lane/views/ralu_lane_slow.lib", typical = "$build/ralu_lane/views/ralu_lane_typical.lib", fast = "$build/ralu_lane/views/ralu_lane_fast.lib" }

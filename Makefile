@@ -14,6 +14,13 @@ STAMP := $(PYTHON) flow/stamp.py
 # such as a late change's folder
 level_folder = $(or $(LEVEL_FOLDER.$(1)),$(BUILD)/$(1))
 
+# Speed grades that judge the one layout, by their sign-off configurations' suffix and core period in ps: release
+# 1.1's configurations (no suffix) at the requirements' 952 ps, and the 1.15 GHz grade's (_1150) at 869 ps
+GRADES := 1050 1150
+GRADE_PERIOD_PS.1050 := 952
+GRADE_PERIOD_PS.1150 := 869
+grade_suffix = $(if $(filter 1050,$(1)),,_$(1))
+
 include flow/common.mk
 include tools/tools.mk
 include $(foreach level,$(LEVELS),flow/$(level).mk)

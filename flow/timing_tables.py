@@ -51,6 +51,10 @@ def ps(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def period_text(period):
+    return "" if period is None else f" at a core period of {period:g} ps"
+
+
 def spread_text(entry):
     if entry is None:
         return "-"
@@ -133,7 +137,8 @@ def check_slack(arguments):
             notes.append(f"At the {corner} corner the constraint check gave {warnings:.0f} warnings "
                          f"(flat_{corner}_check_setup.rpt).")
     text = ["Flat timing across the hierarchy", "=" * 32, "",
-            "Slack in ps, with every level's extracted parasitics and the top's functional constraints. "
+            f"Slack in ps{period_text(arguments.period)}, with every level's extracted parasitics and the top's "
+            "functional constraints. "
             "The SRAM arcs come from typical views, so the slack is an estimate on paths through them.", "",
             grid(header, rows), "", " ".join(notes), "", "Worst paths across a boundary", "-" * 29, "",
             grid(crossing_header, crossing_rows)]
@@ -244,7 +249,8 @@ def check_latency(arguments):
     text = ["Clock latency by instance", "=" * 25, "",
             "Clock arrivals in ps from the clk root, midway between early and late, as mean (min to max). "
             "Port budgets come from the top's tree, and every flop aims at the arrival target. "
-            "Columns marked (e) are estimates, because the SRAM views are typical only.", "",
+            "Columns marked (e) are estimates, because the SRAM views are typical only."
+            + ("" if arguments.period is None else f" The cross-boundary slack is{period_text(arguments.period)}."), "",
             grid(header, rows), "", "Whole hierarchy", "-" * 15, "",
             f"Every flop and SRAM clock pin (e), against {arguments.insertion_limit:g} ps of insertion and "
             f"{arguments.skew_limit:g} ps of skew.", "",
@@ -276,6 +282,7 @@ def main():
     parser.add_argument("table", choices=("slack", "latency"))
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--period", type=float, help="core period of the constraints, in ps")
     parser.add_argument("--budget", type=Path)
     parser.add_argument("--insertion-limit", type=float)
     parser.add_argument("--skew-limit", type=float)

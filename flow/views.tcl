@@ -53,6 +53,7 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
 set note [open $views/source_$corner.txt w]
-puts $note "$::env(DESIGN_NAME) $corner views from build/$::env(DESIGN_NAME)/$source.odb, $wires"
+puts $note "$::env(DESIGN_NAME) $corner views from [result $source.odb], $wires, constraints at a core period of\
+ [setting CORE_PERIOD_PS 952] ps"
 close $note
 progress "$corner views written from the $source database, $wires"

@@ -10,7 +10,11 @@ link_design $::env(DESIGN_NAME)
 read_spef $::env(SPEF)
 
 # Read the committed constraints behind the tree, so that each port delay takes the register nearest the mean
-# clock arrival as its reference pin
+# clock arrival as its reference pin. The grade's core period must be given, because the constraints fall back
+# to 952 ps without it.
+if { ![info exists ::env(CORE_PERIOD_PS)] } {
+  error "CORE_PERIOD_PS is not set"
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -23,7 +27,8 @@ set text [read $input]
 close $input
 file delete $written
 set output [open $::env(OUTPUT) w]
-puts $output "# $::env(DESIGN_NAME), $::env(MODE) mode at the $corner corner, written from [file tail $::env(SDC_FILE)] on the routed level"
+puts $output "# $::env(DESIGN_NAME), $::env(MODE) mode at the $corner corner and a core period of $::env(CORE_PERIOD_PS) ps,\
+ written from [file tail $::env(SDC_FILE)] on the routed level"
 puts $output "# Times in ps and capacitances in fF. Each port delay counts from the clock arrival at its -reference_pin."
 puts $output [string trimright $text]
 close $output

@@ -9,13 +9,22 @@ driver with loads and no parasitics, and on negative slack that signoff/pending 
 reads each level's GDS beside its LEF, and the outline, every pin's layer, shape and label, and the obstructions
 over the outline on the routing layers must agree.
 
-With --bad-inputs the check is run on two spoiled copies and must fail on both: the top's LEF with the clk pin
-moved 1 um east, and the func SDC with one port delay on a port that the top does not have. On run 8 (build/r9)
-both were caught, with these faults:
+Each speed grade is tried on its own files (--suffix, such as _1150 for ralu_top_1150_func_slow.sdc), and every
+level's func SDC must set clk to the grade's period (--period), so that one grade's constraints cannot stand in
+for the other's. A grade's negative slack is a listed miss where signoff/pending has a row for the grade's
+configuration (ralu_top_1150:slack).
+
+With --bad-inputs the check is run on three spoiled copies and must fail on each: the top's LEF with the clk pin
+moved 1 um east, the func SDC with one port delay on a port that the top does not have, and the func SDC with
+another period. On run 8 (build/r9) the first two were caught, with these faults:
 
     clk: LEF shape on M5 at (188.824,250.476;188.848,250.56) has no GDS pin shape
     clk: GDS label on M5 at 187.836,250.518 lies outside its LEF shapes
     warning at step constraints: Warning 366: unread_line.sdc line 7028, port 'ig_no_such_port' not found.
+
+The third was caught on the hand-off of a layout built at 869 ps, with this fault:
+
+    other_grade.sdc sets clk to 952 ps, not the grade's 869 ps
 """
 
 import argparse
@@ -50,7 +59,7 @@ def listed(rows, level, check, mode, corner):
 
 # Timing of the top
 
-def time_top(work, mode, corner, kit_libs, sdc=None):
+def time_top(work, mode, corner, kit_libs, suffix, sdc=None):
     """One OpenSTA session; returns (figures, faults)."""
     view_corner, rc = CORNERS[corner]
     folder = work / "handoff"
@@ -62,7 +71,7 @@ def time_top(work, mode, corner, kit_libs, sdc=None):
                        VIEW_LIBS=" ".join(str(folder / p / f"{p}_{view_corner}.lib") for p in PARTITIONS),
                        NETLIST=str(folder / "ralu_top" / "ralu_top.v"), DESIGN_NAME="ralu_top",
                        SPEF=str(folder / "ralu_top" / f"ralu_top_{rc}.spef"),
-                       SDC_FILE=str(sdc or folder / "ralu_top" / f"ralu_top_{mode}_{view_corner}.sdc"),
+                       SDC_FILE=str(sdc or folder / "ralu_top" / f"ralu_top{suffix}_{mode}_{view_corner}.sdc"),
                        REPORT_PREFIX=str(prefix))
     started = time.time()
     run = subprocess.run(["sta", "-no_splash", "-exit", str(ROOT / "scripts" / "handoff_check.tcl")],
@@ -98,6 +107,23 @@ def time_top(work, mode, corner, kit_libs, sdc=None):
     figures["kit_warnings"] = kit_warnings
     figures["seconds"] = time.time() - started
     return figures, faults
+
+
+# Core period of the hand-off constraints
+
+CLOCK = re.compile(r"^(create_clock -name clk -period )([0-9.]+)", re.M)
+
+
+def check_period(sdc, period):
+    """The clk period that a hand-off SDC sets, against the grade's; returns the faults."""
+    if not sdc.is_file():
+        return [f"{sdc.name} is missing"]
+    found = CLOCK.search(sdc.read_text())
+    if not found:
+        return [f"{sdc.name} creates no clock clk"]
+    if abs(float(found.group(2)) - period) > 1e-3:
+        return [f"{sdc.name} sets clk to {float(found.group(2)):g} ps, not the grade's {period:g} ps"]
+    return []
 
 
 # Layout views
@@ -211,7 +237,9 @@ def main():
     parser.add_argument("--fast-libs", nargs="+", required=True, help="the kit's Liberty at FF")
     parser.add_argument("--pending", type=Path, help="signoff/pending, whose slack rows are listed misses")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--bad-inputs", action="store_true", help="check that two spoiled copies fail")
+    parser.add_argument("--suffix", default="", help="the grade's suffix after the level's name, such as _1150")
+    parser.add_argument("--period", type=float, required=True, help="the grade's core period, in ps")
+    parser.add_argument("--bad-inputs", action="store_true", help="check that three spoiled copies fail")
     arguments = parser.parse_args()
 
     work = arguments.work.resolve()
@@ -223,20 +251,26 @@ def main():
     progress(f"hand-off views copied to {work / 'handoff'}")
     libs = {"SS": arguments.slow_libs, "FF": arguments.fast_libs}
     if arguments.bad_inputs:
-        return bad_inputs(work, libs)
+        return bad_inputs(work, libs, arguments.suffix, arguments.period)
 
     rows = pending_rows(arguments.pending)
     faults, results = [], []
+    main_mode = arguments.modes[0]
+    for level in ROUTING_LAYERS:
+        for view_corner, _ in CORNERS.values():
+            sdc = work / "handoff" / level / f"{level}{arguments.suffix}_{main_mode}_{view_corner}.sdc"
+            faults += [f"{level}: {fault}" for fault in check_period(sdc, arguments.period)]
+    progress(f"core clock period of every level's {main_mode} constraints checked against {arguments.period:g} ps")
     for mode in arguments.modes:
         for corner in CORNERS:
-            progress(f"timing ralu_top, {mode} mode, {corner}")
-            figures, session_faults = time_top(work, mode, corner, libs[corner])
+            progress(f"timing ralu_top{arguments.suffix}, {mode} mode, {corner}")
+            figures, session_faults = time_top(work, mode, corner, libs[corner], arguments.suffix)
             faults += [f"{mode} {corner}: {fault}" for fault in session_faults]
             for check, name in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps")):
                 value = figures.get(name)
                 note = ""
                 if value is not None and value < 0:
-                    if listed(rows, "ralu_top", check, mode, corner):
+                    if listed(rows, f"ralu_top{arguments.suffix}", check, mode, corner):
                         note = "listed in signoff/pending"
                     else:
                         faults.append(f"{mode} {corner}: {check} WNS {value:.1f} ps")
@@ -263,7 +297,7 @@ def main():
     return 1 if faults else 0
 
 
-def bad_inputs(work, libs):
+def bad_inputs(work, libs, suffix, period):
     caught = 0
 
     # Move the clk pin of the top's LEF 1 um east
@@ -283,16 +317,25 @@ def bad_inputs(work, libs):
 
     # Add a port delay on a port that does not exist to the func SDC
     sdc = work / "unread_line.sdc"
-    sdc.write_text((work / "handoff" / "ralu_top" / "ralu_top_func_slow.sdc").read_text()
-                   + "set_input_delay 100 -clock [get_clocks {clk}] [get_ports {ig_no_such_port}]\n")
+    func_sdc = work / "handoff" / "ralu_top" / f"ralu_top{suffix}_func_slow.sdc"
+    sdc.write_text(func_sdc.read_text() + "set_input_delay 100 -clock [get_clocks {clk}] [get_ports {ig_no_such_port}]\n")
     progress("timing with an SDC line that names a port the top does not have")
-    _, faults = time_top(work, "func", "SS", libs["SS"], sdc=sdc)
+    _, faults = time_top(work, "func", "SS", libs["SS"], suffix, sdc=sdc)
     for fault in faults:
         progress(f"  caught: {fault}")
     caught += bool(faults)
 
-    progress(f"BAD INPUTS {'CAUGHT' if caught == 2 else 'MISSED'}: {caught} of 2")
-    return 0 if caught == 2 else 1
+    # Move the func SDC's clk period by the 83 ps between the grades
+    other = work / "other_grade.sdc"
+    other.write_text(CLOCK.sub(lambda found: f"{found.group(1)}{period + 83:g}", func_sdc.read_text(), count=1))
+    progress(f"period check with the func SDC's clk period moved from {period:g} to {period + 83:g} ps")
+    faults = check_period(other, period)
+    for fault in faults:
+        progress(f"  caught: {fault}")
+    caught += bool(faults)
+
+    progress(f"BAD INPUTS {'CAUGHT' if caught == 3 else 'MISSED'}: {caught} of 3")
+    return 0 if caught == 3 else 1
 
 
 if __name__ == "__main__":

@@ -54,8 +54,8 @@ timing_summaries = $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/flat_$(corne
 flat-timing: $(timing_summaries)
 	@$(PYTHON) flow/timing_tables.py slack --folder $(TIMING_DIR) --corners $(TIMING_CORNERS) --period $(TIMING_PERIOD_PS)
 
-# The committed clock report, doc/clock_report.rst, describes the hand-off top and is written only where
-# CLOCK_REPORT names it (make clock-report)
+# The committed clock reports, doc/clock_report.rst and doc/clock_report_1150.rst, describe the layout handed off
+# and are written only where CLOCK_REPORT names them (make clock-report)
 CLOCK_REPORT :=
 
 latency-table: $(timing_summaries)

@@ -40,17 +40,32 @@ for level in ralu_lane ralu_slicer ralu_top; do
   signoff_step "$level" run "signoff/$level.toml" --record
 done
 
+# The same layouts under the 1.15 GHz grade's configurations, the partitions first, since the grade's top takes
+# their power and verdict from these runs, with the grade's rows recorded beside release 1.1's
+for config in ralu_lane_1150 ralu_slicer_1150 ralu_top_1150; do
+  signoff_step "$config" run "signoff/$config.toml" --record
+done
+
+# Both grades again under the release bars, each in a folder of its own, so that the whole runs' reports stay
+# where the tops and the extraction check read them
+for config in ralu_lane ralu_slicer ralu_top ralu_lane_1150 ralu_slicer_1150 ralu_top_1150; do
+  signoff_step "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
+done
+
 # The project's own checks of the targets that the command does not measure
 step floorplan make check-floorplan-ralu_lane check-floorplan-ralu_slicer check-floorplan-ralu_top
 step layout make check-layout
 step extraction make check-extraction
 step flat-timing make flat-timing
+step flat-timing-1150 make flat-timing-1150
 step latency-table make latency-table
+step latency-table-1150 make latency-table-1150
 step scan-shift make scan-shift
 step handoff-ports make handoff-ports
 step handoff-check make handoff-check
 step xprop make xprop
 step apb-trials make apb-trials
+step proofs make proofs
 
 # The top's routed netlist against its RTL, and the clock report from the top's latency table
 step equiv make equiv-ralu_top

@@ -47,6 +47,12 @@ for level in $LEVELS; do
   signoff_step "$level.bench" run "signoff/$level.toml" --only "$BENCH_CHECKS" --out "build/ci/$level.bench"
 done
 
+# lock, design and bench of the 1.15 GHz grade's configurations, whose bench runs at the grade's period
+for level in $LEVELS; do
+  signoff_step "${level}_1150.bench" run "signoff/${level}_1150.toml" --only lock,design,bench \
+    --out "build/ci/${level}_1150.bench"
+done
+
 # the APB run, which must pass on the RTL and fail on the bridge without its fix and on six partial fixes
 step apb.trials make apb-trials
 
@@ -65,9 +71,11 @@ else
 fi
 grep -E "^\[ralu_|^ralu_.* (setup|hold) WNS|router violations" build/ci/flow.log | tail -40 || true
 
-# constraints and taps on each placed level, the top with its partitions' views
+# constraints and taps on each placed level, the top with its partitions' views, at both grades' periods
 for level in $LEVELS; do
-  signoff_step "$level.early" run "signoff/$level.toml" --early "build/$level/place.def" --out "build/ci/$level.early"
+  for config in "$level" "${level}_1150"; do
+    signoff_step "$config.early" run "signoff/$config.toml" --early "build/$level/place.def" --out "build/ci/$config.early"
+  done
 done
 
 # floorplan and scan targets on the placed levels

@@ -34,7 +34,8 @@ GRID_DROP_TOP_POWER := 0.0156
 
 # grid_drop_run SUFFIX SCALE
 grid_drop_run = scale=$$(awk 'BEGIN { print $(2) }'); \
-  partition_power=$$(echo '$(GRID_DROP_POWER)' | awk -v scale=$$scale '{ for (i = 2; i <= NF; i += 2) $$i *= scale; print }'); \
+  partition_power=$$(echo '$(GRID_DROP_POWER)' \
+    | awk -v scale=$$scale '{ for (i = 2; i <= NF; i += 2) $$i *= scale; print }'); \
   top_power=$$(awk -v scale=$$scale 'BEGIN { print $(GRID_DROP_TOP_POWER) * scale }'); \
   echo "grid-drop$(1): partitions charged at $$partition_power, the top at $$top_power W"; \
   for net in VDD VSS; do \

@@ -140,8 +140,8 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call clock_report_rule,$(grade))))
 
 .PHONY: handoff handoff-ports handoff-check clock-report
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(foreach grade,$(GRADES),$(HANDOFF)/budgets$(call grade_suffix,$(grade)).rst \
-  handoff-clock-report-$(grade))
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) \
+  $(foreach grade,$(GRADES),$(HANDOFF)/budgets$(call grade_suffix,$(grade)).rst handoff-clock-report-$(grade))
 handoff-ports: $(foreach level,$(LEVELS),handoff-ports-$(level))
 
 # The committed clock reports describe the layout handed off, from flat timing at each grade's period

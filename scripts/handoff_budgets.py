@@ -95,7 +95,8 @@ def main():
                 continue
             periods, delays, _ = corners["slow"]
             if mode == arguments.modes[0] and periods.get("clk") != arguments.period:
-                faults.append(f"{level} {mode}: clk period {periods.get('clk')} ps, not the grade's {arguments.period:g} ps")
+                faults.append(f"{level} {mode}: clk period {periods.get('clk')} ps, "
+                              f"not the grade's {arguments.period:g} ps")
             if not delays:
                 faults.append(f"{level} {mode}: no port delay")
                 continue

@@ -318,7 +318,8 @@ def bad_inputs(work, libs, suffix, period):
     # Add a port delay on a port that does not exist to the func SDC
     sdc = work / "unread_line.sdc"
     func_sdc = work / "handoff" / "ralu_top" / f"ralu_top{suffix}_func_slow.sdc"
-    sdc.write_text(func_sdc.read_text() + "set_input_delay 100 -clock [get_clocks {clk}] [get_ports {ig_no_such_port}]\n")
+    sdc.write_text(func_sdc.read_text()
+                   + "set_input_delay 100 -clock [get_clocks {clk}] [get_ports {ig_no_such_port}]\n")
     progress("timing with an SDC line that names a port the top does not have")
     _, faults = time_top(work, "func", "SS", libs["SS"], suffix, sdc=sdc)
     for fault in faults:

@@ -74,7 +74,8 @@ grep -E "^\[ralu_|^ralu_.* (setup|hold) WNS|router violations" build/ci/flow.log
 # constraints and taps on each placed level, the top with its partitions' views, at both grades' periods
 for level in $LEVELS; do
   for config in "$level" "${level}_1150"; do
-    signoff_step "$config.early" run "signoff/$config.toml" --early "build/$level/place.def" --out "build/ci/$config.early"
+    signoff_step "$config.early" run "signoff/$config.toml" --early "build/$level/place.def" \
+      --out "build/ci/$config.early"
   done
 done
 

@@ -59,9 +59,9 @@ flat-timing: $(timing_summaries)
 CLOCK_REPORT :=
 
 latency-table: $(timing_summaries)
-	@$(PYTHON) flow/timing_tables.py latency --folder $(TIMING_DIR) --corners $(TIMING_CORNERS) --period $(TIMING_PERIOD_PS) \
-	  --budget $(CLOCK_BUDGET) --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT) \
-	  $(if $(CLOCK_REPORT),--report $(CLOCK_REPORT))
+	@$(PYTHON) flow/timing_tables.py latency --folder $(TIMING_DIR) --corners $(TIMING_CORNERS) \
+	  --period $(TIMING_PERIOD_PS) --budget $(CLOCK_BUDGET) --insertion-limit $(CLOCK_INSERTION_LIMIT) \
+	  --skew-limit $(CLOCK_SKEW_LIMIT) $(if $(CLOCK_REPORT),--report $(CLOCK_REPORT))
 
 # The same tables at each other grade's period
 define grade_timing_rules

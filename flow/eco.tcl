@@ -260,6 +260,27 @@ set base_places [placement_snapshot]
 set figures [slack_figures]
 progress "start ($kind ECO): [join [lmap {name value} $figures { format {%s %.1f ps} $name $value }] {, }]"
 
+# Buffer the data pin of each register that hold repair leaves short of the hold margin, where the register's own
+# setup slack can pay for the buffer. Hold repair pads the shared net of a port, which also delays the other
+# registers on it, and stops where one of them would miss setup; the SLICER's ingress entries ended so in run 15.
+proc mend_hold_ends { round hold_margin setup_margin } {
+  set cell [setting HOLD_END_BUFFER BUFx2_ASAP7_75t_R]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin slack_max] < $setup_margin + [setting HOLD_END_SETUP_RESERVE 20] } {
+      continue
+    }
+    if { [llength [get_pins -quiet [get_full_name $pin]]] == 0 } {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
+      -buffer_name hold_end_${round}_$count -net_name hold_end_net_${round}_$count
+    incr count
+  }
+  progress "hold ends buffered at their data pins: $count"
+}
+
 proc margins_met { figures setup_margin hold_margin } {
   dict for { name value } $figures {
     set margin [expr { [string match setup_* $name] ? $setup_margin : $hold_margin }]
@@ -299,6 +320,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     if { [llength $delay_cells] } { unset_dont_use $delay_cells }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -hold_missed_only
     if { [llength $delay_cells] } { set_dont_use $delay_cells }
+    mend_hold_ends $round $hold_margin $setup_margin
   }
 
   # Legalize only the cells that this round added or resized, with every other cell back in its place and locked

@@ -21,7 +21,7 @@ SLVT_LIMIT = 25.0
 FIGURE_TOLERANCE = 0.006
 AREA_TOLERANCE = 0.06
 
-HOLD_NAME = re.compile(r"hold\d+")
+HOLD_NAME = re.compile(r"hold\d+|hold_end_\d+_\d+")
 DELAY_CELL = re.compile(r"HB\d.*")
 FLAVOR = re.compile(r".*_ASAP7_75t_(R|L|SL|SRAM)")
 SCAN_MASTER = re.compile(r"SDF.*")

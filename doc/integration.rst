@@ -641,13 +641,16 @@ These checks were not made, or were made only in part, and you should allow for 
 Open items
 ----------
 
-The block is signed off: the release run of release 1.1.1 (run 14) gave ``SIGNOFF PASS`` at every level and on the
-changed top, also with ``--release``, and nothing is listed in ``signoff/pending``. These weaknesses remain open, and none of them is a
-sign-off failure:
+The block signed off is release 1.1.1 (commit 1a0f5ed): its release run (run 14) gave ``SIGNOFF PASS`` at every
+level and on the changed top, also with ``--release``. The layout of release 1.2, which this folder's build makes,
+has had no release run yet, and ``signoff/pending`` lists the SLICER's timing ECO ending 0.6 ps short of its own 2 ps
+hold margin at 0.869 ns (run 15). These weaknesses of release 1.1.1 remain open, and none of them is a sign-off
+failure; the ECO of release 1.2 times the shift mode beside the functional one, and its spare groups cover the LANE's
+SRAM pin channels:
 
-- The timing ECO repairs hold to 2 ps in the functional mode only. At sign-off the top's worst hold at FF is
-  +5.3 ps on a shift-mode port path, 3.0 ps under the ECO's own figure, and the LANE's is +5.6 ps on a port path
-  whose budget counts from another reference register than in the ECO's session.
+- The timing ECO of release 1.1.1 repaired hold to 2 ps in the functional mode only. At sign-off the top's worst
+  hold at FF is +5.3 ps on a shift-mode port path, 3.0 ps under the ECO's own figure, and the LANE's is +5.6 ps on
+  a port path whose budget counts from another reference register than in the ECO's session.
 - ``[frozen]`` stands in the SLICER's sign-off configuration alone, since the LANE's and the top's ECO changed
   nothing and the command refuses a start equal to the final layout.
 - Five mutants of the sign-off command's draw survive: mutants 90 and 91 of the LANE, 20 and 100 of the SLICER
@@ -658,5 +661,5 @@ sign-off failure:
 - A metal-only ECO routes globally up to its top layer, but the detailed router keeps its whole range, which the
   partitions' pin access needs. The stage's wiring check and the sign-off ``frozen`` table catch a wire above the
   top layer, and nothing else keeps the router from one.
-- Cells in the LANE's SRAM pin channels lie up to 50.7 um from a spare group.
+- In release 1.1.1, cells in the LANE's SRAM pin channels lie up to 50.7 um from a spare group.
 - Figures that rest on the SRAMs' stand-in views are estimates, as listed above.

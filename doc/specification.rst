@@ -1561,8 +1561,11 @@ utilization. The levers are taken in this order:
 1. Threshold voltage. An SLVT cell goes on a path that misses setup, on the same footprint as its LVT twin.
    Synthesis maps to LVT and RVT only, and the layout stages add the SLVT libraries, in which setup repair may swap
    a logic cell or a flop for its SLVT twin. SLVT buffers, delay cells and clock gates are barred, so hold repair,
-   slew repair and the clock tree never use SLVT, and the spare cells stay RVT. The layout check counts the SLVT
-   share of each level, and of the chip, against 25%, without fill, decaps and taps.
+   slew repair and the clock tree never use SLVT, and the spare cells stay RVT. At the top only, setup repair may
+   also take SLVT buffers (``SETUP_SLVT_CELLS``), since its port paths are chains of buffers. The partitions keep
+   them barred: on their port paths SLVT buffers shortened the hold side at FF, and the SLICER's ECO then ended
+   1.2 ps short of its hold margin in run 15. The layout check counts the SLVT share of each level, and of the
+   chip, against 25%, without fill, decaps and taps, and fails where a hold cell, a spare or a clock cell is SLVT.
 2. Sizing, buffering and placement, judged on the paths at placement.
 3. Useful skew, within the insertion and skew targets, where the register at the other end of a failing path has
    slack to spare. The SRAM paths have about 600 ps of slack at 0.869 ns and give little.

@@ -9,15 +9,17 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of release 1.1 (run 13), which release 1.1.1 changes only in six nets beside the
-APB bridge (`doc/images/ralu_top_bridge_before.png` and `doc/images/ralu_top_bridge_after.png`): the SLICER column on the west beside the ingress port
-region, the 2 x 2 LANE array, the centre column with the keep-out south of the middle channel, and the result path
-in the east column. The routed partitions are in `doc/images/ralu_lane_final.png` and
-`doc/images/ralu_slicer_final.png`, the west margin in `doc/images/ralu_top_margin.png`.
+The picture shows the routed top of main's layout, closed at 0.869 ns (run 15, commit e548ae6): the SLICER column on
+the west beside the ingress port region, the 2 x 2 LANE array, the centre column with the keep-out south of the
+middle channel, and the result path in the east column. The routed partitions are in
+`doc/images/ralu_lane_final.png` and `doc/images/ralu_slicer_final.png`, the west margin in
+`doc/images/ralu_top_margin.png`. Release 1.1.1's bridge change is pictured in `doc/images/ralu_top_bridge_before.png`
+and `doc/images/ralu_top_bridge_after.png`.
 
-Every level is signed off: the release run of release 1.1.1 (run 14) gave `SIGNOFF PASS` at `ralu_lane`,
-`ralu_slicer`, `ralu_top` and the top after the APB fix, `ralu_top_apb_abandoned`, from one clean build, also with
-`--release`, and the project's own checks pass. See Release 1.1.1 below.
+The signed-off design is release 1.1.1 at commit 1a0f5ed: its release run (run 14) gave `SIGNOFF PASS` at
+`ralu_lane`, `ralu_slicer`, `ralu_top` and the top after the APB fix, `ralu_top_apb_abandoned`, from one clean build,
+also with `--release`, and the project's own checks pass. See Release 1.1.1 below. Main holds the work of release
+1.2, a 1.15 GHz speed grade on one new layout, which has had no release run yet (see Release 1.2).
 
 ## Targets and results
 
@@ -54,6 +56,45 @@ SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level.
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds a speed grade: the core at 1.15 GHz, a period of 0.869 ns at SS (specification, section Speed
+grade 1.15 GHz). One layout is built at every level and closed at 0.869 ns, and the same GDS is to be signed off
+twice: by the release 1.1 configurations (`signoff/NAME.toml`, 0.952 ns) and by the grade's
+(`signoff/NAME_1150.toml`, 0.869 ns). The constraints of both grades are one set of files whose only difference is
+the core period (`CORE_PERIOD_PS`). The APB fix of release 1.1.1 is now in the RTL, and the locked bench is release
+1.1.1's.
+
+Its release run has not been made, so no verdict of either grade stands yet. Run 15 of `runs/runs.rst` is the
+grade's placement trial and the closing trials that followed it. Every level meets the timing ECO's 2 ps margins in
+both modes, and on the build of commit e548ae6 the sign-off command's `slack` and `electrical` checks passed at
+every level at both periods (figures from the flow's final stage beside them):
+
+| Level | Setup / hold at 0.952 ns (ps) | Setup / hold at 0.869 ns (ps) | SLVT share | Hold buffers |
+|---|---|---|---|---|
+| `ralu_lane` | +31.4 / +5.3 | +10.6 / +5.3 | 7.30% | 2.49% |
+| `ralu_slicer` | +22.3 / +1.9 | +1.6 / +1.9 | 9.87% | 6.67% |
+| `ralu_top` | +89.7 / +7.9 | +6.7 / +7.9 | 1.99% | 3.86% |
+
+What limited each level at 0.869 ns, and what closed it:
+- LANE: the staging registers that capture the decoded input ports, whose setup at SS and hold at FF leave a
+  narrow window, and the `scan_out` port paths. SLVT on the ALU stages, hold repair by buffers alone, and a clock
+  tree bounded to 15 ps of skew.
+- SLICER: the ingress entries, with 26 to 60 ps between setup at SS and hold at FF. The same levers, and the ECO
+  buffers the data pin of a register that hold repair leaves short where its own setup slack pays for it.
+- Top: the ingress route from the west port region into the SLICER, and the egress row gate's enable from
+  `eg_ready`. The kept port buffers are locked from the clock tree on, since repairs pushed them 40 um along the
+  SLICER's west channel and global routing overflowed there, and setup repair may take SLVT buffers.
+
+Open items of release 1.2:
+- The release run: both grades' configurations whole and with `--release`, and the project's checks at both
+  periods (`make signoff`).
+- The SLICER has 1.6 ps of setup and 1.9 ps of hold at the grade, and 6.67% of hold buffers against a limit of
+  7%: any change of its placement can take these away.
+- Whole sign-off runs, flat timing, the latency table, scan shift, the four-state reset and the hand-off checks
+  have not run on this layout.
+- The SLICER's drop at the grade (0.477% in run 15) rests on the SRAMs' estimated power.
 
 ## Release 1.1.1
 

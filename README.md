@@ -87,6 +87,16 @@ What limited each level at 0.869 ns, and what closed it:
   `eg_ready`. The kept port buffers are locked from the clock tree on, since repairs pushed them 40 um along the
   SLICER's west channel and global routing overflowed there, and setup repair may take SLVT buffers.
 
+Faults of the flow mended in this layout:
+- The timing ECO times both modes, `func` and `shift`, each with its 2 ps margins.
+- Placement writes its scan listing apart (`scan_chains_place.txt`), so scan shift always reads the tree stage's.
+- Each level's `[frozen]` table follows what its ECO did and is the same at both grades. The SLICER's ECO changed
+  its layout and has the table, and the LANE's and the top's changed nothing.
+- The notes beside the hand-off views name the database that they were written from.
+- Small spare groups now sit in the SRAM pin channels. The farthest cell from a group is 12.09 um in the LANE
+  (11.91 um inside its pin channels, against 50.7 um in release 1.1), 11.80 um in the SLICER and 12.02 um at the
+  top, against a pitch of 13 um (run 15, commit e548ae6).
+
 Open items of release 1.2:
 - The release run: both grades' configurations whole and with `--release`, and the project's checks at both
   periods (`make signoff`).

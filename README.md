@@ -319,9 +319,11 @@ The test command is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at every level and, beside them,
-the flow at full size through detailed routing and GDS at every level. Then come the early sign-off runs on each
-placed level, the floorplan and scan check (`scripts/check_floorplan.py`), the routed check of router violations,
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at every level under the release 1.1
+configurations (`signoff/NAME.toml`), and lock, design and bench under the 1.15 GHz grade's
+(`signoff/NAME_1150.toml`), whose bench runs at 0.869 ns. Beside them runs the flow at full size through detailed
+routing and GDS at every level, closed at the grade's 0.869 ns. Then come the early sign-off runs on each placed
+level under both grades' configurations, the floorplan and scan check (`scripts/check_floorplan.py`), the routed check of router violations,
 wiring and slack at both corners (`scripts/check_route.py`), the layout targets on the routed levels
 (`scripts/check_layout.py`: hold buffers, SLVT, keep-out, channels, chains) and the equivalence of each level's
 routed netlist with its RTL, and the check of the sign-off configuration's bump feed points against the top's grid
@@ -332,10 +334,11 @@ and fail on the bridge of release 1.1 and on six partial fixes of it. Their patc
 are written from the RTL by `make apb-trial-patches`. CI closes with a count of passed and failed steps.
 
 `make signoff` rebuilds every level to GDS with its views and the hand-off files, checks the bump feed points, and
-runs the sign-off command whole on each level, partitions first, all on that one build, recording the figures in
-`runs/signoff.csv`. Then come the project's own checks: the floorplan and layout checks, the comparison of each
+runs the sign-off command whole on each level under both grades' configurations, partitions first, all on that one
+build, recording both grades' figures in `runs/signoff.csv`, then all six again with `--release`. Then come the project's own checks: the floorplan and layout checks, the comparison of each
 level's final SPEF with the sign-off command's extraction (`make check-extraction`), flat timing across the
-hierarchy at the slow and fast corners (`make flat-timing`), the clock latency table (`make latency-table`), the
+hierarchy at the slow and fast corners at both periods (`make flat-timing`, `make flat-timing-1150`), the clock
+latency table (`make latency-table`, `make latency-table-1150`), the
 scan shift simulation through every chain (`make scan-shift`), the comparison of the hand-off SDC with the committed
 constraints at every port (`make handoff-ports`), the integration trial of the hand-off views (`make
 handoff-check`), the four-state reset simulation (`make xprop`) and the APB trials (`make apb-trials`). Last come

@@ -571,6 +571,30 @@ proc repair_setup { args } {
   repair_timing -setup {*}$args
   if { [llength $cells] } {
     set_dont_use $cells
+    restore_hold_flavor
+  }
+}
+
+# Give hold cells that setup repair swapped to SLVT their RVT twin again, since hold cells never use SLVT
+proc restore_hold_flavor {} {
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if { ![regexp {^(hold[0-9]+|hold_end_[0-9]+_[0-9]+)$} [$inst getName]] } {
+      continue
+    }
+    if { ![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base] } {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if { $twin eq "NULL" } {
+      error "no RVT twin of [$master getName] for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  if { $swapped } {
+    progress "$swapped hold cells back from SLVT to RVT"
   }
 }
 

@@ -18,7 +18,7 @@ set figures [insertion_figures clk]
 set hold_area 0.0
 set hold_count 0
 foreach inst [[block] getInsts] {
-  if { [regexp {^hold[0-9]+$} [$inst getName]] } {
+  if { [regexp {^(hold[0-9]+|hold_end_[0-9]+_[0-9]+)$} [$inst getName]] } {
     set hold_area [expr { $hold_area + [area_of [$inst getMaster]] }]
     incr hold_count
   }

@@ -68,14 +68,14 @@ the core period (`CORE_PERIOD_PS`). The APB fix of release 1.1.1 is now in the R
 
 Its release run has not been made, so no verdict of either grade stands yet. Run 15 of `runs/runs.rst` is the
 grade's placement trial and the closing trials that followed it. Every level meets the timing ECO's 2 ps margins in
-both modes, and on the build of commit e548ae6 the sign-off command's `slack` and `electrical` checks passed at
+both modes, and on the build of commit bb2826f the sign-off command's `slack` and `electrical` checks passed at
 every level at both periods (figures from the flow's final stage beside them):
 
 | Level | Setup / hold at 0.952 ns (ps) | Setup / hold at 0.869 ns (ps) | SLVT share | Hold buffers |
 |---|---|---|---|---|
 | `ralu_lane` | +31.4 / +5.3 | +10.6 / +5.3 | 7.30% | 2.49% |
 | `ralu_slicer` | +22.3 / +1.9 | +1.6 / +1.9 | 9.87% | 6.67% |
-| `ralu_top` | +89.7 / +7.9 | +6.7 / +7.9 | 1.99% | 3.86% |
+| `ralu_top` | +91.1 / +7.9 | +8.1 / +7.9 | 1.98% | 3.88% |
 
 What limited each level at 0.869 ns, and what closed it:
 - LANE: the staging registers that capture the decoded input ports, whose setup at SS and hold at FF leave a

@@ -13,6 +13,16 @@ proc clock_tree_options {} {
   return $options
 }
 
+# Rebuild no cones of logic in setup repair unless SETUP_REBUILD_LOGIC is 1. With SLVT at 0.869 ns the repair
+# rebuilt 66 cones in the LANE, and the LANE's equivalence check, 27 s in release 1.1, had not ended after 18
+# minutes (run 15).
+proc setup_repair_options {} {
+  if { [setting SETUP_REBUILD_LOGIC 0] == 1 } {
+    return {}
+  }
+  return [list -skip_remap]
+}
+
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 }
@@ -31,5 +41,6 @@ proc wiring_faults {} {
 proc repair_routed { route_args } {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   repair_routed_timing -rounds [setting ROUTED_REPAIR_ROUNDS 3] -setup_margin [setting SETUP_SLACK_MARGIN 0] \
+    -repair_args [setup_repair_options] \
     -hold_margin [setting ROUTED_HOLD_MARGIN 0] -route_args $route_args
 }

@@ -451,6 +451,10 @@ proc clock_tree_options {} {
   return {}
 }
 
+proc setup_repair_options {} {
+  return {}
+}
+
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
@@ -568,7 +572,7 @@ proc repair_setup { args } {
   if { [llength $cells] } {
     unset_dont_use $cells
   }
-  repair_timing -setup {*}$args
+  repair_timing -setup {*}[setup_repair_options] {*}$args
   if { [llength $cells] } {
     set_dont_use $cells
     restore_hold_flavor

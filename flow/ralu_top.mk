@@ -79,9 +79,6 @@ ralu_top.ARRIVAL_TARGET = 480
 # Global routing goes on past overflow, so that the top routes as far as it can
 ralu_top.GRT_ALLOW_CONGESTION = 1
 
-# Setup repair may rebuild cones of logic at the top: without it the egress and ingress paths ended 40 ps short
-# at 0.869 ns (run 15), and the top's logic is small enough for the equivalence check
-ralu_top.SETUP_REBUILD_LOGIC = 1
 # Copies of a clock gate each drive fewer flops, so that they sit lower in the top's tree too. The egress row gate,
 # whose enable comes from eg_ready, was clocked about 220 ps before the flops' mean and missed setup by 20 ps at
 # 0.869 ns without copies (run 15).

@@ -9,7 +9,7 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of main's layout, closed at 0.869 ns (run 15, commit e548ae6): the SLICER column on
+The picture shows the routed top of run 15's trial j (commit e548ae6), closed at 0.869 ns: the SLICER column on
 the west beside the ingress port region, the 2 x 2 LANE array, the centre column with the keep-out south of the
 middle channel, and the result path in the east column. The routed partitions are in
 `doc/images/ralu_lane_final.png` and `doc/images/ralu_slicer_final.png`, the west margin in
@@ -67,25 +67,36 @@ the core period (`CORE_PERIOD_PS`). The APB fix of release 1.1.1 is now in the R
 1.1.1's.
 
 Its release run has not been made, so no verdict of either grade stands yet. Run 15 of `runs/runs.rst` is the
-grade's placement trial and the closing trials that followed it. Every level meets the timing ECO's 2 ps margins in
-both modes, and on the build of commit bb2826f the sign-off command's `slack` and `electrical` checks passed at
-every level at both periods (figures from the flow's final stage beside them):
+grade's placement trial and the closing trials that followed it. Trial j (commit bb2826f) met the timing ECO's 2 ps
+margins at every level in both modes, the sign-off command's `slack` and `electrical` checks passed at every level
+at both periods, and the grade's whole runs of the LANE and the SLICER failed only `record`:
 
 | Level | Setup / hold at 0.952 ns (ps) | Setup / hold at 0.869 ns (ps) | SLVT share | Hold buffers |
 |---|---|---|---|---|
 | `ralu_lane` | +31.4 / +5.3 | +10.6 / +5.3 | 7.30% | 2.49% |
-| `ralu_slicer` | +22.3 / +1.9 | +1.6 / +1.9 | 9.87% | 6.67% |
+| `ralu_slicer` | +22.3 / +1.9 | +1.6 / +1.9 | 9.87% | 6.68% |
 | `ralu_top` | +91.1 / +7.9 | +8.1 / +7.9 | 1.98% | 3.88% |
 
-What limited each level at 0.869 ns, and what closed it:
+That layout's setup repair had rebuilt cones of logic, and CI's equivalence check of the LANE's netlist then ran for
+over 30 minutes without an answer. Main's layout (trial n, commit bb95e03) rebuilds no logic. Its LANE and SLICER
+netlists are proved equal to the RTL in under a minute. Its ECO ends at LANE +10.1 / +7.3 ps, SLICER +2.5 / +2.0
+ps and top -26.4 / +8.0 ps (setup at SS / hold at FF, both modes), with SLVT shares of 7.11%, 8.05% and 2.16%. Two
+items stand open in `signoff/pending`:
+- the SLICER's hold buffers take 7.57% of its cell area, against under 7%;
+- the top misses setup at 0.869 ns by 26.4 ps, on the egress row gate's enable from `eg_ready`.
+
+What limited each level at 0.869 ns, and what answered it:
 - LANE: the staging registers that capture the decoded input ports, whose setup at SS and hold at FF leave a
   narrow window, and the `scan_out` port paths. SLVT on the ALU stages, hold repair by buffers alone, and a clock
   tree bounded to 15 ps of skew.
 - SLICER: the ingress entries, with 26 to 60 ps between setup at SS and hold at FF. The same levers, and the ECO
-  buffers the data pin of a register that hold repair leaves short where its own setup slack pays for it.
+  buffers the data pin of a register that hold repair leaves short where its own setup slack pays for it. Its
+  hold buffers stay open: delay cells narrow the window, and rebuilt logic slows the equivalence check.
 - Top: the ingress route from the west port region into the SLICER, and the egress row gate's enable from
   `eg_ready`. The kept port buffers are locked from the clock tree on, since repairs pushed them 40 um along the
-  SLICER's west channel and global routing overflowed there, and setup repair may take SLVT buffers.
+  SLICER's west channel and global routing overflowed there. Setup repair may take SLVT buffers, and the clock
+  gates are copied as in the partitions. The row gate's enable met +22.0 ps with rebuilt logic and misses by 26.4
+  ps without it.
 
 Faults of the flow mended in this layout:
 - The timing ECO times both modes, `func` and `shift`, each with its 2 ps margins.
@@ -100,10 +111,12 @@ Faults of the flow mended in this layout:
 Open items of release 1.2:
 - The release run: both grades' configurations whole and with `--release`, and the project's checks at both
   periods (`make signoff`).
-- The SLICER has 1.6 ps of setup and 1.9 ps of hold at the grade, and 6.67% of hold buffers against a limit of
-  7%: any change of its placement can take these away.
-- Whole sign-off runs, flat timing, the latency table, scan shift, the four-state reset and the hand-off checks
-  have not run on this layout.
+- The top's setup and the SLICER's hold-buffer share at 0.869 ns (`signoff/pending`).
+- The top's equivalence check had not ended after 31 minutes in main's layout, against 8 s in release 1.1, for a
+  cause not yet found, so CI's run of it can take up to its budget of an hour.
+- The SLICER's margins at the grade are thin: any change of its placement can take them away.
+- Whole sign-off runs of the release 1.1 configurations and of the grade's top, flat timing, the latency table,
+  scan shift, the four-state reset and the hand-off checks have not run on main's layout.
 - The SLICER's drop at the grade (0.477% in run 15) rests on the SRAMs' estimated power.
 
 ## Release 1.1.1

@@ -78,8 +78,3 @@ ralu_top.TOP_CLOCK_PLAN = 1
 ralu_top.ARRIVAL_TARGET = 480
 # Global routing goes on past overflow, so that the top routes as far as it can
 ralu_top.GRT_ALLOW_CONGESTION = 1
-
-# Copies of a clock gate each drive fewer flops, so that they sit lower in the top's tree too. The egress row gate,
-# whose enable comes from eg_ready, was clocked about 220 ps before the flops' mean and missed setup by 20 ps at
-# 0.869 ns without copies (run 15).
-ralu_top.CTS_CLONE_GATES = 1

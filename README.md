@@ -78,12 +78,12 @@ at both periods, and the grade's whole runs of the LANE and the SLICER failed on
 | `ralu_top` | +91.1 / +7.9 | +8.1 / +7.9 | 1.98% | 3.88% |
 
 That layout's setup repair had rebuilt cones of logic, and CI's equivalence check of the LANE's netlist then ran for
-over 30 minutes without an answer. Main's layout (trial n, commit bb95e03) rebuilds no logic. Its LANE and SLICER
-netlists are proved equal to the RTL in under a minute. Its ECO ends at LANE +10.1 / +7.3 ps, SLICER +2.5 / +2.0
-ps and top -26.4 / +8.0 ps (setup at SS / hold at FF, both modes), with SLVT shares of 7.11%, 8.05% and 2.16%. Two
-items stand open in `signoff/pending`:
+over 30 minutes without an answer. Main's layout (trial o, commit 9f770c8) rebuilds no logic and copies no clock gate
+at the top, and each level's routed netlist is proved equal to the RTL in about a minute. Its ECO ends at LANE
++10.1 / +7.3 ps, SLICER +2.5 / +2.0 ps and top -40.3 / +8.1 ps (setup at SS / hold at FF, both modes). Two items
+stand open in `signoff/pending`:
 - the SLICER's hold buffers take 7.57% of its cell area, against under 7%;
-- the top misses setup at 0.869 ns by 26.4 ps, on the egress row gate's enable from `eg_ready`.
+- the top misses setup at 0.869 ns by 40.3 ps, on the egress row gate's enable from `eg_ready`.
 
 What limited each level at 0.869 ns, and what answered it:
 - LANE: the staging registers that capture the decoded input ports, whose setup at SS and hold at FF leave a
@@ -94,9 +94,9 @@ What limited each level at 0.869 ns, and what answered it:
   hold buffers stay open: delay cells narrow the window, and rebuilt logic slows the equivalence check.
 - Top: the ingress route from the west port region into the SLICER, and the egress row gate's enable from
   `eg_ready`. The kept port buffers are locked from the clock tree on, since repairs pushed them 40 um along the
-  SLICER's west channel and global routing overflowed there. Setup repair may take SLVT buffers, and the clock
-  gates are copied as in the partitions. The row gate's enable met +22.0 ps with rebuilt logic and misses by 26.4
-  ps without it.
+  SLICER's west channel and global routing overflowed there, and setup repair may take SLVT buffers. The row gate's
+  enable met +22.0 ps with the top's clock gates copied and rebuilt logic, but the copies kept the top's
+  equivalence check from an answer, and it misses by 40.3 ps without both.
 
 Faults of the flow mended in this layout:
 - The timing ECO times both modes, `func` and `shift`, each with its 2 ps margins.
@@ -112,8 +112,8 @@ Open items of release 1.2:
 - The release run: both grades' configurations whole and with `--release`, and the project's checks at both
   periods (`make signoff`).
 - The top's setup and the SLICER's hold-buffer share at 0.869 ns (`signoff/pending`).
-- The top's equivalence check had not ended after 31 minutes in main's layout, against 8 s in release 1.1, for a
-  cause not yet found, so CI's run of it can take up to its budget of an hour.
+- The equivalence check takes neither copied clock gates at the top nor rebuilt logic in CI's time, so the two
+  levers that closed the top are left out.
 - The SLICER's margins at the grade are thin: any change of its placement can take them away.
 - Whole sign-off runs of the release 1.1 configurations and of the grade's top, flat timing, the latency table,
   scan shift, the four-state reset and the hand-off checks have not run on main's layout.

@@ -1566,7 +1566,9 @@ utilization. The levers are taken in this order:
    them barred: on their port paths SLVT buffers shortened the hold side at FF, and the SLICER's ECO then ended
    1.2 ps short of its hold margin in run 15. The layout check counts the SLVT share of each level, and of the
    chip, against 25%, without fill, decaps and taps, and fails where a hold cell, a spare or a clock cell is SLVT.
-2. Sizing, buffering and placement, judged on the paths at placement.
+2. Sizing, buffering and placement, judged on the paths at placement. Setup repair rebuilds no cones of logic and
+   the top copies none of its clock gates, since either kept the equivalence check of a routed netlist from an
+   answer in run 15 (over 30 minutes for the LANE with rebuilt logic, 46 minutes for the top with copied gates).
 3. Useful skew, within the insertion and skew targets, where the register at the other end of a failing path has
    slack to spare. The SRAM paths have about 600 ps of slack at 0.869 ns and give little.
 4. RTL retiming inside the existing pipeline. Logic may move between stages, but the number of stages, the cycle

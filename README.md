@@ -101,8 +101,8 @@ What limited each level at 0.869 ns, and what answered it:
 Faults of the flow mended in this layout:
 - The timing ECO times both modes, `func` and `shift`, each with its 2 ps margins.
 - Placement writes its scan listing apart (`scan_chains_place.txt`), so scan shift always reads the tree stage's.
-- Each level's `[frozen]` table follows what its ECO did and is the same at both grades. The SLICER's ECO changed
-  its layout and has the table, and the LANE's and the top's changed nothing.
+- Each level's `[frozen]` table follows what its ECO did and is the same at both grades. In main's layout the
+  SLICER's and the top's ECO changed cells and have the table, and the LANE's changed nothing.
 - The notes beside the hand-off views name the database that they were written from.
 - Small spare groups now sit in the SRAM pin channels. The farthest cell from a group is 12.09 um in the LANE
   (11.91 um inside its pin channels, against 50.7 um in release 1.1), 11.80 um in the SLICER and 12.02 um at the

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
+source $::env(FLOW_DIR)/useful_skew.tcl
 
 # Price clock wires as the M5 they are mostly routed on, not at the platform's clock estimate (open_stage)
 open_stage place [setting CORNERS]
@@ -36,6 +37,14 @@ if { $top_level } {
   build_trunk
 } else {
   attach_sram_gates
+}
+if { [setting CTS_USEFUL_SKEW] ne "" } {
+  apply_useful_skew
+  # The shifted registers move the mean, and one of them may be the budgets' reference pin, which is chosen as the
+  # constraints are read: read them again (run 16)
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -76,5 +76,15 @@ ralu_top.GDS_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 # Clock trunk from the north root to the middle channel, with every flop of the hierarchy aimed at one arrival
 ralu_top.TOP_CLOCK_PLAN = 1
 ralu_top.ARRIVAL_TARGET = 480
+# Useful skew at the grade (specification, Speed grade 1.15 GHz, lever 3; run 16). eg_ready arrives 475 ps after
+# the reference register's clock at both grades and reaches the egress clock gates' enables, whose gates sit above a
+# subtree and are clocked about 110 ps before their registers (-40.3 ps at the row gate after the ECO of run 15).
+# All egress gates move together, so the egress pipeline's own paths keep their slack; the paths that gain are the
+# enables and the result buffer's rows into the row registers (+86 ps), and those that lose are the output
+# registers to the egress ports (+294 ps). row_valid (-18.9 ps from eg_ready, +420 ps launched) and the result
+# buffer's read select (-0.5 ps, +86 ps launched) take a smaller share.
+ralu_top.CTS_USEFUL_SKEW = u_egress.u_row_gate.u_icg 70 u_egress.u_prepared_gate.u_icg 70 \
+                           u_egress.g_quarter*.u_gate.u_icg 70 u_egress.u_beat_gate.u_icg 70 \
+                           u_egress.u_output_gate.u_icg 70 u_egress.row_valid* 40 u_buffer.read_select* 30
 # Global routing goes on past overflow, so that the top routes as far as it can
 ralu_top.GRT_ALLOW_CONGESTION = 1

@@ -34,6 +34,10 @@ ralu_slicer.PLACE_DENSITY = 0.60
 # Repair setup to twice the common margin at every stage. Behind the tree and at global routing the estimates read
 # the ingress paths up to 30 ps better than the extracted wires, and the routed repair stops short of a larger gap.
 ralu_slicer.SETUP_SLACK_MARGIN = 20
+# Setup repair may rebuild cones of logic here (the LANE and the top keep it from doing so). Without it more ingress
+# paths needed hold buffers, 7.57% of the cell area against under 7%; with it 6.68%, and the equivalence check of
+# the routed netlist ended in 35 s (run 16)
+ralu_slicer.SETUP_REBUILD_LOGIC = 1
 # Every beat crosses the narrow column to both ends, so global routing takes the tracks with less held back for the
 # detailed router than elsewhere; at 0.25 half of the column overflowed at placement, at 0.1 a tenth of it
 ralu_slicer.ROUTING_LAYER_ADJUSTMENT = 0.10

@@ -1567,11 +1567,11 @@ utilization. The levers are taken in this order:
    1.2 ps short of its hold margin in run 15. The layout check counts the SLVT share of each level, and of the
    chip, against 25%, without fill, decaps and taps, and fails where a hold cell, a spare or a clock cell is SLVT.
 2. Sizing, buffering and placement, judged on the paths at placement. Setup repair rebuilds no cones of logic in
-   the LANE and at the top, and the top copies none of its clock gates, since either kept the equivalence check of
-   a routed netlist from an answer in run 15 (over 30 minutes for the LANE with rebuilt logic, 46 minutes for the
-   top with copied gates). The SLICER's setup repair does rebuild logic (``SETUP_REBUILD_LOGIC``): without it more
-   of its ingress paths needed hold buffers, 7.57% of its cell area, and with it 6.68%, while its equivalence check
-   ends in 35 s (run 16).
+   the LANE, whose equivalence check of the routed netlist then had no answer after 30 minutes (run 15), and no
+   level copies its clock gates, which kept the top's check from an answer in 46 minutes. The SLICER's and the
+   top's setup repair do rebuild logic (``SETUP_REBUILD_LOGIC``), and their checks end in 35 s and 9 s (run 16).
+   Without it more of the SLICER's ingress paths needed hold buffers, 7.57% of its cell area against 6.68% with
+   it, and the top's paths from ``eg_ready`` were about 20 ps longer.
 3. Useful skew, within the insertion and skew targets, where the register at the other end of a failing path has
    slack to spare. The SRAM paths have about 600 ps of slack at 0.869 ns and give little. After the tree is built,
    the clock tree stage puts delay cells of the tree's flavor in front of the clock pins that ``CTS_USEFUL_SKEW``
@@ -1579,11 +1579,12 @@ utilization. The levers are taken in this order:
    budgets' reference register is chosen among the moved clocks. At the top, ``eg_ready`` arrives 475 ps after
    the reference register's clock in both grades and reaches the egress stage enables through the egress clock
    gates, which sit above subtrees of their own and so are clocked about 110 ps before their registers. All the
-   egress clock gates are shifted by 70 ps together, so the egress pipeline's own paths keep their slack, and the
+   egress clock gates are shifted by 60 ps together, so the egress pipeline's own paths keep their slack, and the
    paths that lose are those from the output registers to the egress ports, which had 294 ps to spare in run 15.
    ``row_valid`` is shifted by 40 ps and the result buffer's read select by 30 ps; each had over 80 ps on the
-   paths it launches. The layout's clock figures show the shift: in run 16 the flops' insertion at SS spans 462 to
-   549 ps after the ECO, within 646 ps and 120 ps of skew.
+   paths it launches. The shift is bounded by the skew over every flop and SRAM clock pin of the hierarchy: at
+   70 ps the egress registers were clocked 123.6 ps after the LANE's earliest SRAM pin at SS. At 60 ps the top's
+   flops span 465 to 534 ps at SS after the ECO, and the hierarchy's skew is 107.1 ps (run 16).
 4. RTL retiming inside the existing pipeline. Logic may move between stages, but the number of stages, the cycle
    in which each port is driven and sampled, the accumulate loop (read at C+2, write at C+8, forwarding at a
    reissue distance of 6) and the depth of the result path stay as they are. A retiming goes into the design

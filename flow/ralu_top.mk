@@ -82,9 +82,14 @@ ralu_top.ARRIVAL_TARGET = 480
 # All egress gates move together, so the egress pipeline's own paths keep their slack; the paths that gain are the
 # enables and the result buffer's rows into the row registers (+86 ps), and those that lose are the output
 # registers to the egress ports (+294 ps). row_valid (-18.9 ps from eg_ready, +420 ps launched) and the result
-# buffer's read select (-0.5 ps, +86 ps launched) take a smaller share.
-ralu_top.CTS_USEFUL_SKEW = u_egress.u_row_gate.u_icg 70 u_egress.u_prepared_gate.u_icg 70 \
-                           u_egress.g_quarter*.u_gate.u_icg 70 u_egress.u_beat_gate.u_icg 70 \
-                           u_egress.u_output_gate.u_icg 70 u_egress.row_valid* 40 u_buffer.read_select* 30
+# buffer's read select (-0.5 ps, +86 ps launched) take a smaller share. The shift is bounded by the skew over every
+# flop and SRAM clock pin of the hierarchy: at 70 ps the egress registers reached 548.7 ps at SS against the LANE's
+# earliest SRAM pin at 425.1 ps, 123.6 ps of skew (make latency-table).
+ralu_top.CTS_USEFUL_SKEW = u_egress.u_row_gate.u_icg 60 u_egress.u_prepared_gate.u_icg 60 \
+                           u_egress.g_quarter*.u_gate.u_icg 60 u_egress.u_beat_gate.u_icg 60 \
+                           u_egress.u_output_gate.u_icg 60 u_egress.row_valid* 40 u_buffer.read_select* 30
+# Setup repair may rebuild cones of logic here, which shortens eg_ready's paths to the egress enables by about 20 ps
+# (run 15, trial l); the top's equivalence check still ends in 9 s, since the top copies no clock gate (run 16)
+ralu_top.SETUP_REBUILD_LOGIC = 1
 # Global routing goes on past overflow, so that the top routes as far as it can
 ralu_top.GRT_ALLOW_CONGESTION = 1

@@ -85,9 +85,9 @@ def strip_modules(text, names):
 
 
 def prepare_cells(kit, folder):
-    """Run-time copies of the kit's RVT cell models, with LVT twins, less the cells that tb/models replaces.
+    """Run-time copies of the kit's RVT cell models, with LVT and SLVT twins, less the cells that tb/models replaces.
 
-    The kit ships RVT models only, and the LVT cells have the same function, so each LVT copy only renames the
+    The kit ships RVT models only, and the LVT and SLVT cells have the same function, so each copy only renames the
     modules. Returns the model files and the set of modules they define.
     """
     folder.mkdir(parents=True, exist_ok=True)
@@ -102,8 +102,8 @@ def prepare_cells(kit, folder):
     defined = set(own)
     for source in sources:
         text = source.read_text()
-        for flavor, suffix in (("RVT", "_R"), ("LVT", "_L")):
-            flavored = text if flavor == "RVT" else re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text)
+        for flavor, suffix in (("RVT", "_R"), ("LVT", "_L"), ("SLVT", "_SL")):
+            flavored = text if flavor == "RVT" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t{suffix}", text)
             flavored = strip_modules(flavored, own)
             target = folder / source.name.replace("_RVT_", f"_{flavor}_")
             target.write_text(flavored)

@@ -1578,13 +1578,16 @@ utilization. The levers are taken in this order:
    names, each until its clock is later by the shift given, and reads the constraints again, so that the port
    budgets' reference register is chosen among the moved clocks. At the top, ``eg_ready`` arrives 475 ps after
    the reference register's clock in both grades and reaches the egress stage enables through the egress clock
-   gates, which sit above subtrees of their own and so are clocked about 110 ps before their registers. All the
-   egress clock gates are shifted by 60 ps together, so the egress pipeline's own paths keep their slack, and the
-   paths that lose are those from the output registers to the egress ports, which had 294 ps to spare in run 15.
-   ``row_valid`` is shifted by 40 ps and the result buffer's read select by 30 ps; each had over 80 ps on the
-   paths it launches. The shift is bounded by the skew over every flop and SRAM clock pin of the hierarchy: at
-   70 ps the egress registers were clocked 123.6 ps after the LANE's earliest SRAM pin at SS. At 60 ps the top's
-   flops span 465 to 534 ps at SS after the ECO, and the hierarchy's skew is 107.1 ps (run 16).
+   gates, which sit above subtrees of their own and so are clocked about 110 ps before their registers. The row,
+   prepared, quarter and beat gates are shifted by 60 ps together, so the egress pipeline's own paths keep their
+   slack. ``row_valid`` is shifted by 40 ps and the result buffer's read select by 30 ps; each had over 80 ps on
+   the paths it launches. Two targets bound the shifts. The skew over every flop and SRAM clock pin of the
+   hierarchy must stay within 120 ps: at 70 ps the egress registers were clocked 123.6 ps after the LANE's earliest
+   SRAM pin at SS. And a port register's clock must stay within 5% of the period of the mean: at 60 ps the
+   registers that drive ``eg_data`` were clocked 44.5 ps after it at 0.869 ns, over 43.5 ps, so the output gate is
+   shifted by 20 ps only. In run 16 the top's flops span 463 to 533 ps at SS after the ECO, the hierarchy's skew is
+   105.8 ps. The registers that drive the egress ports are clocked at most 11.5 ps after the mean, and those that
+   ``eg_ready`` reaches at most 27.8 ps after it (``row_valid``).
 4. RTL retiming inside the existing pipeline. Logic may move between stages, but the number of stages, the cycle
    in which each port is driven and sampled, the accumulate loop (read at C+2, write at C+8, forwarding at a
    reissue distance of 6) and the depth of the result path stay as they are. A retiming goes into the design

@@ -385,3 +385,14 @@ the checks that cover them, and the release run of release 1.2 gives the results
      - Every level has a design file of the grade, ``designs/NAME_1150.json``, with ``clk`` at 0.869 ns, which its
        grade configuration names.
      - ``power`` and ``ir`` in the grade's configurations
+   * - G5
+     - At 0.869 ns ``eg_ready``, which arrives 475 ps after the reference register's clock at both grades, missed
+       the egress clock gates' enables by up to 40.3 ps, since each gate sits above a subtree of its own and is
+       clocked about 110 ps before its registers. Shifting the gates' clocks later also shifts their registers,
+       which two targets bound: the skew over every flop and SRAM clock pin of the hierarchy, and a port
+       register's clock within 5% of the period of the mean.
+     - serious
+     - The clock tree stage shifts the row, prepared, quarter and beat gates by 60 ps, the output gate, whose
+       registers drive ``eg_data``, by 20 ps, ``row_valid`` by 40 ps and the read select by 30 ps, and reads the
+       constraints again so that the budgets' reference register is chosen among the moved clocks.
+     - ``clocks`` and ``slack`` in the configurations of both grades, and ``make latency-table`` at both periods

@@ -1586,8 +1586,10 @@ utilization. The levers are taken in this order:
    SRAM pin at SS. And a port register's clock must stay within 5% of the period of the mean: at 60 ps the
    registers that drive ``eg_data`` were clocked 44.5 ps after it at 0.869 ns, over 43.5 ps, so the output gate is
    shifted by 20 ps only. In run 16 the top's flops span 463 to 533 ps at SS after the ECO, the hierarchy's skew is
-   105.8 ps. The registers that drive the egress ports are clocked at most 11.5 ps after the mean, and those that
-   ``eg_ready`` reaches at most 27.8 ps after it (``row_valid``).
+   105.8 ps. That is past the clock plan's budgets of 530 ps and 100 ps (see Clock distribution) and within the targets of
+   646 ps and 120 ps, so the shift spends part of the margin that the budgets keep for derates and extraction. The
+   registers that drive the egress ports are clocked at most 11.5 ps after the mean, and those that ``eg_ready``
+   reaches at most 27.8 ps after it (``row_valid``).
 4. RTL retiming inside the existing pipeline. Logic may move between stages, but the number of stages, the cycle
    in which each port is driven and sampled, the accumulate loop (read at C+2, write at C+8, forwarding at a
    reissue distance of 6) and the depth of the result path stay as they are. A retiming goes into the design
@@ -1615,13 +1617,11 @@ SS what it gives at FF, a buffer about twice. The layout is set up for that wind
 IR drop
 ~~~~~~~
 
-In run 15 the SLICER's partition layout, charged at the 14.57 mW that its workload draws with the grade's design
-file, read a drop of 0.477% (3.34 mV), against 0.475% at 0.952 ns in release 1.1. The worst point is at the
-context SRAM, whose 1.5 mW does not change with the clock, so the drop stays under the partition's 0.5% share
-without a change of the grid. The figure rests on the estimated SRAM power and is an estimate.
-
-The measured figures of this section come from run 15 (see the run records), and the release run of release 1.2
-will restate them.
+In the release run of release 1.2 (run 16) the drop read 0.430% in the LANE, 0.477% in the SLICER and 1.596% at
+the top at 0.869 ns (0.393%, 0.475% and 1.541% at 0.952 ns), each within its share, so the grid is release 1.1's.
+The LANE's figure lies above the scaled estimate of the table above, which held only for release 1.1's cells: the
+new layout's SLVT cells and hold buffers draw more. The SLICER's worst point is at the context SRAM, whose 1.5 mW
+does not change with the clock. The figures rest on the estimated SRAM power and are estimates.
 
 Known limits
 ------------

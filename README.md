@@ -2,122 +2,134 @@
 
 ARETE-RALU is the multi-job reduction ALU of one eight-port group of an AI cluster switch. It sums, or takes the
 maximum or minimum of, contributions to up to 64 concurrent collective jobs in FP32, BF16, FP8 (E4M3, E5M2) or
-INT32, at 32 elements per cycle and 1.05 GHz. Packets arrive on a 1,024-bit ingress stream, are decoded to FP32 or
-INT32 rows, accumulated row by row in SRAM, rounded back to the job's format and sent on a 1,024-bit egress stream.
-Software sets up jobs over a 32-bit APB port. The block is built in ASAP7 as one SLICER partition, four LANE
+INT32, at 32 elements per cycle and 1.05 GHz, or 1.15 GHz in its faster speed grade. Packets arrive on a 1,024-bit
+ingress stream, are decoded to FP32 or INT32 rows, accumulated row by row in SRAM, rounded back to the job's format
+and sent on a 1,024-bit egress stream. Software sets up jobs over a 32-bit APB port. The block is built in ASAP7 as one SLICER partition, four LANE
 partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of run 15's trial j (commit e548ae6), closed at 0.869 ns: the SLICER column on
+The picture shows the routed top of release 1.2 (run 16, commit 8e2e446), closed at 0.869 ns: the SLICER column on
 the west beside the ingress port region, the 2 x 2 LANE array, the centre column with the keep-out south of the
 middle channel, and the result path in the east column. The routed partitions are in
 `doc/images/ralu_lane_final.png` and `doc/images/ralu_slicer_final.png`, the west margin in
 `doc/images/ralu_top_margin.png`. Release 1.1.1's bridge change is pictured in `doc/images/ralu_top_bridge_before.png`
 and `doc/images/ralu_top_bridge_after.png`.
 
-The signed-off design is release 1.1.1 at commit 1a0f5ed: its release run (run 14) gave `SIGNOFF PASS` at
-`ralu_lane`, `ralu_slicer`, `ralu_top` and the top after the APB fix, `ralu_top_apb_abandoned`, from one clean build,
-also with `--release`, and the project's own checks pass. See Release 1.1.1 below. Main holds the work of release
-1.2, a 1.15 GHz speed grade on one new layout, which has had no release run yet (see Release 1.2).
+The signed-off design is release 1.2 at commit 8e2e446: its release run (run 16) gave `SIGNOFF PASS` at every
+level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, from one clean build, whole and with
+`--release`, and the project's own checks passed at both periods. See Release 1.2 below. Release 1.1.1, signed
+off in run 14, builds from commit 1a0f5ed.
 
 ## Targets and results
 
-Figures of release 1.1 come from its release run, run 13 of `runs/runs.rst`, on commit 34f3b5e. Those of release
-1.0 come from its release run, run 10, whose layout release 1.0.1 kept. Release 1.1.1 (run 14) rebuilt release
-1.1's levels byte for byte and changed six nets of the top in metal. Its figures equal release 1.1's but where
-Release 1.1.1 below gives its own.
+The block has two speed grades on one layout: 1.05 GHz (0.952 ns), which `signoff/NAME.toml` judges, and 1.15 GHz
+(0.869 ns), which `signoff/NAME_1150.toml` judges. Figures of release 1.2 come from its release run, run 16 of
+`runs/runs.rst`, on commit 8e2e446. Those of release 1.1 come from its release run, run 13, on commit 34f3b5e.
+Where a figure does not depend on the period, the grade's column says so.
 
-| Target | Limit | Release 1.1 (run 13) | Release 1.0 (run 10) | Source |
-|---|---|---|---|---|
-| Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 | 32.0 | bench `workload`, sign-off bench check |
-| Same-row reissue | at most 6 cycles | 6 | 6 | bench `same_row` |
-| Format change | at most 1 bubble cycle | 0 | 0 | bench `format_change` |
-| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +12.0, SLICER +16.1, top +31.6 ps; flat +21.1 ps | LANE +11.2, SLICER +12.2, top +45.5 ps; flat +12.4 ps | sign-off, flat timing |
-| Hold at SS and FF | 0 | LANE +5.6, SLICER +2.5, top +5.3 ps (FF); flat +8.3 ps (FF) | LANE +10.0, SLICER +0.9, top +4.0 ps; flat +5.1 ps | sign-off, flat timing |
-| Hold at FF after the timing ECO | at least 2 ps (specification, Timing ECO and late changes) | LANE +5.6, SLICER +2.5, top +5.3 ps | no ECO stage; SLICER +0.9 ps | sign-off |
-| Clock insertion, root to any flop or macro pin | at most 646 ps | 502.3 ps (SS), 307.1 ps (FF) | 486.9 ps (SS), 296.6 ps (FF) | latency table |
-| Skew over the hierarchy | at most 120 ps | 60.8 ps (SS), 57.4 ps (FF) | 45.6 ps (SS), 48.6 ps (FF) | latency table |
-| Hold buffers | under 7% of cell area | LANE 1.47%, SLICER 4.02%, top 3.05% | LANE 1.46%, SLICER 2.70%, top 3.51% | layout check |
-| SLVT share | at most 25% of cells | 0% at every level | 0% at every level | layout check |
-| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1%, spares not counted | LANE and SLICER within 62 +- 1% | floorplan check |
-| Spare cells | about 1 to 2% of standard-cell area | LANE 1.64%, SLICER 1.39%, top 1.54% | none | flow figures, layout check |
-| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | 8.0 and 8.1 um | layout check |
-| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | the same | sign-off goals |
-| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.37%, SLICER 0.47%, top 1.54% (fed at the bumps, partitions charged) | LANE 0.34%, SLICER 0.47%, top 1.54% | sign-off |
-| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | the same | scan shift |
-| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level (sampled windows, as in run 10) | 0 judged markers | sign-off |
-| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | the same | run 13, run 10 |
+| Target | Limit | Release 1.2 at 1.05 GHz (0.952 ns) | Release 1.2 at 1.15 GHz (0.869 ns) | Release 1.1 (run 13, 0.952 ns) | Source |
+|---|---|---|---|---|---|
+| Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 | 32.0 | 32.0 | bench `workload`, sign-off bench check |
+| Same-row reissue | at most 6 cycles | 6 | 6 | 6 | bench `same_row` |
+| Format change | at most 1 bubble cycle | 0 | 0 | 0 | bench `format_change` |
+| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +29.4, SLICER +22.3, top +101.2 ps; flat +106.1 ps | LANE +8.7, SLICER +1.6, top +18.2 ps; flat +23.1 ps | LANE +12.0, SLICER +16.1, top +31.6 ps; flat +21.1 ps | sign-off, flat timing |
+| Hold at FF | 0 | LANE +7.3, SLICER +1.9, top +7.2 ps; flat +5.7 ps | LANE +7.3, SLICER +1.9, top +7.2 ps; flat +5.7 ps | LANE +5.6, SLICER +2.5, top +5.3 ps; flat +8.3 ps | sign-off, flat timing |
+| Hold and setup after the timing ECO, both modes | at least 2 ps (specification, Timing ECO and late changes) | the ECO works at 0.869 ns | LANE +10.1 / +7.3, SLICER +2.4 / +2.2, top +19.0 / +5.9 ps (setup at SS / hold at FF, both modes) | LANE +5.6, SLICER +2.5, top +5.3 ps (hold, functional mode) | flow ECO figures |
+| Clock insertion, root to any flop or macro pin | at most 646 ps | 532.9 ps (SS), 315.5 ps (FF) | the same layout | 502.3 ps (SS), 307.1 ps (FF) | latency table |
+| Skew over the hierarchy | at most 120 ps | 105.8 ps (SS), 75.6 ps (FF) | the same layout | 60.8 ps (SS), 57.4 ps (FF) | latency table |
+| Hold buffers | under 7% of cell area | LANE 2.15%, SLICER 6.68%, top 4.19%; chip 3.70% | the same layout | LANE 1.47%, SLICER 4.02%, top 3.05% | layout check |
+| SLVT share | at most 25% of cells | LANE 7.11%, SLICER 9.87%, top 1.77%; chip 5.22% | the same layout | 0% at every level | layout check |
+| Power, the bench's workload | none set | LANE 44.26, SLICER 13.87, top 207.57 mW (the top with its partitions) | LANE 45.84, SLICER 14.71, top 215.80 mW | LANE 44.10, SLICER 13.37, top 205.34 mW | sign-off power |
+| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1%, spares not counted | the same layout | the same | floorplan check |
+| Spare cells | about 1 to 2% of standard-cell area | LANE 1.76%, SLICER 1.35%, top 1.54% | the same layout | LANE 1.64%, SLICER 1.39%, top 1.54% | flow figures, layout check |
+| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | the same layout | 8.0 and 8.1 um | layout check |
+| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | the same layout | the same | sign-off goals |
+| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.39%, SLICER 0.48%, top 1.54% (fed at the bumps, partitions charged) | LANE 0.43%, SLICER 0.48%, top 1.60% | LANE 0.37%, SLICER 0.47%, top 1.54% | sign-off |
+| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | the same layout | the same | scan shift |
+| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level (sampled windows) | the same layout | 0 judged markers | sign-off |
+| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same layout | the same | sign-off |
+| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | PASS at every level, also with `--release` | PASS at every level, also with `--release` | run 16, run 13 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
 SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
-sign-off command's bench check at every level.
+sign-off command's bench check at every level and at both periods.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds a speed grade: the core at 1.15 GHz, a period of 0.869 ns at SS (specification, section Speed
-grade 1.15 GHz). One layout is built at every level and closed at 0.869 ns, and the same GDS is to be signed off
-twice: by the release 1.1 configurations (`signoff/NAME.toml`, 0.952 ns) and by the grade's
-(`signoff/NAME_1150.toml`, 0.869 ns). The constraints of both grades are one set of files whose only difference is
-the core period (`CORE_PERIOD_PS`). The APB fix of release 1.1.1 is now in the RTL, and the locked bench is release
-1.1.1's.
+grade 1.15 GHz). One layout is built at every level and closed at 0.869 ns, and the same GDS is signed off twice:
+by the release 1.1 configurations (`signoff/NAME.toml`, 0.952 ns) and by the grade's (`signoff/NAME_1150.toml`,
+0.869 ns). The constraints of both grades are one set of files whose only difference is the core period
+(`CORE_PERIOD_PS`). The APB fix of release 1.1.1 is in the RTL, and the bench is release 1.1.1's.
 
-Its release run has not been made, so no verdict of either grade stands yet. Run 15 of `runs/runs.rst` is the
-grade's placement trial and the closing trials that followed it. Trial j (commit bb2826f) met the timing ECO's 2 ps
-margins at every level in both modes, the sign-off command's `slack` and `electrical` checks passed at every level
-at both periods, and the grade's whole runs of the LANE and the SLICER failed only `record`:
+Run 16 built the layout from commit 8e2e446 with `make signoff` in a clean clone, `build/` linked to an empty
+folder. Each configuration ran whole with `--record`, which wrote both grades' rows into `runs/signoff.csv`, and
+then again with `--release`.
 
-| Level | Setup / hold at 0.952 ns (ps) | Setup / hold at 0.869 ns (ps) | SLVT share | Hold buffers |
-|---|---|---|---|---|
-| `ralu_lane` | +31.4 / +5.3 | +10.6 / +5.3 | 7.30% | 2.49% |
-| `ralu_slicer` | +22.3 / +1.9 | +1.6 / +1.9 | 9.87% | 6.68% |
-| `ralu_top` | +91.1 / +7.9 | +8.1 / +7.9 | 1.98% | 3.88% |
+| Configuration | Period | Whole run | `--release` |
+|---|---|---|---|
+| `ralu_lane` | 0.952 ns | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `ralu_lane_1150` | 0.869 ns | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `ralu_slicer` | 0.952 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `ralu_slicer_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `ralu_top` | 0.952 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `ralu_top_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
 
-That layout's setup repair had rebuilt cones of logic, and CI's equivalence check of the LANE's netlist then ran for
-over 30 minutes without an answer. Main's layout (trial o, commit 9f770c8) rebuilds no logic and copies no clock gate
-at the top, and each level's routed netlist is proved equal to the RTL in about a minute. Its ECO ends at LANE
-+10.1 / +7.3 ps, SLICER +2.5 / +2.0 ps and top -40.3 / +8.1 ps (setup at SS / hold at FF, both modes). Two items
-stand open in `signoff/pending`:
-- the SLICER's hold buffers take 7.57% of its cell area, against under 7%;
-- the top misses setup at 0.869 ns by 40.3 ps, on the egress row gate's enable from `eg_ready`.
+| Level | GDS (SHA-256) |
+|---|---|
+| `ralu_lane` | `e8bd0401cf8d99ce0e38e1d2fcfb8c3c1fc19a5bd6b0ca9ba5cce777f7578c2e` |
+| `ralu_slicer` | `ff0ecabff2aac241cb43061c3c0c59d0d427a5346ed02ebecaeb79c9faf98549` |
+| `ralu_top` | `6d5fa00fbb433fe15544dc006be2f98405e44b83f5028ddc59b634f5b38b342f` |
 
-What limited each level at 0.869 ns, and what answered it:
+The project's own checks then ran on the same build and passed: the floorplan and layout checks (hold buffers,
+SLVT per level and over the chip, keep-out, channels, chains, spares), the extraction comparison, flat timing and
+the latency table at both periods, scan shift through all 31 chains, the hand-off port comparison and the hand-off
+trial at both grades, the four-state reset, the APB trials, the proofs of the surviving mutants, the equivalence of
+the routed top with its RTL and the clock reports of both grades (`doc/clock_report.rst`,
+`doc/clock_report_1150.rst`). `signoff/pending` is empty.
+
+What limited each level at 0.869 ns, and what closed it:
 - LANE: the staging registers that capture the decoded input ports, whose setup at SS and hold at FF leave a
-  narrow window, and the `scan_out` port paths. SLVT on the ALU stages, hold repair by buffers alone, and a clock
-  tree bounded to 15 ps of skew.
-- SLICER: the ingress entries, with 26 to 60 ps between setup at SS and hold at FF. The same levers, and the ECO
-  buffers the data pin of a register that hold repair leaves short where its own setup slack pays for it. Its
-  hold buffers stay open: delay cells narrow the window, and rebuilt logic slows the equivalence check.
-- Top: the ingress route from the west port region into the SLICER, and the egress row gate's enable from
-  `eg_ready`. The kept port buffers are locked from the clock tree on, since repairs pushed them 40 um along the
-  SLICER's west channel and global routing overflowed there, and setup repair may take SLVT buffers. The row gate's
-  enable met +22.0 ps with the top's clock gates copied and rebuilt logic, but the copies kept the top's
-  equivalence check from an answer, and it misses by 40.3 ps without both.
+  narrow window, and the `scan_in` port paths. SLVT on the ALU stages, hold repair by buffers alone, and a clock
+  tree bounded to 15 ps of skew closed it (run 15).
+- SLICER: the ingress entries, with 26 to 60 ps between setup at SS and hold at FF. The same levers, the ECO's
+  buffer at the data pin of a register that hold repair leaves short, and setup repair that rebuilds logic, which
+  brought its hold buffers from 7.57% to 6.68% of cell area (run 16). Its margins stay thin.
+- Top: `eg_ready`, which arrives 475 ps after the reference register's clock at both grades, into the enables of
+  the egress clock gates, which are clocked about 110 ps before their registers. It missed by 40.3 ps at the end of
+  run 15. Useful skew closed it: the row, prepared, quarter and beat gates are clocked 60 ps later, the output gate
+  20 ps, `row_valid` 40 ps and the result buffer's read select 30 ps, with setup repair that rebuilds logic (run
+  16). The skew over the hierarchy and the port registers' skew bound the shifts. The kept port buffers are locked
+  from the clock tree on, and setup repair may take SLVT buffers there (run 15).
 
 Faults of the flow mended in this layout:
 - The timing ECO times both modes, `func` and `shift`, each with its 2 ps margins.
 - Placement writes its scan listing apart (`scan_chains_place.txt`), so scan shift always reads the tree stage's.
-- Each level's `[frozen]` table follows what its ECO did and is the same at both grades. In main's layout the
-  SLICER's and the top's ECO changed cells and have the table, and the LANE's changed nothing.
+- Each level's `[frozen]` table follows what its ECO did and is the same at both grades. The SLICER's ECO changed
+  cells and has the table. The LANE's and the top's changed nothing and have none.
 - The notes beside the hand-off views name the database that they were written from.
-- Small spare groups now sit in the SRAM pin channels. The farthest cell from a group is 12.09 um in the LANE
-  (11.91 um inside its pin channels, against 50.7 um in release 1.1), 11.80 um in the SLICER and 12.02 um at the
-  top, against a pitch of 13 um (run 15, commit e548ae6).
+- Small spare groups sit in the SRAM pin channels. The farthest cell from a group is 12.07 um in the LANE (11.91 um
+  inside its pin channels, against 50.7 um in release 1.1), 11.80 um in the SLICER and 12.22 um at the top, against
+  a pitch of 13 um (run 16).
+- The gate-level simulations model the SLVT cells too. Scan shift stopped on them until then (run 16).
 
-Open items of release 1.2:
-- The release run: both grades' configurations whole and with `--release`, and the project's checks at both
-  periods (`make signoff`).
-- The top's setup and the SLICER's hold-buffer share at 0.869 ns (`signoff/pending`).
-- The equivalence check takes neither copied clock gates at the top nor rebuilt logic in CI's time, so the two
-  levers that closed the top are left out.
-- The SLICER's margins at the grade are thin: any change of its placement can take them away.
-- Whole sign-off runs of the release 1.1 configurations and of the grade's top, flat timing, the latency table,
-  scan shift, the four-state reset and the hand-off checks have not run on main's layout.
-- The SLICER's drop at the grade (0.477% in run 15) rests on the SRAMs' estimated power.
+Open items of release 1.2, as weaknesses rather than failures:
+- The SLICER's margins at 0.869 ns are thin, +1.6 ps of setup at SS and +1.9 ps of hold at FF: any change of its
+  placement can take them away.
+- The useful skew is a fixed list of clock pins and shifts (`CTS_USEFUL_SKEW` in `flow/ralu_top.mk`), read from
+  run 16's paths. A changed netlist needs them read again, and two targets bound them: the skew over the hierarchy
+  (105.8 ps of 120) and the port registers' skew at 0.869 ns.
+- The equivalence check takes neither copied clock gates at the top nor rebuilt logic in the LANE within CI's
+  time, so those two levers are left out of the flow.
+- Five mutants survive, each proved unable to change an output (LANE 90 and 91, SLICER 20 and 100, top 1).
+- A metal-only ECO routes globally up to its top layer, but the detailed router keeps its whole range, which the
+  partitions' pin access needs.
+- Figures that rest on the SRAMs' stand-in views are estimates (`doc/integration.rst`, What was not checked),
+  among them the SLICER's drop, whose worst point is its context SRAM.
 
 ## Release 1.1.1
 

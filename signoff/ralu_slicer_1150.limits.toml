@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 6970
+
+# Workload power: 10% below release 1.2 in all but the SRAM charges
+[[goal]]
+figure = "power_mw"
+max = 13.5

@@ -76,3 +76,8 @@ max = 1
 [[goal]]
 figure = "die_area_um2"
 max = 98000
+
+# Workload power: 10% below release 1.2 in all but the SRAM charges
+[[goal]]
+figure = "power_mw"
+max = 201.7

@@ -21,6 +21,11 @@ level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, from
 `--release`, and the project's own checks passed at both periods. See Release 1.2 below. Release 1.1.1, signed
 off in run 14, builds from commit 1a0f5ed.
 
+Release 1.3 (power recovery on the sustained workload, section Power recovery of the specification) is in
+progress: its power goals stand in the limits of both grades and are open in `signoff/pending` until its layout
+meets them. Until its release run, the signed-off design stays release 1.2 at commit 8e2e446, which stays buildable
+from that commit.
+
 ## Targets and results
 
 The block has two speed grades on one layout: 1.05 GHz (0.952 ns), which `signoff/NAME.toml` judges, and 1.15 GHz
@@ -40,7 +45,7 @@ Where a figure does not depend on the period, the grade's column says so.
 | Skew over the hierarchy | at most 120 ps | 105.8 ps (SS), 75.6 ps (FF) | the same layout | 60.8 ps (SS), 57.4 ps (FF) | latency table |
 | Hold buffers | under 7% of cell area | LANE 2.15%, SLICER 6.68%, top 4.19%; chip 3.70% | the same layout | LANE 1.47%, SLICER 4.02%, top 3.05% | layout check |
 | SLVT share | at most 25% of cells | LANE 7.11%, SLICER 9.87%, top 1.77%; chip 5.22% | the same layout | 0% at every level | layout check |
-| Power, the bench's workload | none set | LANE 44.26, SLICER 13.87, top 207.57 mW (the top with its partitions) | LANE 45.84, SLICER 14.71, top 215.80 mW | LANE 44.10, SLICER 13.37, top 205.34 mW | sign-off power |
+| Power, the bench's workload | release 1.3's goals: LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW (0.952 / 0.869 ns); open in `signoff/pending` | LANE 44.26, SLICER 13.87, top 207.57 mW (the top with its partitions) | LANE 45.84, SLICER 14.71, top 215.80 mW | LANE 44.10, SLICER 13.37, top 205.34 mW | sign-off power |
 | Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1%, spares not counted | the same layout | the same | floorplan check |
 | Spare cells | about 1 to 2% of standard-cell area | LANE 1.76%, SLICER 1.35%, top 1.54% | the same layout | LANE 1.64%, SLICER 1.39%, top 1.54% | flow figures, layout check |
 | Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | the same layout | 8.0 and 8.1 um | layout check |

@@ -167,8 +167,10 @@ module ralu_lane
   logic                  accumulator_write_low;
   logic                  accumulator_write_high;
 
-  assign accumulator_write_low = stage7_valid & ~stage7_row[HALF_BIT];
-  assign accumulator_write_high = stage7_valid & stage7_row[HALF_BIT];
+  // A row's last update leaves on the result port and is not written back, since the row's next update is a first
+  // and reads nothing. This saves one write of each accumulator macro for every finished row.
+  assign accumulator_write_low = stage7_valid & ~stage7_last & ~stage7_row[HALF_BIT];
+  assign accumulator_write_high = stage7_valid & ~stage7_last & stage7_row[HALF_BIT];
 
   ralu_regfile_128x64 u_staging0 (
     .clk(clk),
@@ -456,6 +458,25 @@ module ralu_lane
       stage7_valid <= stage6_valid;
       stage7_row <= stage6_row;
       stage7_last <= stage6_last;
+    end
+  end
+
+  // track rows whose next update must be a first
+  // After reset or a row's last update the accumulator holds nothing usable for that row, so a later update that
+  // reads it breaks the last-update rule. The flops have no load and are dropped in synthesis.
+  logic [ACC_ROWS-1:0] row_closed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_closed <= '1;
+    end else if (stage1_valid) begin
+      row_closed[stage1_row] <= stage1_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && stage1_valid && !stage1_first) begin
+      assert (!row_closed[stage1_row]);
     end
   end
 

@@ -117,11 +117,11 @@ module ralu_slicer_parse
   logic                      commit_last_q;
   logic [ROW_INDEX_BITS-1:0] commit_rows_minus_one_q;
 
-  // job flops
-  logic                       window_valid_q [JOBS];
-  logic                       open_q [JOBS];
-  logic [COUNT_BITS-1:0]      received_q [JOBS];
-  logic [CHUNK_HIGH_BITS-1:0] chunk_high_q [JOBS];
+  // job flops, read by job
+  logic                       window_valid [JOBS];
+  logic                       open [JOBS];
+  logic [COUNT_BITS-1:0]      received [JOBS];
+  logic [CHUNK_HIGH_BITS-1:0] chunk_high [JOBS];
 
   // status registers
   logic                      drop_valid_q;
@@ -280,10 +280,10 @@ module ralu_slicer_parse
   assign sample_job = command ? csr_job_q : entry_desc.job;
 
   always_comb begin
-    sample_flops.window_valid = window_valid_q[sample_job];
-    sample_flops.open = open_q[sample_job];
-    sample_flops.received = received_q[sample_job];
-    sample_flops.chunk_high = chunk_high_q[sample_job];
+    sample_flops.window_valid = window_valid[sample_job];
+    sample_flops.open = open[sample_job];
+    sample_flops.received = received[sample_job];
+    sample_flops.chunk_high = chunk_high[sample_job];
   end
 
   assign sample_hit = commit_valid_q & commit_state_write_q & (commit_desc_q.job == sample_job);
@@ -463,22 +463,46 @@ module ralu_slicer_parse
   end
 
   // write the job flops
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < JOBS; j++) begin
+  // Each job's flops are clocked only by a commit to that job, or in reset, so that the 64 sets of state hold still
+  // between their job's packets.
+  logic [JOBS-1:0] job_write;
+  logic [JOBS-1:0] job_clk;
+
+  for (genvar j = 0; j < JOBS; j++) begin : g_job
+    logic                       window_valid_q;
+    logic                       open_q;
+    logic [COUNT_BITS-1:0]      received_q;
+    logic [CHUNK_HIGH_BITS-1:0] chunk_high_q;
+
+    assign job_write[j] = ~reset_n | (commit_valid_q & commit_state_write_q & (commit_desc_q.job == JOB_BITS'(j)));
+
+    ralu_clock_gate u_gate (
+      .clk(clk),
+      .enable(job_write[j]),
+      .scan_en(scan_en),
+      .gated_clk(job_clk[j])
+    );
+
+    always_ff @(posedge job_clk[j]) begin
       if (!reset_n) begin
-        window_valid_q[j] <= 1'b0;
-        open_q[j] <= 1'b0;
-        received_q[j] <= '0;
-        chunk_high_q[j] <= '0;
-      end else if (commit_valid_q && commit_state_write_q && commit_desc_q.job == JOB_BITS'(j)) begin
-        window_valid_q[j] <= commit_state_q.window_valid;
-        open_q[j] <= commit_state_q.open;
-        received_q[j] <= commit_state_q.received;
+        window_valid_q <= 1'b0;
+        open_q <= 1'b0;
+        received_q <= '0;
+        chunk_high_q <= '0;
+      end else begin
+        window_valid_q <= commit_state_q.window_valid;
+        open_q <= commit_state_q.open;
+        received_q <= commit_state_q.received;
         if (commit_chunk_write_q) begin
-          chunk_high_q[j] <= commit_state_q.chunk_high;
+          chunk_high_q <= commit_state_q.chunk_high;
         end
       end
     end
+
+    assign window_valid[j] = window_valid_q;
+    assign open[j] = open_q;
+    assign received[j] = received_q;
+    assign chunk_high[j] = chunk_high_q;
   end
 
   // hand the verdict to unpack and the commit to the queue

@@ -251,3 +251,4 @@ include checks.mk
 include formal.mk
 include eco.mk
 include trials.mk
+include power.mk

@@ -33,3 +33,9 @@ xprop:
 # The top's RTL bench in four states, for runs outside sign-off. The scripts fill in {files} and {plusargs}, and
 # run it from the folder that holds the case files.
 rtl_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top ralu_tb {plusargs}
+
+# The LANE unit bench for runs outside sign-off, and the start of the line with which the simulator reports a failed
+# immediate assertion. The scripts fill in {files} and {plusargs}, and {file} and {line}.
+lane_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top ralu_lane_skip_tb \
+                     {plusargs}
+assertion_failure = ERROR: {file}:{line}: [ProcAssertFail]

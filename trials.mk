@@ -15,3 +15,37 @@ apb-trials:
 # Write the trial patches again from the RTL's bridge
 apb-trial-patches:
 	$(PYTHON) scripts/apb_trial_patches.py --out $(APB_TRIALS)
+
+# The top bench's workload, formats and jobs64 runs and the LANE unit bench must pass on the RTL and fail on each
+# patch under tests/cases/p1_trials, which drops accumulator writes of updates that are not last. The patches under
+# lane_only drop writes that no run of the top bench reads again, so only the unit bench, which checks every write
+# enable, must fail on them.
+P1_TRIALS := tests/cases/p1_trials
+P1_TRIAL_RUNS := workload formats jobs64
+P1_TRIAL_FILES = $(APB_TRIAL_FILES)
+LANE_BENCH_FILES = $(ralu_lane.VERILOG_FILES) rtl/macros/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+                   tb/unit/ralu_lane_skip_tb.sv
+
+.PHONY: p1-trials p1-trial-patches lane-rule $(addprefix p1-trials-,$(P1_TRIAL_RUNS) lane lane-only)
+p1-trials: $(addprefix p1-trials-,$(P1_TRIAL_RUNS) lane lane-only)
+
+$(addprefix p1-trials-,$(P1_TRIAL_RUNS)): p1-trials-%:
+	@$(PYTHON) scripts/bench_trials.py p1 --trials $(P1_TRIALS) --run +test=$* --files $(P1_TRIAL_FILES) \
+	  --out $(BUILD)/trials/p1/$* --simulate '$(rtl_bench_command)'
+
+p1-trials-lane:
+	@$(PYTHON) scripts/bench_trials.py p1-lane --trials $(P1_TRIALS) --run +rule=kept --files $(LANE_BENCH_FILES) \
+	  --out $(BUILD)/trials/p1/lane --simulate '$(lane_bench_command)'
+
+p1-trials-lane-only:
+	@$(PYTHON) scripts/bench_trials.py p1-lane-only --trials $(P1_TRIALS)/lane_only --run +rule=kept \
+	  --files $(LANE_BENCH_FILES) --out $(BUILD)/trials/p1/lane_only --simulate '$(lane_bench_command)'
+
+# Write the trial patches again from the RTL's LANE
+p1-trial-patches:
+	$(PYTHON) tb/unit/p1_trial_patches.py --out $(P1_TRIALS)
+
+# The LANE unit bench passes with the last-update rule kept, and fails on the LANE's assertion alone with it broken
+lane-rule:
+	@$(PYTHON) tb/unit/lane_rule_runs.py --files $(LANE_BENCH_FILES) --out $(BUILD)/trials/lane_rule \
+	  --simulate '$(lane_bench_command)' --assertion '$(assertion_failure)'

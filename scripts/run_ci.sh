@@ -56,6 +56,11 @@ done
 # the APB run, which must pass on the RTL and fail on the bridge without its fix and on six partial fixes
 step apb.trials make apb-trials
 
+# the LANE unit bench with the last-update rule kept and broken, and the LANE with accumulator writes dropped beside
+# the skip of last updates, which the top bench's runs and the unit bench must fail
+step lane.rule make lane-rule
+step p1.trials make p1-trials
+
 # formal proofs of the surviving mutants
 step proofs make proofs
 

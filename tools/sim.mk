@@ -35,7 +35,8 @@ xprop:
 rtl_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top ralu_tb {plusargs}
 
 # The LANE unit bench for runs outside sign-off, and the start of the line with which the simulator reports a failed
-# immediate assertion. The scripts fill in {files} and {plusargs}, and {file} and {line}.
+# immediate assertion, with its message where it has one. The scripts fill in {files} and {plusargs}, and {file}
+# and {line}.
 lane_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top ralu_lane_skip_tb \
                      {plusargs}
-assertion_failure = ERROR: {file}:{line}: [ProcAssertFail]
+assertion_failure = ERROR: {file}:{line}:

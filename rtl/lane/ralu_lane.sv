@@ -476,7 +476,7 @@ module ralu_lane
 
   always_ff @(posedge clk) begin
     if (reset_n && stage1_valid && !stage1_first) begin
-      assert (!row_closed[stage1_row]);
+      assert (!row_closed[stage1_row]) else $error("row %0d updated after its last update without a first", stage1_row);
     end
   end
 

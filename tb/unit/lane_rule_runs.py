@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 LANE = "rtl/lane/ralu_lane.sv"
-RULE_ASSERTION = re.compile(r"^\s*assert \(!row_closed\[stage1_row\]\);")
+RULE_ASSERTION = re.compile(r"^\s*assert \(!row_closed\[stage1_row\]\)( else .*)?;")
 LABEL = "[lane rule]"
 LINES_SHOWN = 6
 

@@ -61,6 +61,9 @@ step apb.trials make apb-trials
 step lane.rule make lane-rule
 step p1.trials make p1-trials
 
+# the power breakdown script, which must fail on each of its bad inputs
+step power.breakdown.bad make power-breakdown-bad
+
 # formal proofs of the surviving mutants
 step proofs make proofs
 

@@ -65,6 +65,10 @@ step handoff-ports make handoff-ports
 step handoff-check make handoff-check
 step xprop make xprop
 step apb-trials make apb-trials
+step p1-trials make p1-trials
+step lane-rule make lane-rule
+step power-breakdown make power-breakdown
+step power-breakdown-bad make power-breakdown-bad
 step proofs make proofs
 
 # The top's routed netlist against its RTL, and the clock report from the top's latency table

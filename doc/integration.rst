@@ -811,10 +811,37 @@ These weaknesses of release 1.2 remain open, and none of them is a sign-off fail
 - The SLICER's margins at 0.869 ns are thin. The sign-off command reads +1.6 ps of setup at SS and +1.9 ps of hold
   at FF, on the ingress entries' port paths, where the ECO's own timing read +2.4 ps and +2.2 ps. Any change of the
   SLICER's placement can take them away.
-- The partitions' slow Liberty views (``ralu_lane_slow.lib``, ``ralu_slicer_slow.lib``) give the ``clk`` pin a
-  minimum period of 868.997 ps. At 0.869 ns the sign-off command's minimum-period check at the top therefore reads
-  +0.003 ps at ``u_lane0/clk``, against +83.0 ps at 0.952 ns, and your timer will read the same margin. The views
-  allow no shorter period at SS.
+- The partitions' slow Liberty views of release 1.2 (``ralu_lane_slow.lib``, ``ralu_slicer_slow.lib``) give the
+  ``clk`` pin a minimum period of 868.997 ps. That is the constraints' period less 4 ppm, as the model writer gives
+  it, and not a limit of the partitions. At 0.869 ns the sign-off command's minimum-period check at the top
+  therefore reads +0.003 ps at ``u_lane0/clk``, against +83.0 ps at 0.952 ns, and your timer will read the same
+  margin. The views step now writes each partition's own minimum period at every corner, the larger of two
+  figures: the period less the worst setup slack of register paths, and the period less four times the worst
+  setup slack of port paths, because a port path keeps a quarter of the period inside the partition. The slack is
+  that of the partition's whole constraints, driving cells included, in the views step's own timing, and each
+  view's derivation stands in ``LEVEL_sources.txt``. On run 16's routed partitions the views step gives these
+  minimum periods, in ps, which you can use with release 1.2's views:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 20 20 20
+
+     * - Partition
+       - SS
+       - TT
+       - FF
+     * - ``ralu_lane``
+       - 850.74 (registers)
+       - 625.46 (ports)
+       - 513.84 (ports)
+     * - ``ralu_slicer``
+       - 860.68 (ports)
+       - 729.84 (registers)
+       - 656.71 (registers)
+
+  At SS the LANE's register paths keep 18.26 ps of slack at 0.869 ns, and the SLICER's ingress port paths 2.08 ps.
+  The sign-off command reads +1.6 ps on those SLICER paths, which would make its minimum period 862.6 ps, so allow
+  for the difference between the two timers.
 - The useful-skew shifts at the top are fixed settings of the clock tree stage (``CTS_USEFUL_SKEW``), read from the
   paths of run 16. A changed netlist or placement of the top needs them read again from its own paths, within the
   skew target and the 5% bound on the port registers' clocks.

@@ -75,7 +75,8 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # Bound the raw core reset by one core period, and leave its removal side untimed, because it is asynchronous
 # to both clocks. It ends at the reset synchronizers and at the gates that force ig_ready and the egress
-# outputs low, where the output delays leave 522 ps (ig_) and 477 ps (eg_) of the bound inside the block.
+# outputs low, where the output delays leave the core period less 430 ps (ig_) or less 475 ps (eg_) inside the
+# block, which is 522 and 477 ps at 0.952 ns and 439 and 394 ps at 0.869 ns.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

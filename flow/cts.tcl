@@ -38,20 +38,20 @@ if { $top_level } {
 } else {
   attach_sram_gates
 }
-if { [setting CTS_USEFUL_SKEW] ne "" } {
-  apply_useful_skew
-  # The shifted registers move the mean, and one of them may be the budgets' reference pin, which is chosen as the
-  # constraints are read: read them again (run 16)
-  estimate_parasitics -placement
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
 detailed_placement
 estimate_parasitics -placement
+repair_design
+
+# Derive the useful skew once slew and load are repaired. The stitch by leaf leaves long scan links on the flops'
+# outputs, whose slew would put far more paths short than timing repair will find.
+if { [setting CTS_USEFUL_SKEW] ne "" } {
+  derive_useful_skew
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Repair setup, then hold at both corners; the hold cells are counted apart
 set margin [setting HOLD_SLACK_MARGIN 5]
-repair_design
 repair_setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns [setting TNS_END_PERCENT 100]
 set before_hold [instance_names]
 repair_hold $margin

@@ -76,19 +76,16 @@ ralu_top.GDS_INPUTS = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 # Clock trunk from the north root to the middle channel, with every flop of the hierarchy aimed at one arrival
 ralu_top.TOP_CLOCK_PLAN = 1
 ralu_top.ARRIVAL_TARGET = 480
-# Useful skew at the grade (specification, Speed grade 1.15 GHz, lever 3; run 16). eg_ready arrives 475 ps after
-# the reference register's clock at both grades and reaches the egress clock gates' enables, whose gates sit above a
-# subtree and are clocked about 110 ps before their registers (-40.3 ps at the row gate after the ECO of run 15).
-# The row, prepared, quarter and beat gates move together, so the egress pipeline's own paths keep their slack; the
-# paths that gain are the enables and the result buffer's rows into the row registers (+86 ps). row_valid (-18.9 ps
-# from eg_ready, +420 ps launched) and the result buffer's read select (-0.5 ps, +86 ps launched) take a smaller
-# share. Two bounds set the shifts. The skew over every flop and SRAM clock pin of the hierarchy: at 70 ps the
-# egress registers reached 548.7 ps at SS against the LANE's earliest SRAM pin at 425.1 ps, 123.6 ps of skew (make
-# latency-table). And a port register's clock within 5% of the period of the mean: shifted by 60 ps, the output
-# registers that drive eg_data stood 44.5 ps after it at 0.869 ns, over 43.5 ps, so their gate moves by 20 ps only.
-ralu_top.CTS_USEFUL_SKEW = u_egress.u_row_gate.u_icg 60 u_egress.u_prepared_gate.u_icg 60 \
-                           u_egress.g_quarter*.u_gate.u_icg 60 u_egress.u_beat_gate.u_icg 60 \
-                           u_egress.u_output_gate.u_icg 20 u_egress.row_valid* 40 u_buffer.read_select* 30
+# Useful skew at the grade (specification, Speed grade 1.15 GHz, lever 3). eg_ready arrives 475 ps after the
+# reference register's clock at both grades and reaches the enables of the egress clock gates, which sit above
+# subtrees of their own and are clocked about 110 ps before their registers. The tree stage reads the paths of each
+# group below and derives its shift, at most the figure given (four delay cells), within the skew over the hierarchy
+# and the port registers' window that bounded run 16's fixed shifts; reports/cts_useful_skew.txt shows what it read
+# and chose. The groups are the egress row, prepared, quarter, beat and output gates, row_valid and the result
+# buffer's read select, which had the failing ends or the slack beside them in run 15.
+ralu_top.CTS_USEFUL_SKEW = u_egress.u_row_gate.u_icg 80 u_egress.u_prepared_gate.u_icg 80 \
+                           u_egress.g_quarter*.u_gate.u_icg 80 u_egress.u_beat_gate.u_icg 80 \
+                           u_egress.u_output_gate.u_icg 80 u_egress.row_valid* 80 u_buffer.read_select* 80
 # Setup repair may rebuild cones of logic here, which shortens eg_ready's paths to the egress enables by about 20 ps
 # (run 15, trial l); the top's equivalence check still ends in 9 s, since the top copies no clock gate (run 16)
 ralu_top.SETUP_REBUILD_LOGIC = 1

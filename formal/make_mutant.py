@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-# Each patch names a source line, the exact text on it and its replacement. The sign-off draw numbers are the
-# release run's, and the bad copies are observable changes that the proofs must reject.
+# Each patch names a source line, the exact text on it and its replacement. The numbers are those of the sign-off
+# draw on the release 1.3 RTL, and the bad copies are observable changes that the proofs must reject.
 MUTANTS = {
     "lane90": {
         "source": "rtl/lane/ralu_alu_lane.sv",
@@ -23,7 +23,7 @@ MUTANTS = {
             (355, "stage5_add <= stage4_add;", "stage5_add <= 1'b1;"),
         ],
     },
-    "top1": {
+    "top0": {
         "source": "rtl/lane/ralu_alu_lane.sv",
         "module": "ralu_alu_lane",
         "patches": [
@@ -31,7 +31,7 @@ MUTANTS = {
             (245, "stage4_add <= stage4_add_enable;", "stage4_add <= 1'b1;"),
         ],
     },
-    "top1_reset": {
+    "top0_reset": {
         "source": "rtl/lane/ralu_alu_lane.sv",
         "module": "ralu_alu_lane",
         "patches": [(242, "stage4_add <= 1'b0;", "stage4_add <= 1'b1;")],
@@ -41,7 +41,7 @@ MUTANTS = {
         "module": "ralu_alu_lane",
         "patches": [(466, ".enable(stage6_add | stage6_direct)", ".enable(1'b0)")],
     },
-    "slicer100": {
+    "slicer99": {
         "source": "rtl/slicer/ralu_slicer_issue.sv",
         "module": "ralu_slicer_issue",
         "patches": [(154, "progress_q[0].valid & progress_q[0].done", "1'b1 & progress_q[0].done")],
@@ -54,7 +54,7 @@ MUTANTS = {
     "lane_bad": {
         "source": "rtl/lane/ralu_lane.sv",
         "module": "ralu_lane",
-        "patches": [(479, "res_valid <= result_enable;", "res_valid <= result_enable | stage7_result[0];")],
+        "patches": [(500, "res_valid <= result_enable;", "res_valid <= result_enable | stage7_result[0];")],
     },
 }
 

@@ -31,6 +31,8 @@ module ralu_slicer_ingress
   // Three entries carry a beat-per-cycle stream, because a beat stays two cycles (parse, then unpack) and the
   // registered ready counts one more beat in flight.
   localparam int ENTRIES = 3;
+  localparam int GROUP_BITS = 32;
+  localparam int DATA_GATES = BEAT_BITS / GROUP_BITS;
   localparam logic [2:0] SPARE = 3'(ENTRIES - 1);
 
   logic                      valid_in_q;
@@ -51,7 +53,6 @@ module ralu_slicer_ingress
   logic                      arrived;
   logic [ENTRIES-1:0]        target;
   logic [ENTRIES-1:0]        capture;
-  logic [ENTRIES-1:0]        entry_clk;
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        take;
   logic [ENTRIES-1:0]        pop;
@@ -71,17 +72,39 @@ module ralu_slicer_ingress
       logic [DESC_USED_BITS-1:0] desc_q;
       logic                      last_q;
 
+      logic [DATA_GATES-1:0] data_clk;
+      logic                  side_clk;
+
       assign capture[i] = ready_q & target[i];
+
+      // Each 32-bit group of the beat has its own gate, which drives its flops with no buffers between. With one
+      // gate an entry, the 1,062 flops sat three buffer levels below it, and the hold repair of the ports that the
+      // entries share took 7.7% of the cell area.
+      for (genvar g = 0; g < DATA_GATES; g++) begin : g_data
+        logic [GROUP_BITS-1:0] word_q;
+
+        ralu_clock_gate u_gate (
+          .clk(clk),
+          .enable(capture[i]),
+          .scan_en(scan_en),
+          .gated_clk(data_clk[g])
+        );
+
+        always_ff @(posedge data_clk[g]) begin
+          word_q <= ig_data[g*GROUP_BITS +: GROUP_BITS];
+        end
+
+        assign data_q[g*GROUP_BITS +: GROUP_BITS] = word_q;
+      end
 
       ralu_clock_gate u_gate (
         .clk(clk),
         .enable(capture[i]),
         .scan_en(scan_en),
-        .gated_clk(entry_clk[i])
+        .gated_clk(side_clk)
       );
 
-      always_ff @(posedge entry_clk[i]) begin
-        data_q <= ig_data;
+      always_ff @(posedge side_clk) begin
         desc_q <= ig_desc;
         last_q <= ig_last;
       end

@@ -78,6 +78,13 @@ if { [regexp -all {timing_type : minimum_period;} $text] != 1 || ![regexp $check
 # 15 ps from the SLICER's ingress paths at SS.
 read_sdc $views/drivers_$corner.sdc
 
+# Time a routed partition on the ECO's extraction, which matches sign-off's. On the router's own extraction the
+# SLICER's ingress paths read 7.7 ps worse than sign-off at SS, and the view gave 882.3 ps where sign-off met 869.
+if { $source eq "final" } {
+  read_spef [result final.spef]
+  set wires "$wires (minimum period on the ECO's extraction)"
+}
+
 # Take the share inside the block from the constraints' port budget
 set clock_period [get_property [get_clocks clk] period]
 if { ![info exists ::budget] || ![info exists ::period] || $::period != $clock_period } {

@@ -520,7 +520,9 @@ proc buffer_every_port { { keep_scan 1 } { pattern * } } {
     if { !$keep_scan && [string match scan_* [$bterm getName]] } {
       continue
     }
-    if { [setting KEEP_PORT_BUFFERS 0] != 1 } {
+    # Scan ports keep their buffers at every level once the chains are final. In the SLICER, which keeps no other
+    # port buffer, setup repair behind the tree took the buffer of scan_in[1] away in run 18 (trial s5).
+    if { [setting KEEP_PORT_BUFFERS 0] != 1 && !($keep_scan && [string match scan_* [$bterm getName]]) } {
       continue
     }
     foreach iterm [$net getITerms] {

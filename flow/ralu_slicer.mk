@@ -48,9 +48,10 @@ ralu_slicer.SPARE_CONTROL = parse {u_parse.*} window {u_issue.g_packet* u_issue.
 ralu_slicer.PLACE_INPUTS = $(SPARE_SCRIPT)
 
 # Clock tree
-# Copies of a clock gate each drive fewer flops, so that they sit lower in the tree, and their enables that come
-# straight from a port keep the budget's time.
-ralu_slicer.CTS_CLONE_GATES = 1
+# Clock gates are not copied. The ingress and job gates drive 32 and 20 flops, a load that needs no copy, and with
+# copies allowed the tree made 385 of them: the 563 gates drew 0.80 mW, against 0.19 mW for the 175 without copies
+# (run 18, trials s4 and s5).
+ralu_slicer.CTS_CLONE_GATES = 0
 # The queue and context SRAMs are outside the accumulate loop, so an early clock buys them little. Their pins aim at
 # 25 ps before the flops' mean, within 4 ps, and land about 10 ps later once routed. With the LANE's window of 60 ps
 # the queue's write clock was the earliest pin of the hierarchy in run 8.

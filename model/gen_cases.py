@@ -1168,9 +1168,39 @@ def run_credits():
     return case
 
 
+def run_drops_all_jobs():
+    # not in the case README, which is locked: tests/cases/drops_all_jobs.*.hex are generated here like the others
+    case = Case("drops_all_jobs", 113)
+    for job in range(64):
+        case.window(job, 4 * job)
+    case.idle(8)
+
+    # every job drops a packet between the two contributions of its open chunk
+    # The idle after each drop lets the drop's commit reach the job's state before the second contribution reads
+    # it. Without it the second packet samples the state ahead of the commit, and a drop that wrongly loads the
+    # state would go unseen.
+    for job in range(64):
+        fmt = ALL_FORMATS[job % 5]
+        op = (SUM, MAX, MIN)[(job // 5) % 3]
+        chunk = case.rng.getrandbits(16)
+        sends = case.chunk(job, fmt, op, chunk, 2, 1, offset=job)
+        sends[0]()
+        rows = make_chunk(fmt, 1, num.ROWS_PER_BEAT[fmt], case.rng)[0]
+        case.expect_drop(case.packet(job, fmt, op, chunk ^ (1 << job % 16), 2, rows), rm.DROP_CHUNK)
+        case.idle(16)
+        sends[1]()
+    case.barrier()
+
+    # read back every job's state and the drop counters
+    for job in range(64):
+        case.read(rm.job_window_address(job))
+    case.counters()
+    return case
+
+
 RUNS = (
     run_formats, run_workload, run_same_row, run_format_change, run_drops, run_backpressure,
-    run_jobs64, run_apb, run_reset_core, run_reset_apb, run_reset_both, run_credits,
+    run_jobs64, run_apb, run_reset_core, run_reset_apb, run_reset_both, run_credits, run_drops_all_jobs,
 )
 
 

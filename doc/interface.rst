@@ -492,10 +492,13 @@ in the same or nearby cycles.
    * - Two updates of one accumulator row
      - The second row issues at least six cycles after the first. At exactly six cycles its read falls in the
        write of the first. The LANE then takes the written value instead of the SRAM's output, and no update is
-       lost. A same-row update waits at most six cycles.
+       lost. A same-row update waits at most six cycles. After a last update the row is not written, and the
+       row's next update is a first, which reads nothing.
    * - Two jobs whose windows overlap
      - Not checked. Software must keep windows disjoint. Rows in the overlap receive both jobs' updates in
-       issue order. Both results are then wrong, but nothing stalls.
+       issue order, except that a row's last update is not written back. An update of the other job that is not
+       a first then reads the row as it stood before that last update. Both results are wrong, but nothing
+       stalls. In simulation the LANE's assertion of the last-update rule fails.
    * - Two packets of one job back to back
      - The second packet reads the job's context before the first packet's commit has been written. A one-entry
        bypass gives it the committed values, and it is checked against the chunk as the first packet left it.

@@ -262,6 +262,15 @@ the collective library keeps. A contribution to chunk c+1 that arrives while chu
 and the time-slicer keeps its rows behind those of chunk c (see Time-slicer), which leaves the result of chunk c
 undisturbed.
 
+The LANE relies on one rule that follows from these: after a core reset or a row's last update, the next update
+of that row is a first. A chunk closes at its last contribution's commit, so the job's next contribution opens a
+new chunk and issues its rows with the first flag, and an abort or a new window leaves the next packet a first
+too. The LANE therefore does not write a last update back to the accumulator. Its sum leaves on ``res_`` at the
+same edge, and the row's next update reads nothing. This saves one write of each of the four accumulator macros
+of a half for every finished row. An assertion in the LANE checks the rule in every simulation. The one case that
+the rule does not cover is two jobs whose windows overlap, which software must not set up (see the interface
+document, section Where requests meet).
+
 Software can abort a job (ABORT). This clears window_valid, open and received at once, and window_valid is
 checked again at commit. Packets of the aborted chunk that are still arriving are therefore dropped until software
 writes the window again.
@@ -473,7 +482,7 @@ Edge C below is the edge at which the SLICER drives a row on ``iss_``.
      - Rounds to nearest even, with overflow to infinity through the exponent carry
    * - C+8
      - accumulator write, ``res_`` register
-     - Writes the result to the accumulator row, and for a last row also to ``res_``
+     - Writes the result to the accumulator row, or for a last row to ``res_`` alone
 
 A decoded row captured from ``dec_`` at edge X is written into the staging macros at edge X+1. The SLICER issues
 a slot at least one cycle after it drove it on ``dec_``, and the staging read at C+2 therefore follows the
@@ -1573,23 +1582,25 @@ utilization. The levers are taken in this order:
    Without it more of the SLICER's ingress paths needed hold buffers, 7.57% of its cell area against 6.68% with
    it, and the top's paths from ``eg_ready`` were about 20 ps longer.
 3. Useful skew, within the insertion and skew targets, where the register at the other end of a failing path has
-   slack to spare. The SRAM paths have about 600 ps of slack at 0.869 ns and give little. After the tree is built,
-   the clock tree stage puts delay cells of the tree's flavor in front of the clock pins that ``CTS_USEFUL_SKEW``
-   names, each until its clock is later by the shift given, and reads the constraints again, so that the port
-   budgets' reference register is chosen among the moved clocks. At the top, ``eg_ready`` arrives 475 ps after
-   the reference register's clock in both grades and reaches the egress stage enables through the egress clock
-   gates, which sit above subtrees of their own and so are clocked about 110 ps before their registers. The row,
-   prepared, quarter and beat gates are shifted by 60 ps together, so the egress pipeline's own paths keep their
-   slack. ``row_valid`` is shifted by 40 ps and the result buffer's read select by 30 ps; each had over 80 ps on
-   the paths it launches. Two targets bound the shifts. The skew over every flop and SRAM clock pin of the
-   hierarchy must stay within 120 ps: at 70 ps the egress registers were clocked 123.6 ps after the LANE's earliest
-   SRAM pin at SS. And a port register's clock must stay within 5% of the period of the mean: at 60 ps the
-   registers that drive ``eg_data`` were clocked 44.5 ps after it at 0.869 ns, over 43.5 ps, so the output gate is
-   shifted by 20 ps only. In run 16 the top's flops span 463 to 533 ps at SS after the ECO, the hierarchy's skew is
-   105.8 ps. That is past the clock plan's budgets of 530 ps and 100 ps (see Clock distribution) and within the targets of
-   646 ps and 120 ps, so the shift spends part of the margin that the budgets keep for derates and extraction. The
-   registers that drive the egress ports are clocked at most 11.5 ps after the mean, and those that ``eg_ready``
-   reaches at most 27.8 ps after it (``row_valid``).
+   slack to spare. The SRAM paths have about 600 ps of slack at 0.869 ns and give little. At the top, ``eg_ready``
+   arrives 475 ps after the reference register's clock in both grades and reaches the egress stage enables through
+   the egress clock gates, which sit above subtrees of their own and so are clocked about 110 ps before their
+   registers. ``CTS_USEFUL_SKEW`` names the groups of clock pins that may move later (the row, prepared, quarter,
+   beat and output gates, ``row_valid`` and the result buffer's read select) and the largest shift of each. After
+   the tree is built and slew and load are repaired, the clock tree stage reads the setup slack at SS of the paths
+   that end at each group and of those that start from it, and the hold slack of both at every corner. It moves
+   each group later in steps of 5 ps while that helps the worse of its two sides, and takes along the groups that
+   the shift would leave short of setup or hold. Three limits stop a group: the skew over every flop and SRAM clock
+   pin of the hierarchy within 110 ps (the target of 120 ps less half a delay cell and the gap between the
+   estimate and the latency table), every port register within 5% of the period of the mean less 10 ps, and 5 ps
+   of hold on every functional path. The stage then puts delay cells in front of the chosen pins, reads the
+   constraints again, so that the port budgets' reference register is chosen among the moved clocks, and writes
+   what it read and chose to ``cts_useful_skew.txt``. It fails when the cells put the skew past 120 ps or a port
+   register past 5% of the period. Release 1.2 used fixed shifts read from run 16's paths, which a changed netlist
+   would need read again. On release 1.3's layout the stage chose 45 ps for the row, prepared, quarter
+   and beat gates, bound by the hierarchy's skew, 35 ps for the output gate, bound by the registers that drive
+   ``eg_data``, 10 ps for ``row_valid``, bound by its hold from ``eg_ready``, and 30 ps for the read select, where
+   its two sides balance (run 18).
 4. RTL retiming inside the existing pipeline. Logic may move between stages, but the number of stages, the cycle
    in which each port is driven and sampled, the accumulate loop (read at C+2, write at C+8, forwarding at a
    reissue distance of 6) and the depth of the result path stay as they are. A retiming goes into the design
@@ -1622,6 +1633,100 @@ the top at 0.869 ns (0.393%, 0.475% and 1.541% at 0.952 ns), each within its sha
 The LANE's figure lies above the scaled estimate of the table above, which held only for release 1.1's cells: the
 new layout's SLVT cells and hold buffers draw more. The SLICER's worst point is at the context SRAM, whose 1.5 mW
 does not change with the clock. The figures rest on the estimated SRAM power and are estimates.
+
+Power recovery (release 1.3)
+----------------------------
+
+The switch's power budget is set for eight RALU instances, and release 1.2 drew more than release 1.1. Release
+1.3 keeps the function, both speed grades, the outline and every other target of release 1.2, and cuts the power of
+the sustained workload by at least 10% of the part that the design controls. Each SRAM's fixed charge of 1.5 mW
+(18 mW in a LANE, 3 mW in the SLICER, 75 mW over the block) is left out of that 10%. The figure is the sign-off
+command's ``power_mw``: the final netlist with its extracted parasitics at the typical corner, on the whole
+``+test=workload`` run at the design file's period, and at the top with each partition's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Release 1.2, 0.952 ns
+     - Goal, 0.952 ns
+     - Release 1.2, 0.869 ns
+     - Goal, 0.869 ns
+   * - ``ralu_lane``
+     - 44.26 mW
+     - at most 41.6 mW
+     - 45.84 mW
+     - at most 43.0 mW
+   * - ``ralu_slicer``
+     - 13.87 mW
+     - at most 12.7 mW
+     - 14.71 mW
+     - at most 13.5 mW
+   * - ``ralu_top`` with its partitions
+     - 207.57 mW
+     - at most 194.3 mW
+     - 215.80 mW
+     - at most 201.7 mW
+
+The breakdown of release 1.2's layout (run 17) set the levers. In a LANE the SRAM accesses drew 19.29 mW and the
+standard cells 5.32 mW at 0.952 ns, so the LANE's goal of 2.66 mW less cannot come from the cells alone. In the
+SLICER the flops drew 4.86 mW, nearly all of it at their clock pins, and 1,280 of them hold the 64 jobs' state and
+were clocked in every cycle. The top's own cells drew 16.64 mW beside its partitions.
+
+Accumulator writes
+~~~~~~~~~~~~~~~~~~
+
+A row's last update is not written back to the accumulator (section Jobs, chunks and windows). Each SRAM port
+draws 1.345 pJ on each clock edge, 2.69 pJ for each enabled cycle, and an update of one LANE writes the four macros
+of one half. The saving therefore depends only on the kind of row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Kind of update
+     - SRAM accesses in a LANE, release 1.2
+     - Release 1.3
+     - Saving in a LANE
+   * - First, not last
+     - 4 staging writes, 4 staging reads, 4 accumulator writes
+     - the same
+     - none
+   * - Later, neither first nor last
+     - as above, and 4 accumulator reads
+     - the same
+     - none
+   * - Last, not first
+     - 4 staging writes, 4 staging reads, 4 accumulator reads, 4 accumulator writes
+     - no accumulator write
+     - 10.76 pJ (25%)
+   * - First and last (a contributor count of 1)
+     - 4 staging writes, 4 staging reads, 4 accumulator writes
+     - no accumulator write
+     - 10.76 pJ (33%)
+
+A row of the block spans the four LANEs, so each finished row saves 43.0 pJ. In the workload 760 of a LANE's 968
+updates are last ones, which gives 4.71 mW less in each LANE at 0.952 ns. A workload with more contributions per
+chunk saves less, and one with a contributor count of 1 saves the most.
+
+Clock gates of the SLICER
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each job's state flops have a clock gate of their own, opened by a commit to that job or by the core reset, so
+that they hold still between their job's packets. Each ingress entry's beat is split into 32 groups of 32 bits,
+each with its own gate, in place of one gate for the entry. The gates then drive their flops directly. With one
+gate an entry, the entry's 1,062 flops sat three buffer levels below it, and with the job gates alone the hold
+repair of the ingress ports took 7.67% of the cell area. The tree builder does not copy the SLICER's gates, since
+each drives at most 32 flops apart from the decoded-row gate, and copies only add clock-pin power.
+
+Levers not taken
+~~~~~~~~~~~~~~~~
+
+Leakage at the typical corner is negligible (the LANE's standard cells leak 0.022 mW), so a higher threshold is not
+a power lever. The top's clock gates change only through the RTL and its wrappers and are never copied in the flow,
+because the equivalence check gave no answer on copied gates in release 1.2, and the egress gates keep their place
+in the tree.
 
 Known limits
 ------------

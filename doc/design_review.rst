@@ -17,7 +17,9 @@ command's count, because the design and the draw are never changed to remove one
 1.1.1 fixes, and rows E1 to E7 are the faults found when the plan of that fix was reviewed: its test, its metal
 change and its sign-off set-up. Rows G1 to G4 are the faults found when the plan of the 1.15 GHz speed grade of
 release 1.2 was reviewed, in which one layout is closed at 0.869 ns and signed off at both grades. Their rows name
-the checks that cover them, and the release run of release 1.2 gives the results.
+the checks that cover them, and the release run of release 1.2 gives the results. Rows P1 to P4 are the faults found
+when the plan of release 1.3's power recovery was reviewed, and rows P5 and later are the changes that the power
+breakdown of release 1.2's layout (run 17) called for, each with the report that called for it.
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +253,16 @@ the checks that cover them, and the release run of release 1.2 gives the results
      - none
      - None needed, for the reason of M2. The reading in which only the reset value is 1 is proved too. The top
        drives the LANEs' ``scan_en`` from its own port, so no output of the top differs. Stays a survivor.
-     - ``make proofs``: ``alu_top1``, ``alu_top1_reset``, ``lane_lane``
+     - ``make proofs``: ``alu_top0``, ``alu_top0_reset``, ``lane_lane``. In the draw of release 1.3 the same
+       change is top mutant 0
    * - M4
      - SLICER draw, mutant 100: the valid bit of the oldest issue window entry stuck at 1 in ``retire``
        (``rtl/slicer/ralu_slicer_issue.sv``, line 154), so that ``retire`` is that entry's ``done`` alone.
      - none
      - None needed. No state after a reset has an entry that is done but not valid, so the mutated ``retire``
        equals the design's in every cycle. Stays a survivor.
-     - ``make proofs``: ``issue_issue``, ``issue_slicer100``
+     - ``make proofs``: ``issue_issue``, ``issue_slicer99``. In the draw of release 1.3 the same change is SLICER
+       mutant 99
    * - M5
      - SLICER draw, mutant 20: the reset no longer takes priority in the load of job 55's window-valid flop
        (``rtl/slicer/ralu_slicer_parse.sv``, line 468). A commit of job 55 in the commit register at the first
@@ -269,8 +273,9 @@ the checks that cover them, and the release run of release 1.2 gives the results
        edges. The difference lasts one cycle inside a reset and reaches no output. Stays a survivor. The
        ``reset_core`` run now checks that a core reset takes the window of every one of the 64 jobs, which a copy
        of the parse with one job's clear removed fails.
-     - ``make proofs``: the window reset proof (``formal/window_reset/README.rst``), parse miter and reset path;
-       ``+test=reset_core`` for every job's window
+     - ``+test=reset_core`` for every job's window. The window reset proof (parse miter and reset path) covered
+       it up to release 1.2. In release 1.3 each job's flops have a block and a clock gate of their own (row P5),
+       no level draws this mutant any more, and the proof is retired (``formal/README.rst``)
    * - M6
      - Top draw, mutant 110: the bridge's idle condition stuck at 1 in the load of ``request_addr``
        (``rtl/top/ralu_apb_bridge.sv``, line 55). The captured address follows the bus while a request is
@@ -396,3 +401,48 @@ the checks that cover them, and the release run of release 1.2 gives the results
        registers drive ``eg_data``, by 20 ps, ``row_valid`` by 40 ps and the read select by 30 ps, and reads the
        constraints again so that the budgets' reference register is chosen among the moved clocks.
      - ``clocks`` and ``slack`` in the configurations of both grades, and ``make latency-table`` at both periods
+   * - P1
+     - The levers of the plan missed most of the LANE's power. Each SRAM port draws 1.345 pJ on each clock edge,
+       and the workload makes about 12,400 port accesses in a LANE: four staging writes, four staging reads and four
+       accumulator writes for each of its 968 rows, and four accumulator reads for 200 of them. That is about
+       19.3 mW, against 5.3 mW of standard cells (run 17), so the goal's 2.66 mW cannot come from the cells alone.
+     - serious
+     - A row's last update is not written back to the accumulator. Its sum leaves on ``res_`` at the same edge, and
+       the row's next update is a first, which reads nothing. The specification states the rule (section Jobs,
+       chunks and windows), an assertion in the LANE checks it, and the interface document restates the outcome of
+       overlapping windows (section Where requests meet). In the workload 760 of a LANE's 968 updates are last
+       ones. The README gives the saving for each kind of row.
+     - ``power`` at every level and grade. The twelve bench runs, in which the LANE's assertion checks the rule.
+       ``make lane-rule``, whose LANE bench checks in every cycle that a write is skipped only for a last update, and
+       fails on the assertion alone when the rule is broken. ``make p1-trials``, in which five patches that also
+       drop writes of other updates fail the workload, formats and jobs64 runs
+   * - P2
+     - Moving or copying the top's clock gates repeats release 1.2's failures. With copied gates the top's
+       equivalence check gave no answer in 46 minutes, and an egress gate moved up the tree is clocked earlier,
+       while its enable meets 0.869 ns only with a shift of 60 ps that cannot grow (123.6 ps of skew at 70 ps, and
+       the port registers 44.5 ps from the mean at 60 ps on the output gate).
+     - serious
+     - At the top, clock gates change only through the RTL and its wrappers, never by copying in the flow, and the
+       egress gates keep their place in the tree.
+     - The top's equivalence check in CI. ``slack`` and ``clocks`` at 0.869 ns, and ``make latency-table``
+   * - P3
+     - Leakage at the typical corner is about 5 nW for an SLVT inverter and 0.05 nW for an RVT one. The LANE's
+       standard cells leak 0.022 mW in all (run 17), under 1% of its goal, while a higher threshold costs setup at
+       0.869 ns.
+     - minor
+     - A higher threshold is not used as a power lever.
+     - The breakdown's ``leakage_power_mw`` and its standard-cell leakage in the run record
+   * - P4
+     - The SLICER's hold buffers were 285 um², 6.68% of 4,266.55 um² of cells. Cutting more than about 195 um² of
+       other cells without removing hold buffers takes the share past 7%.
+     - minor
+     - Every trial of a SLICER lever reads its hold share, and the runs record it.
+     - The layout check of hold buffers at every run
+   * - P5
+     - The SLICER's 1,280 per-job state flops (window valid, open, received count and chunk high of 64 jobs) are
+       clocked in every cycle, although each set loads only on a commit to its job. ``u_parse`` drew 1.81 mW, of
+       which 0.003 mW was switching (run 17).
+     - serious
+     - Each job's flops have a clock gate of their own, opened by a commit to that job or by reset. Only
+       chunk high keeps a load enable.
+     - ``power`` of the SLICER and the top at both grades. The twelve bench runs, the mutant draw and the proofs

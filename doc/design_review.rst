@@ -446,3 +446,16 @@ breakdown of release 1.2's layout (run 17) called for, each with the report that
      - Each job's flops have a clock gate of their own, opened by a commit to that job or by reset. Only
        chunk high keeps a load enable.
      - ``power`` of the SLICER and the top at both grades. The twelve bench runs, the mutant draw and the proofs
+   * - P6
+     - SLICER mutant 21 of release 1.3's draw: ``commit_state_write_q`` stuck at 1 in the clock gate enable of job
+       61's state flops, which then load on a dropped packet's commit, so that the drop counts as a contribution
+       and the job's result never leaves. The bench's ``drops`` run drops packets of 20 jobs only, and the mutant
+       survived the twelve runs. With a gate for each job, a drawn mutant usually hits a single job.
+     - minor
+     - The case ``drops_all_jobs`` (``model/gen_cases.py``) drops a packet with a wrong chunk number on every one of
+       the 64 jobs between the two contributions of its open chunk, and idles 16 cycles before the second. The
+       command takes at most twelve runs in the design file, so the case runs as an extra bench of every
+       configuration, which counts for the mutant draw but not at a release. At a release mutant 21 therefore
+       stays a survivor in the command's count.
+     - The extra bench ``+test=drops_all_jobs`` in every configuration's mutant and coverage checks, which catches
+       mutant 21 on the watchdog (no egress for 5,000 cycles, 63 of 64 results)

@@ -149,3 +149,11 @@ reason = "descriptor bits 63 to 37 are reserved, and the egress descriptor carri
 what = "unread_input"
 names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "writes use bits 7 to 0 (window base, abort job) and bit 31 (drop status clear) alone"
+
+# The case that drops a packet of every job between two contributions of its open chunk. The command takes at
+# most twelve bench runs in the design file, so it runs as a bench of its own, which counts for the mutants and
+# coverage but not at a release (SLICER mutant 21, design review row P6).
+[[extra_bench]]
+top = "ralu_tb"
+files = ["tb/ralu_tb.sv"]
+plusargs = ["+test=drops_all_jobs"]

@@ -361,7 +361,11 @@ routed netlist with its RTL, and the check of the sign-off configuration's bump 
 the surviving mutants (`make proofs`, described in `formal/README.rst`), which fail on any failed or undecided
 proof. Beside the benches it runs the APB trials (`make apb-trials`), in which `+test=apb` must pass on the RTL
 and fail on the bridge of release 1.1 and on six partial fixes of it. Their patches, in `tests/cases/apb_trials/`,
-are written from the RTL by `make apb-trial-patches`. CI closes with a count of passed and failed steps.
+are written from the RTL by `make apb-trial-patches`. It also runs the LANE's unit bench of the skipped last write
+(`make lane-rule`), which passes with the last-update rule kept and fails on the LANE's assertion alone with it
+broken, the trials of that skip (`make p1-trials`), in which the workload, formats and jobs64 runs must fail on
+five patches that drop other writes too and the unit bench on those and two more, and the power breakdown script on its two bad inputs
+(`make power-breakdown-bad`). CI closes with a count of passed and failed steps.
 
 `make signoff` rebuilds every level to GDS with its views and the hand-off files, checks the bump feed points, and
 runs the sign-off command whole on each level under both grades' configurations, partitions first, all on that one
@@ -371,7 +375,9 @@ hierarchy at the slow and fast corners at both periods (`make flat-timing`, `mak
 latency table (`make latency-table`, `make latency-table-1150`), the
 scan shift simulation through every chain (`make scan-shift`), the comparison of the hand-off SDC with the committed
 constraints at every port (`make handoff-ports`), the integration trial of the hand-off views (`make
-handoff-check`), the four-state reset simulation (`make xprop`) and the APB trials (`make apb-trials`). Last come
+handoff-check`), the four-state reset simulation (`make xprop`), the APB trials (`make apb-trials`), the LANE's
+unit bench and write trials (`make lane-rule`, `make p1-trials`), and the workload power of every configuration
+grouped by kind of cell and by unit (`make power-breakdown`, into `build/power/`). Last come
 the equivalence of the routed top with its RTL and `make clock-report`, which writes `doc/clock_report.rst` from the
 top's latency table. It runs outside CI.
 

@@ -54,7 +54,7 @@ MUTANTS = {
     "lane_bad": {
         "source": "rtl/lane/ralu_lane.sv",
         "module": "ralu_lane",
-        "patches": [(500, "res_valid <= result_enable;", "res_valid <= result_enable | stage7_result[0];")],
+        "patches": [(503, "res_valid <= result_enable;", "res_valid <= result_enable | stage7_result[0];")],
     },
 }
 

@@ -463,19 +463,22 @@ module ralu_lane
 
   // track rows whose next update must be a first
   // After reset or a row's last update the accumulator holds nothing usable for that row, so a later update that
-  // reads it breaks the last-update rule. The flops have no load and are dropped in synthesis.
+  // reads it breaks the last-update rule. The check is armed by the first reset, because a simulation from a random
+  // start has random rows and stages before it. The flops have no load and are dropped in synthesis.
   logic [ACC_ROWS-1:0] row_closed;
+  logic                rule_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       row_closed <= '1;
+      rule_armed <= 1'b1;
     end else if (stage1_valid) begin
       row_closed[stage1_row] <= stage1_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && stage1_valid && !stage1_first) begin
+    if (rule_armed && reset_n && stage1_valid && !stage1_first) begin
       assert (!row_closed[stage1_row]) else $error("row %0d updated after its last update without a first", stage1_row);
     end
   end

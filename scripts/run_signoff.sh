@@ -46,34 +46,86 @@ for config in ralu_lane_1150 ralu_slicer_1150 ralu_top_1150; do
   signoff_step "$config" run "signoff/$config.toml" --record
 done
 
+# Start a step in the background, its verdict in a file of its own
+started=()
+declare -A pids
+start_step() {
+  local name="$1"
+  shift
+  echo "signoff: $name started"
+  ( if "$@" > "build/signoff_logs/$name.log" 2>&1; then echo 0; else echo 1; fi > "build/signoff_logs/$name.status" ) &
+  pids[$name]=$!
+  started+=("$name")
+}
+
+start_signoff() {
+  local name="$1"
+  shift
+  start_step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"' _ "$@"
+}
+
+# Wait for the started steps and count them
+collect_steps() {
+  wait
+  for name in "${started[@]}"; do
+    if [ "$(cat "build/signoff_logs/$name.status" 2>/dev/null)" = 0 ]; then
+      echo "signoff: PASS $name"
+    else
+      failures+=("$name")
+      echo "signoff: FAIL $name, last lines of build/signoff_logs/$name.log:"
+      tail -15 "build/signoff_logs/$name.log" | sed 's/^/    /'
+    fi
+  done
+  started=()
+}
+
+# The project's own checks of the targets that the command does not measure, one after another in the background,
+# beside the runs under the release bars, since they read only the layouts and the whole runs' reports
+project_checks() {
+  local status=0
+  for check in floorplan:check-floorplan-ralu_lane,check-floorplan-ralu_slicer,check-floorplan-ralu_top \
+               layout:check-layout extraction:check-extraction flat-timing:flat-timing flat-timing-1150:flat-timing-1150 \
+               latency-table:latency-table latency-table-1150:latency-table-1150 scan-shift:scan-shift \
+               handoff-ports:handoff-ports handoff-check:handoff-check xprop:xprop apb-trials:apb-trials \
+               p1-trials:p1-trials lane-rule:lane-rule power-breakdown:power-breakdown \
+               power-breakdown-bad:power-breakdown-bad proofs:proofs equiv:equiv-ralu_top clock-report:clock-report; do
+    local name="${check%%:*}"
+    local targets="${check#*:}"
+    if make ${targets//,/ } > "build/signoff_logs/$name.log" 2>&1; then
+      echo "$name 0"
+    else
+      echo "$name 1"
+      status=1
+    fi
+  done > build/signoff_logs/project_checks.txt
+  return $status
+}
+
 # Both grades again under the release bars, each in a folder of its own, so that the whole runs' reports stay
-# where the tops and the extraction check read them
-for config in ralu_lane ralu_slicer ralu_top ralu_lane_1150 ralu_slicer_1150 ralu_top_1150; do
-  signoff_step "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
+# where the tops and the extraction check read them. The partitions run side by side, then the two tops, while the
+# project's checks run beside them.
+start_step checks project_checks
+for config in ralu_lane ralu_slicer ralu_lane_1150 ralu_slicer_1150; do
+  start_signoff "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
 done
+for config in ralu_lane ralu_slicer ralu_lane_1150 ralu_slicer_1150; do
+  wait "${pids[$config.release]}"
+done
+for config in ralu_top ralu_top_1150; do
+  start_signoff "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
+done
+collect_steps
 
-# The project's own checks of the targets that the command does not measure
-step floorplan make check-floorplan-ralu_lane check-floorplan-ralu_slicer check-floorplan-ralu_top
-step layout make check-layout
-step extraction make check-extraction
-step flat-timing make flat-timing
-step flat-timing-1150 make flat-timing-1150
-step latency-table make latency-table
-step latency-table-1150 make latency-table-1150
-step scan-shift make scan-shift
-step handoff-ports make handoff-ports
-step handoff-check make handoff-check
-step xprop make xprop
-step apb-trials make apb-trials
-step p1-trials make p1-trials
-step lane-rule make lane-rule
-step power-breakdown make power-breakdown
-step power-breakdown-bad make power-breakdown-bad
-step proofs make proofs
-
-# The top's routed netlist against its RTL, and the clock report from the top's latency table
-step equiv make equiv-ralu_top
-step clock-report make clock-report
+# Each project check by name
+while read -r name status; do
+  if [ "$status" = 0 ]; then
+    echo "signoff: PASS $name"
+  else
+    failures+=("$name")
+    echo "signoff: FAIL $name, last lines of build/signoff_logs/$name.log:"
+    tail -15 "build/signoff_logs/$name.log" | sed 's/^/    /'
+  fi
+done < build/signoff_logs/project_checks.txt
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]

@@ -149,15 +149,16 @@ proc covered_share { llx lly urx ury boxes } {
   return [expr { $covered / (double($urx - $llx) * ($ury - $lly)) }]
 }
 
-# Centres of the logic cells that a spare should be near: standard cells off macros and blockages, taps and spares
-# left out, either outside the pin channels or inside them (channels 1). A cell counts as off a place when less
+# Centres of the logic cells that a spare should be near: standard cells off macros and blockages, tie cells
+# included, taps and spares left out, either outside the pin channels or inside them (channels 1). The SRAMs' mask
+# pins have a tie cell each in the pin channel, and left out they stood up to 13.89 um from a group in run 18. A cell counts as off a place when less
 # than half of it lies there, since a row can straddle the seam between two blockages. Global placement may leave
 # a cell over a macro, which detailed placement moves off later.
 proc spare_logic_cells { { channels 0 } } {
   set cells {}
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if { [$master getType] ne "CORE" || [string match spare_* [$inst getName]] } {
+    if { [$master getType] ni { CORE CORE_TIEHIGH CORE_TIELOW } || [string match spare_* [$inst getName]] } {
       continue
     }
     set box [$inst getBBox]

@@ -29,8 +29,19 @@ proc level_outline { cell_area macro_area } {
   set width [expr { 2 * $margin + [setting WEST_MARGIN 4.0] + $slicer_width + [setting SLICER_CHANNEL 8.0] \
     + 2 * $lane_width + $centre + $east }]
   set width [snap_up $width [expr { 4 * $::site_width }]]
-  progress [format "die plan %.3f x %.3f um, aspect %.3f, east column %.2f um" $width $height \
-    [expr { $width / $height }] $east]
+
+  # Keep the block's outline where DIE_WIDTH sets it: the west margin takes what the partitions leave
+  set ::west_margin [setting WEST_MARGIN 4.0]
+  set outline [setting DIE_WIDTH]
+  if { $outline ne "" } {
+    if { $outline < $width - 0.0005 } {
+      error [format "the partitions need a die %.3f um wide, over DIE_WIDTH %.3f um" $width $outline]
+    }
+    set ::west_margin [expr { $::west_margin + $outline - $width }]
+    set width $outline
+  }
+  progress [format "die plan %.3f x %.3f um, aspect %.3f, east column %.2f um, west margin %.3f um" $width $height \
+    [expr { $width / $height }] $east $::west_margin]
   set die [list 0 0 $width $height]
   set core [list $margin $margin [expr { $width - $margin }] [expr { $height - $margin }]]
   return [list $die $core]
@@ -82,7 +93,7 @@ proc level_floorplan {} {
 
   # Partitions: SLICER in the west column, LANE0 and LANE1 (R0) in the north row, LANE2 and LANE3 (MX) in the south
   # row, so that every LANE has its data pins at the die edge and its clock pin and macros at the middle channel
-  set x_slicer [expr { $core_llx + [setting WEST_MARGIN 4.0] }]
+  set x_slicer [expr { $core_llx + $::west_margin }]
   set y_south [expr { $core_lly + [setting EDGE_CHANNEL 18.0] }]
   set y_north [expr { $y_south + $lane_height + [setting MIDDLE_CHANNEL 8.1] }]
   set x_west [expr { $x_slicer + $slicer_width + [setting SLICER_CHANNEL 8.0] }]

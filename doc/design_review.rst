@@ -459,3 +459,12 @@ breakdown of release 1.2's layout (run 17) called for, each with the report that
        stays a survivor in the command's count.
      - The extra bench ``+test=drops_all_jobs`` in every configuration's mutant and coverage checks, which catches
        mutant 21 on the watchdog (no egress for 5,000 cycles, 63 of 64 results)
+   * - P7
+     - The SLICER's outline follows its synthesized cells at 62% starting utilization, and the top's die follows
+       the SLICER's width. With the job and ingress gates and fewer load-enable muxes, the SLICER's core came out
+       0.648 um narrower, and the top's die with it, which changes the outline that chip integration places.
+     - serious
+     - The top holds release 1.2's die width (``DIE_WIDTH``, 383.616 um), and its west margin takes what the
+       partitions leave. The SLICER keeps its own 62% start, so its outline is new, and its channel to the LANEs is
+       7.78 um.
+     - The top's floorplan check (outline, channels) and the ``goals`` check of the die area

@@ -6,16 +6,60 @@ group of eight ports. The block contains one SLICER partition and four LANE part
 and the top level, which holds the result path, the APB registers and the clock root. Its ports, registers and
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
-Release 1.2 delivers one layout at every level in two speed grades, which differ only in the core period at SS:
+Release 1.3 delivers one layout at every level in two speed grades, which differ only in the core period at SS:
 1.05 GHz (0.952 ns) and 1.15 GHz (0.869 ns), as the specification describes in section Speed grade 1.15 GHz. The
-layout is closed at 0.869 ns, and the same GDS is signed off at both grades, by ``signoff/NAME.toml`` at 0.952 ns
-and by ``signoff/NAME_1150.toml`` at 0.869 ns, where NAME is ``ralu_lane``, ``ralu_slicer`` or ``ralu_top``. You
-take the layout views as they are for either grade, and the constraints of the grade that you run the block at.
+layout is closed at 0.869 ns, and the same GDS is judged at both grades, by ``signoff/NAME.toml`` at 0.952 ns and
+by ``signoff/NAME_1150.toml`` at 0.869 ns, where NAME is ``ralu_lane``, ``ralu_slicer`` or ``ralu_top``. You take
+the layout views as they are for either grade, and the constraints of the grade that you run the block at.
 
-Outline, pin, keep-out, clock, timing and power figures below come from run 16 of the runs table in
-``runs/runs.rst``, the release run of release 1.2. Where the period changes a figure (port and partition budgets,
-slack, power and drop), the figures of both grades are given. The outline, pins, keep-out, clock insertion and skew
-and the scan chains belong to the one layout and are given once. Where a figure is an estimate, the text says so.
+Release 1.3 has not been signed off yet. Its release run, ``make signoff`` from a clean checkout of the layout
+described here, is still to be made, and five earlier starts were stopped (``runs/runs.rst``, section Release run
+attempts of release 1.3). Until it ends, the figures below come from the runs that built the same layouts, and each
+names its source:
+
+- the LANE and the SLICER from the release run stopped at commit 9d43243, whose partition GDS are those of release
+  1.3, with their whole sign-off runs at 0.952 ns;
+- the top from run 18, trial d, which built release 1.3's top with release 1.2's outline;
+- the power of the partitions at 0.869 ns from run 18, trial b.
+
+Figures that no run has measured on these layouts yet are said to come from the release run's record. Where the
+period changes a figure (port and partition budgets, slack, power and drop), both grades are given where they are
+known. The outline, pins, keep-out, clock insertion and skew and the scan chains belong to the one layout and are
+given once. Where a figure is an estimate, the text says so.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 cuts the power of the sustained workload, as the specification describes in section Power recovery
+(release 1.3). The LANE no longer writes a row's last update back to its accumulator SRAMs, and the SLICER clocks
+each job's state and each 32-bit group of an ingress entry through a clock gate of its own. The ports, the
+registers, the port budgets, the resets and both speed grades are those of release 1.2.
+
+Every level is synthesized and laid out again with the floorplan scripts of release 1.1, and every view is new, so
+take all of them from release 1.3's hand-off. These changes concern you:
+
+- The outline, the keep-out and the LANEs stand where they stood in release 1.2, but the pins are placed anew.
+  The ingress descriptor pins lie further south, and most pins have moved within their edge's span (see Outline
+  and pins).
+- Overlapping job windows give a different wrong result (see Job windows).
+- Each partition's Liberty views state the partition's own minimum clock period at each corner (see Minimum
+  period of the partitions).
+- The clock tree stage derives the top's useful-skew shifts from the paths of the layout it builds (see Clock).
+- The reference registers of the hand-off SDC and the partitions' clock port budgets follow the new layout (see
+  Port timing and Partition budgets).
+
+Job windows
+~~~~~~~~~~~
+
+Software must give every active job a window of accumulator rows that overlaps no other job's window, as in
+earlier releases, and the block does not check it. From release 1.3 the LANE relies on the rule that the next
+update of a row after its last update is a first, which reads nothing, so the last update is not written back.
+Two jobs with overlapping windows break that rule. An update of the other job that is not a first then reads the
+row as it stood before the last update, where release 1.2 read the sum that included it. Both jobs' results are
+wrong, as before, and nothing stalls. In simulation the LANE's assertion of the last-update rule reports each
+such update as an error with its row (``row N updated after its last update without a first``). The assertion is
+armed by the first reset and is left out in synthesis. The interface document gives the outcome in section Where
+requests meet.
 
 Hand-off views
 --------------
@@ -50,7 +94,8 @@ written from.
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing models of the routed level with extracted wires (``flow/views.tcl``), one session a corner, from
        the level's constraints at the layout stages' period of 0.869 ns with every ``set_driving_cell`` line taken
-       out, because a model would count the clock driver into every arc. The top's models read its partitions'
+       out, because a model would count the clock driver into every arc. A partition's models state its own
+       minimum period of ``clk`` (see Minimum period of the partitions). The top's models read its partitions'
        models of the same corner.
    * - Netlist
      - ``LEVEL.v``
@@ -78,67 +123,9 @@ that follow from it. Times are in ps and capacitances in fF.
 ``make handoff-ports`` times every port of every level at SS and FF in both modes and at both grades, once under
 the committed constraints and once under the hand-off ones, in the same OpenSTA session setup (the level's
 netlist, the SPEF of the corner and the corner's Liberty), and fails where a port's slack differs by more than
-1 ps. It writes ``port_slack.txt`` and ``port_slack_1150.txt`` into each level's hand-off folder. In run 16 the two
-agree exactly at every port of every level, at both grades. The hold figures are the same at both grades, and so
-are the partitions' shift-mode figures. At the top the shift mode's core paths are also bounded by the core period,
-so its setup figures follow the grade.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 9 9 18 18 18 14
-
-   * - Level
-     - Mode
-     - Ports
-     - Worst port setup at 0.952 ns, SS and FF (ps)
-     - Worst port setup at 0.869 ns, SS and FF (ps)
-     - Worst port hold, SS and FF (ps)
-     - Largest difference (ps)
-   * - ``ralu_lane``
-     - func
-     - 551
-     - 30.5, 108.6
-     - 9.8, 87.8
-     - 36.4, 6.8
-     - 0.000
-   * - ``ralu_lane``
-     - shift
-     - 551
-     - 2293.8, 2369.5
-     - 2293.8, 2369.5
-     - 45.2, 12.7
-     - 0.000
-   * - ``ralu_slicer``
-     - func
-     - 2,320
-     - 23.1, 109.4
-     - 2.4, 88.7
-     - 19.8, 2.1
-     - 0.000
-   * - ``ralu_slicer``
-     - shift
-     - 2,320
-     - 2301.1, 2380.9
-     - 2301.1, 2380.9
-     - 23.0, 5.7
-     - 0.000
-   * - ``ralu_top``
-     - func
-     - 2,327
-     - 101.2, 245.4
-     - 18.2, 162.4
-     - 30.0, 8.4
-     - 0.000
-   * - ``ralu_top``
-     - shift
-     - 2,327
-     - 202.4, 320.4
-     - 119.4, 237.4
-     - 30.0, 6.4
-     - 0.000
-
-These sessions read the hand-off SPEF, which is the sign-off command's extraction, but they pick their reference
-registers in OpenSTA sessions of their own, so their slack is close to sign-off's and not always equal to it.
+1 ps. It writes ``port_slack.txt`` and ``port_slack_1150.txt`` into each level's hand-off folder. In release 1.2
+the two agreed exactly at every port of every level, at both grades (run 16). Release 1.3's result stands in the
+release run's record.
 
 ``make handoff-check`` tries the hand-off as you would, once for each grade with that grade's files. It copies
 ``build/handoff`` into a fresh folder and times the top there in plain OpenSTA at SS and FF in both modes, from the
@@ -150,82 +137,114 @@ outline, every pin's layer, shapes and label, and the obstructions. It finishes 
 ``clk`` pin moved 1 um in the LEF, an SDC line on a port that does not exist, and a functional SDC with the other
 grade's period) and fails unless all three are caught.
 
-In run 16 the trial read every file at both grades without a warning beyond the kit's own libraries (30 a
-session), found no loaded net without parasitics, matched all 2,332 pins of the top, 555 of the LANE and 2,324 of
-the SLICER between GDS and LEF, and caught the spoiled copies. Its slack, in ps:
+In release 1.2 the trial read every file at both grades without a warning beyond the kit's own libraries, matched
+every pin between GDS and LEF at every level and caught the spoiled copies (run 16). Release 1.3's result stands in
+the release run's record.
+
+Minimum period of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the minimum-period check of ``clk`` in each partition's Liberty views gives the shortest period
+that the partition itself meets at that corner. It is the larger of two figures: the period less the worst setup
+slack of register paths, and the period less four times the worst setup slack of port paths, because a port path
+keeps a quarter of the period inside the partition. The slack is that of the partition's whole constraints at
+0.869 ns, driving cells included, timed on the extraction of the timing ECO, which matches the sign-off command's.
+Each view's derivation is in ``LEVEL_sources.txt`` beside it. The partitions of release 1.3 give these minimum
+periods, in ps (the release run stopped at 9d43243):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 28 28 28
 
-   * - Mode
-     - Setup SS, 0.952 ns
-     - Setup SS, 0.869 ns
-     - Hold SS
-     - Setup FF, 0.952 ns
-     - Setup FF, 0.869 ns
-     - Hold FF
-   * - func
-     - 101.2
-     - 18.2
-     - 23.1
-     - 245.4
-     - 162.4
-     - 7.2
-   * - shift
-     - 202.4
-     - 119.4
-     - 26.0
-     - 320.4
-     - 237.4
-     - 6.4
+   * - Partition
+     - SS
+     - TT
+     - FF
+   * - ``ralu_lane``
+     - 844.90 (registers)
+     - 631.98 (ports)
+     - 530.82 (ports)
+   * - ``ralu_slicer``
+     - 846.60 (registers)
+     - 701.84 (registers)
+     - 629.57 (registers)
+
+The figure in parentheses is the kind of path that sets it. At SS both partitions are bound by register paths,
+which keep 24.10 ps (LANE) and 22.40 ps (SLICER) of setup slack at 0.869 ns. Their port paths keep 7.34 ps and
+7.45 ps, which would allow 839.66 ps and 839.21 ps. A minimum period covers the partition's own paths under its
+port budgets and nothing of the top's, and the block is signed off at 0.952 ns and 0.869 ns only.
+
+The top's views keep the minimum periods that the model writer gives, because the derivation holds for one clock
+and one port budget, and ``ralu_top_sources.txt`` says that they are not derived.
+
+.. note::
+
+   In release 1.2 both partitions' slow views gave 868.997 ps, the constraints' period less 4 ppm as the model
+   writer wrote it, and not a limit of the partitions. At 0.869 ns a timer then read +0.003 ps at the top's
+   ``u_lane0/clk``. If you still hold release 1.2's views, the views step gave 850.74 ps (LANE) and 860.68 ps
+   (SLICER) at SS on run 16's partitions.
 
 Outline and pins
 ----------------
 
-The die is 383.616 x 250.560 um (aspect 1.531), with the core 1.08 um inside it on every side. The block routes
-its signals on M1 to M7 and uses M8 and M9 for its power grid alone. Release 1.2 keeps the outlines, floorplan and
-pin placement of release 1.1.
+The die is 383.616 x 250.560 um (aspect 1.531), with the core 1.08 um inside it on every side, as in release 1.2.
+The block routes its signals on M1 to M7 and uses M8 and M9 for its power grid alone. The floorplan scripts, the
+bump grid and the LANEs' outline and places are those of release 1.1. The SLICER's width follows its synthesized
+cell area at 62% starting utilization and is 0.648 um narrower than in release 1.2, and the west margin takes the
+difference, so the SLICER's channel to the LANEs is 7.78 um.
+
+The pins keep their edges, layers and the spans of the north side, but the pin placer has placed them anew: in run
+18, trial d, 2,229 of the 2,332 pins of ``ralu_top`` stand elsewhere than in release 1.2's top, most of them
+within their group's span. The ingress pins follow the SLICER's own ingress pins, and the descriptor pins now lie
+south of the data pins' span. Take every position from release 1.3's LEF. The table gives the spans of trial d's
+routed top, with release 1.2's for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 30 28
+   :widths: 24 9 27 24 16
 
    * - Ports
      - Edge
-     - Position (run 16)
+     - Position (run 18, trial d)
+     - Release 1.2 (run 16)
      - Layers
    * - ``ig_*``
      - west
-     - y from 103.6 to 191.6 um, level with the SLICER's ingress pins; the reserved ``ig_desc[63:37]``
-       anywhere on the west edge
+     - y from 76.2 to 191.6 um (``ig_desc`` 76.2 to 103.0, ``ig_data`` 108.6 to 191.6), level with the SLICER's
+       ingress pins; the reserved ``ig_desc[63:37]`` anywhere on the west edge
+     - y from 103.6 to 191.6 um (``ig_desc`` 103.6 to 110.1, ``ig_data`` 112.7 to 191.6)
      - M4 and M6
    * - ``eg_*``
      - east
+     - y from 68.9 to 188.5 um
      - y from 68.3 to 187.9 um
      - M4 and M6
    * - ``clk``
      - north
      - x = 191.808 to 191.832 um, at the middle of the edge
+     - the same
      - M5
    * - ``apb_*``, ``apb_clk``, ``apb_rst_n``, ``rst_n``, ``scan_*``
      - north
-     - x from 115.2 to 250.3 um, at least four tracks apart
+     - x from 115.1 to 250.3 um, at least four tracks apart
+     - the same span, other places within it
      - M5 and M7
    * - ``VDD``, ``VSS``
      - bumps
      - see Power
+     - the same bumps
      - M9
 
-Every data port has a buffer of its own next to it. The ingress buffers stand in the 12 um west margin between the
-die edge and the SLICER, with the ingress hold padding.
+Every data port has a buffer of its own next to it. The ingress buffers stand in the west margin between the die
+edge and the SLICER, with the ingress hold padding. The SLICER stands 0.864 um further east than in release 1.2, so
+the margin is as much wider.
 
 Clock
 -----
 
 One clock tree in the top drives the four LANE clock ports, the SLICER's clock port and the top's own flops
 from the ``clk`` pin. The switch's spine must deliver the core clock at that pin, which is on M5 at the middle of
-the north edge (x = 191.808 to 191.832 um in run 16). The tree is the same at both grades.
+the north edge (x = 191.808 to 191.832 um). The tree is the same at both grades.
 
 Every flop of the hierarchy aims at one arrival target, and each partition instance's port latency is budgeted as
 that target less the partition's mean internal insertion, as the specification derives in section Clock
@@ -251,12 +270,58 @@ distribution.
 The insertion target of 646 ps matches the neighboring engines on the shared spine, so it counts from the ``clk``
 pin.
 
-From release 1.2 the top's egress clock gates, ``u_egress.row_valid`` and the result buffer's read select are
-clocked later than the tree's target on purpose (useful skew, specification, section Speed grade 1.15 GHz). The
-clock tree stage sets the row, prepared, quarter and beat gates 60 ps later, the output gate 20 ps, ``row_valid``
-40 ps and the read select 30 ps, and in run 16 they moved by 54 to 59, 20, 39 and 22 ps at SS. The egress
-registers behind those gates reach up to 532.9 ps at SS, so the insertion and the skew of the hierarchy exceed
-their budgets of 530 ps and 100 ps. Both stay within their targets.
+The top's egress clock gates, ``u_egress.row_valid`` and the result buffer's read select are clocked later than
+the tree's target on purpose (useful skew), because ``eg_ready`` reaches the egress stage enables through gates
+that sit above subtrees of their own. From release 1.3 the clock tree stage derives the shifts from the paths of
+the layout that it builds, as the specification describes in section Speed grade 1.15 GHz, Closing the period. It
+moves each group later in steps of 5 ps while that helps the worse of its two sides, within three limits: the
+skew over every flop and SRAM clock pin of the hierarchy within 110 ps, every port register within 5% of the
+period of the mean less 10 ps (33.5 ps), and 5 ps of hold on every functional path. It then puts delay cells in
+front of the chosen pins and writes what it read and chose to ``build/ralu_top/reports/cts_useful_skew.txt``. In
+run 18, trial d, it chose these shifts for release 1.3's top, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 40 22
+
+   * - Group
+     - Shift chosen (ps)
+     - What stopped it, 5 ps further
+     - Shift the delay cells gave (ps)
+   * - Row gate
+     - 45
+     - its two sides: the worse one would lose
+     - 46.0, two cells
+   * - Prepared gate
+     - 55
+     - its two sides: nothing more to gain
+     - 54.1, three cells
+   * - Quarter gates
+     - 60
+     - the skew of the hierarchy, 113.1 ps against 110 ps
+     - 54.7 to 55.9, three cells each
+   * - Beat gate
+     - 55
+     - the skew of the hierarchy, 110.4 ps
+     - 55.4, three cells
+   * - Output gate
+     - 40
+     - the port registers: ``u_egress.eg_data[0]`` 34.1 ps after the mean, against 33.5 ps
+     - 37.6, two cells
+   * - ``u_egress.row_valid``
+     - 15
+     - its hold from ``eg_ready``: 3.2 ps, against 5 ps
+     - 21.7, one cell
+   * - ``u_buffer.read_select``
+     - 25
+     - its two sides: the worse one would lose
+     - 21.2 to 21.5, one cell each
+
+With the cells in place the stage read 104.4 ps of skew over the hierarchy and the latest port register
+(``u_egress.eg_desc[6]``) 30.0 ps after the mean. Since the shifts follow the layout's own paths, they change
+with every build of the top, and the report of the build that you receive is the one that holds. In trial d's
+latency table the egress registers behind the gates reach 525.9 ps at SS, within the insertion budget of 530 ps,
+and the skew of the hierarchy is 103.2 ps, over its budget of 100 ps and within the target of 120 ps.
 
 ``make latency-table`` and ``make latency-table-1150`` write the latency table of each grade into
 ``build/timing`` and ``build/timing_1150``, from flat timing of the whole hierarchy as built, with every level's
@@ -266,11 +331,12 @@ reports ``doc/clock_report.rst`` and ``doc/clock_report_1150.rst``. The hand-off
 table gives the port budget, the extracted arrival at the clock port, the internal insertion, the insertion at the
 flops and at the SRAM clock pins, and the worst setup and hold slack across its boundary, and then the insertion
 and skew over the whole hierarchy. The two grades' tables differ only in the setup slack across the boundaries. The
-SRAM figures are estimates, because the SRAMs have typical views only. An excerpt of run 16, means at SS in ps:
+SRAM figures are estimates, because the SRAMs have typical views only. An excerpt of run 18, trial d, at
+0.952 ns, means at SS in ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 11 10 10 10 12 12 12 12
+   :widths: 12 14 12 12 12 13 13 12
 
    * - Instance
      - Port budget
@@ -278,74 +344,68 @@ SRAM figures are estimates, because the SRAMs have typical views only. An excerp
      - Internal
      - Flops
      - SRAM pins (estimate)
-     - Worst setup across, 0.952 ns
-     - Worst setup across, 0.869 ns
+     - Worst setup across
      - Worst hold across
    * - top
      - 480.0 at its flops
      -
      -
-     - 480.8
+     - 475.1
      -
-     - 133.7
-     - 50.7
-     - 54.3
+     - 130.2
+     - 73.7
    * - ``u_lane0``
-     - 304.8
-     - 287.3
-     - 189.4
-     - 476.7
-     - 437.5
-     - 242.5
-     - 159.5
-     - 83.9
-   * - ``u_lane1``
-     - 304.8
+     - 297.1
      - 280.8
-     - 189.4
-     - 470.2
-     - 430.9
-     - 223.6
-     - 140.6
-     - 84.8
+     - 196.4
+     - 477.2
+     - 429.5
+     - 304.2
+     - 89.1
+   * - ``u_lane1``
+     - 297.1
+     - 277.6
+     - 196.5
+     - 474.1
+     - 426.4
+     - 240.5
+     - 107.8
    * - ``u_lane2``
-     - 304.8
-     - 287.5
-     - 189.3
-     - 476.8
-     - 437.6
-     - 217.8
-     - 134.8
-     - 93.7
-   * - ``u_lane3``
-     - 304.8
+     - 297.1
      - 280.9
-     - 189.4
-     - 470.3
-     - 431.1
-     - 207.5
-     - 124.5
-     - 82.6
+     - 196.4
+     - 477.3
+     - 429.6
+     - 221.8
+     - 84.1
+   * - ``u_lane3``
+     - 297.1
+     - 278.0
+     - 196.4
+     - 474.4
+     - 426.7
+     - 181.8
+     - 105.4
    * - ``u_slicer``
-     - 273.8
-     - 249.8
-     - 211.0
-     - 460.8
-     - 447.5
-     - 133.7
-     - 50.7
-     - 54.3
+     - 294.0
+     - 265.8
+     - 187.8
+     - 453.6
+     - 466.6
+     - 130.2
+     - 73.7
 
-Over every flop and SRAM clock pin of the hierarchy, the insertion in run 16 reaches 532.9 ps at SS
-(``u_egress.beat_desc[10]``) and 315.5 ps at FF, against 646 ps, and the skew is 105.8 ps at SS and 75.6 ps at
-FF, against 120 ps. The earliest pin at both corners is an accumulator SRAM clock pin of ``u_lane1`` (427.1 ps at
-SS, an estimate). The worst hold across a boundary at FF is 11.8 ps, between the top and ``u_slicer``
-(``ig_desc[12]``), at both grades.
+Over every flop and SRAM clock pin of the hierarchy, the insertion in trial d reaches 525.9 ps at SS
+(``u_egress.g_quarter[2].stored[248]``) and 312.0 ps at FF, against 646 ps, and the skew is 103.2 ps at SS and
+74.1 ps at FF, against 120 ps. The earliest pin at both corners is an accumulator SRAM clock pin of ``u_lane1``
+(422.7 ps at SS, an estimate). The worst hold across a boundary at FF is 25.7 ps, between the top and ``u_slicer``
+(``ig_data[154]``). The SLICER's flops average 26.4 ps below the arrival target, and its SRAM clock pins arrive
+after them (see Open items). The table at 0.869 ns stands in the release run's record.
 
 ``make flat-timing`` and ``make flat-timing-1150`` time the whole hierarchy flat at each grade, with every level's
-extracted parasitics and the top's functional constraints. In run 16 the worst setup slack at SS is 106.1 ps at
-0.952 ns and 23.1 ps at 0.869 ns, and the worst hold slack at FF is 5.7 ps at both grades. Paths through the SRAMs
-rest on their typical views, so their slack is an estimate.
+extracted parasitics and the top's functional constraints. In run 18, trial d, the worst setup slack at SS is
+105.4 ps at 0.952 ns and the worst hold slack at FF is 6.7 ps. The figures at 0.869 ns stand in the release run's
+record. Paths through the SRAMs rest on their typical views, so their slack is an estimate.
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
 between the two clocks passes a synchronizer, so the two clocks need no phase relation at the block's pins. In the
@@ -358,51 +418,12 @@ The port delays of the block count from the clock arrival at a reference registe
 reference is the top's register nearest the mean arrival over the top's own registers of that clock, and sign-off
 checks the budgets and the skew at those registers. Every flop of the hierarchy aims at one arrival, so the same
 reference stands for the SLICER's ingress registers, which capture ``ig_``. Your side of each path therefore ends
-at that arrival, about 481 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
-as ``-reference_pin`` on every port delay. In run 16 the references were these, the same at both grades:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 10 44 20
-
-   * - Mode
-     - Ports
-     - Corner
-     - Reference pin
-     - Arrival (ps)
-   * - func
-     - ``ig_``, ``eg_``
-     - SS
-     - ``u_buffer.g_row[9].word[760]$_DFF_P_/CLK``
-     - 480.8
-   * - func
-     - ``ig_``, ``eg_``
-     - FF
-     - ``u_buffer.g_row[2].word[622]$_DFF_P_/CLK``
-     - 285.2
-   * - func, shift
-     - ``apb_p*``
-     - SS
-     - ``u_apb_bridge.request_addr[2]$_DFFE_PP_/CLK``
-     - 60.1
-   * - func, shift
-     - ``apb_p*``
-     - FF
-     - ``u_apb_bridge.request_addr[4]$_DFFE_PP_/CLK``
-     - 36.3
-   * - shift
-     - ``ig_``, ``eg_``, core ``scan_``
-     - SS
-     - ``u_registers.u_drop_count.count[27]$_DFF_P_/CLK``
-     - 468.3
-   * - shift
-     - ``ig_``, ``eg_``, core ``scan_``
-     - FF
-     - ``u_registers.u_drop_count.count[0]$_DFF_P_/CLK``
-     - 274.2
-
-Arrivals are midway between early and late, with the extracted top and its partitions' views. The register can
-change with every run, so take it from the SDC of the run you integrate.
+at that arrival, about 475 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
+as ``-reference_pin`` on every port delay, and ``..._references.tsv`` beside each SDC gives its arrival, midway
+between early and late, with the extracted top and its partitions' views. The register can change with every run,
+so take it from the SDC of the run you integrate. In release 1.2 the functional reference at SS was reached
+480.8 ps after the ``clk`` pin and the APB reference 60.1 ps after ``apb_clk``. Release 1.3's references stand in
+the release run's hand-off.
 
 The port delays are the same at both grades, so the time left inside the block for a port path shrinks with the
 period. The table gives the delays and the time that the block keeps in the functional mode, before the 30 ps of
@@ -455,8 +476,9 @@ scan ports are bounded by one core period in the functional mode and timed again
 of 2.5 ns, in the shift mode.
 
 Sign-off also holds the clock of every port register within 5% of the period of the mean arrival (47.6 ps at
-0.952 ns, 43.5 ps at 0.869 ns). In run 16 the latest of the top's 1,101 core port registers at SS is
-``u_egress.row_valid``, 27.7 ps after the mean, and none is over the bound at either grade.
+0.952 ns, 43.5 ps at 0.869 ns). In release 1.3's top the clock tree stage reads the latest of the 1,101 core port
+registers, ``u_egress.eg_desc[6]``, 30.0 ps after the mean (run 18, trial d), where release 1.2's latest stood
+27.7 ps after it at sign-off. The sign-off command's figure stands in the release run's record.
 
 Partition budgets
 -----------------
@@ -507,8 +529,8 @@ partitions keep 2.5 ns there.
      - 217.25 ps
 
 Each partition instance's clock port gets the arrival target (480 ps at SS) less its partition's mean internal
-insertion, as the top's tree was built in run 16. These budgets belong to the tree and are the same at both
-grades.
+insertion, as the top's tree was built in run 18, trial d. These budgets belong to the tree and are the same at both
+grades. With the new partitions they differ from release 1.2's (304.8 ps for a LANE, 273.8 ps for the SLICER).
 
 .. list-table::
    :header-rows: 1
@@ -520,32 +542,32 @@ grades.
      - Port arrival, tree (ps)
      - Port arrival, extracted (ps)
    * - ``u_lane0``
-     - 175.2
-     - 304.8
-     - 299.7
-     - 294.7
+     - 182.9
+     - 297.1
+     - 293.6
+     - 287.4
    * - ``u_lane1``
-     - 175.2
-     - 304.8
-     - 301.8
-     - 288.1
+     - 182.9
+     - 297.1
+     - 295.7
+     - 284.2
    * - ``u_lane2``
-     - 175.2
-     - 304.8
-     - 310.1
-     - 294.8
+     - 182.9
+     - 297.1
+     - 303.9
+     - 287.5
    * - ``u_lane3``
-     - 175.2
-     - 304.8
-     - 305.5
-     - 288.2
+     - 182.9
+     - 297.1
+     - 299.4
+     - 284.6
    * - ``u_slicer``
-     - 206.2
-     - 273.8
-     - 274.7
-     - 251.6
+     - 186.0
+     - 294.0
+     - 287.8
+     - 266.5
 
-The top's own flops aim at the target directly (480 ps budget, 480.8 ps extracted mean in run 16). The whole
+The top's own flops aim at the target directly (480 ps budget, 475.1 ps extracted mean in trial d). The whole
 budget file of each grade, with the reference register and its arrival for every port group of every level, mode
 and corner, is ``build/handoff/budgets.rst`` at 1.05 GHz and ``build/handoff/budgets_1150.rst`` at 1.15 GHz
 (``scripts/handoff_budgets.py``).
@@ -608,58 +630,76 @@ each rail are where the sign-off analysis feeds the grid (``signoff/ralu_top.bum
 M8 horizontally over the whole die. The grid below M8 and the straps in each partition are given in the
 specification, section Power grid and IR drop.
 
-The sign-off command's power and drop figures of run 16 on the sustained workload, each partition from its own run
-of the same build and grade, and the top's total with its partitions:
+The table gives the sign-off command's power on the sustained workload, each partition from its own run of the
+grade, against release 1.2's (run 16). The partitions' figures at 0.952 ns come from the release run stopped at
+9d43243, and their power at 0.869 ns from run 18, trial b (the same SLICER, and a LANE that lacked one small spare
+group). The top's figures, with its partitions, stand in the release run's record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 12 12 12
+   :widths: 28 18 18 18 18
 
    * - Level
      - Power at 0.952 ns
      - Power at 0.869 ns
-     - Drop at 0.952 ns
-     - Drop at 0.869 ns
-     - Drop limit
+     - Release 1.2, 0.952 ns
+     - Release 1.2, 0.869 ns
    * - ``ralu_lane``, each
-     - 44.3 mW
-     - 45.8 mW
-     - 0.393%
-     - 0.430%
-     - 0.5%
+     - 39.55 mW
+     - 40.84 mW
+     - 44.26 mW
+     - 45.84 mW
    * - ``ralu_slicer``
-     - 13.9 mW
-     - 14.7 mW
-     - 0.475%
-     - 0.477%
-     - 0.5%
-   * - ``ralu_top``, its own cells
-     - 16.6 mW
-     - 17.7 mW
-     -
-     -
-     -
+     - 11.90 mW
+     - 12.56 mW
+     - 13.87 mW
+     - 14.71 mW
    * - ``ralu_top`` with its partitions
-     - 207.6 mW
-     - 215.8 mW
-     - 1.541%
-     - 1.596%
-     - 2.0%
+     - release run's record
+     - release run's record
+     - 207.57 mW
+     - 215.80 mW
 
-The block draws 297 mA on each rail at 0.7 V at 1.05 GHz and 308 mA at 1.15 GHz. The worst drop of the top and
-that of a partition add to at most 2.02% at 0.952 ns and 2.07% at 0.869 ns, against 2.5%.
+The partitions draw 10.6% (LANE) and 14.2% (SLICER) less than in release 1.2 at 0.952 ns. Their static drop at
+0.952 ns is 0.425% in the LANE and 0.475% in the SLICER, against 0.5%. The top's drop, with its share of 2.0%, and
+every drop at 0.869 ns stand in the release run's record. In release 1.2 the worst drops of the top and a
+partition added to 2.07% at 0.869 ns, against 2.5%.
 
 Every SRAM is charged at 1.5 mW, because the SRAM views carry no internal power. That charge is an estimate, and
 so are the power and drop figures. The SRAMs' share does not change with the clock.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 takes power from the LANE's accumulator writes and the SLICER's clock pins, as the specification
+derives in section Power recovery (release 1.3):
+
+- A LANE does not write a row's last update back to its accumulator. Each SRAM port draws 1.345 pJ on each clock
+  edge, so a skipped write saves 10.76 pJ in each LANE, 43.0 pJ over the block for each finished row. The saving
+  therefore depends on your traffic. In the sustained workload 760 of a LANE's 968 updates are last ones. Chunks
+  with more contributions save less, and a contributor count of 1 saves the most. The skip rests on the rule that
+  the next update of a row after a core reset or after its last update is a first, which software keeps as long as
+  job windows do not overlap (see Job windows).
+- The SLICER's 64 job state sets, 1,280 flops, each have a clock gate opened by a commit to their job or by the
+  core reset, and hold still between their job's packets. Each ingress entry's beat has a clock gate for each group
+  of 32 bits, which drives its flops with no buffer between. The clock tree copies none of the SLICER's gates,
+  because copies only add clock-pin power.
+- The top has no lever of its own. Its clock gates change only through the RTL and are never copied, and its
+  egress gates keep their place in the tree.
+
+``make power-breakdown`` groups the workload power of each configuration's sign-off run by kind of cell and by unit
+(SRAM accesses and fixed charges, clock tree buffers, clock gates, flops, hold buffers, port buffers and logic)
+into ``build/power/NAME.rst``, one table for each of the six configurations (``scripts/power_breakdown.py``).
+Run 17 in ``runs/runs.rst`` gives release 1.2's breakdown, which set the levers.
 
 Keep-out
 --------
 
 The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 160.236 to 205.236 um and y 71.128
-to 116.128 um in run 16, south of the die's middle (y 125.28 um) in the centre column. The block puts no cells in it
-and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7 cover it, in the layout and in
-the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements allow. The routed top of run 16
-has no cell and no M1 to M7 wire in it (``make check-layout``).
+to 116.128 um, south of the die's middle (y 125.28 um) in the centre column, as in release 1.2 (run 18, trial d).
+The block puts no cells in it and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7
+cover it, in the layout and in the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements
+allow. The layout check of release 1.3's routed top (``make check-layout``) stands in the release run's record.
 
 Scan
 ----
@@ -676,7 +716,7 @@ ralu_top.
    * - Level and domain
      - Chains
      - Bits
-     - Flops per chain (run 16)
+     - Flops per chain
    * - top, ``clk``
      - 10
      - 9 to 0
@@ -698,8 +738,8 @@ A full load takes 2,313 shift cycles, 23.1 us at 100 MHz. ``scan_en`` must be 0 
 chains are stitched by location after placement and again by leaf clock net after the clock tree, so their order
 is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make scan-shift`` shifts a pattern
 through every chain of every level, the top flat with its partitions, and checks it at ``scan_out`` and at every
-flop of the chain. In run 16 all 31 chains shifted correctly, every flop in its listed place, and at every level a
-copy with one link cut failed that chain alone.
+flop of the chain. Release 1.3's chains have the lengths above (the partitions in the release run stopped at
+9d43243, the top in run 18, trial d), and the result of the shift stands in the release run's record.
 
 Late changes
 ------------
@@ -709,14 +749,17 @@ Every level holds spare cells for a change in metal alone, and the flow has an E
 ECO_KIND=metal`` writes the changed database, GDS, netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the
 routed level, which stays as it was.
 
-In run 16 the LANE holds 489 spare cells, the SLICER 478 and the top 1,764, in groups on a pitch of 13 um. Small
-groups also sit in the SRAM pin channels. No cell lies farther from a group than 12.07 um in the LANE (11.91 um
-inside its SRAM pin channels), 11.80 um in the SLICER and 12.22 um at the top.
+In release 1.3 the LANE holds 512 spare cells, the SLICER 478 and the top 1,719, in groups on a pitch of 13 um
+(the partitions in the release run stopped at 9d43243, the top in run 18, trial d). Small groups also sit in the
+SRAM pin channels. No cell lies farther from a group than 12.40 um in the LANE (11.92 um outside its SRAM pin
+channels), 11.71 um in the SLICER and 12.14 um at the top.
 
-The timing ECO, the last layout stage of every level, times both modes at both corners. In run 16 it changed cells
-in the SLICER alone (35 cells added, 3 resized and 1 moved, 92 nets routed again), and the LANE's and the top's
-ECO changed nothing. ``[frozen]`` therefore stands only in the SLICER's two sign-off configurations, since the
-sign-off command refuses a start that is the final layout itself.
+The timing ECO, the last layout stage of every level, times both modes at both corners. In release 1.3 it changed
+the SLICER in one round (43 hold buffers added and 57 cells resized, 200 nets routed again, with 9 of the new cells
+placed up to 9.7 um from their spot for want of room nearer). The LANE's ECO and the top's (trial d) changed
+nothing.
+``[frozen]`` therefore stands only in the SLICER's two sign-off configurations, since the sign-off command refuses
+a start that is the final layout itself.
 
 Release 1.1.1 was a change in metal alone, the APB bridge fix ``apb_abandoned`` (interface document, section
 Abandoned transfers). It was made on release 1.1's routed top with two spare cells of group 140, and it left every
@@ -762,10 +805,10 @@ These checks were not made, or were made only in part, and you should allow for 
   are timed at SS and FF from the typical view with a 10% derate, their clock pin figures are estimates, and their
   power is charged at 1.5 mW each. The GDS holds empty cells for them, so DRC and LVS see their pins and
   obstructions only.
-- The sign-off DRC runs the kit's deck on a sample of windows of the die (in run 16, 203 of 1,014 at the top,
-  36 of 121 in the LANE and 36 of 88 in the SLICER), and does not judge the markers of the rules that the kit's own
-  blocks break too (in run 16, 297,301 markers in 15 rules at the top, 17,893 in 12 in the LANE and 21,593 in 11 in
-  the SLICER). The runs of both grades give the same counts.
+- The sign-off DRC runs the kit's deck on a sample of windows of the die (36 of 121 in the LANE and 36 of 88 in
+  the SLICER in the release run stopped at 9d43243, and 203 of 1,014 at the top in release 1.2), and does not judge
+  the markers of the rules that the kit's own blocks break too (17,853 markers in 11 rules in the LANE and 23,638
+  in 12 in the SLICER there, and 297,301 in 15 at release 1.2's top).
 - The kit has no antenna rules, so no antenna check was made.
 - The drop analysis is static, at the typical corner, on one workload. Dynamic drop, electromigration and current
   density are not judged.
@@ -773,13 +816,18 @@ These checks were not made, or were made only in part, and you should allow for 
 - Crosstalk and signal integrity were not analyzed.
 - The block's timing views are used as given at the top, and its flat timing is checked by ``make flat-timing``
   and ``make flat-timing-1150`` only at the two corners SS and FF.
+- Until the release run ends, these checks are not made on release 1.3's layout: the top's sign-off runs at both
+  grades, the partitions' runs at 0.869 ns, every run under the release bars, the floorplan, layout and extraction
+  checks, flat timing and the latency table at 0.869 ns, the scan shift, the hand-off checks, the four-state
+  reset, the proofs, the top's equivalence check and the power breakdown.
 
 Open items
 ----------
 
-Release 1.2 is the layout of run 16. The sign-off command's whole runs of that layout gave ``SIGNOFF PASS`` at
-every level under the configurations of both grades, and ``signoff/pending`` lists nothing. Their worst slack over
-both modes, in ps:
+Release 1.3 is not signed off. No release run has ended on its layout, and ``signoff/pending`` lists nothing. In
+the release run stopped at 9d43243 the sign-off command's whole runs of the partitions at 0.952 ns gave
+``SIGNOFF PASS`` (27 checks passed for the LANE, 28 for the SLICER), and the run was stopped before the top's.
+Their worst slack over both modes, with the partitions' slack at 0.869 ns from run 18, trial b, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -791,70 +839,71 @@ both modes, in ps:
      - Hold FF, 0.952 ns
      - Hold FF, 0.869 ns
    * - ``ralu_lane``
-     - +29.4
-     - +8.7
-     - +7.3
-     - +7.3
+     - +28.5
+     - +9.6 (trial b)
+     - +5.1
+     - +5.7 (trial b)
    * - ``ralu_slicer``
-     - +22.3
-     - +1.6
-     - +1.9
-     - +1.9
+     - +29.4
+     - +8.6 (trial b)
+     - +2.0
+     - +2.0 (trial b)
    * - ``ralu_top``
-     - +101.2
-     - +18.2
-     - +7.2
-     - +7.2
+     - release run's record
+     - release run's record
+     - release run's record
+     - release run's record
 
-These weaknesses of release 1.2 remain open, and none of them is a sign-off failure:
+The flow's own timing of the top after its ECO reads +43.1 ps of setup at SS at 0.869 ns and +8.0 ps of hold at
+FF (run 18, trial d).
 
-- The SLICER's margins at 0.869 ns are thin. The sign-off command reads +1.6 ps of setup at SS and +1.9 ps of hold
-  at FF, on the ingress entries' port paths, where the ECO's own timing read +2.4 ps and +2.2 ps. Any change of the
-  SLICER's placement can take them away.
-- The partitions' slow Liberty views of release 1.2 (``ralu_lane_slow.lib``, ``ralu_slicer_slow.lib``) give the
-  ``clk`` pin a minimum period of 868.997 ps. That is the constraints' period less 4 ppm, as the model writer gives
-  it, and not a limit of the partitions. At 0.869 ns the sign-off command's minimum-period check at the top
-  therefore reads +0.003 ps at ``u_lane0/clk``, against +83.0 ps at 0.952 ns, and your timer will read the same
-  margin. The views step now writes each partition's own minimum period at every corner, the larger of two
-  figures: the period less the worst setup slack of register paths, and the period less four times the worst
-  setup slack of port paths, because a port path keeps a quarter of the period inside the partition. The slack is
-  that of the partition's whole constraints, driving cells included, in the views step's own timing, and each
-  view's derivation stands in ``LEVEL_sources.txt``. On run 16's routed partitions the views step gives these
-  minimum periods, in ps, which you can use with release 1.2's views:
+These weaknesses of release 1.3 remain open. None of them has failed a check of the sign-off command so far:
 
-  .. list-table::
-     :header-rows: 1
-     :widths: 20 20 20 20
-
-     * - Partition
-       - SS
-       - TT
-       - FF
-     * - ``ralu_lane``
-       - 850.74 (registers)
-       - 625.46 (ports)
-       - 513.84 (ports)
-     * - ``ralu_slicer``
-       - 860.68 (ports)
-       - 729.84 (registers)
-       - 656.71 (registers)
-
-  At SS the LANE's register paths keep 18.26 ps of slack at 0.869 ns, and the SLICER's ingress port paths 2.08 ps.
-  The sign-off command reads +1.6 ps on those SLICER paths, which would make its minimum period 862.6 ps, so allow
-  for the difference between the two timers.
-- The useful-skew shifts at the top are fixed settings of the clock tree stage (``CTS_USEFUL_SKEW``), read from the
-  paths of run 16. A changed netlist or placement of the top needs them read again from its own paths, within the
-  skew target and the 5% bound on the port registers' clocks.
+- The SLICER's hold margin at FF is thin. The sign-off command reads +2.0 ps on ``ig_data[181]`` into
+  ``u_ingress.g_entry[1].g_data[5].word_q[21]`` at both grades (the release run stopped at 9d43243 and run 18,
+  trial b), as the ECO's own timing does. The margin lies on the ingress entries' port paths, where hold and setup
+  share a window of a few tens of ps (specification, section Speed grade 1.15 GHz, Port paths). Any change of the
+  SLICER's placement can take it away.
+- The context SRAM's clock pin in the SLICER lies outside its window. The plan's budget places the SLICER's SRAM
+  clock pins within 40 ps before the mean of its flops (specification, section Clock distribution), and the flow
+  reports 2 of the 3 pins inside it (``SRAM clock pins in window 2 of 3`` in
+  ``build/ralu_slicer/reports/final_summary.txt``). In the release run stopped at 9d43243 the clock tree stage
+  placed the context SRAM's pin (``u_parse.u_context.u_macro/clk``) at 218.9 ps against the flops' mean of
+  208.0 ps, 10.9 ps after it, and in
+  trial d's latency table the SLICER's SRAM pins reach 498.8 ps at SS against a flop mean of 453.6 ps. A late SRAM
+  clock takes time from the paths that its read data start and hold margin from its inputs. The SLICER meets
+  timing with it, but those figures rest on the SRAM's typical-only view and are estimates.
+- The top's port registers stand nearer their bound of 5% of the period than in release 1.2: 30.0 ps after the
+  mean as the clock tree stage reads them in trial d, against 43.5 ps at 0.869 ns, where release 1.2's sign-off
+  read 27.7 ps. The useful-skew stage keeps 10 ps of that bound in reserve.
 - The equivalence check of the routed netlist with the RTL takes neither copied clock gates at the top nor rebuilt
   logic in the LANE within CI's time, so those two levers of timing closure are left out. The SLICER and the top
   rebuild logic in setup repair, and their checks end within a minute.
-- Five mutants of the sign-off command's draw survive: mutants 90 and 91 of the LANE, 20 and 100 of the SLICER
-  and 1 of the top. Each is proved to change no output of the block in any cycle after reset in functional mode
-  (``make proofs``), and they are counted as survivors all the same.
+- Five mutants of the sign-off command's draw survive at a release: mutants 90 and 91 of the LANE, 21 and 99 of the
+  SLICER and 0 of the top, numbered as in the draw on release 1.3's RTL (``formal/README.rst``). Four of them (LANE
+  90 and 91, SLICER 99 and top 0) are proved to change no output of the block in any cycle after reset in
+  functional mode (``make proofs``), and they are counted as survivors all the same. SLICER mutant 21 lets job 61's
+  state flops load on the commit of a dropped packet, so that a packet of job 61 dropped while its chunk is open
+  counts as a contribution and the chunk's result is wrong or never leaves. No run of the locked bench drops a
+  packet of job 61 while its chunk is open. The case ``drops_all_jobs`` catches it and runs in every configuration
+  as an extra bench, which counts for the mutant draw. The sign-off command takes at most twelve bench runs in the
+  design file and does not count an extra bench at a release, so there mutant 21 stays a survivor (design review,
+  row P6). In the release run stopped at 9d43243 the LANE's draw left 90 and 91 and the SLICER's draw 99, with 21
+  caught by the extra bench alone (96.7% of the SLICER's draw by the design's own bench).
+- The locked unit bench of the ALU lane, ``tb/unit/ralu_alu_lane_tb.sv``, does not run in the simulator, because
+  it uses time literals without a timescale. No make target runs it, and the ALU lane is checked by the top-level
+  bench and the LANE's own unit bench of the skipped write (``make lane-rule``).
 - The bench of the APB fix gives the transfer at the ready edge write data that differs from the abandoned
   transfer's in bit 31 too, but no check reads that bit there.
 - A metal-only ECO routes globally up to its top layer, but the detailed router keeps its whole range, which the
   partitions' pin access needs. The stage's wiring check and the sign-off ``frozen`` table catch a wire above the
   top layer, and nothing else keeps the router from one.
+- The top's Liberty views keep the minimum periods that the model writer gives, and no check of the project
+  compares them with the top's own paths.
 - Figures that rest on the SRAMs' stand-in views are estimates: the slack of paths through an SRAM, the SRAM clock
   pin figures, and the power and drop, as listed above.
+
+Release 1.3 closes two open items of release 1.2. The useful-skew shifts at the top are no longer fixed settings
+read from one run's paths, since the clock tree stage derives them from the layout it builds (see Clock). The
+partitions' Liberty views state their own minimum period instead of the constraints' period less 4 ppm (see
+Minimum period of the partitions).

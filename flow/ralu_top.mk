@@ -24,7 +24,8 @@ ralu_top.SLICER_CHANNEL = 8.0
 ralu_top.WEST_MARGIN = 12.0
 # The block's outline is release 1.2's, which chip integration places. The SLICER of release 1.3 is 0.648 um
 # narrower, since its cells fill 62% of a smaller core, and the west margin takes the difference, so that every
-# LANE, the centre and east columns and every port stay where they were (run 18, trial d).
+# LANE and the centre and east columns stay where they were (run 18, trial d). The ports follow the partitions'
+# pins, which the SLICER's new netlist moved.
 ralu_top.DIE_WIDTH = 383.616
 ralu_top.KEEPOUT_SIZE = 45.0
 ralu_top.KEEPOUT_HALO = 5.0

@@ -21,10 +21,10 @@ level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, from
 `--release`, and the project's own checks passed at both periods. See Release 1.2 below. Release 1.1.1, signed
 off in run 14, builds from commit 1a0f5ed.
 
-Release 1.3 (power recovery on the sustained workload, section Power recovery of the specification) is in
-progress: its power goals stand in the limits of both grades and are open in `signoff/pending` until its layout
-meets them. Until its release run, the signed-off design stays release 1.2 at commit 8e2e446, which stays buildable
-from that commit.
+Release 1.3 (power recovery on the sustained workload, specification section Power recovery (release 1.3)) is
+built, and its layout meets the power goals of both grades in the sign-off command's checks (run 18), but its
+release run has not been made (see Release 1.3 below). The signed-off design stays release 1.2 at commit 8e2e446,
+which stays buildable from that commit.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Where a figure does not depend on the period, the grade's column says so.
 | Skew over the hierarchy | at most 120 ps | 105.8 ps (SS), 75.6 ps (FF) | the same layout | 60.8 ps (SS), 57.4 ps (FF) | latency table |
 | Hold buffers | under 7% of cell area | LANE 2.15%, SLICER 6.68%, top 4.19%; chip 3.70% | the same layout | LANE 1.47%, SLICER 4.02%, top 3.05% | layout check |
 | SLVT share | at most 25% of cells | LANE 7.11%, SLICER 9.87%, top 1.77%; chip 5.22% | the same layout | 0% at every level | layout check |
-| Power, the bench's workload | release 1.3's goals: LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW (0.952 / 0.869 ns); open in `signoff/pending` | LANE 44.26, SLICER 13.87, top 207.57 mW (the top with its partitions) | LANE 45.84, SLICER 14.71, top 215.80 mW | LANE 44.10, SLICER 13.37, top 205.34 mW | sign-off power |
+| Power, the bench's workload | release 1.3's goals: LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW (0.952 / 0.869 ns), which release 1.3 meets (below) | LANE 44.26, SLICER 13.87, top 207.57 mW (the top with its partitions) | LANE 45.84, SLICER 14.71, top 215.80 mW | LANE 44.10, SLICER 13.37, top 205.34 mW | sign-off power |
 | Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1%, spares not counted | the same layout | the same | floorplan check |
 | Spare cells | about 1 to 2% of standard-cell area | LANE 1.76%, SLICER 1.35%, top 1.54% | the same layout | LANE 1.64%, SLICER 1.39%, top 1.54% | flow figures, layout check |
 | Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | the same layout | 8.0 and 8.1 um | layout check |
@@ -62,6 +62,89 @@ SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level and at both periods.
+
+## Release 1.3 (built, not yet signed off)
+
+Release 1.3 cuts the power of the sustained workload by more than the 10% of the part that the design controls
+that its goals ask, at every level and both grades, and keeps the function, both speed grades, the block's outline
+and the other targets of release 1.2. The SRAMs' fixed 1.5 mW charges are left out of the 10%. The layout below is
+the main build at commit 20fcf88 (run 18, trial d), whose partitions are byte for byte those of the stopped release
+run at 9d43243. Its release run (`make signoff` from a clean clone) is still to be made, so none of these figures
+is signed off.
+
+Workload power, the sign-off command's `power_mw` (mW):
+
+| Level | Release 1.2 (run 16), 0.952 / 0.869 ns | Release 1.3, 0.952 / 0.869 ns | Goal, 0.952 / 0.869 ns |
+|---|---|---|---|
+| LANE | 44.26 / 45.84 | 39.55 / 40.83 | 41.6 / 43.0 |
+| SLICER | 13.87 / 14.71 | 11.90 / 12.56 | 12.7 / 13.5 |
+| Top with its partitions | 207.57 / 215.80 | TOP952 / TOP1150 | 194.3 / 201.7 |
+
+The LANE and SLICER figures at 0.952 ns come from the whole sign-off runs of the stopped release run (`SIGNOFF PASS`,
+27 and 28 passed), the others from `--only` runs of the same layout. Breakdown before and after at 0.952 ns
+(`make power-breakdown`, mW):
+
+| Group | LANE, release 1.2 | LANE, release 1.3 | SLICER, release 1.2 | SLICER, release 1.3 |
+|---|---|---|---|---|
+| SRAM clock pins (accesses and SRAM leakage) | 20.94 | 16.22 | 0.58 | 0.58 |
+| SRAM fixed charges | 18.00 | 18.00 | 3.00 | 3.00 |
+| Clock tree buffers | 1.10 | 1.13 | 2.29 | 2.01 |
+| Clock gates | 0.61 | 0.58 | 0.10 | 0.19 |
+| Flops | 2.27 | 2.26 | 4.86 | 3.19 |
+| Hold buffers | 0.10 | 0.10 | 0.41 | 0.37 |
+| Port buffers | 0.09 | 0.09 | 0.64 | 0.56 |
+| Combinational logic | 1.15 | 1.17 | 1.98 | 2.00 |
+
+What changed:
+- LANE: a row's last update is not written back to the accumulator. Its sum leaves on `res_data` at the same
+  edge, and the row's next update is a first, which reads nothing (specification, sections Jobs, chunks and
+  windows and Power recovery; interface document, section Where requests meet, for overlapping windows). An
+  assertion in the LANE checks the rule in every simulation, armed by the first reset. Per kind of update, from the
+  SRAM's 2.69 pJ for each enabled port cycle, in one LANE:
+
+  | Update | Accumulator accesses, release 1.2 | Release 1.3 | Saving |
+  |---|---|---|---|
+  | first, not last | 4 writes | 4 writes | none |
+  | later | 4 reads, 4 writes | 4 reads, 4 writes | none |
+  | last, not first | 4 reads, 4 writes | 4 reads | 10.76 pJ |
+  | first and last | 4 writes | none | 10.76 pJ |
+
+  Every update also writes and reads the four staging macros. In the workload 760 of a LANE's 968 updates are
+  last ones, which saves 4.7 mW in each LANE at 0.952 ns. A workload with more contributions per chunk saves less.
+- SLICER: each of the 64 jobs' state flops has a clock gate of its own, opened by a commit to that job. Each ingress
+  entry has a gate for each 32-bit group of its beat, in place of one gate for the entry, which took the SLICER's
+  hold buffers from 7.67% of its cell area (job gates alone) to 5.57%. The tree builder no longer copies the
+  SLICER's gates.
+- Top: the clock tree stage derives the useful-skew shifts from the paths that it reads, within the hierarchy's
+  skew, the port registers' window and the hold of each path, and writes what it read and chose to
+  `cts_useful_skew.txt`. The block keeps release 1.2's outline (383.616 x 250.56 um): the SLICER is 0.648 um
+  narrower, and the top's west margin takes the difference.
+- The partitions' timing views state each partition's own minimum clock period at each corner.
+- `drops_all_jobs`, an extra bench in every configuration, drops a packet of every job between two contributions of
+  its open chunk. It catches SLICER mutant 21, a job's state loaded on a drop, which the twelve runs miss. The
+  command takes at most twelve runs in the design file, so this one does not count at a release.
+
+Layout at 0.869 ns (flow figures after the ECO, setup at SS / hold at FF): LANE +7.9 / +4.8 ps, SLICER +7.0 /
++2.0 ps, top +43.1 / +8.0 ps. The sign-off command's `slack`: LANE +28.5 / +5.1 ps at 0.952 ns and +7.8 / +5.1 ps
+at 0.869 ns; SLICER +29.4 / +2.0 ps and +8.6 / +2.0 ps; top TOPSLACK. Hold buffers LANE 2.36%, SLICER 5.57%, top
+5.54%; SLVT LANE 6.99%, SLICER 7.93%, top 1.59%. Over the hierarchy at SS, insertion is 525.9 ps and skew 103.2 ps
+(trial d's latency table at 0.952 ns): within the insertion budget of 530 ps and the targets of 646 and 120 ps, and
+3.2 ps over the clock plan's skew budget of 100 ps.
+
+Open items of release 1.3:
+- The release run: `make signoff` from a clean clone at this commit, then the README's columns, the integration
+  notes and the clock reports follow its figures.
+- SLICER mutant 21 is caught only by the extra bench, which the command does not count at a release, so it stays a
+  survivor there. The other four survivors are proved to change no output (LANE 90 and 91, SLICER 99, top 0;
+  `formal/README.rst`).
+- The SLICER's hold margin at FF is thin (+2.0 ps in the command), and its context SRAM's clock pin stands about
+  25 ps after the flops' mean, outside the clock plan's window of 40 ps before it (a plan budget).
+- The top's ports follow the partitions' pins, and the SLICER's new netlist moved its pins: against release 1.2,
+  most of the top's pins moved, the ingress descriptor pins furthest (y 76.2 to 103.0 um in place of 103.6 to
+  110.1 um). The outline and the clock pin are unchanged. Integrators need release 1.3's LEF, and holding release
+  1.2's pin positions is open.
+- The LANE's unit bench of release 1.0 (`tb/unit/ralu_alu_lane_tb.sv`, locked) fails in the simulator for want of
+  a timescale. No target runs it.
 
 ## Release 1.2
 

@@ -65,9 +65,9 @@ sign-off command's bench check at every level and at both periods.
 
 ## Release 1.3 (built, not yet signed off)
 
-Release 1.3 cuts the power of the sustained workload by more than the 10% of the part that the design controls
-that its goals ask, at every level and both grades, and keeps the function, both speed grades, the block's outline
-and the other targets of release 1.2. The SRAMs' fixed 1.5 mW charges are left out of the 10%. The layout below is
+Release 1.3 cuts the power of the sustained workload at every level and both grades by more than its goals ask, 10%
+of the part that the design controls (the SRAMs' fixed 1.5 mW charges left out), and keeps the function, both speed
+grades, the block's outline and the other targets of release 1.2. The layout below is
 the main build at commit 20fcf88 (run 18, trial d), whose partitions are byte for byte those of the stopped release
 run at 9d43243. Its release run (`make signoff` from a clean clone) is still to be made, so none of these figures
 is signed off.
@@ -78,10 +78,12 @@ Workload power, the sign-off command's `power_mw` (mW):
 |---|---|---|---|
 | LANE | 44.26 / 45.84 | 39.55 / 40.83 | 41.6 / 43.0 |
 | SLICER | 13.87 / 14.71 | 11.90 / 12.56 | 12.7 / 13.5 |
-| Top with its partitions | 207.57 / 215.80 | TOP952 / TOP1150 | 194.3 / 201.7 |
+| Top with its partitions | 207.57 / 215.80 | 186.43 / 193.28 | 194.3 / 201.7 |
 
 The LANE and SLICER figures at 0.952 ns come from the whole sign-off runs of the stopped release run (`SIGNOFF PASS`,
-27 and 28 passed), the others from `--only` runs of the same layout. Breakdown before and after at 0.952 ns
+27 and 28 passed), the others from `--only` runs of the same layout. At 0.952 ns the command counted each partition
+with its own run. At 0.869 ns the partitions had no whole run, so the top's figure is its own cells' 17.40 mW from
+the command with four LANEs and the SLICER from their own `--only` runs added. Breakdown before and after at 0.952 ns
 (`make power-breakdown`, mW):
 
 | Group | LANE, release 1.2 | LANE, release 1.3 | SLICER, release 1.2 | SLICER, release 1.3 |
@@ -126,10 +128,11 @@ What changed:
 
 Layout at 0.869 ns (flow figures after the ECO, setup at SS / hold at FF): LANE +7.9 / +4.8 ps, SLICER +7.0 /
 +2.0 ps, top +43.1 / +8.0 ps. The sign-off command's `slack`: LANE +28.5 / +5.1 ps at 0.952 ns and +7.8 / +5.1 ps
-at 0.869 ns; SLICER +29.4 / +2.0 ps and +8.6 / +2.0 ps; top TOPSLACK. Hold buffers LANE 2.36%, SLICER 5.57%, top
+at 0.869 ns; SLICER +29.4 / +2.0 ps and +8.6 / +2.0 ps; top +126.1 / +8.0 ps and +43.1 / +8.0 ps. Hold buffers LANE 2.36%, SLICER 5.57%, top
 5.54%; SLVT LANE 6.99%, SLICER 7.93%, top 1.59%. Over the hierarchy at SS, insertion is 525.9 ps and skew 103.2 ps
-(trial d's latency table at 0.952 ns): within the insertion budget of 530 ps and the targets of 646 and 120 ps, and
-3.2 ps over the clock plan's skew budget of 100 ps.
+(trial d's latency table): within the insertion budget of 530 ps and the targets of 646 and 120 ps, and
+3.2 ps over the clock plan's skew budget of 100 ps. Flat timing across the hierarchy at 0.869 ns: +22.4 ps of setup
+at SS, +6.7 ps of hold at FF.
 
 Open items of release 1.3:
 - The release run: `make signoff` from a clean clone at this commit, then the README's columns, the integration

@@ -400,12 +400,11 @@ Over every flop and SRAM clock pin of the hierarchy, the insertion in trial d re
 74.1 ps at FF, against 120 ps. The earliest pin at both corners is an accumulator SRAM clock pin of ``u_lane1``
 (422.7 ps at SS, an estimate). The worst hold across a boundary at FF is 25.7 ps, between the top and ``u_slicer``
 (``ig_data[154]``). The SLICER's flops average 26.4 ps below the arrival target, and its SRAM clock pins arrive
-after them (see Open items). The table at 0.869 ns stands in the release run's record.
+after them (see Open items). The table at 0.869 ns has the same insertion and skew.
 
 ``make flat-timing`` and ``make flat-timing-1150`` time the whole hierarchy flat at each grade, with every level's
 extracted parasitics and the top's functional constraints. In run 18, trial d, the worst setup slack at SS is
-105.4 ps at 0.952 ns and the worst hold slack at FF is 6.7 ps. The figures at 0.869 ns stand in the release run's
-record. Paths through the SRAMs rest on their typical views, so their slack is an estimate.
+105.4 ps at 0.952 ns and 22.4 ps at 0.869 ns, and the worst hold slack at FF is 6.7 ps at both. Paths through the SRAMs rest on their typical views, so their slack is an estimate.
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
 between the two clocks passes a synchronizer, so the two clocks need no phase relation at the block's pins. In the
@@ -632,8 +631,10 @@ specification, section Power grid and IR drop.
 
 The table gives the sign-off command's power on the sustained workload, each partition from its own run of the
 grade, against release 1.2's (run 16). The partitions' figures at 0.952 ns come from the release run stopped at
-9d43243, and their power at 0.869 ns from run 18, trial b (the same SLICER, and a LANE that lacked one small spare
-group). The top's figures, with its partitions, stand in the release run's record.
+9d43243, the SLICER's power at 0.869 ns from run 18, trial b (the same SLICER), and the LANE's from an ``--only``
+run of trial d. The top's figure at 0.952 ns is the command's, each partition counted with its whole run; at
+0.869 ns the partitions had no whole run, so it is the top's own cells' 17.40 mW from the command with the
+partitions' figures added.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +647,7 @@ group). The top's figures, with its partitions, stand in the release run's recor
      - Release 1.2, 0.869 ns
    * - ``ralu_lane``, each
      - 39.55 mW
-     - 40.84 mW
+     - 40.83 mW
      - 44.26 mW
      - 45.84 mW
    * - ``ralu_slicer``
@@ -655,14 +656,14 @@ group). The top's figures, with its partitions, stand in the release run's recor
      - 13.87 mW
      - 14.71 mW
    * - ``ralu_top`` with its partitions
-     - release run's record
-     - release run's record
+     - 186.43 mW
+     - 193.28 mW
      - 207.57 mW
      - 215.80 mW
 
 The partitions draw 10.6% (LANE) and 14.2% (SLICER) less than in release 1.2 at 0.952 ns. Their static drop at
-0.952 ns is 0.425% in the LANE and 0.475% in the SLICER, against 0.5%. The top's drop, with its share of 2.0%, and
-every drop at 0.869 ns stand in the release run's record. In release 1.2 the worst drops of the top and a
+0.952 ns is 0.425% in the LANE and 0.475% in the SLICER, against 0.5%, and the top's 1.377%, against its share of
+2.0% (an ``--only`` run of trial d). Every drop at 0.869 ns stands in the release run's record. In release 1.2 the worst drops of the top and a
 partition added to 2.07% at 0.869 ns, against 2.5%.
 
 Every SRAM is charged at 1.5 mW, because the SRAM views carry no internal power. That charge is an estimate, and

@@ -1720,6 +1720,12 @@ gate an entry, the entry's 1,062 flops sat three buffer levels below it, and wit
 repair of the ingress ports took 7.67% of the cell area. The tree builder does not copy the SLICER's gates, since
 each drives at most 32 flops apart from the decoded-row gate, and copies only add clock-pin power.
 
+With these gates and without the job flops' load-enable muxes, the SLICER's cells fill 62% of a core 0.648 um
+narrower than in release 1.2. The block keeps release 1.2's outline of 383.616 x 250.56 um, which chip integration
+places: the top's die width is set (``DIE_WIDTH``), and its west margin grows from 12.0 to 12.648 um. The LANEs and
+the centre and east columns stand where they stood, and the SLICER's channel to the LANEs is 7.78 um once the
+partition snaps to the routing grid.
+
 Levers not taken
 ~~~~~~~~~~~~~~~~
 

@@ -632,9 +632,7 @@ specification, section Power grid and IR drop.
 The table gives the sign-off command's power on the sustained workload, each partition from its own run of the
 grade, against release 1.2's (run 16). The partitions' figures at 0.952 ns come from the release run stopped at
 9d43243, the SLICER's power at 0.869 ns from run 18, trial b (the same SLICER), and the LANE's from an ``--only``
-run of trial d. The top's figure at 0.952 ns is the command's, each partition counted with its whole run; at
-0.869 ns the partitions had no whole run, so it is the top's own cells' 17.40 mW from the command with the
-partitions' figures added.
+run of trial d. The top's figures are the command's, each partition counted with its own whole run.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +655,7 @@ partitions' figures added.
      - 14.71 mW
    * - ``ralu_top`` with its partitions
      - 186.43 mW
-     - 193.28 mW
+     - 193.29 mW
      - 207.57 mW
      - 215.80 mW
 

@@ -78,12 +78,11 @@ Workload power, the sign-off command's `power_mw` (mW):
 |---|---|---|---|
 | LANE | 44.26 / 45.84 | 39.55 / 40.83 | 41.6 / 43.0 |
 | SLICER | 13.87 / 14.71 | 11.90 / 12.56 | 12.7 / 13.5 |
-| Top with its partitions | 207.57 / 215.80 | 186.43 / 193.28 | 194.3 / 201.7 |
+| Top with its partitions | 207.57 / 215.80 | 186.43 / 193.29 | 194.3 / 201.7 |
 
 The LANE and SLICER figures at 0.952 ns come from the whole sign-off runs of the stopped release run (`SIGNOFF PASS`,
-27 and 28 passed), the others from `--only` runs of the same layout. At 0.952 ns the command counted each partition
-with its own run. At 0.869 ns the partitions had no whole run, so the top's figure is its own cells' 17.40 mW from
-the command with four LANEs and the SLICER from their own `--only` runs added. Breakdown before and after at 0.952 ns
+27 and 28 passed), the others from runs of the same layout without `--release` (run 18). The top's figures count
+each partition with its own run. Breakdown before and after at 0.952 ns
 (`make power-breakdown`, mW):
 
 | Group | LANE, release 1.2 | LANE, release 1.3 | SLICER, release 1.2 | SLICER, release 1.3 |

@@ -102,17 +102,22 @@ project_checks() {
 }
 
 # Both grades again under the release bars, each in a folder of its own, so that the whole runs' reports stay
-# where the tops and the extraction check read them. The partitions run side by side, then the two tops, while the
-# project's checks run beside them.
+# where the tops and the extraction check read them. The project's checks run beside them, one after another, since
+# they read only the layouts and the whole runs' reports. The runs go as memory allows on this machine (48 GiB):
+# a partition's run peaks at about 11 GB and a top's at about 29 GB, so the LANE and the SLICER of one grade run
+# side by side and each top alone.
 start_step checks project_checks
-for config in ralu_lane ralu_slicer ralu_lane_1150 ralu_slicer_1150; do
-  start_signoff "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
-done
-for config in ralu_lane ralu_slicer ralu_lane_1150 ralu_slicer_1150; do
-  wait "${pids[$config.release]}"
+for grade in "" _1150; do
+  for config in ralu_lane$grade ralu_slicer$grade; do
+    start_signoff "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
+  done
+  for config in ralu_lane$grade ralu_slicer$grade; do
+    wait "${pids[$config.release]}"
+  done
 done
 for config in ralu_top ralu_top_1150; do
   start_signoff "$config.release" run "signoff/$config.toml" --release --out "build/signoff/$config.release"
+  wait "${pids[$config.release]}"
 done
 collect_steps
 

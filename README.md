@@ -454,8 +454,10 @@ five patches that drop other writes too and the unit bench on those and two more
 
 `make signoff` rebuilds every level to GDS with its views and the hand-off files, checks the bump feed points, and
 runs the sign-off command whole on each level under both grades' configurations, partitions first, all on that one
-build, recording both grades' figures in `runs/signoff.csv`, then all six again with `--release`, the four
-partition runs side by side and then the two tops. Beside those runs come the project's own checks, one after
+build, recording both grades' figures in `runs/signoff.csv`, then all six again with `--release`: the LANE and the
+SLICER of each grade side by side, then each top alone, as memory allows (a partition's run peaked at about 11 GB
+and a top's at about 29 GB of the machine's 48 GiB in the stopped start at f0ec6e6, so four partitions or two tops
+at once would run out). Beside those runs come the project's own checks, one after
 another: the floorplan and layout checks, the comparison of each
 level's final SPEF with the sign-off command's extraction (`make check-extraction`), flat timing across the
 hierarchy at the slow and fast corners at both periods (`make flat-timing`, `make flat-timing-1150`), the clock

@@ -19,7 +19,8 @@ change and its sign-off set-up. Rows G1 to G4 are the faults found when the plan
 release 1.2 was reviewed, in which one layout is closed at 0.869 ns and signed off at both grades. Their rows name
 the checks that cover them, and the release run of release 1.2 gives the results. Rows P1 to P4 are the faults found
 when the plan of release 1.3's power recovery was reviewed, and rows P5 and later are the changes that the power
-breakdown of release 1.2's layout (run 17) called for, each with the report that called for it.
+breakdown of release 1.2's layout (run 17) called for, each with the report that called for it. The release run of
+release 1.3 (run 19) gives their results: every check that their rows name passed at both grades.
 
 .. list-table::
    :header-rows: 1

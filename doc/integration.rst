@@ -12,20 +12,14 @@ layout is closed at 0.869 ns, and the same GDS is judged at both grades, by ``si
 by ``signoff/NAME_1150.toml`` at 0.869 ns, where NAME is ``ralu_lane``, ``ralu_slicer`` or ``ralu_top``. You take
 the layout views as they are for either grade, and the constraints of the grade that you run the block at.
 
-Release 1.3 has not been signed off yet. Its release run, ``make signoff`` from a clean checkout of the layout
-described here, is still to be made, and five earlier starts were stopped (``runs/runs.rst``, section Release run
-attempts of release 1.3). Until it ends, the figures below come from the runs that built the same layouts, and each
-names its source:
-
-- the LANE and the SLICER from the release run stopped at commit 9d43243, whose partition GDS are those of release
-  1.3, with their whole sign-off runs at 0.952 ns;
-- the top from run 18, trial d, which built release 1.3's top with release 1.2's outline;
-- the power of the partitions at 0.869 ns from run 18, trial b.
-
-Figures that no run has measured on these layouts yet are said to come from the release run's record. Where the
-period changes a figure (port and partition budgets, slack, power and drop), both grades are given where they are
-known. The outline, pins, keep-out, clock insertion and skew and the scan chains belong to the one layout and are
-given once. Where a figure is an estimate, the text says so.
+Release 1.3 is signed off. Its release run, run 19 in ``runs/runs.rst``, built the layout described here from
+commit 58116f8 with ``make signoff`` in a clean checkout and gave ``SIGNOFF PASS`` at every level under the
+configurations of both grades, whole and with ``--release``, and the project's own checks passed at both periods.
+The figures below come from run 19 unless they name another run. Run 19's GDS are byte for byte those of run 18,
+trial d, the layout on which release 1.3 was closed, so a figure of trial d holds for run 19's layout. Where the period changes a figure (port and
+partition budgets, slack, power and drop), both grades are given. The outline, pins, keep-out, clock insertion and
+skew and the scan chains belong to the one layout and are given once. Where a figure is an estimate, the text says
+so.
 
 Changes in release 1.3
 ----------------------
@@ -123,9 +117,9 @@ that follow from it. Times are in ps and capacitances in fF.
 ``make handoff-ports`` times every port of every level at SS and FF in both modes and at both grades, once under
 the committed constraints and once under the hand-off ones, in the same OpenSTA session setup (the level's
 netlist, the SPEF of the corner and the corner's Liberty), and fails where a port's slack differs by more than
-1 ps. It writes ``port_slack.txt`` and ``port_slack_1150.txt`` into each level's hand-off folder. In release 1.2
-the two agreed exactly at every port of every level, at both grades (run 16). Release 1.3's result stands in the
-release run's record.
+1 ps. It writes ``port_slack.txt`` and ``port_slack_1150.txt`` into each level's hand-off folder. In release 1.3
+the two agree exactly at every port of every level, in both modes, at both corners and both grades (run 19), as
+in release 1.2 (run 16).
 
 ``make handoff-check`` tries the hand-off as you would, once for each grade with that grade's files. It copies
 ``build/handoff`` into a fresh folder and times the top there in plain OpenSTA at SS and FF in both modes, from the
@@ -137,9 +131,10 @@ outline, every pin's layer, shapes and label, and the obstructions. It finishes 
 ``clk`` pin moved 1 um in the LEF, an SDC line on a port that does not exist, and a functional SDC with the other
 grade's period) and fails unless all three are caught.
 
-In release 1.2 the trial read every file at both grades without a warning beyond the kit's own libraries, matched
-every pin between GDS and LEF at every level and caught the spoiled copies (run 16). Release 1.3's result stands in
-the release run's record.
+In release 1.3 the trial read every file at both grades without a warning beyond the kit's own libraries, timed
+the top at +126.1 ps (0.952 ns) and +43.1 ps (0.869 ns) of setup at SS and +8.0 ps of hold at FF in the functional
+mode, matched every pin between GDS and LEF at every level (2,332 at the top, 555 in the LANE, 2,324 in the
+SLICER) and caught the three spoiled copies (run 19), as release 1.2's did in run 16.
 
 Minimum period of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +145,7 @@ slack of register paths, and the period less four times the worst setup slack of
 keeps a quarter of the period inside the partition. The slack is that of the partition's whole constraints at
 0.869 ns, driving cells included, timed on the extraction of the timing ECO, which matches the sign-off command's.
 Each view's derivation is in ``LEVEL_sources.txt`` beside it. The partitions of release 1.3 give these minimum
-periods, in ps (the release run stopped at 9d43243):
+periods, in ps (run 19):
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +390,7 @@ SRAM figures are estimates, because the SRAMs have typical views only. An excerp
      - 130.2
      - 73.7
 
-Over every flop and SRAM clock pin of the hierarchy, the insertion in trial d reaches 525.9 ps at SS
+Over every flop and SRAM clock pin of the hierarchy, the insertion in run 19 reaches 525.9 ps at SS
 (``u_egress.g_quarter[2].stored[248]``) and 312.0 ps at FF, against 646 ps, and the skew is 103.2 ps at SS and
 74.1 ps at FF, against 120 ps. The earliest pin at both corners is an accumulator SRAM clock pin of ``u_lane1``
 (422.7 ps at SS, an estimate). The worst hold across a boundary at FF is 25.7 ps, between the top and ``u_slicer``
@@ -403,8 +398,9 @@ Over every flop and SRAM clock pin of the hierarchy, the insertion in trial d re
 after them (see Open items). The table at 0.869 ns has the same insertion and skew.
 
 ``make flat-timing`` and ``make flat-timing-1150`` time the whole hierarchy flat at each grade, with every level's
-extracted parasitics and the top's functional constraints. In run 18, trial d, the worst setup slack at SS is
-105.4 ps at 0.952 ns and 22.4 ps at 0.869 ns, and the worst hold slack at FF is 6.7 ps at both. Paths through the SRAMs rest on their typical views, so their slack is an estimate.
+extracted parasitics and the top's functional constraints. In run 19 the worst setup slack at SS is 105.4 ps at
+0.952 ns and 22.4 ps at 0.869 ns, and the worst hold slack at FF is 6.7 ps at both. Paths through the SRAMs rest on
+their typical views, so their slack is an estimate.
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
 between the two clocks passes a synchronizer, so the two clocks need no phase relation at the block's pins. In the
@@ -420,9 +416,10 @@ reference stands for the SLICER's ingress registers, which capture ``ig_``. Your
 at that arrival, about 475 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
 as ``-reference_pin`` on every port delay, and ``..._references.tsv`` beside each SDC gives its arrival, midway
 between early and late, with the extracted top and its partitions' views. The register can change with every run,
-so take it from the SDC of the run you integrate. In release 1.2 the functional reference at SS was reached
-480.8 ps after the ``clk`` pin and the APB reference 60.1 ps after ``apb_clk``. Release 1.3's references stand in
-the release run's hand-off.
+so take it from the SDC of the run you integrate. In release 1.3 the functional reference at SS,
+``u_capture.g_lane[0].slice[143]``, is reached 473.0 ps after the ``clk`` pin, and the APB reference,
+``u_apb_bridge.state[1]``, 53.2 ps after ``apb_clk``, at both grades (run 19). In release 1.2 they were 480.8 ps and
+60.1 ps.
 
 The port delays are the same at both grades, so the time left inside the block for a port path shrinks with the
 period. The table gives the delays and the time that the block keeps in the functional mode, before the 30 ps of
@@ -475,9 +472,9 @@ scan ports are bounded by one core period in the functional mode and timed again
 of 2.5 ns, in the shift mode.
 
 Sign-off also holds the clock of every port register within 5% of the period of the mean arrival (47.6 ps at
-0.952 ns, 43.5 ps at 0.869 ns). In release 1.3's top the clock tree stage reads the latest of the 1,101 core port
-registers, ``u_egress.eg_desc[6]``, 30.0 ps after the mean (run 18, trial d), where release 1.2's latest stood
-27.7 ps after it at sign-off. The sign-off command's figure stands in the release run's record.
+0.952 ns, 43.5 ps at 0.869 ns). In release 1.3 the sign-off command reads the latest of the 1,101 core port
+registers, ``u_egress.eg_data[402]``, 29.6 ps after the mean at SS (504.6 against 475.0 ps), at both grades (run
+19), where release 1.2's latest stood 27.7 ps after it.
 
 Partition budgets
 -----------------
@@ -566,7 +563,7 @@ grades. With the new partitions they differ from release 1.2's (304.8 ps for a L
      - 287.8
      - 266.5
 
-The top's own flops aim at the target directly (480 ps budget, 475.1 ps extracted mean in trial d). The whole
+The top's own flops aim at the target directly (480 ps budget, 475.1 ps extracted mean in run 19). The whole
 budget file of each grade, with the reference register and its arrival for every port group of every level, mode
 and corner, is ``build/handoff/budgets.rst`` at 1.05 GHz and ``build/handoff/budgets_1150.rst`` at 1.15 GHz
 (``scripts/handoff_budgets.py``).
@@ -630,9 +627,8 @@ M8 horizontally over the whole die. The grid below M8 and the straps in each par
 specification, section Power grid and IR drop.
 
 The table gives the sign-off command's power on the sustained workload, each partition from its own run of the
-grade, against release 1.2's (run 16). The partitions' figures at 0.952 ns come from the release run stopped at
-9d43243, the SLICER's power at 0.869 ns from run 18, trial b (the same SLICER), and the LANE's from an ``--only``
-run of trial d. The top's figures are the command's, each partition counted with its own whole run.
+grade, in run 19, against release 1.2's (run 16). The top's figures are the command's, each partition counted with
+its own whole run of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +655,10 @@ run of trial d. The top's figures are the command's, each partition counted with
      - 207.57 mW
      - 215.80 mW
 
-The partitions draw 10.6% (LANE) and 14.2% (SLICER) less than in release 1.2 at 0.952 ns. Their static drop at
-0.952 ns is 0.425% in the LANE and 0.475% in the SLICER, against 0.5%, and the top's 1.377%, against its share of
-2.0% (an ``--only`` run of trial d). Every drop at 0.869 ns stands in the release run's record. In release 1.2 the worst drops of the top and a
-partition added to 2.07% at 0.869 ns, against 2.5%.
+The partitions draw 10.6% (LANE) and 14.2% (SLICER) less than in release 1.2 at 0.952 ns. The static drop is
+0.425% in the LANE and 0.475% in the SLICER at 0.952 ns, 0.465% and 0.477% at 0.869 ns, against 0.5%, and the
+top's 1.377% and 1.422%, against its share of 2.0%. The worst drops of the top and a partition add to 1.899% at 0.869 ns,
+against 2.5% (2.07% in release 1.2).
 
 Every SRAM is charged at 1.5 mW, because the SRAM views carry no internal power. That charge is an estimate, and
 so are the power and drop figures. The SRAMs' share does not change with the clock.
@@ -695,10 +691,11 @@ Keep-out
 --------
 
 The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 160.236 to 205.236 um and y 71.128
-to 116.128 um, south of the die's middle (y 125.28 um) in the centre column, as in release 1.2 (run 18, trial d).
+to 116.128 um, south of the die's middle (y 125.28 um) in the centre column, as in release 1.2.
 The block puts no cells in it and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7
 cover it, in the layout and in the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements
-allow. The layout check of release 1.3's routed top (``make check-layout``) stands in the release run's record.
+allow. In run 19 the layout check of the routed top (``make check-layout``) found none of its 229,183 instances
+inside the keep-out and none of 3,302,795 signal pieces on M1 to M7, the closest 0.216 um outside.
 
 Scan
 ----
@@ -737,8 +734,8 @@ A full load takes 2,313 shift cycles, 23.1 us at 100 MHz. ``scan_en`` must be 0 
 chains are stitched by location after placement and again by leaf clock net after the clock tree, so their order
 is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make scan-shift`` shifts a pattern
 through every chain of every level, the top flat with its partitions, and checks it at ``scan_out`` and at every
-flop of the chain. Release 1.3's chains have the lengths above (the partitions in the release run stopped at
-9d43243, the top in run 18, trial d), and the result of the shift stands in the release run's record.
+flop of the chain. In run 19 all 31 chains of release 1.3 shifted with the lengths above, and a copy with one link
+cut was caught on that chain alone.
 
 Late changes
 ------------
@@ -749,9 +746,8 @@ ECO_KIND=metal`` writes the changed database, GDS, netlist, SPEF and views into 
 routed level, which stays as it was.
 
 In release 1.3 the LANE holds 512 spare cells, the SLICER 478 and the top 1,719, in groups on a pitch of 13 um
-(the partitions in the release run stopped at 9d43243, the top in run 18, trial d). Small groups also sit in the
-SRAM pin channels. No cell lies farther from a group than 12.40 um in the LANE (11.92 um outside its SRAM pin
-channels), 11.71 um in the SLICER and 12.14 um at the top.
+(run 19). Small groups also sit in the SRAM pin channels. No cell lies farther from a group than 12.40 um in the
+LANE (11.92 um outside its SRAM pin channels), 11.71 um in the SLICER and 12.14 um at the top.
 
 The timing ECO, the last layout stage of every level, times both modes at both corners. In release 1.3 it changed
 the SLICER in one round (43 hold buffers added and 57 cells resized, 200 nets routed again, with 9 of the new cells
@@ -804,10 +800,10 @@ These checks were not made, or were made only in part, and you should allow for 
   are timed at SS and FF from the typical view with a 10% derate, their clock pin figures are estimates, and their
   power is charged at 1.5 mW each. The GDS holds empty cells for them, so DRC and LVS see their pins and
   obstructions only.
-- The sign-off DRC runs the kit's deck on a sample of windows of the die (36 of 121 in the LANE and 36 of 88 in
-  the SLICER in the release run stopped at 9d43243, and 203 of 1,014 at the top in release 1.2), and does not judge
-  the markers of the rules that the kit's own blocks break too (17,853 markers in 11 rules in the LANE and 23,638
-  in 12 in the SLICER there, and 297,301 in 15 at release 1.2's top).
+- The sign-off DRC runs the kit's deck on a sample of windows of the die (36 of 121 in the LANE, 36 of 88 in the
+  SLICER and 203 of 1,014 at the top in run 19), and does not judge the markers of the rules that the kit's own
+  blocks break too (17,853 markers in 11 rules in the LANE, 23,638 in 12 in the SLICER and 294,107 in 16 at the
+  top).
 - The kit has no antenna rules, so no antenna check was made.
 - The drop analysis is static, at the typical corner, on one workload. Dynamic drop, electromigration and current
   density are not judged.
@@ -815,18 +811,12 @@ These checks were not made, or were made only in part, and you should allow for 
 - Crosstalk and signal integrity were not analyzed.
 - The block's timing views are used as given at the top, and its flat timing is checked by ``make flat-timing``
   and ``make flat-timing-1150`` only at the two corners SS and FF.
-- Until the release run ends, these checks are not made on release 1.3's layout: the top's sign-off runs at both
-  grades, the partitions' runs at 0.869 ns, every run under the release bars, the floorplan, layout and extraction
-  checks, flat timing and the latency table at 0.869 ns, the scan shift, the hand-off checks, the four-state
-  reset, the proofs, the top's equivalence check and the power breakdown.
 
 Open items
 ----------
 
-Release 1.3 is not signed off. No release run has ended on its layout, and ``signoff/pending`` lists nothing. In
-the release run stopped at 9d43243 the sign-off command's whole runs of the partitions at 0.952 ns gave
-``SIGNOFF PASS`` (27 checks passed for the LANE, 28 for the SLICER), and the run was stopped before the top's.
-Their worst slack over both modes, with the partitions' slack at 0.869 ns from run 18, trial b, in ps:
+Release 1.3 is signed off (run 19), and ``signoff/pending`` lists nothing. The sign-off command's worst slack over
+both modes, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -839,42 +829,36 @@ Their worst slack over both modes, with the partitions' slack at 0.869 ns from r
      - Hold FF, 0.869 ns
    * - ``ralu_lane``
      - +28.5
-     - +9.6 (trial b)
+     - +7.8
      - +5.1
-     - +5.7 (trial b)
+     - +5.1
    * - ``ralu_slicer``
      - +29.4
-     - +8.6 (trial b)
+     - +8.6
      - +2.0
-     - +2.0 (trial b)
+     - +2.0
    * - ``ralu_top``
-     - release run's record
-     - release run's record
-     - release run's record
-     - release run's record
+     - +126.1
+     - +43.1
+     - +8.0
+     - +8.0
 
-The flow's own timing of the top after its ECO reads +43.1 ps of setup at SS at 0.869 ns and +8.0 ps of hold at
-FF (run 18, trial d).
-
-These weaknesses of release 1.3 remain open. None of them has failed a check of the sign-off command so far:
+These weaknesses of release 1.3 remain open. None of them fails a check of the sign-off command:
 
 - The SLICER's hold margin at FF is thin. The sign-off command reads +2.0 ps on ``ig_data[181]`` into
-  ``u_ingress.g_entry[1].g_data[5].word_q[21]`` at both grades (the release run stopped at 9d43243 and run 18,
-  trial b), as the ECO's own timing does. The margin lies on the ingress entries' port paths, where hold and setup
+  ``u_ingress.g_entry[1].g_data[5].word_q[21]`` at both grades (run 19), as the ECO's own timing does. The margin lies on the ingress entries' port paths, where hold and setup
   share a window of a few tens of ps (specification, section Speed grade 1.15 GHz, Port paths). Any change of the
   SLICER's placement can take it away.
 - The context SRAM's clock pin in the SLICER lies outside its window. The plan's budget places the SLICER's SRAM
   clock pins within 40 ps before the mean of its flops (specification, section Clock distribution), and the flow
   reports 2 of the 3 pins inside it (``SRAM clock pins in window 2 of 3`` in
-  ``build/ralu_slicer/reports/final_summary.txt``). In the release run stopped at 9d43243 the clock tree stage
-  placed the context SRAM's pin (``u_parse.u_context.u_macro/clk``) at 218.9 ps against the flops' mean of
-  208.0 ps, 10.9 ps after it, and in
-  trial d's latency table the SLICER's SRAM pins reach 498.8 ps at SS against a flop mean of 453.6 ps. A late SRAM
+  ``build/ralu_slicer/reports/final_summary.txt``). In run 19 the clock tree stage placed the context SRAM's pin
+  (``u_parse.u_context.u_macro/clk``) at 218.9 ps against its aim of 208.0 ps, 10.9 ps late, and in the latency
+  table the SLICER's SRAM pins reach 498.8 ps at SS against a flop mean of 453.6 ps. A late SRAM
   clock takes time from the paths that its read data start and hold margin from its inputs. The SLICER meets
   timing with it, but those figures rest on the SRAM's typical-only view and are estimates.
-- The top's port registers stand nearer their bound of 5% of the period than in release 1.2: 30.0 ps after the
-  mean as the clock tree stage reads them in trial d, against 43.5 ps at 0.869 ns, where release 1.2's sign-off
-  read 27.7 ps. The useful-skew stage keeps 10 ps of that bound in reserve.
+- The top's port registers stand nearer their bound of 5% of the period than in release 1.2: the sign-off command
+  reads the latest 29.6 ps after the mean, against 43.5 ps at 0.869 ns, where release 1.2's read 27.7 ps. The useful-skew stage keeps 10 ps of that bound in reserve.
 - The equivalence check of the routed netlist with the RTL takes neither copied clock gates at the top nor rebuilt
   logic in the LANE within CI's time, so those two levers of timing closure are left out. The SLICER and the top
   rebuild logic in setup repair, and their checks end within a minute.
@@ -887,8 +871,8 @@ These weaknesses of release 1.3 remain open. None of them has failed a check of 
   packet of job 61 while its chunk is open. The case ``drops_all_jobs`` catches it and runs in every configuration
   as an extra bench, which counts for the mutant draw. The sign-off command takes at most twelve bench runs in the
   design file and does not count an extra bench at a release, so there mutant 21 stays a survivor (design review,
-  row P6). In the release run stopped at 9d43243 the LANE's draw left 90 and 91 and the SLICER's draw 99, with 21
-  caught by the extra bench alone (96.7% of the SLICER's draw by the design's own bench).
+  row P6). In run 19's whole runs the LANE's draw left 90 and 91 and the SLICER's draw 99, with 21 caught by the
+  extra bench alone (96.7% of the SLICER's draw by the design's own bench).
 - The locked unit bench of the ALU lane, ``tb/unit/ralu_alu_lane_tb.sv``, does not run in the simulator, because
   it uses time literals without a timescale. No make target runs it, and the ALU lane is checked by the top-level
   bench and the LANE's own unit bench of the skipped write (``make lane-rule``).

@@ -9,52 +9,50 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of release 1.2 (run 16, commit 8e2e446), closed at 0.869 ns: the SLICER column on
+The picture shows the routed top of release 1.3 (run 19, commit 58116f8), closed at 0.869 ns: the SLICER column on
 the west beside the ingress port region, the 2 x 2 LANE array, the centre column with the keep-out south of the
 middle channel, and the result path in the east column. The routed partitions are in
 `doc/images/ralu_lane_final.png` and `doc/images/ralu_slicer_final.png`, the west margin in
 `doc/images/ralu_top_margin.png`. Release 1.1.1's bridge change is pictured in `doc/images/ralu_top_bridge_before.png`
 and `doc/images/ralu_top_bridge_after.png`.
 
-The signed-off design is release 1.2 at commit 8e2e446: its release run (run 16) gave `SIGNOFF PASS` at every
-level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, from one clean build, whole and with
-`--release`, and the project's own checks passed at both periods. See Release 1.2 below. Release 1.1.1, signed
-off in run 14, builds from commit 1a0f5ed.
-
-Release 1.3 (power recovery on the sustained workload, specification section Power recovery (release 1.3)) is
-built, and its layout meets the power goals of both grades in the sign-off command's checks (run 18), but its
-release run has not been made (see Release 1.3 below). The signed-off design stays release 1.2 at commit 8e2e446,
-which stays buildable from that commit.
+The signed-off design is release 1.3 at commit 58116f8: its release run (run 19) gave `SIGNOFF PASS` at every level
+under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, from one clean build, whole and with
+`--release`, and the project's own checks passed at both periods. Release 1.3 cuts the workload's power at every
+level and grade below its goals (specification, section Power recovery (release 1.3)): LANE 39.55 / 40.83 mW, SLICER
+11.90 / 12.56 mW and the top with its partitions 186.43 / 193.29 mW at 0.952 / 0.869 ns, against goals of 41.6 /
+43.0, 12.7 / 13.5 and 194.3 / 201.7 mW. See Release 1.3 below. Release 1.2, signed off in run 16, builds from commit
+8e2e446, and release 1.1.1, signed off in run 14, from commit 1a0f5ed.
 
 ## Targets and results
 
 The block has two speed grades on one layout: 1.05 GHz (0.952 ns), which `signoff/NAME.toml` judges, and 1.15 GHz
-(0.869 ns), which `signoff/NAME_1150.toml` judges. Figures of release 1.2 come from its release run, run 16 of
-`runs/runs.rst`, on commit 8e2e446. Those of release 1.1 come from its release run, run 13, on commit 34f3b5e.
+(0.869 ns), which `signoff/NAME_1150.toml` judges. Figures of release 1.3 come from its release run, run 19 of
+`runs/runs.rst`, on commit 58116f8. Those of release 1.2 come from its release run, run 16, on commit 8e2e446.
 Where a figure does not depend on the period, the grade's column says so.
 
-| Target | Limit | Release 1.2 at 1.05 GHz (0.952 ns) | Release 1.2 at 1.15 GHz (0.869 ns) | Release 1.1 (run 13, 0.952 ns) | Source |
+| Target | Limit | Release 1.3 at 1.05 GHz (0.952 ns) | Release 1.3 at 1.15 GHz (0.869 ns) | Release 1.2 (run 16), 0.952 / 0.869 ns | Source |
 |---|---|---|---|---|---|
 | Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 | 32.0 | 32.0 | bench `workload`, sign-off bench check |
 | Same-row reissue | at most 6 cycles | 6 | 6 | 6 | bench `same_row` |
 | Format change | at most 1 bubble cycle | 0 | 0 | 0 | bench `format_change` |
-| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +29.4, SLICER +22.3, top +101.2 ps; flat +106.1 ps | LANE +8.7, SLICER +1.6, top +18.2 ps; flat +23.1 ps | LANE +12.0, SLICER +16.1, top +31.6 ps; flat +21.1 ps | sign-off, flat timing |
-| Hold at FF | 0 | LANE +7.3, SLICER +1.9, top +7.2 ps; flat +5.7 ps | LANE +7.3, SLICER +1.9, top +7.2 ps; flat +5.7 ps | LANE +5.6, SLICER +2.5, top +5.3 ps; flat +8.3 ps | sign-off, flat timing |
-| Hold and setup after the timing ECO, both modes | at least 2 ps (specification, Timing ECO and late changes) | the ECO works at 0.869 ns | LANE +10.1 / +7.3, SLICER +2.4 / +2.2, top +19.0 / +5.9 ps (setup at SS / hold at FF, both modes) | LANE +5.6, SLICER +2.5, top +5.3 ps (hold, functional mode) | flow ECO figures |
-| Clock insertion, root to any flop or macro pin | at most 646 ps | 532.9 ps (SS), 315.5 ps (FF) | the same layout | 502.3 ps (SS), 307.1 ps (FF) | latency table |
-| Skew over the hierarchy | at most 120 ps | 105.8 ps (SS), 75.6 ps (FF) | the same layout | 60.8 ps (SS), 57.4 ps (FF) | latency table |
-| Hold buffers | under 7% of cell area | LANE 2.15%, SLICER 6.68%, top 4.19%; chip 3.70% | the same layout | LANE 1.47%, SLICER 4.02%, top 3.05% | layout check |
-| SLVT share | at most 25% of cells | LANE 7.11%, SLICER 9.87%, top 1.77%; chip 5.22% | the same layout | 0% at every level | layout check |
-| Power, the bench's workload | release 1.3's goals: LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW (0.952 / 0.869 ns), which release 1.3 meets (below) | LANE 44.26, SLICER 13.87, top 207.57 mW (the top with its partitions) | LANE 45.84, SLICER 14.71, top 215.80 mW | LANE 44.10, SLICER 13.37, top 205.34 mW | sign-off power |
-| Starting utilization per partition | 62% | LANE and SLICER within 62 +- 1%, spares not counted | the same layout | the same | floorplan check |
-| Spare cells | about 1 to 2% of standard-cell area | LANE 1.76%, SLICER 1.35%, top 1.54% | the same layout | LANE 1.64%, SLICER 1.39%, top 1.54% | flow figures, layout check |
-| Plain channels between partitions | at most 12 um | 8.0 and 8.1 um | the same layout | 8.0 and 8.1 um | layout check |
-| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,830, 96,119 um2 | the same layout | the same | sign-off goals |
-| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.39%, SLICER 0.48%, top 1.54% (fed at the bumps, partitions charged) | LANE 0.43%, SLICER 0.48%, top 1.60% | LANE 0.37%, SLICER 0.47%, top 1.54% | sign-off |
-| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | the same layout | the same | scan shift |
-| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level (sampled windows) | the same layout | 0 judged markers | sign-off |
-| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same layout | the same | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | PASS at every level, also with `--release` | PASS at every level, also with `--release` | run 16, run 13 |
+| Power, the bench's workload | LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW at 0.952 / 0.869 ns (release 1.3's goals) | LANE 39.55, SLICER 11.90, top 186.43 mW (the top with its partitions) | LANE 40.83, SLICER 12.56, top 193.29 mW | LANE 44.26 / 45.84, SLICER 13.87 / 14.71, top 207.57 / 215.80 mW | sign-off power |
+| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +28.5, SLICER +29.4, top +126.1 ps; flat +105.4 ps | LANE +7.8, SLICER +8.6, top +43.1 ps; flat +22.4 ps | LANE +29.4 / +8.7, SLICER +22.3 / +1.6, top +101.2 / +18.2 ps; flat +106.1 / +23.1 ps | sign-off, flat timing |
+| Hold at FF | 0 | LANE +5.1, SLICER +2.0, top +8.0 ps; flat +6.7 ps | LANE +5.1, SLICER +2.0, top +8.0 ps; flat +6.7 ps | LANE +7.3, SLICER +1.9, top +7.2 ps; flat +5.7 ps | sign-off, flat timing |
+| Hold and setup after the timing ECO, both modes | at least 2 ps (specification, Timing ECO and late changes) | the ECO works at 0.869 ns | LANE +7.9 / +4.8, SLICER +7.0 / +2.0, top +43.1 / +8.0 ps (setup at SS / hold at FF, both modes) | LANE +10.1 / +7.3, SLICER +2.4 / +2.2, top +19.0 / +5.9 ps at 0.869 ns | flow ECO figures |
+| Clock insertion, root to any flop or macro pin | at most 646 ps | 525.9 ps (SS), 312.0 ps (FF) | the same layout | 532.9 ps (SS), 315.5 ps (FF) | latency table |
+| Skew over the hierarchy | at most 120 ps | 103.2 ps (SS), 74.1 ps (FF) | the same layout | 105.8 ps (SS), 75.6 ps (FF) | latency table |
+| Hold buffers | under 7% of cell area | LANE 2.36%, SLICER 5.57%, top 5.54%; chip 4.24% | the same layout | LANE 2.15%, SLICER 6.68%, top 4.19%; chip 3.70% | layout check |
+| SLVT share | at most 25% of cells | LANE 6.99%, SLICER 7.93%, top 1.59%; chip 4.77% | the same layout | LANE 7.11%, SLICER 9.87%, top 1.77%; chip 5.22% | layout check |
+| Starting utilization per partition | 62% | LANE 61.86%, SLICER 61.79%, spares not counted | the same layout | LANE and SLICER within 62 +- 1%, spares not counted | floorplan check |
+| Spare cells | about 1 to 2% of standard-cell area | LANE 1.84%, SLICER 1.41%, top 1.48% | the same layout | LANE 1.76%, SLICER 1.35%, top 1.54% | flow figures, layout check |
+| Plain channels between partitions | at most 12 um | 8.09 um between the LANEs, 7.78 um from the SLICER | the same layout | 8.0 and 8.1 um | layout check |
+| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,692.6, 96,119 um2 (the block's outline is release 1.2's) | the same layout | 10,405, 6,830, 96,119 um2 | sign-off goals |
+| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.425%, SLICER 0.475%, top 1.377% (fed at the bumps, partitions charged) | LANE 0.465%, SLICER 0.477%, top 1.422% | LANE 0.393% / 0.430%, SLICER 0.475% / 0.477%, top 1.541% / 1.596% | sign-off |
+| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | the same layout | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift |
+| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level (sampled windows: LANE 36 of 121, SLICER 36 of 88, top 203 of 1,014) | the same layout | 0 judged markers at every level | sign-off |
+| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same layout | 0 shorts, 0 opens and 0 router violations at every level | sign-off |
+| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | PASS at every level, also with `--release` | PASS at every level at both grades, also with `--release` | run 19, run 16 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
 SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
@@ -63,38 +61,73 @@ Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run t
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level and at both periods.
 
-## Release 1.3 (built, not yet signed off)
+## Release 1.3
 
 Release 1.3 cuts the power of the sustained workload at every level and both grades by more than its goals ask, 10%
 of the part that the design controls (the SRAMs' fixed 1.5 mW charges left out), and keeps the function, both speed
-grades, the block's outline and the other targets of release 1.2. The layout below is
-the main build at commit 20fcf88 (run 18, trial d), whose partitions are byte for byte those of the stopped release
-run at 9d43243. Its release run (`make signoff` from a clean clone) is still to be made, so none of these figures
-is signed off.
+grades, the block's outline and the other targets of release 1.2 (specification, section Power recovery (release
+1.3)).
 
-Workload power, the sign-off command's `power_mw` (mW):
+Run 19 built the layout from commit 58116f8 with `make signoff` in a clean clone, `build/` linked to an empty
+folder. Its GDS are byte for byte those of run 18, trial d, on which release 1.3 was closed. Each configuration ran
+whole with `--record`, which wrote both grades' rows into `runs/signoff.csv`, and again with `--release`, where
+`record` compares each figure with those rows:
 
-| Level | Release 1.2 (run 16), 0.952 / 0.869 ns | Release 1.3, 0.952 / 0.869 ns | Goal, 0.952 / 0.869 ns |
+| Configuration | Period | Whole run | `--release` |
+|---|---|---|---|
+| `ralu_lane` | 0.952 ns | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `ralu_lane_1150` | 0.869 ns | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `ralu_slicer` | 0.952 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `ralu_slicer_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `ralu_top` | 0.952 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| `ralu_top_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+
+| Level | GDS (SHA-256) |
+|---|---|
+| `ralu_lane` | `c2aabc688da5863558156f85dca6f35588fb4af240984fc7277b1d3048b508c7` |
+| `ralu_slicer` | `a811a082df4807107944006555c37c0396740b4421ffe992f4dde8245ce25533` |
+| `ralu_top` | `4c96c13a01bf7ff3c84e40bad15a2e527d86f3a448ad59e1f5c4285ff9d4761a` |
+
+The project's own checks then ran on the same build and passed: the floorplan and layout checks (hold buffers,
+SLVT per level and over the chip, keep-out, channels, chains, spares), the extraction comparison (no difference in
+total capacitance at any level), flat timing and the latency table at both periods, scan shift through all 31
+chains, the hand-off port comparison (no difference at any port of any level, in both modes, at both corners and
+both grades) and the hand-off trial at both grades (top +126.1 and +43.1 ps of setup at SS, +8.0 ps of hold at FF,
+3 of 3 spoiled copies caught), the four-state reset, the APB trials, the LANE's unit bench and write trials, the
+power breakdown of every configuration and of its bad inputs, the proofs of the surviving mutants (12 of 12), the
+equivalence of the routed top with its RTL and the clock reports of both grades (`doc/clock_report.rst`,
+`doc/clock_report_1150.rst`). `signoff/pending` is empty. `make signoff` took 236 min 29 s.
+
+Workload power, the sign-off command's `power_mw` in run 19 (mW), the top counting each partition with its own
+whole run of the grade:
+
+| Level | Release 1.2 (run 16), 0.952 / 0.869 ns | Release 1.3 (run 19), 0.952 / 0.869 ns | Goal, 0.952 / 0.869 ns |
 |---|---|---|---|
 | LANE | 44.26 / 45.84 | 39.55 / 40.83 | 41.6 / 43.0 |
 | SLICER | 13.87 / 14.71 | 11.90 / 12.56 | 12.7 / 13.5 |
 | Top with its partitions | 207.57 / 215.80 | 186.43 / 193.29 | 194.3 / 201.7 |
 
-The LANE and SLICER figures at 0.952 ns come from the whole sign-off runs of the stopped release run (`SIGNOFF PASS`,
-27 and 28 passed), the others from runs of the same layout without `--release` (run 18). The top's figures count
-each partition with its own run. Breakdown before and after at 0.952 ns
+Against release 1.2 the part that the design controls (the power less the SRAMs' fixed charges) falls by 18.0% in a
+LANE at both grades, 18.1% and 18.4% in the SLICER, and 15.9% and 16.0% over the block with its partitions (0.952 /
+0.869 ns), against the 10% asked. Breakdown before (run 17, on run 16's reports) and after (run 19) at 0.952 ns
 (`make power-breakdown`, mW):
 
-| Group | LANE, release 1.2 | LANE, release 1.3 | SLICER, release 1.2 | SLICER, release 1.3 |
-|---|---|---|---|---|
-| SRAM clock pins (accesses and SRAM leakage) | 20.94 | 16.22 | 0.58 | 0.58 |
-| SRAM fixed charges | 18.00 | 18.00 | 3.00 | 3.00 |
-| Clock tree buffers | 1.10 | 1.13 | 2.29 | 2.01 |
-| Clock gates | 0.61 | 0.58 | 0.10 | 0.19 |
-| Flops | 2.27 | 2.26 | 4.86 | 3.19 |
-| Hold buffers | 0.10 | 0.10 | 0.41 | 0.37 |
-| Port buffers | 0.09 | 0.09 | 0.64 | 0.56 |
-| Combinational logic | 1.15 | 1.17 | 1.98 | 2.00 |
+| Group | LANE, release 1.2 | LANE, release 1.3 | SLICER, release 1.2 | SLICER, release 1.3 | Top's own cells, release 1.2 | Top's own cells, release 1.3 |
+|---|---|---|---|---|---|---|
+| SRAM clock pins (accesses and SRAM leakage) | 20.94 | 16.22 | 0.58 | 0.58 | in the partitions | in the partitions |
+| SRAM fixed charges | 18.00 | 18.00 | 3.00 | 3.00 | 75.00 (the partitions') | 75.00 (the partitions') |
+| Clock tree buffers | 1.10 | 1.13 | 2.29 | 2.01 | 3.16 | 2.69 |
+| Clock gates | 0.61 | 0.58 | 0.10 | 0.19 | 0.05 | 0.05 |
+| Useful-skew delay cells | none | none | none | none | 0.06 | 0.06 |
+| Flops | 2.27 | 2.26 | 4.86 | 3.19 | 6.31 | 6.36 |
+| Hold buffers | 0.10 | 0.10 | 0.41 | 0.37 | 0.65 | 0.91 |
+| Port buffers | 0.09 | 0.09 | 0.64 | 0.56 | 0.45 | 0.39 |
+| Combinational logic | 1.15 | 1.17 | 1.98 | 2.00 | 5.96 | 5.89 |
+| Sum (`power_mw`; the top's own cells alone) | 44.26 | 39.55 | 13.87 | 11.90 | 16.64 | 16.35 |
+
+At 0.869 ns the groups grow with the clock and keep their order (run 19): LANE 40.83 mW (SRAM clock pins 17.13),
+SLICER 12.56 mW (flops 3.45, tree 2.19), the top's own cells 17.40 mW. Every configuration's table is in
+`build/power/NAME.rst` after `make power-breakdown`.
 
 What changed:
 - LANE: a row's last update is not written back to the accumulator. Its sum leaves on `res_data` at the same
@@ -125,26 +158,27 @@ What changed:
   its open chunk. It catches SLICER mutant 21, a job's state loaded on a drop, which the twelve runs miss. The
   command takes at most twelve runs in the design file, so this one does not count at a release.
 
-Layout at 0.869 ns (flow figures after the ECO, setup at SS / hold at FF): LANE +7.9 / +4.8 ps, SLICER +7.0 /
-+2.0 ps, top +43.1 / +8.0 ps. The sign-off command's `slack`: LANE +28.5 / +5.1 ps at 0.952 ns and +7.8 / +5.1 ps
-at 0.869 ns; SLICER +29.4 / +2.0 ps and +8.6 / +2.0 ps; top +126.1 / +8.0 ps and +43.1 / +8.0 ps. Hold buffers LANE 2.36%, SLICER 5.57%, top
-5.54%; SLVT LANE 6.99%, SLICER 7.93%, top 1.59%. Over the hierarchy at SS, insertion is 525.9 ps and skew 103.2 ps
-(trial d's latency table): within the insertion budget of 530 ps and the targets of 646 and 120 ps, and
-3.2 ps over the clock plan's skew budget of 100 ps. Flat timing across the hierarchy at 0.869 ns: +22.4 ps of setup
-at SS, +6.7 ps of hold at FF.
+Layout figures of run 19 (the targets table above gives them all): the layout is closed at 0.869 ns, and its timing
+ECO ends at LANE +7.9 / +4.8 ps, SLICER +7.0 / +2.0 ps and top +43.1 / +8.0 ps (setup at SS / hold at FF, both
+modes). Over the hierarchy at SS, insertion is 525.9 ps and skew 103.2 ps, within the insertion budget of 530 ps and
+the targets of 646 and 120 ps. The top's latest core port register stands 29.6 ps after the mean of its port
+registers at SS, against 5% of the period (47.6 / 43.5 ps). The block keeps release 1.2's outline (383.616 x 250.56
+um); the SLICER's channel to the LANEs is 7.78 um.
 
-Open items of release 1.3:
-- The release run: `make signoff` from a clean clone at this commit, then the README's columns, the integration
-  notes and the clock reports follow its figures.
+Open items of release 1.3, as weaknesses rather than failures (none fails a check; `signoff/pending` is empty):
 - SLICER mutant 21 is caught only by the extra bench, which the command does not count at a release, so it stays a
   survivor there. The other four survivors are proved to change no output (LANE 90 and 91, SLICER 99, top 0;
   `formal/README.rst`).
-- The SLICER's hold margin at FF is thin (+2.0 ps in the command), and its context SRAM's clock pin stands about
-  25 ps after the flops' mean, outside the clock plan's window of 40 ps before it (a plan budget).
+- The SLICER's hold margin at FF is thin (+2.0 ps in the command at both grades), and its context SRAM's clock pin
+  stands after the flops' mean, outside the clock plan's window of 40 ps before it (a plan budget).
+- The skew over the hierarchy, 103.2 ps at SS, is within the 120 ps target but 3.2 ps over the clock plan's budget
+  of 100 ps.
 - The top's ports follow the partitions' pins, and the SLICER's new netlist moved its pins: against release 1.2,
   most of the top's pins moved, the ingress descriptor pins furthest (y 76.2 to 103.0 um in place of 103.6 to
   110.1 um). The outline and the clock pin are unchanged. Integrators need release 1.3's LEF, and holding release
   1.2's pin positions is open.
+- The top's Liberty views keep the minimum periods that the model writer gives, and no check of the project
+  compares them with the top's own paths.
 - The LANE's unit bench of release 1.0 (`tb/unit/ralu_alu_lane_tb.sv`, locked) fails in the simulator for want of
   a timescale. No target runs it.
 

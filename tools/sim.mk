@@ -40,3 +40,7 @@ rtl_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THR
 lane_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top ralu_lane_skip_tb \
                      {plusargs}
 assertion_failure = ERROR: {file}:{line}:
+
+# The APB bridge bench for runs outside sign-off. The rules fill in {files} and {plusargs}.
+bridge_bench_command = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} \
+                       --top ralu_apb_bridge_tb {plusargs}

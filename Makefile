@@ -252,3 +252,4 @@ include formal.mk
 include eco.mk
 include trials.mk
 include power.mk
+include bridge.mk

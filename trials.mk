@@ -49,3 +49,30 @@ p1-trial-patches:
 lane-rule:
 	@$(PYTHON) tb/unit/lane_rule_runs.py --files $(LANE_BENCH_FILES) --out $(BUILD)/trials/lane_rule \
 	  --simulate '$(lane_bench_command)' --assertion '$(assertion_failure)'
+
+# The drop_reuse and window_move runs must pass on the RTL at both speed grades, and each must fail on the patch
+# under tests/cases/order_trials that takes its part of the SLICER back to release 1.3: drop_reuse on
+# staged_pointer, in which the time-slicer sees the staging write pointer, and window_move on hold, in which a row
+# waits only for older packets of its own job. window_move runs in the bench's backpressure mode, because its
+# sequences are placed in that mode's eg_ready patterns.
+ORDER_TRIALS := tests/cases/order_trials
+ORDER_TRIAL_FILES = $(APB_TRIAL_FILES)
+ORDER_GRADES := 0.952 0.869
+order_run.drop_reuse := +test=drop_reuse
+order_run.window_move := +test=backpressure +case=window_move
+order_patch.drop_reuse := staged_pointer
+order_patch.window_move := hold
+ORDER_TARGETS := $(foreach run,drop_reuse window_move,$(foreach grade,$(ORDER_GRADES),order-trials-$(run)-$(grade)))
+
+.PHONY: order-trials order-trial-patches $(ORDER_TARGETS)
+order-trials: $(ORDER_TARGETS)
+
+$(ORDER_TARGETS): order-trials-%:
+	@$(PYTHON) scripts/bench_trials.py order-$* --trials $(ORDER_TRIALS) \
+	  --patches $(order_patch.$(firstword $(subst -, ,$*))) \
+	  --run '$(order_run.$(firstword $(subst -, ,$*))) +period_ns=$(lastword $(subst -, ,$*))' \
+	  --files $(ORDER_TRIAL_FILES) --out $(BUILD)/trials/order/$* --simulate '$(rtl_bench_command)'
+
+# Write the trial patches again from the RTL's SLICER
+order-trial-patches:
+	$(PYTHON) scripts/order_trial_patches.py --out $(ORDER_TRIALS)

@@ -326,6 +326,10 @@ class Case:
     def optional_beats(self):
         return sum(len(packet.beats) for packet in self.model.egress if packet.optional)
 
+    def wait_egress(self, beats):
+        """Wait until beats egress beats have arrived, without settling the model."""
+        self._command(KIND_WAIT_EGRESS, count=beats)
+
     def barrier(self):
         """Wait until every result so far has left egress and all rows have issued."""
         if self.model.unsettled_rows == 0 and all(packet.settled for packet in self.model.egress):
@@ -1198,9 +1202,361 @@ def run_drops_all_jobs():
     return case
 
 
+# windows of the drop_reuse run: jobs 0 to 7 keep unpack busy, job 30 sits between the drops, job 31 is checked
+REUSE_FILL_JOBS = 8
+REUSE_BETWEEN_JOB = 30
+REUSE_CHECKED_JOB = 31
+REUSE_NO_WINDOW_JOBS = (50, 51)
+REUSE_RANDOM_JOBS = tuple(range(32, 48))
+REUSE_RANDOM_SEEDS = tuple(range(1, 17))
+
+# Drops ahead of job 30's packet, its format, the format and cause of the dropped packet D, then the format and
+# operation of job 31's packet V and its place among the contributions of its chunk (index, count). With one drop
+# ahead of job 30 the time-slicer is still a row behind unpack when D is rewound, so V's first row issues after
+# its own write. Three drops let the time-slicer catch up, and only then can V's first row issue from the slot
+# that D has just written.
+NO_WINDOW = rm.DROP_NO_WINDOW
+REUSE_VARIANTS = (
+    ((NO_WINDOW,), E5M2, E4M3, NO_WINDOW, E4M3, MAX, 0, 2),
+    ((NO_WINDOW,) * 3, E5M2, E4M3, NO_WINDOW, E4M3, MAX, 0, 2),
+    ((NO_WINDOW,) * 3, E5M2, E4M3, NO_WINDOW, E5M2, SUM, 1, 3),
+    ((NO_WINDOW,) * 3, E4M3, E4M3, NO_WINDOW, BF16, MIN, 2, 3),
+    ((NO_WINDOW, rm.DROP_FORMAT, rm.DROP_OP), E5M2, E5M2, NO_WINDOW, E4M3, SUM, 2, 3),
+    ((NO_WINDOW,) * 3, E4M3, E5M2, rm.DROP_OP, E5M2, MIN, 0, 2),
+    ((rm.DROP_COUNT_RANGE,) * 3, E5M2, E5M2, NO_WINDOW, BF16, MAX, 1, 3),
+    ((NO_WINDOW,) * 3, E5M2, BF16, NO_WINDOW, E4M3, MIN, 1, 3),
+    ((NO_WINDOW,) * 3, E4M3, BF16, rm.DROP_COUNT_RANGE, E5M2, MAX, 2, 3),
+    ((NO_WINDOW,) * 3, E5M2, BF16, NO_WINDOW, BF16, SUM, 0, 2),
+    ((NO_WINDOW,) * 3, E5M2, E4M3, rm.DROP_CHUNK, E4M3, SUM, 1, 2),
+    ((NO_WINDOW,) * 3, E4M3, E5M2, rm.DROP_FORMAT_MISMATCH, BF16, MAX, 1, 3),
+    ((NO_WINDOW,) * 3, E5M2, E4M3, NO_WINDOW, FP32, SUM, 0, 2),
+    ((NO_WINDOW,) * 3, E4M3, E5M2, NO_WINDOW, INT32, MIN, 1, 2),
+)
+
+
+def _reuse_rows(case, fmt, beats=1):
+    return make_chunk(fmt, 1, beats * num.ROWS_PER_BEAT[fmt], case.rng, specials=False)[0]
+
+
+def _reuse_fill(case, jobs, chunk):
+    for job in jobs:
+        fmt = (E4M3, E5M2)[(job + chunk) % 2]
+        case.packet(job, fmt, SUM, chunk + job, 1, _reuse_rows(case, fmt))
+
+
+def _reuse_drop(case, cause, fmt, chunk, open_format):
+    """A one-beat packet that fails the check of cause, in fmt where the cause allows it."""
+    job, op, count, code = REUSE_BETWEEN_JOB, SUM, 1, fmt
+    if cause == rm.DROP_NO_WINDOW:
+        job = REUSE_NO_WINDOW_JOBS[chunk % 2]
+    elif cause == rm.DROP_FORMAT:
+        code, fmt = 5, FP32
+    elif cause == rm.DROP_OP:
+        op = 3
+    elif cause == rm.DROP_COUNT_RANGE:
+        count = 0
+    elif cause == rm.DROP_CHUNK:
+        job, chunk, count = REUSE_CHECKED_JOB, chunk ^ 0x10, 2
+    else:
+        job, count = REUSE_CHECKED_JOB, 3
+        assert cause == rm.DROP_FORMAT_MISMATCH and fmt != open_format
+    desc = make_desc(job, code, op, 1, chunk, count)
+    case.expect_drop(case.packet(job, fmt, op, chunk, count, _reuse_rows(case, fmt), desc=desc), cause)
+
+
+def _reuse_sequence(case, variant, chunk):
+    """A dropped packet D right ahead of packet V of job 31, while unpack runs behind ingress."""
+    lead_drops, between_format, drop_format, drop_cause, format, op, position, count = variant
+    sends = case.chunk(REUSE_CHECKED_JOB, format, op, chunk, count, 1, offset=chunk % 7)
+
+    # contributions ahead of V, already issued
+    for send in sends[:position]:
+        send()
+    if position:
+        case.barrier()
+
+    # FP8 packets back to back, so that unpack falls behind, then the drops around job 30's packet
+    _reuse_fill(case, range(5), chunk)
+    for cause in lead_drops:
+        _reuse_drop(case, cause, FP32, chunk, format)
+    case.packet(REUSE_BETWEEN_JOB, between_format, SUM, chunk, 1, _reuse_rows(case, between_format))
+    _reuse_drop(case, drop_cause, drop_format, chunk, format)
+    sends[position]()
+    _reuse_fill(case, range(3), chunk + 8)
+    for send in sends[position + 1:]:
+        send()
+    case.barrier()
+
+
+def _reuse_bad_packet(case, rng, job, state):
+    """A packet that fails one check chosen at random. The comparisons with an open chunk are only chosen for a job
+    that has one."""
+    fmt, op, chunk, count, beats = state or (rng.choice(ALL_FORMATS), SUM, rng.getrandbits(16), 2, 1)
+    kinds = 11 if state else 6
+    kind = rng.randrange(kinds)
+    send_beats = beats
+    desc_beats = beats
+    if kind == 0:
+        job = rng.choice(REUSE_NO_WINDOW_JOBS)
+    elif kind == 1:
+        fmt = rng.choice((5, 6, 7))
+    elif kind == 2:
+        op = 3
+    elif kind == 3:
+        count = rng.choice((0, 65, 127))
+    elif kind == 4:
+        desc_beats = beats + 1
+    elif kind == 5:
+        send_beats = beats + 1
+    elif kind == 6:
+        chunk ^= 1 << rng.randrange(16)
+    elif kind == 7:
+        fmt = rng.choice([other for other in ALL_FORMATS if other != fmt])
+    elif kind == 8:
+        op = (op + rng.randrange(1, 3)) % 3
+    elif kind == 9:
+        desc_beats = send_beats = beats % 2 + 1
+    else:
+        count = count % 3 + 1
+    code_fmt = fmt if fmt in ALL_FORMATS else FP32
+    rows = _reuse_rows(case, code_fmt, send_beats)
+    result = case.packet(job, fmt, op, chunk, count, rows, desc_beats=desc_beats, send_beats=send_beats)
+    assert result[0] == "drop", "%s: bad packet of kind %d commits" % (case.name, kind)
+
+
+def _reuse_random(case, seed, packets):
+    """Mostly one-beat narrow packets back to back, about 30% of them bad, with every drop cause."""
+    rng = random.Random(seed)
+    open_chunks = {}
+    for index in range(packets):
+        job = rng.choice(REUSE_RANDOM_JOBS)
+        state = open_chunks.get(job)
+        if rng.random() < 0.3:
+            _reuse_bad_packet(case, rng, job, state and state[:5])
+            continue
+        if state is None:
+            fmt = rng.choice((E4M3, E5M2, E4M3, E5M2, BF16, BF16, FP32, INT32))
+            beats = 2 if rng.random() < 0.1 else 1
+            count = rng.choice((1, 2, 2, 3))
+            op = rng.choice((SUM, MAX, MIN))
+            chunk = rng.getrandbits(16)
+            sends = case.chunk(job, fmt, op, chunk, count, beats, specials=rng.random() < 0.2,
+                               offset=rng.randrange(32))
+            state = (fmt, op, chunk, count, beats, sends)
+        sends = state[5]
+        sends.pop(0)()
+        open_chunks[job] = state if sends else None
+
+    # close every open chunk
+    for job, state in sorted(open_chunks.items()):
+        if state:
+            for send in state[5]:
+                send()
+    case.barrier()
+
+
+def run_drop_reuse():
+    # Not in the case README, which is locked. The run +test=drop_reuse sends a dropped packet D right ahead of a
+    # packet V of job 31 while unpack runs behind ingress, with D and V in each narrow format, V as the first, a
+    # middle or the last contribution and each operation, then dense random traffic from fixed seeds with about
+    # 30% bad packets. D's rows must not reach V's result (specification, sections Drops and Time-slicer).
+    case = Case("drop_reuse", 114)
+    for job in range(REUSE_FILL_JOBS):
+        case.window(job, 4 * job)
+    case.window(REUSE_BETWEEN_JOB, 200)
+    case.window(REUSE_CHECKED_JOB, 204)
+    for index, job in enumerate(REUSE_RANDOM_JOBS):
+        case.window(job, 64 + 8 * index)
+    case.idle(8)
+
+    # directed sequences: D and V in each narrow format, V as first, middle and last contribution
+    chunk = 0x0401
+    for variant in REUSE_VARIANTS:
+        _reuse_sequence(case, variant, chunk)
+        chunk += 0x20
+
+    # dense random traffic from fixed seeds
+    for seed in REUSE_RANDOM_SEEDS:
+        _reuse_random(case, seed, 200)
+    case.counters()
+    return case
+
+
+# The bench's eg_ready pattern for +test=backpressure repeats every 2560 core cycles and holds eg_ready low from
+# cycle 512 to 1279 of each period, then high in a quarter of the cycles up to 1535 and in half of them up to 1791.
+MOVE_PERIOD = 2560
+MOVE_HOLD = 512
+MOVE_RELEASE = 1280
+
+# The replay starts about 35 cycles after time zero, and an APB write takes about 42 core cycles at 0.952 ns and
+# 46 at 0.869 ns. The plan counts 46, so the bench runs a little ahead of it at 0.952 ns, and it aims 80 cycles
+# inside each end of the hold.
+MOVE_REPLAY_START = 35
+MOVE_WRITE_CYCLES = 46
+MOVE_HOLD_MARGIN = 80
+MOVE_PREPARE_PHASE = 2000
+
+# Jobs 7 and 9 to 13 take the result credits with one-row results, each on its own row, so that they issue one a
+# cycle and leave only the last two of them ahead of the held packets in the time-slicer's window. The egress path
+# takes 20 last rows while eg_ready is low. Ahead of each later slot of a period, 16 more of them take the credits
+# that came back in the meantime, so that its last packet also starts without one.
+MOVE_FILL_JOBS = (7, 9, 10, 11, 12, 13)
+MOVE_FILL_BASE = 128
+MOVE_FILL_PACKETS = 22
+MOVE_REFILL_PACKETS = 16
+
+# Each slot of a period holds one sequence: the job whose window moves, the job that gets the rows after an abort,
+# and the base of the slot. The held rows of a period stay within 116 of the 128 staging slots, so that staging
+# never fills in the hold.
+MOVE_SLOTS = ((6, 8, 0), (16, 18, 32), (26, 28, 64), (36, 38, 96))
+MOVE_STAGING_ROWS = 116
+MOVE_FORMATS = (FP32, BF16, E5M2, BF16, E4M3, FP32)
+
+
+def _move_sequences():
+    """Kind (move, abort_move or abort_new), format and shift of every sequence. A packet of the new job that
+    lands on the very rows of the held packet (shift 0) overtakes it only while the held packet has no credit at
+    all, which only the first slot of a period sees, so that sequence comes first."""
+    sequences = []
+    for shift in range(8):
+        sequences.append(("abort_new", MOVE_FORMATS[shift % len(MOVE_FORMATS)], shift))
+    for fmt in (FP32, BF16, E4M3):
+        for shift in range(1, 8):
+            sequences.append(("move", fmt if fmt != E4M3 else (E4M3, E5M2)[shift % 2], shift))
+    for index, shift in enumerate((1, 3, 5, 7)):
+        sequences.append(("abort_move", (FP32, BF16, E4M3, E5M2)[index], shift))
+    return sequences
+
+
+def _move_rows(fmt):
+    return 3 * (8 * num.ROWS_PER_BEAT[fmt] if fmt in (FP32, BF16) else 16)
+
+
+def _move_periods(sequences):
+    """Place each sequence in the first period that has room for it in staging and in its slots."""
+    periods = []
+    for sequence in sequences:
+        for index, period in enumerate(periods + [[]]):
+            # the first period also writes the windows of the fill jobs, so it takes two sequences
+            slots = len(MOVE_SLOTS) if index else 2
+            rows = sum(_move_rows(other[1]) for other in period + [sequence]) + MOVE_REFILL_PACKETS * len(period)
+            if len(period) < slots and rows <= MOVE_STAGING_ROWS:
+                break
+        if not period:
+            periods.append(period)
+        period.append(sequence)
+    return periods
+
+
+class _MoveClock:
+    """Estimate of the core cycle at which the bench replays each command."""
+
+    def __init__(self, case):
+        self.case = case
+        self.now = MOVE_REPLAY_START
+
+    def write(self, address, data):
+        self.case.write(address, data)
+        self.now += MOVE_WRITE_CYCLES
+
+    def send(self, send, beats):
+        send()
+        self.now += beats
+
+    def idle_until(self, cycle):
+        assert cycle >= self.now, "%s: plan runs %d cycles late" % (self.case.name, self.now - cycle)
+        if cycle > self.now:
+            self.case.idle(cycle - self.now)
+        self.now = cycle
+
+
+def _move_beats(fmt):
+    return 4 if fmt in (E4M3, E5M2) else 8
+
+
+def _move_fill(case, clock, packets, chunk):
+    for index in range(packets):
+        job = MOVE_FILL_JOBS[index % len(MOVE_FILL_JOBS)]
+        rows = make_chunk(FP32, 1, 1, case.rng, specials=False)[0]
+        clock.send(lambda: case.packet(job, FP32, SUM, chunk + index, 1, rows), 1)
+
+
+def run_window_move():
+    # Not in the case README, which is locked. Run it as +test=backpressure +case=window_move, so that the bench's
+    # eg_ready patterns are on. The bench then adds its own early-chunk sequences. In each hold of eg_ready, the last
+    # packet of chunk c of a job waits for result credits while its job's window moves by 1 to 7 rows, with or
+    # without an ABORT first, or while an ABORT gives its rows to another job at a shift of 0 to 7. The next chunk
+    # then sends both contributions on rows that overlap the held ones, in FP32, BF16 and FP8. Both results must
+    # be the sums of their own contributions (interface, section Where requests meet).
+    case = Case("window_move", 115)
+    clock = _MoveClock(case)
+    periods = _move_periods(_move_sequences())
+    chunk = 0x0100
+    for index, job in enumerate(MOVE_FILL_JOBS):
+        clock.write(rm.job_window_address(job), MOVE_FILL_BASE + index)
+    pending_aborts = []
+
+    for period, sequences in enumerate(periods):
+        start = period * MOVE_PERIOD
+
+        # open chunk c of each slot and let its first contribution issue
+        for job in pending_aborts:
+            clock.write(rm.REG_ABORT, job)
+        pending_aborts = []
+        last_sends = []
+        for (kind, fmt, shift), (job, new_job, base) in zip(sequences, MOVE_SLOTS):
+            clock.write(rm.job_window_address(job), base)
+            sends = case.chunk(job, fmt, SUM, chunk, 2, _move_beats(fmt), specials=False)
+            clock.send(sends[0], _move_beats(fmt))
+            last_sends.append((sends[1], chunk))
+            chunk += 2
+        clock.idle_until(clock.now + 64)
+
+        # with eg_ready held low, take every credit, then hold last packets and move their rows under them
+        clock.idle_until(start + MOVE_HOLD + MOVE_HOLD_MARGIN)
+        beats_before = case.expected_beats()
+        _move_fill(case, clock, MOVE_FILL_PACKETS, chunk)
+        chunk += MOVE_FILL_PACKETS
+        for slot, ((kind, fmt, shift), (job, new_job, base), (last_send, closing)) in enumerate(
+                zip(sequences, MOVE_SLOTS, last_sends)):
+            if slot:
+                _move_fill(case, clock, MOVE_REFILL_PACKETS, chunk)
+                chunk += MOVE_REFILL_PACKETS
+            clock.send(last_send, _move_beats(fmt))
+            target = job
+            if kind != "move":
+                clock.write(rm.REG_ABORT, job)
+            if kind == "abort_new":
+                target = new_job
+                pending_aborts.append(new_job)
+            clock.write(rm.job_window_address(target), base + shift)
+            for send in case.chunk(target, fmt, SUM, closing + 1, 2, _move_beats(fmt), specials=False):
+                clock.send(send, _move_beats(fmt))
+        assert clock.now <= start + MOVE_RELEASE - MOVE_HOLD_MARGIN, (
+            "%s: period %d ends its hold at cycle %d" % (case.name, period, clock.now - start))
+
+        # the first result leaves when eg_ready first rises after the hold, which fixes the phase again
+        case.wait_egress(beats_before + 1)
+        clock.now = start + MOVE_RELEASE
+        clock.idle_until(start + MOVE_PREPARE_PHASE)
+        case.wait_egress(case.expected_beats())
+        clock.idle_until(clock.now + 16)
+        case.model.settle()
+
+    # abort the last new jobs, then read back the state of every slot's jobs
+    for job in pending_aborts:
+        case.write(rm.REG_ABORT, job)
+    for job, new_job, base in MOVE_SLOTS:
+        case.read(rm.job_window_address(job))
+        case.read(rm.job_window_address(new_job))
+    case.counters()
+    return case
+
+
 RUNS = (
     run_formats, run_workload, run_same_row, run_format_change, run_drops, run_backpressure,
     run_jobs64, run_apb, run_reset_core, run_reset_apb, run_reset_both, run_credits, run_drops_all_jobs,
+    run_drop_reuse, run_window_move,
 )
 
 

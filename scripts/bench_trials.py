@@ -81,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("name", help="name of the trials in messages")
     parser.add_argument("--trials", type=Path, required=True, help="folder of trial patches against the RTL")
+    parser.add_argument("--patches", nargs="+", help="names of the patches in the folder to run, all when left out")
     parser.add_argument("--run", required=True, help="plusargs of the bench run")
     parser.add_argument("--files", required=True, nargs="+", help="simulation files, relative to the project's root")
     parser.add_argument("--out", type=Path, required=True)
@@ -90,6 +91,11 @@ def main():
     label = f"[{arguments.name} trials]"
 
     trials = sorted(arguments.trials.glob("*.patch"))
+    if arguments.patches:
+        trials = [arguments.trials / f"{name}.patch" for name in arguments.patches]
+        absent = [str(trial) for trial in trials if not trial.is_file()]
+        if absent:
+            fail(f"{label} TRIALS FAIL: no patch {', '.join(absent)}")
     if not trials:
         fail(f"{label} TRIALS FAIL: no patch under {arguments.trials}")
     missing = [name for name in arguments.files if not (ROOT / name).is_file()]

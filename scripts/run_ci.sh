@@ -56,6 +56,13 @@ done
 # the APB run, which must pass on the RTL and fail on the bridge without its fix and on six partial fixes
 step apb.trials make apb-trials
 
+# the runs of a packet behind a drop and of window moves under held credits, which must pass at both grades and
+# fail on release 1.3's staged pointer and hold, and the bridge bench, which must pass and fail on release 1.3's
+# bridge
+step order.trials make order-trials
+step bridge.split make bridge-split
+step bridge.trials make bridge-trials
+
 # the LANE unit bench with the last-update rule kept and broken, and the LANE with accumulator writes dropped beside
 # the skip of last updates, which the top bench's runs and the unit bench must fail
 step lane.rule make lane-rule

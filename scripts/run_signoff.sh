@@ -87,6 +87,7 @@ project_checks() {
                layout:check-layout extraction:check-extraction flat-timing:flat-timing flat-timing-1150:flat-timing-1150 \
                latency-table:latency-table latency-table-1150:latency-table-1150 scan-shift:scan-shift \
                handoff-ports:handoff-ports handoff-check:handoff-check xprop:xprop apb-trials:apb-trials \
+               order-trials:order-trials bridge-split:bridge-split bridge-trials:bridge-trials \
                p1-trials:p1-trials lane-rule:lane-rule power-breakdown:power-breakdown \
                power-breakdown-bad:power-breakdown-bad proofs:proofs equiv:equiv-ralu_top clock-report:clock-report; do
     local name="${check%%:*}"

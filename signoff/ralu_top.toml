@@ -99,7 +99,18 @@ reason = "scan flops are swapped in after the floorplan, stitched by location af
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
-reason = "raw asynchronous resets, each released through a two-flop reset synchronizer in every clock domain it resets"
+to = ["u_core_reset_sync.*", "u_apb_reset_sync.*"]
+reason = "raw asynchronous resets, each released through a two-flop reset synchronizer whose output resets its clock domain"
+
+# The core reset state on the APB side is read as data, not used as a reset. Its fall is asynchronous, so the
+# bridge takes it through one more apb_clk flop without a reset, and the handshake flops all see one value at an
+# edge. The command does not judge that flop; the bridge bench (make bridge-split) starts the bridge from every
+# split state that it prevents.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_state_sync.*"]
+reason = "core reset state for the APB side, asserted with rst_n, released through two apb_clk flops and read by the bridge through a third"
 
 # APB bridge: four-phase request and acknowledge through two-flop synchronizers, with the payload held
 [[crossing]]
@@ -149,10 +160,12 @@ what = "unread_input"
 names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "writes use bits 7 to 0 (window base, abort job) and bit 31 (drop status clear) alone"
 
-# The case that drops a packet of every job between two contributions of its open chunk. The command takes at
-# most twelve bench runs in the design file, so it runs as a bench of its own, which counts for the mutants and
-# coverage but not at a release (SLICER mutant 21, design review row P6).
+# Cases beyond the design file's twelve runs, which the command caps: the drop of a packet of every job between two
+# contributions of its open chunk (SLICER mutant 21, design review row P6), a packet behind a drop that reuses its
+# staging slots (row D1), and window moves while a last packet waits for credits (row D2). They run as a bench of
+# their own, which counts for the mutants and coverage but not at a release; make order-trials runs the last two
+# at both grades.
 [[extra_bench]]
 top = "ralu_tb"
 files = ["tb/ralu_tb.sv"]
-plusargs = ["+test=drops_all_jobs"]
+plusargs = ["+test=drops_all_jobs", "+test=drop_reuse", "+test=backpressure +case=window_move"]

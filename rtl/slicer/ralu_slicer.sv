@@ -74,7 +74,7 @@ module ralu_slicer
   logic                      push_last;
   logic [ROW_INDEX_BITS-1:0] push_rows_minus_one;
 
-  logic [SLOT_BITS:0]        write_pointer;
+  logic [SLOT_BITS:0]        staged_pointer;
   logic [SLOT_BITS:0]        free_pointer;
 
   // register the synchronized reset
@@ -148,7 +148,7 @@ module ralu_slicer
     .verdict_valid(verdict_valid),
     .verdict_drop(verdict_drop),
     .free_pointer(free_pointer),
-    .write_pointer(write_pointer),
+    .staged_pointer(staged_pointer),
     .dec_valid(dec_valid),
     .dec_slot(dec_slot),
     .dec_data(dec_data)
@@ -164,7 +164,7 @@ module ralu_slicer
     .push_first(push_first),
     .push_last(push_last),
     .push_rows_minus_one(push_rows_minus_one),
-    .write_pointer(write_pointer),
+    .staged_pointer(staged_pointer),
     .free_pointer(free_pointer),
     .crd_valid(crd_valid),
     .iss_valid(iss_valid),

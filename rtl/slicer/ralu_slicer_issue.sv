@@ -14,7 +14,7 @@ module ralu_slicer_issue
   input  logic                                 push_last,
   input  logic [ROW_INDEX_BITS-1:0]            push_rows_minus_one,
 
-  input  logic [SLOT_BITS:0]                   write_pointer,
+  input  logic [SLOT_BITS:0]                   staged_pointer,
   output logic [SLOT_BITS:0]                   free_pointer,
 
   input  logic                                 crd_valid,
@@ -63,6 +63,7 @@ module ralu_slicer_issue
     logic                      started;
     logic                      done;
     logic [ROW_INDEX_BITS-1:0] index;
+    logic [ROW_INDEX_BITS-1:0] left;
     logic [SLOT_BITS:0]        slot;
     logic [ACC_ROW_BITS-1:0]   row;
   } progress_t;
@@ -208,9 +209,9 @@ module ralu_slicer_issue
       logic               hazard;
       logic               overtake;
 
-      // A slot is staged when the write pointer has passed it, which puts the dec_ of the slot at least one cycle
-      // ahead of its iss_.
-      assign behind = write_pointer - progress_q[k].slot - 1'b1;
+      // A slot is staged when the staged pointer has passed it, which puts the dec_ of the slot at least one cycle
+      // ahead of its iss_ and keeps the rows of a packet with an open or drop verdict out.
+      assign behind = staged_pointer - progress_q[k].slot - 1'b1;
       assign staged = ~behind[SLOT_BITS];
 
       always_comb begin
@@ -220,14 +221,16 @@ module ralu_slicer_issue
         end
       end
 
-      // Hold a packet that would reach a row before an older packet of the same job. Traffic that keeps to the
-      // chunk order never meets this, but a chunk sent early must not overtake a last packet held by credits.
+      // Hold a row that an older packet in the window has still to issue, whatever its job and base. A chunk sent
+      // early, or a job whose window moved or went to another job, must not overtake a last packet held by credits.
       always_comb begin
         overtake = 1'b0;
         for (int j = 0; j < k; j++) begin
+          logic [ACC_ROW_BITS-1:0] ahead;
+          ahead = progress_q[k].row - progress_q[j].row;
           overtake = overtake | (progress_q[j].valid & ~progress_q[j].done &
-                                 (widen(packet_q[j].desc).job == widen(packet_q[k].desc).job) &
-                                 (progress_q[j].index <= progress_q[k].index));
+                                 (ahead[ACC_ROW_BITS-1:ROW_INDEX_BITS] == '0) &
+                                 (ahead[ROW_INDEX_BITS-1:0] <= progress_q[j].left));
         end
       end
 
@@ -268,6 +271,7 @@ module ralu_slicer_issue
         advanced[k].started = 1'b1;
         advanced[k].done = progress_q[k].index == packet_q[k].rows_minus_one;
         advanced[k].index = progress_q[k].index + 1'b1;
+        advanced[k].left = progress_q[k].left - 1'b1;
         advanced[k].slot = progress_q[k].slot + 1'b1;
         advanced[k].row = progress_q[k].row + 1'b1;
       end
@@ -289,6 +293,7 @@ module ralu_slicer_issue
         progress_next[k].started = 1'b0;
         progress_next[k].done = 1'b0;
         progress_next[k].index = '0;
+        progress_next[k].left = fetched.rows_minus_one;
         progress_next[k].slot = fetched.first_slot;
         progress_next[k].row = fetched.base;
         packet_next[k].rows_minus_one = fetched.rows_minus_one;

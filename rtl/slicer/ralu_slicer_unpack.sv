@@ -18,7 +18,7 @@ module ralu_slicer_unpack
   input  logic                                 verdict_drop,
 
   input  logic [SLOT_BITS:0]                   free_pointer,
-  output logic [SLOT_BITS:0]                   write_pointer,
+  output logic [SLOT_BITS:0]                   staged_pointer,
 
   output logic [LANE_PARTITIONS-1:0]           dec_valid,
   output logic [LANE_PARTITIONS*SLOT_BITS-1:0] dec_slot,
@@ -35,6 +35,7 @@ module ralu_slicer_unpack
   logic                    skip_q;
   logic [SLOT_BITS:0]      start_q;
   logic [SLOT_BITS:0]      write_pointer_q;
+  logic [SLOT_BITS:0]      staged_pointer_q;
   logic [VERDICTS-1:0]     verdict_drop_q;
   logic [1:0]              verdict_head_q;
   logic [1:0]              verdict_tail_q;
@@ -144,7 +145,26 @@ module ralu_slicer_unpack
     end
   end
 
-  assign write_pointer = write_pointer_q;
+  // The time-slicer sees rows as staged only up to the first slot of a packet whose verdict is still open, because
+  // a dropped packet writes rows that the packet after it overwrites. The pointer is registered from the next
+  // values of the unpack state, so that it leaves a flop.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_pointer_q <= '0;
+    end else if (drop_now) begin
+      staged_pointer_q <= start_q;
+    end else if (start) begin
+      staged_pointer_q <= write_pointer_q;
+    end else if (pending_q & ~consume) begin
+      staged_pointer_q <= start_q;
+    end else if (emit) begin
+      staged_pointer_q <= write_pointer_q + 1'b1;
+    end else begin
+      staged_pointer_q <= write_pointer_q;
+    end
+  end
+
+  assign staged_pointer = staged_pointer_q;
 
   // convert each element of the row
   generate

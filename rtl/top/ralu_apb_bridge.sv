@@ -33,6 +33,7 @@ module ralu_apb_bridge (
   logic   enable_seen;
   logic   access_seen;
   logic   acknowledge_seen;
+  logic   core_ready_seen;
 
   ralu_sync u_acknowledge_sync (
     .clk(apb_clk),
@@ -47,6 +48,12 @@ module ralu_apb_bridge (
   end
 
   assign access_seen = select_seen & enable_seen;
+
+  // The core reset state falls asynchronously with rst_n, so one flop without a reset takes it first. Every flop
+  // of the handshake then sees the same value at an apb_clk edge.
+  always_ff @(posedge apb_clk) begin
+    core_ready_seen <= core_ready;
+  end
 
   // Address, direction and data stop loading once the access phase is seen, one cycle before the request rises,
   // and stay fixed until the response is given. A bus that changes under a pending request, as a master in reset
@@ -71,7 +78,8 @@ module ralu_apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (access_seen && !core_ready) begin
+          request <= 1'b0;
+          if (access_seen && !core_ready_seen) begin
             state <= RESPOND;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
@@ -81,7 +89,7 @@ module ralu_apb_bridge (
           end
         end
         REQUEST: begin
-          if (!core_ready) begin
+          if (!core_ready_seen) begin
             state <= RESPOND;
             request <= 1'b0;
             apb_pready <= 1'b1;
@@ -96,6 +104,7 @@ module ralu_apb_bridge (
         end
         RESPOND: begin
           state <= FINISH;
+          request <= 1'b0;
           apb_pready <= 1'b0;
           apb_pslverr <= 1'b0;
           apb_prdata <= '0;
@@ -103,6 +112,7 @@ module ralu_apb_bridge (
         FINISH: begin
           // skip the access phase of the finished transfer, which the bus capture still holds
           state <= IDLE;
+          request <= 1'b0;
         end
       endcase
     end

@@ -177,8 +177,6 @@ module ralu_registers
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -192,16 +190,12 @@ module ralu_registers
           end else begin
             state <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
-            response_error <= !address_valid;
-            response_data <= access_write ? '0 : read_data;
           end
         end
         READ_WAIT: begin
           if (answer_seen) begin
             state <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
-            response_error <= 1'b0;
-            response_data <= answer_data;
           end
         end
         ACKNOWLEDGE: begin
@@ -211,6 +205,18 @@ module ralu_registers
           end
         end
       endcase
+    end
+  end
+
+  // The answer has no reset. The bridge sees a core reset up to one apb_clk cycle late and may still take an
+  // acknowledge raised before it, so the answer of that access must outlive the reset.
+  always_ff @(posedge clk) begin
+    if (decode && !send_read) begin
+      response_error <= !address_valid;
+      response_data <= access_write ? '0 : read_data;
+    end else if (state == READ_WAIT && answer_seen) begin
+      response_error <= 1'b0;
+      response_data <= answer_data;
     end
   end
 

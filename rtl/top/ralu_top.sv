@@ -135,7 +135,7 @@ module ralu_top
   end
 
   // Show the core reset in the APB clock domain. It asserts with rst_n and releases two APB edges after it, which is
-  // later than the core logic leaves reset.
+  // later than the core logic leaves reset. The bridge takes it through one more flop.
   ralu_reset_sync u_core_state_sync (
     .clk(apb_clk),
     .rst_n(rst_n),

@@ -20,7 +20,9 @@ release 1.2 was reviewed, in which one layout is closed at 0.869 ns and signed o
 the checks that cover them, and the release run of release 1.2 gives the results. Rows P1 to P4 are the faults found
 when the plan of release 1.3's power recovery was reviewed, and rows P5 and later are the changes that the power
 breakdown of release 1.2's layout (run 17) called for, each with the report that called for it. The release run of
-release 1.3 (run 19) gives their results: every check that their rows name passed at both grades.
+release 1.3 (run 19) gives their results: every check that their rows name passed at both grades. Rows D1 to D3
+are the defects of release 1.3's RTL that release 1.3.1 mends, and row D4 the fault that the locked bench found in
+the first form of the mend of D3.
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +471,44 @@ release 1.3 (run 19) gives their results: every check that their rows name passe
        partitions leave. The SLICER keeps its own 62% start, so its outline is new, and its channel to the LANEs is
        7.78 um.
      - The top's floorplan check (outline, channels) and the ``goals`` check of the die area
+   * - D1
+     - A one-beat E4M3 packet dropped for want of a window, right behind five FP8 packets that keep unpack behind
+       ingress, wrote its first row into slot s before its drop rewound the write pointer. The next packet, already
+       committed and in the issue window, also starts at slot s, and its row 0 issued in the cycle in which the
+       write pointer had passed s, so the LANE read the dropped packet's row. Random traffic with 30% bad packets
+       showed the slip on about 40% of seeds.
+     - serious
+     - The time-slicer takes a staged pointer in place of the write pointer. It stops at the first slot of a
+       packet whose verdict is not yet known and is registered in unpack (specification, section Time-slicer).
+     - The bench run ``+test=drop_reuse``, which fails on release 1.3's unpack (``make order-trials``)
+   * - D2
+     - After a window write that moved job 6 up by s rows, or an ABORT and a window of job 8 on the same rows, the
+       first contribution of the next chunk wrote accumulator row base + s + i without reading it, before the last
+       packet of chunk c, held for credits with ``eg_ready`` low, had updated that row. The time-slicer held a packet
+       only behind older packets of the same job at the same row index.
+     - serious
+     - A row is held while any older packet in the issue window still has that accumulator row to issue, whatever
+       its job and base (specification, sections Jobs, chunks and windows, and Time-slicer).
+     - The bench run ``+test=backpressure +case=window_move``, which fails on release 1.3's time-slicer (``make
+       order-trials``)
+   * - D3
+     - The core reset state on the APB side falls asynchronously with ``rst_n``, and the bridge read it at the same
+       edge in its state, request and response flops. Resolved differently, they left the state in RESPOND with the
+       request high: the core carried out a window write answered with ``apb_pslverr`` after the reset, and its
+       acknowledge then stayed high, so the next access never completed.
+     - serious
+     - The bridge reads the core reset state through one more ``apb_clk`` flop without a reset, and its request is
+       low in every state but the one that waits for the core. The sign-off crossing entry of ``rst_n`` names the
+       reset synchronizers alone, and a second entry the core reset state. The error window and the bound on the
+       length of ``rst_n`` are restated at the new edges (specification, section Resets).
+     - ``make bridge-split``, which starts the bridge from every split state and sweeps the reset edges, and fails
+       on release 1.3's bridge (``make bridge-trials``)
+   * - D4
+     - With the bridge seeing the core reset up to one ``apb_clk`` cycle late, an ID read interrupted by a core reset
+       completed without error and with ``apb_prdata`` = 0 (bench run ``+test=reset_core`` at 0.869 ns, offsets 26
+       and 28). The core's reset had cleared its answer while the bridge still took the acknowledge raised before
+       it.
+     - serious
+     - The core's answer registers have no reset, so the answer of an access acknowledged before a core reset
+       outlives it.
+     - The bench run ``+test=reset_core`` at both grades

@@ -191,8 +191,8 @@ valid and ready are both 1. A packet is one to eight beats, and its last beat ca
 
 On ingress, ``ig_ready`` comes from a register, gated only by the reset, and never depends on ``ig_valid`` in the
 same cycle.
-The block accepts beats while staging and queue space allow, and it never holds ingress back because of a
-dropped packet. On egress, once ``eg_valid`` is 1 the beat, its descriptor and its last flag stay unchanged until
+The block accepts beats while staging and queue space allow. Each dropped packet costs one unpack cycle, so a
+stream of dropped packets can make ``ig_ready`` fall, but a drop never deadlocks the stream. On egress, once ``eg_valid`` is 1 the beat, its descriptor and its last flag stay unchanged until
 they transfer.
 
 Descriptor
@@ -348,7 +348,8 @@ whereas BF16 and FP8 results return every NaN as the format's canonical code.
 Egress order
 ------------
 
-A result packet leaves as one unbroken sequence of beats, and its rows keep their order. The chunks of one job
+No beat of another packet comes between the beats of a result packet, and its rows keep their order.
+``eg_valid`` may be low between its beats, because a BF16 or FP8 beat takes two or four issue cycles. The chunks of one job
 leave in the order in which they close. The order between result packets of different jobs is free. It depends on
 the time-slicer and on the state of the result credits. A testbench must therefore match each egress packet to the
 oldest expected packet of its job and must not assume an order between jobs.
@@ -360,10 +361,13 @@ The registers live in the core domain. The bridge carries every access across by
 handshake. An access therefore takes wait states and completes with ``apb_pready``. Addresses are byte addresses of
 32-bit words. An access to any address not listed, an unaligned address included, completes with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A write to a read-only register completes without
-error and has no effect. While the core domain is in reset, and until the second ``apb_clk`` edge after ``rst_n``
+error and has no effect. While the core domain is in reset, and until the third ``apb_clk`` edge after ``rst_n``
 rises, every access, ID and CONFIG included, completes without waiting for the core, after at most two wait
-states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. An access that is already waiting for
-the core when ``rst_n`` falls completes the same way at the second ``apb_clk`` edge after the fall.
+states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. An access whose access phase is first
+sampled at that third edge, or later, is carried out. An access that is waiting for the core when ``rst_n`` falls
+completes by the third ``apb_clk`` edge after the fall, the same way unless the core's answer reached the bridge
+first. An access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next
+edge.
 
 At the specified clocks an access completes after five wait states, and a JOB_WINDOW read, which waits for the
 SLICER's answer, after six. The bench run ``+test=reset_core`` measures five for an ID read.
@@ -424,8 +428,9 @@ SLICER's answer, after six. The bench run ``+test=reset_core`` measures five for
      - RW
      - 0
      - A write of [7:0] = base gives the job a window of accumulator rows from base, closes its chunk and clears
-       its count. A read returns [31] window valid, [30] chunk open, [22:16] contributions received and [10:0]
-       chunk bits 15 to 5 of the open (or last) chunk. The other bits read 0.
+       its count. Bits 31 to 8 are ignored. A read returns [31] window valid, [30] chunk open, [22:16]
+       contributions received to the open (or last) chunk, 0 after a window write or ABORT, and [10:0] chunk bits
+       15 to 5 of the open (or last) chunk. The other bits read 0.
 
 The cause codes in DROP_STATUS are those of the ARETE-RALU specification, section Drops. A JOB_WINDOW read is
 answered from the per-job flops. The base row and the low chunk bits, which are held in the context SRAM,
@@ -537,12 +542,18 @@ in the same or nearby cycles.
    * - ABORT and rows already committed
      - Committed packets are not recalled. Their rows issue and accumulate, and if one of them was the chunk's
        last, its result still leaves on egress.
+   * - JOB_WINDOW write or ABORT, and rows that are committed but not yet issued
+     - A window may be moved, or an aborted job's rows given to another job, at any time. Committed rows keep
+       the base that they committed with, and they issue before any later packet's update of the same
+       accumulator row, whatever its job.
    * - JOB_WINDOW read and a commit of the same job
      - The read returns the job's state either before or after that commit. The order is free.
    * - Egress backpressure
      - While ``eg_ready`` is low the result buffer fills, and once its 16 credits are taken no last row issues.
-       Other rows keep issuing until staging fills behind the oldest blocked packet, and then ``ig_ready``
-       falls. No beat is lost or reordered, and traffic resumes when ``eg_ready`` rises.
+       Only the four oldest committed packets can issue, and they are replaced only as the oldest finishes. Once
+       the packets held for credits block the oldest place, the others issue what they can and then no row
+       issues at all. Ingress goes on until staging or the queue is full, and then ``ig_ready`` falls. No beat is
+       lost or reordered, and traffic resumes when ``eg_ready`` rises.
    * - A drop in the same cycle as a DROP_STATUS clear
      - The clear takes effect and the new drop is recorded. Bit 31 then reads 1 with that drop's job and cause.
    * - A drop, commit, issue or egress in the same cycle as a write to its counter

@@ -160,7 +160,9 @@ Jobs, chunks and windows
 Each LANE has 256 accumulator rows, shared by all jobs. Software gives every active job a window of rows by
 writing its base row (JOB_WINDOW). Packet row i of a job goes to accumulator row (base + i) mod 256, and a window
 may wrap. Software must keep the windows disjoint and make each one as large as the job's largest packet. The
-block does not check this.
+block does not check this. A window may be written, and an aborted job's rows given to another job, at any time.
+Packets already committed keep the base that they committed with, and their rows issue before any later packet's
+update of the same accumulator row.
 
 The rows that a 1 KB packet needs set how many jobs fit at once:
 
@@ -354,20 +356,21 @@ The issue window is the four oldest committed packets. Each cycle the time-slice
 next row in order of the oldest window packet whose next row is eligible. A row is eligible when all of these
 hold:
 
-- Its packet has committed, and the row has been driven on ``dec_`` at least one cycle earlier (the staging
-  write pointer has passed its slot).
+- Its packet has committed, and the row has been driven on ``dec_`` at least one cycle earlier by its own packet
+  (the staged pointer has passed its slot). The staged pointer follows the staging write pointer, but stops at
+  the first slot of a packet whose verdict is not yet known, so rows of a packet that is then dropped are never
+  seen as staged.
 - Its accumulator row has not issued in any of the previous five cycles.
-- No older packet of the same job in the window has unissued rows at or below this row's index.
+- No older packet in the window has this accumulator row among the rows that it has still to issue.
 - If its packet is last, a result credit is available, and no other last packet has issued some but not all
   of its rows.
 
-The third condition keeps contributions to one accumulator row in commit order, which gives an FP sum exactly one
-correct result for a given ingress sequence. Two packets that update the same row belong to the same job and
-use the same row offsets in its window, and the younger one never reaches an offset before the older one. The
-same condition protects a result from an early next chunk. The last packet of chunk c is the youngest packet of
-that chunk, so the only younger packet of the job in the window is a first contribution to chunk c+1, whose rows
-are written without reading the accumulator. If the last packet of chunk c is held for want of credits, chunk
-c+1 waits behind it row by row instead of overwriting rows that chunk c has not yet read. The last condition
+The third condition keeps every update of one accumulator row in commit order, whatever job and base the packets
+came with, which gives an FP sum exactly one correct result for a given ingress sequence. It compares the
+accumulator rows themselves, so it still holds after a window moves or an aborted job's rows go to another job.
+The same condition protects a result from an early next chunk. If the last packet of chunk c is held for want of
+credits, a first contribution to chunk c+1, whose rows are written without reading the accumulator, waits behind
+it row by row instead of overwriting rows that chunk c has not yet read. The last condition
 keeps last packets from interleaving. The top packs result rows into egress beats in arrival
 order, and the rows of two result packets must never mix.
 
@@ -378,9 +381,11 @@ The window is refilled from the queue SRAM one entry per cycle, and the oldest p
 its last row issues. Its staging slots are freed then. A slot is therefore driven with a new row on ``dec_`` at
 least two cycles after the last ``iss_`` of its previous row.
 
-When ``eg_ready`` is low the result buffer fills and the credits run out, so last rows stop issuing. Other rows
-go on until the staging ring fills behind the oldest blocked packet, and then ``ig_ready`` falls. Nothing is lost
-or reordered.
+When ``eg_ready`` is low the result buffer fills and the credits run out, so last rows stop issuing. Only the
+packets in the issue window can issue, and the window refills only as its oldest packet retires. Once the window
+holds nothing but last packets held for credits and packets that have issued all their rows, no row issues at
+all. Ingress goes on until staging or the queue is full, and then ``ig_ready`` falls. Nothing is lost or
+reordered.
 
 Pipelines
 ---------
@@ -527,7 +532,10 @@ Top result path
 
 The buffer holds unrounded rows with their 42 bits of sideband (1,066 bits a row), and rounding follows the
 buffer. ``eg_ready`` reaches the stage enables through two gates. The egress pipeline moves one row per cycle
-while ``eg_ready`` is high and holds every stage while it is low.
+while ``eg_ready`` is high. A stage moves whenever the stage after it is free, so while ``eg_ready`` is low the
+empty stages behind the buffer still fill. They hold at most one row each in the egress row register and
+rounding stage 1, one beat in the beat quarters and one beat in the ``eg_`` registers. That is 4 rows of FP32 or
+INT32, 6 of BF16 and 10 of FP8.
 
 Accumulate loop
 ---------------
@@ -610,8 +618,9 @@ edge can be used for an issue at the next edge.
      - ``iss_`` register of the next last row that uses the credit
 
 A credit is thus out of use for 13 cycles when egress is ready, and 13 credits sustain one last row per cycle. The
-buffer has ``RESULT_ROWS`` = 16 rows, the round trip plus three. While egress stalls, returns stop but rows
-already issued keep arriving. The three spare credits let the SLICER ride out an egress stall of up to three cycles
+buffer has ``RESULT_ROWS`` = 16 rows, the round trip plus three. While egress stalls, rows already issued keep
+arriving, and credits come back only for the rows that the empty stages behind the buffer still take (see Top
+result path). From an empty pipeline with ``eg_ready`` held low, 20 one-row FP32 results therefore issue. The three spare credits let the SLICER ride out an egress stall of up to three cycles
 at the full rate of last rows without losing an issue cycle. The credits also bound the buffer. At most 16 last
 rows are ever in flight or stored, and the buffer never overflows, whatever ``eg_ready`` does.
 
@@ -660,7 +669,8 @@ The core reset reaches its flops through a fixed chain of registers, the same le
      - ``ig_ready`` and ``eg_valid`` are forced low at the top's ports, the synchronizer output falls, and the
        APB side's synchronized copy of the core reset falls
    * - 1
-     - The top registers the synchronized reset (the partitions' ``rst_n`` ports)
+     - The top registers the synchronized reset (the partitions' ``rst_n`` ports). On the APB side, the first
+       ``apb_clk`` edge loads the bridge's copy of the core reset state.
    * - 2
      - The top registers it again for its own flops, and each partition registers it at its port
    * - 3
@@ -676,11 +686,18 @@ A core reset alone clears the ingress buffer, staging, the queue and the issue w
 pipelines and the result path, the credits (back to 16), every job's window, open chunk and count, DROP_STATUS and
 the counters. The contents of the SRAMs and of the data registers are left as they are, which is safe because
 nothing reads them without a valid bit or a window. An egress packet is cut short, and the fabric's receiver is
-reset with the core domain. The APB side keeps running. While it sees the core in reset it answers every access
-with ``apb_pslverr`` without waiting for the core, after at most two wait states, and drops any request in
-progress. An access that is already waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` at the
-second ``apb_clk`` edge after the fall. The APB side goes on answering this way until the second ``apb_clk`` edge
-after ``rst_n`` rises, which is later than the core leaves reset at the specified clock ratio.
+reset with the core domain. The APB side keeps running. The synchronized copy of the core reset on that side is
+cleared straight from ``rst_n``, so the bridge reads it only through one more ``apb_clk`` flop without a reset, and
+every flop of its handshake sees the same value at an edge. While the bridge sees the core in reset it answers
+every access with ``apb_pslverr`` without waiting for the core, after at most two wait states, and drops any
+request in progress. Its request is low in every state but the one that waits for the core, and from the second
+``apb_clk`` edge after ``rst_n`` falls. An access that is waiting for the core when ``rst_n`` falls completes by the
+third ``apb_clk`` edge after the fall, with ``apb_pslverr`` unless the core's answer reached the bridge first. An
+access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next edge.
+The APB side goes on answering with errors until the third ``apb_clk`` edge after ``rst_n`` rises, which is later
+than the core leaves reset at the specified clock ratio. An access whose access phase is first sampled at that
+third edge, or later, is carried out. One first sampled at the second edge after the rise, or earlier, is answered
+with the error.
 
 An APB reset alone clears the bridge's APB side. The bridge registers its synchronized reset once. Its state
 machine is cleared at the second ``apb_clk`` edge after ``apb_rst_n`` falls and runs again from the fourth edge
@@ -706,11 +723,12 @@ Tapb the ``apb_clk`` period (5.0 ns).
        over at the second edge, and ``eg_valid`` low until the egress registers clear at the third. A shorter
        pulse could let the SLICER take a beat as it enters reset, or let a stale egress beat reappear for a cycle.
    * - A request from the bridge, at a core reset
-     - ``rst_n`` low for at least Tapb - Tclk (4.05 ns), rounded up to one ``apb_clk`` cycle. The bridge drops its
-       request at the first ``apb_clk`` edge after ``rst_n`` falls, and the core's request synchronizer needs two
-       ``clk`` edges to show it low. That must happen by the fourth ``clk`` edge after ``rst_n`` rises, because
-       the core's state machine runs again at the fifth. Otherwise the core would carry out an access that the
-       bridge has already answered with an error.
+     - ``rst_n`` low for at least 2 Tapb - Tclk (9.05 ns), rounded up to two ``apb_clk`` cycles. The bridge's copy
+       of the core reset state falls at the first ``apb_clk`` edge after ``rst_n`` falls, the bridge drops its
+       request at the second, and the core's request synchronizer needs two ``clk`` edges to show it low. That
+       must happen by the fourth ``clk`` edge after ``rst_n`` rises, because the core's state machine runs again at
+       the fifth. Otherwise the core would carry out an access that the bridge has already answered with an
+       error.
    * - An access in progress on the core side, at an APB reset
      - ``apb_rst_n`` low for at least 10 Tclk - 2 Tapb, which is below zero at the specified clocks. The bridge
        can raise a last request at the first ``apb_clk`` edge after ``apb_rst_n`` falls and drops it at the
@@ -721,7 +739,7 @@ Tapb the ``apb_clk`` period (5.0 ns).
        caught earlier only holds the next access back until it falls.
 
 The specified minimum lengths cover these bounds with margin. At the 1.15 GHz speed grade (Tclk = 0.869 ns) the
-bound at a core reset becomes 4.13 ns, still within one ``apb_clk`` cycle, and the bound at an APB reset stays
+bound at a core reset becomes 9.13 ns, still within two ``apb_clk`` cycles, and the bound at an APB reset stays
 below zero, so the same lengths hold.
 
 .. list-table::

@@ -50,19 +50,23 @@ lane-rule:
 	@$(PYTHON) tb/unit/lane_rule_runs.py --files $(LANE_BENCH_FILES) --out $(BUILD)/trials/lane_rule \
 	  --simulate '$(lane_bench_command)' --assertion '$(assertion_failure)'
 
-# The drop_reuse and window_move runs must pass on the RTL at both speed grades, and each must fail on the patch
-# under tests/cases/order_trials that takes its part of the SLICER back to release 1.3: drop_reuse on
-# staged_pointer, in which the time-slicer sees the staging write pointer, and window_move on hold, in which a row
-# waits only for older packets of its own job. window_move runs in the bench's backpressure mode, because its
-# sequences are placed in that mode's eg_ready patterns.
+# The drop_reuse, window_move and last_order runs must pass on the RTL at both speed grades, and each must fail on
+# the patch under tests/cases/order_trials that takes its part of the SLICER back to release 1.3: drop_reuse on
+# staged_pointer, in which the time-slicer sees the staging write pointer, window_move on hold, in which a row
+# waits only for older packets of its own job, and last_order on start_order, in which a last packet may start
+# ahead of an older one. window_move and last_order run in the bench's backpressure mode, because their sequences
+# are placed in that mode's eg_ready patterns.
 ORDER_TRIALS := tests/cases/order_trials
 ORDER_TRIAL_FILES = $(APB_TRIAL_FILES)
 ORDER_GRADES := 0.952 0.869
 order_run.drop_reuse := +test=drop_reuse
 order_run.window_move := +test=backpressure +case=window_move
+order_run.last_order := +test=backpressure +case=last_order
 order_patch.drop_reuse := staged_pointer
 order_patch.window_move := hold
-ORDER_TARGETS := $(foreach run,drop_reuse window_move,$(foreach grade,$(ORDER_GRADES),order-trials-$(run)-$(grade)))
+order_patch.last_order := start_order
+ORDER_RUNS := drop_reuse window_move last_order
+ORDER_TARGETS := $(foreach run,$(ORDER_RUNS),$(foreach grade,$(ORDER_GRADES),order-trials-$(run)-$(grade)))
 
 .PHONY: order-trials order-trial-patches $(ORDER_TARGETS)
 order-trials: $(ORDER_TARGETS)

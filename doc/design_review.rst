@@ -21,8 +21,9 @@ the checks that cover them, and the release run of release 1.2 gives the results
 when the plan of release 1.3's power recovery was reviewed, and rows P5 and later are the changes that the power
 breakdown of release 1.2's layout (run 17) called for, each with the report that called for it. The release run of
 release 1.3 (run 19) gives their results: every check that their rows name passed at both grades. Rows D1 to D3
-are the defects of release 1.3's RTL that release 1.3.1 mends, and row D4 the fault that the locked bench found in
-the first form of the mend of D3.
+are the defects of release 1.3's RTL that release 1.3.1 mends. Row D4 is the fault that the locked bench found in
+the first form of the mend of D3, and row D5 the fault that the review of the mends found in the first form of the
+mend of D2.
 
 .. list-table::
    :header-rows: 1
@@ -512,3 +513,13 @@ the first form of the mend of D3.
      - The core's answer registers have no reset, so the answer of an access acknowledged before a core reset
        outlives it.
      - The bench run ``+test=reset_core`` at both grades
+   * - D5
+     - With the credits taken, job 6's last packet h on row 4 held, an early chunk c+1 packet j of job 6 on row 4,
+       and then an ABORT of job 6 and a packet k of job 8 on rows 0 to 7: once ``eg_ready`` rose, h issued, j was
+       held for five cycles by the same-row hazard, and k, also last, started at row 0. k's row 4 then waited for
+       j, which could never start while k had started, and no row issued again. Release 1.3 passed this input.
+     - serious
+     - Last packets start in commit order: a last packet is not eligible while an older last packet in the window
+       has rows still to issue (specification, section Time-slicer).
+     - The bench run ``+test=backpressure +case=last_order``, which fails on the time-slicer without the rule
+       (``make order-trials``)

@@ -361,10 +361,10 @@ The registers live in the core domain. The bridge carries every access across by
 handshake. An access therefore takes wait states and completes with ``apb_pready``. Addresses are byte addresses of
 32-bit words. An access to any address not listed, an unaligned address included, completes with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A write to a read-only register completes without
-error and has no effect. While the core domain is in reset, and until the third ``apb_clk`` edge after ``rst_n``
-rises, every access, ID and CONFIG included, completes without waiting for the core, after at most two wait
-states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. An access whose access phase is first
-sampled at that third edge, or later, is carried out. An access that is waiting for the core when ``rst_n`` falls
+error and has no effect. Every access whose access phase is first sampled while the core domain is in reset, or
+up to the second ``apb_clk`` edge after ``rst_n`` rises, completes without waiting for the core, after at most two
+wait states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. This holds for ID and CONFIG too.
+An access first sampled at the third edge after the rise, or later, is carried out. An access that is waiting for the core when ``rst_n`` falls
 completes by the third ``apb_clk`` edge after the fall, the same way unless the core's answer reached the bridge
 first. An access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next
 edge.

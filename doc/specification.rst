@@ -282,8 +282,8 @@ Drops
 
 A packet that fails a check is dropped instead of committed, and it leaves no state behind. Its staging rows are
 released by rewinding the staging write pointer, it gets no queue entry, the job's context is unchanged, and
-``sts_drop_valid`` pulses once with its job and cause. A drop never stalls the stream, so no input sequence can
-deadlock the engine.
+``sts_drop_valid`` pulses once with its job and cause. A drop costs one unpack cycle (see Pipelines) and never
+deadlocks the stream.
 
 Every check is made at the beat that ends the packet, against the job's state at that moment. That beat is the one
 with ``ig_last``, or the descriptor's last beat for a packet that is too long. The window is also checked at the
@@ -362,8 +362,8 @@ hold:
   seen as staged.
 - Its accumulator row has not issued in any of the previous five cycles.
 - No older packet in the window has this accumulator row among the rows that it has still to issue.
-- If its packet is last, a result credit is available, and no other last packet has issued some but not all
-  of its rows.
+- If its packet is last, a result credit is available, no older last packet in the window has rows still to
+  issue, and no other last packet has issued some but not all of its rows.
 
 The third condition keeps every update of one accumulator row in commit order, whatever job and base the packets
 came with, which gives an FP sum exactly one correct result for a given ingress sequence. It compares the
@@ -371,8 +371,9 @@ accumulator rows themselves, so it still holds after a window moves or an aborte
 The same condition protects a result from an early next chunk. If the last packet of chunk c is held for want of
 credits, a first contribution to chunk c+1, whose rows are written without reading the accumulator, waits behind
 it row by row instead of overwriting rows that chunk c has not yet read. The last condition
-keeps last packets from interleaving. The top packs result rows into egress beats in arrival
-order, and the rows of two result packets must never mix.
+keeps last packets from interleaving and starts them in commit order. The top packs result rows into egress beats
+in arrival order, and the rows of two result packets must never mix. A last packet that started ahead of an older
+one could also reach a row that the older one has still to issue, and the older one could then never start.
 
 A format change between packets costs no issue cycle, because the issue logic does not depend on the format. The
 requirements allow one, and the bench run ``+test=format_change`` measures none.
@@ -694,10 +695,9 @@ request in progress. Its request is low in every state but the one that waits fo
 ``apb_clk`` edge after ``rst_n`` falls. An access that is waiting for the core when ``rst_n`` falls completes by the
 third ``apb_clk`` edge after the fall, with ``apb_pslverr`` unless the core's answer reached the bridge first. An
 access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next edge.
-The APB side goes on answering with errors until the third ``apb_clk`` edge after ``rst_n`` rises, which is later
-than the core leaves reset at the specified clock ratio. An access whose access phase is first sampled at that
-third edge, or later, is carried out. One first sampled at the second edge after the rise, or earlier, is answered
-with the error.
+The APB side answers with an error every access whose access phase is first sampled up to the second ``apb_clk``
+edge after ``rst_n`` rises, which is later than the core leaves reset at the specified clock ratio. An access
+first sampled at the third edge after the rise, or later, is carried out.
 
 An APB reset alone clears the bridge's APB side. The bridge registers its synchronized reset once. Its state
 machine is cleared at the second ``apb_clk`` edge after ``apb_rst_n`` falls and runs again from the fourth edge

@@ -1553,10 +1553,100 @@ def run_window_move():
     return case
 
 
+# Each sequence of the last_order run: whether an ABORT gives the held job's rows to another job (abort_new) or the
+# held job's own window moves (move), the contributions to chunk c+1, the base of the 8-row packet K, and the row
+# of K that the held last packet H and chunk c+1 are on. The last four place K across row 255.
+ORDER_SEQUENCES = (
+    ("abort_new", 1, 0, 4),
+    ("abort_new", 2, 32, 4),
+    ("abort_new", 1, 64, 4),
+    ("abort_new", 2, 96, 4),
+    ("abort_new", 1, 252, 4),
+    ("abort_new", 2, 255, 1),
+    ("move", 1, 250, 7),
+    ("move", 2, 253, 5),
+)
+
+# held job and the job that gets its rows after an abort, taken in turn by the periods
+ORDER_JOBS = ((6, 8), (16, 18), (26, 28), (36, 38))
+
+
+def _order_period(case, clock, period, sequence, chunk):
+    """One sequence in the hold of eg_ready of its period. Return the next chunk and the job left with a window."""
+    kind, count, base, shift = sequence
+    job, new_job = ORDER_JOBS[period % len(ORDER_JOBS)]
+    start = period * MOVE_PERIOD
+    held_row = (base + shift) % rm.ACC_ROWS
+    clock.write(rm.job_window_address(job), held_row)
+
+    # with eg_ready held low, take every credit, then hold H, the one-row last packet of chunk c
+    clock.idle_until(start + MOVE_HOLD + MOVE_HOLD_MARGIN)
+    beats_before = case.expected_beats()
+    _move_fill(case, clock, MOVE_FILL_PACKETS, chunk)
+    chunk += MOVE_FILL_PACKETS
+    rows = make_chunk(FP32, 1, 1, case.rng, specials=False)[0]
+    clock.send(lambda: case.packet(job, FP32, SUM, chunk, 1, rows), 1)
+
+    # send chunk c+1 early on the same row, its last packet J behind H
+    for send in case.chunk(job, FP32, SUM, chunk + 1, count, 1, specials=False):
+        clock.send(send, 1)
+    chunk += 2
+
+    # move the rows under the next last packet K, which covers the held row
+    target = job
+    if kind == "abort_new":
+        clock.write(rm.REG_ABORT, job)
+        target = new_job
+    clock.write(rm.job_window_address(target), base)
+    rows = make_chunk(FP32, 1, 8, case.rng, specials=False)[0]
+    clock.send(lambda: case.packet(target, FP32, SUM, chunk, 1, rows), 8)
+    chunk += 1
+    assert clock.now <= start + MOVE_RELEASE - MOVE_HOLD_MARGIN, (
+        "%s: period %d ends its hold at cycle %d" % (case.name, period, clock.now - start))
+
+    # the first result leaves when eg_ready first rises after the hold, which fixes the phase again
+    case.wait_egress(beats_before + 1)
+    clock.now = start + MOVE_RELEASE
+    clock.idle_until(start + MOVE_PREPARE_PHASE)
+    case.wait_egress(case.expected_beats())
+    clock.idle_until(clock.now + 16)
+    case.model.settle()
+    return chunk, target
+
+
+def run_last_order():
+    # Not in the case README, which is locked. Run it as +test=backpressure +case=last_order, so that the bench's
+    # eg_ready patterns are on. In each hold of eg_ready, one-row results take every credit and the one-row last
+    # packet H of chunk c waits for one. Chunk c+1 of the same job follows early on H's row, as a last packet J
+    # alone or behind a first packet. Then an ABORT gives the rows to another job, or the job's window moves, and
+    # the 8-row last packet K covers H's row. When eg_ready rises, J must start before K, because K would reach
+    # the row that J has still to issue (specification, section Time-slicer).
+    case = Case("last_order", 116)
+    clock = _MoveClock(case)
+    chunk = 0x0200
+    for index, job in enumerate(MOVE_FILL_JOBS):
+        clock.write(rm.job_window_address(job), MOVE_FILL_BASE + index)
+
+    # one sequence a period, the previous period's job aborted first
+    windowed = None
+    for period, sequence in enumerate(ORDER_SEQUENCES):
+        if windowed is not None:
+            clock.write(rm.REG_ABORT, windowed)
+        chunk, windowed = _order_period(case, clock, period, sequence, chunk)
+
+    # abort the last job, then read back the state of every job used
+    case.write(rm.REG_ABORT, windowed)
+    for job, new_job in ORDER_JOBS:
+        case.read(rm.job_window_address(job))
+        case.read(rm.job_window_address(new_job))
+    case.counters()
+    return case
+
+
 RUNS = (
     run_formats, run_workload, run_same_row, run_format_change, run_drops, run_backpressure,
     run_jobs64, run_apb, run_reset_core, run_reset_apb, run_reset_both, run_credits, run_drops_all_jobs,
-    run_drop_reuse, run_window_move,
+    run_drop_reuse, run_window_move, run_last_order,
 )
 
 

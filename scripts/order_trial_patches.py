@@ -32,6 +32,17 @@ HOLD_TRIAL = [
     "        end",
 ]
 
+# a last packet may start ahead of an older last packet
+START_FIXED = [
+    "      assign eligible[k] = progress_q[k].valid & ~progress_q[k].done & staged & ~hazard & ~overtake &",
+    "                           (~packet_q[k].last |",
+    "                            (credit_available & ~last_ahead & (~last_busy | progress_q[k].started)));",
+]
+START_TRIAL = [
+    "      assign eligible[k] = progress_q[k].valid & ~progress_q[k].done & staged & ~hazard & ~overtake &",
+    "                           (~packet_q[k].last | (credit_available & (~last_busy | progress_q[k].started)));",
+]
+
 # name, file, lines of the RTL, lines of the trial, description, run that must fail
 TRIALS = [
     ("staged_pointer", UNPACK, STAGED_FIXED, STAGED_TRIAL,
@@ -43,6 +54,10 @@ TRIALS = [
      "a packet of another job, or of the same job in a moved window, can reach a row that a held last packet has\n"
      "still to issue.",
      "+test=backpressure +case=window_move"),
+    ("start_order", ISSUE, START_FIXED, START_TRIAL,
+     "A last packet may start while an older last packet in the window has rows still to issue, as in release\n"
+     "1.3, so it can reach a row that the older one has still to issue, and then no row issues at all.",
+     "+test=backpressure +case=last_order"),
 ]
 
 

@@ -56,9 +56,9 @@ done
 # the APB run, which must pass on the RTL and fail on the bridge without its fix and on six partial fixes
 step apb.trials make apb-trials
 
-# the runs of a packet behind a drop and of window moves under held credits, which must pass at both grades and
-# fail on release 1.3's staged pointer and hold, and the bridge bench, which must pass and fail on release 1.3's
-# bridge
+# the runs of a packet behind a drop, of window moves under held credits and of last packets that must start in
+# commit order, which must pass at both grades and fail on release 1.3's staged pointer and hold and on the
+# time-slicer without its start order, and the bridge bench, which must pass and fail on release 1.3's bridge
 step order.trials make order-trials
 step bridge.split make bridge-split
 step bridge.trials make bridge-trials

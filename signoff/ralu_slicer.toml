@@ -53,10 +53,11 @@ reason = "scan flops are swapped in after the floorplan, stitched by location af
 
 # Cases beyond the design file's twelve runs, which the command caps: the drop of a packet of every job between two
 # contributions of its open chunk (SLICER mutant 21, design review row P6), a packet behind a drop that reuses its
-# staging slots (row D1), and window moves while a last packet waits for credits (row D2). They run as a bench of
-# their own, which counts for the mutants and coverage but not at a release; make order-trials runs the last two
-# at both grades.
+# staging slots (row D1), window moves while a last packet waits for credits (row D2), and last packets that must
+# start in commit order (row D5). They run as a bench of their own, which counts for the mutants and coverage but
+# not at a release; make order-trials runs the last three at both grades.
 [[extra_bench]]
 top = "ralu_tb"
 files = ["rtl/common/ralu_reset_sync.sv", "rtl/common/ralu_sync.sv", "rtl/lane/*.sv", "rtl/top/*.sv", "tb/ralu_tb.sv"]
-plusargs = ["+test=drops_all_jobs", "+test=drop_reuse", "+test=backpressure +case=window_move"]
+plusargs = ["+test=drops_all_jobs", "+test=drop_reuse", "+test=backpressure +case=window_move",
+            "+test=backpressure +case=last_order"]

@@ -162,10 +162,11 @@ reason = "writes use bits 7 to 0 (window base, abort job) and bit 31 (drop statu
 
 # Cases beyond the design file's twelve runs, which the command caps: the drop of a packet of every job between two
 # contributions of its open chunk (SLICER mutant 21, design review row P6), a packet behind a drop that reuses its
-# staging slots (row D1), and window moves while a last packet waits for credits (row D2). They run as a bench of
-# their own, which counts for the mutants and coverage but not at a release; make order-trials runs the last two
-# at both grades.
+# staging slots (row D1), window moves while a last packet waits for credits (row D2), and last packets that must
+# start in commit order (row D5). They run as a bench of their own, which counts for the mutants and coverage but
+# not at a release; make order-trials runs the last three at both grades.
 [[extra_bench]]
 top = "ralu_tb"
 files = ["tb/ralu_tb.sv"]
-plusargs = ["+test=drops_all_jobs", "+test=drop_reuse", "+test=backpressure +case=window_move"]
+plusargs = ["+test=drops_all_jobs", "+test=drop_reuse", "+test=backpressure +case=window_move",
+            "+test=backpressure +case=last_order"]

@@ -208,6 +208,7 @@ module ralu_slicer_issue
       logic               staged;
       logic               hazard;
       logic               overtake;
+      logic               last_ahead;
 
       // A slot is staged when the staged pointer has passed it, which puts the dec_ of the slot at least one cycle
       // ahead of its iss_ and keeps the rows of a packet with an open or drop verdict out.
@@ -234,8 +235,18 @@ module ralu_slicer_issue
         end
       end
 
+      // Start last packets in commit order. A last packet that started ahead of an older one could reach a row
+      // that the older one has still to issue, and the older one could then never start.
+      always_comb begin
+        last_ahead = 1'b0;
+        for (int j = 0; j < k; j++) begin
+          last_ahead = last_ahead | (progress_q[j].valid & ~progress_q[j].done & packet_q[j].last);
+        end
+      end
+
       assign eligible[k] = progress_q[k].valid & ~progress_q[k].done & staged & ~hazard & ~overtake &
-                           (~packet_q[k].last | (credit_available & (~last_busy | progress_q[k].started)));
+                           (~packet_q[k].last |
+                            (credit_available & ~last_ahead & (~last_busy | progress_q[k].started)));
     end
   endgenerate
 

@@ -17,6 +17,12 @@ proc clock_tree_options {} {
 # rebuilt 66 cones in the LANE, and the LANE's equivalence check, 27 s in release 1.1, had not ended after 18
 # minutes (run 15).
 proc setup_repair_options {} {
+  # Price a percent of the period against cell area where a level sets PNR_AREA_PER_PERIOD (the timing ECO's
+  # settings alone carry it). At the router's default of 1.2, 3 near the target, the SLICER's ECO stopped short of
+  # its margin with room for cells left (run 20).
+  if { [setting PNR_AREA_PER_PERIOD] ne "" } {
+    set_opt_config -area_per_period [setting PNR_AREA_PER_PERIOD]
+  }
   if { [setting SETUP_REBUILD_LOGIC 0] == 1 } {
     return {}
   }

@@ -512,8 +512,15 @@ proc buffer_every_port { { keep_scan 1 } { pattern * } } {
     }
     if { $bare } {
       set name [string map {[ _ ] _} [$bterm getName]]
-      set buffer [insert_buffer -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R] -net [$net getName] \
-        -buffer_name ${name}_port_buffer -net_name ${name}_port_net]
+      # A scan output whose last flop also drives a functional load gets a buffer of its own. A buffer of the whole
+      # net stands at the port and puts the far scan-out wire into the functional path (SLICER, run 20).
+      if { [string match scan_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" && [llength $others] > 1 } {
+        set buffer [insert_buffer -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R] \
+          -load_pins [get_ports [$bterm getName]] -buffer_name ${name}_port_buffer -net_name ${name}_port_net]
+      } else {
+        set buffer [insert_buffer -buffer_cell [setting PORT_BUFFER_CELL BUFx2_ASAP7_75t_R] -net [$net getName] \
+          -buffer_name ${name}_port_buffer -net_name ${name}_port_net]
+      }
       incr added
     }
     set net [$bterm getNet]

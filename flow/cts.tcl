@@ -42,12 +42,38 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
+# Give the clock gates that CTS_SLVT_GATES names the SLVT twin of their size. An enable that comes from a port late
+# in the cycle meets the gate about 7 ps sooner at SS.
+set slvt_gates {}
+foreach pattern [setting CTS_SLVT_GATES] {
+  foreach cell [get_cells $pattern] {
+    set inst [[block] findInst [get_full_name $cell]]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(ICG.*)_ASAP7_75t_[A-Z]+$} $master -> base] } {
+      error "CTS_SLVT_GATES: $master of [$inst getName] is not a clock gate"
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if { $twin eq "NULL" } {
+      error "CTS_SLVT_GATES: no SLVT twin of $master for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    lappend slvt_gates $inst
+    estimate_parasitics -placement
+    progress "clock gate [$inst getName]: $master to [$twin getName]"
+  }
+}
+
 # Derive the useful skew once slew and load are repaired. The stitch by leaf leaves long scan links on the flops'
 # outputs, whose slew would put far more paths short than timing repair will find.
 if { [setting CTS_USEFUL_SKEW] ne "" } {
   derive_useful_skew
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Keep the SLVT clock gates from here on, since the repairs have SLVT clock gates barred and would swap them back
+foreach inst $slvt_gates {
+  $inst setDoNotTouch 1
 }
 
 # Repair setup, then hold at both corners; the hold cells are counted apart

@@ -281,6 +281,51 @@ proc mend_hold_ends { round hold_margin setup_margin } {
   progress "hold ends buffered at their data pins: $count"
 }
 
+# Give a hold cell on a path that setup repair leaves short of the setup margin a faster buffer, where every path
+# through the cell keeps its hold margin. Setup repair leaves hold cells alone, and in run 20 it stopped 0.03 ps
+# short at an ingress bit of the SLICER whose hold was 19.9 ps.
+proc trade_hold_for_setup { setup_margin hold_margin } {
+  set choices [setting HOLD_TRADE_CELLS "BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L"]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      if { [get_property $end slack_max] >= $setup_margin } {
+        break
+      }
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if { $cell eq "" || ![regexp {^(hold[0-9]+|hold_end_[0-9]+_[0-9]+)$} [get_full_name $cell]] } {
+        continue
+      }
+      if { [get_property [get_property $point pin] direction] ne "output" } {
+        continue
+      }
+      set original [[[[block] findInst [get_full_name $cell]] getMaster] getName]
+      set best $original
+      set best_setup [get_property $end slack_max]
+      foreach choice $choices {
+        if { $choice eq $original || [llength [get_lib_cells -quiet */$choice]] == 0 } {
+          continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */$choice] 0]
+        set hold [get_property [get_property $point pin] slack_min]
+        set setup [get_property $end slack_max]
+        if { $hold >= $hold_margin && $setup > $best_setup } {
+          set best $choice
+          set best_setup $setup
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      if { $best ne $original } {
+        incr count
+        progress [format "hold cell %s: %s to %s, setup at %s %.2f ps" [get_full_name $cell] $original $best \
+          [get_full_name $end] $best_setup]
+      }
+    }
+  }
+  progress "hold cells traded for setup: $count"
+}
+
 proc margins_met { figures setup_margin hold_margin } {
   dict for { name value } $figures {
     set margin [expr { [string match setup_* $name] ? $setup_margin : $hold_margin }]
@@ -316,6 +361,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   if { $kind eq "timing" } {
     repair_setup -setup_margin $setup_margin -skip_cell_moves
+    trade_hold_for_setup $setup_margin $hold_margin
     set delay_cells [get_lib_cells -quiet [setting HOLD_DELAY_CELLS "*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R"]]
     if { [llength $delay_cells] } { unset_dont_use $delay_cells }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -hold_missed_only

@@ -69,3 +69,9 @@ ralu_slicer.GRT_REPAIR_HOLD = 0
 # Setup repair keeps to LVT and RVT buffers: SLVT buffers on the port paths shortened their hold side at FF, and
 # the SLICER's timing ECO then ended 1.2 ps short of its hold margin (run 15)
 ralu_slicer.SETUP_SLVT_CELLS =
+
+# The timing ECO may size cells up at a higher price in area. The SLICER's ingress and dec_data port paths keep
+# little room inside the partition under their budgets. In run 20 (trial h) the price alone changed nothing at
+# +1.97 ps, and the ECO's trade of hold cells for setup made the margin (trial i); the layout of release 1.3.1 is
+# built with both.
+ralu_slicer.PNR_AREA_PER_PERIOD = 10

@@ -13,9 +13,11 @@ synth = "$build/ralu_top/synth.v"
 def = "$build/ralu_top/final.def"
 gds = "$build/ralu_top/final.gds"
 
-# No [frozen] table: this level meets the timing ECO's margins as routed (runs 16 and 19), so the ECO stage leaves
-# the route stage's database byte for byte as it is, and the command refuses a start that is the final layout
-# itself. A level whose ECO changes its layout holds the table (see signoff/ralu_slicer.toml).
+# The timing ECO, the last layout stage, may only resize and buffer the routed database that the route stage saved
+[frozen]
+start = "$build/ralu_top/route.def"
+keep = ["logic", "ports", "pins", "outline"]
+reason = "the timing ECO repairs hold and setup on extracted wires after detailed routing"
 
 # Constraints at the requirements' core period, 952 ps, whatever the environment holds
 [[mode]]

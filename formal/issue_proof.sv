@@ -11,7 +11,7 @@ module issue_proof
   input logic                      push_first,
   input logic                      push_last,
   input logic [ROW_INDEX_BITS-1:0] push_rows_minus_one,
-  input logic [SLOT_BITS:0]        write_pointer,
+  input logic [SLOT_BITS:0]        staged_pointer,
   input logic                      crd_valid
 );
 
@@ -36,7 +36,7 @@ module issue_proof
     .push_first(push_first),
     .push_last(push_last),
     .push_rows_minus_one(push_rows_minus_one),
-    .write_pointer(write_pointer),
+    .staged_pointer(staged_pointer),
     .free_pointer(),
     .crd_valid(crd_valid),
     .iss_valid(),

@@ -44,12 +44,12 @@ MUTANTS = {
     "slicer99": {
         "source": "rtl/slicer/ralu_slicer_issue.sv",
         "module": "ralu_slicer_issue",
-        "patches": [(154, "progress_q[0].valid & progress_q[0].done", "1'b1 & progress_q[0].done")],
+        "patches": [(155, "progress_q[0].valid & progress_q[0].done", "1'b1 & progress_q[0].done")],
     },
     "issue_bad": {
         "source": "rtl/slicer/ralu_slicer_issue.sv",
         "module": "ralu_slicer_issue",
-        "patches": [(154, "progress_q[0].valid & progress_q[0].done", "progress_q[0].valid")],
+        "patches": [(155, "progress_q[0].valid & progress_q[0].done", "progress_q[0].valid")],
     },
     "lane_bad": {
         "source": "rtl/lane/ralu_lane.sv",

@@ -93,10 +93,6 @@ ralu_top.CTS_USEFUL_SKEW = u_egress.u_row_gate.u_icg 80 u_egress.u_prepared_gate
                            u_egress.g_quarter*.u_gate.u_icg 80 u_egress.u_beat_gate.u_icg 80 \
                            u_egress.u_output_gate.u_icg 80 u_egress.row_valid* 80 u_buffer.read_select* 80 \
                            u_buffer.g_row*.u_gate.u_icg 40
-# The egress row gate's enable comes from eg_ready, and the gate is clocked about 240 ps before the mean arrival,
-# since it sits above a subtree of 1,069 registers; its useful skew stops at the hold of the result buffer's rows
-# into its registers. Its SLVT twin takes about 7 ps less enable setup at SS (run 20).
-ralu_top.CTS_SLVT_GATES = u_egress.u_row_gate.u_icg
 # Setup repair may rebuild cones of logic here, which shortens eg_ready's paths to the egress enables by about 20 ps
 # (run 15, trial l); the top's equivalence check still ends in 9 s, since the top copies no clock gate (run 16)
 ralu_top.SETUP_REBUILD_LOGIC = 1

@@ -6,20 +6,38 @@ group of eight ports. The block contains one SLICER partition and four LANE part
 and the top level, which holds the result path, the APB registers and the clock root. Its ports, registers and
 behaviour are given in the ARETE-RALU interface document, and its design in the ARETE-RALU specification.
 
-Release 1.3 delivers one layout at every level in two speed grades, which differ only in the core period at SS:
+Release 1.3.1 delivers one layout at every level in two speed grades, which differ only in the core period at SS:
 1.05 GHz (0.952 ns) and 1.15 GHz (0.869 ns), as the specification describes in section Speed grade 1.15 GHz. The
 layout is closed at 0.869 ns, and the same GDS is judged at both grades, by ``signoff/NAME.toml`` at 0.952 ns and
 by ``signoff/NAME_1150.toml`` at 0.869 ns, where NAME is ``ralu_lane``, ``ralu_slicer`` or ``ralu_top``. You take
 the layout views as they are for either grade, and the constraints of the grade that you run the block at.
 
-Release 1.3 is signed off. Its release run, run 19 in ``runs/runs.rst``, built the layout described here from
-commit 58116f8 with ``make signoff`` in a clean checkout and gave ``SIGNOFF PASS`` at every level under the
-configurations of both grades, whole and with ``--release``, and the project's own checks passed at both periods.
-The figures below come from run 19 unless they name another run. Run 19's GDS are byte for byte those of run 18,
-trial d, the layout on which release 1.3 was closed, so a figure of trial d holds for run 19's layout. Where the period changes a figure (port and
-partition budgets, slack, power and drop), both grades are given. The outline, pins, keep-out, clock insertion and
-skew and the scan chains belong to the one layout and are given once. Where a figure is an estimate, the text says
-so.
+Release 1.3.1 is laid out in run 20 (commit 8857dae) and judged in run 21 of ``runs/runs.rst``: the sign-off
+command gave ``SIGNOFF PASS`` at every level under the configurations of both grades in whole runs on that build,
+and the project's own checks passed at both periods. The runs under the release bars and a ``make signoff`` from a
+clean checkout are still to be run for this release. The figures below come from runs 20 and 21 unless they name
+another run. Where the period changes a figure (port and partition budgets, slack, power and drop), both grades are
+given. The outline, pins, keep-out, clock insertion and skew and the scan chains belong to the one layout and are
+given once. Where a figure is an estimate, the text says so.
+
+Changes in release 1.3.1
+------------------------
+
+Release 1.3.1 mends three defects of release 1.3's RTL and keeps its ports, registers, port budgets, both speed
+grades and the block's outline. Every level is laid out again, so take all views from release 1.3.1's hand-off.
+These changes concern you:
+
+- A packet right behind a dropped packet no longer takes its first row from the dropped one, and a packet held for
+  result credits keeps its accumulator rows in commit order after a window write or an ABORT. You may now move a
+  job's window, or give an aborted job's rows to another job, at any time. Rows already committed keep the base
+  that they committed with (interface document, section Where requests meet).
+- The APB side sees a core reset one ``apb_clk`` edge later than before. Every access whose access phase is first
+  sampled up to the second ``apb_clk`` edge after ``rst_n`` rises gets ``apb_pslverr``, and one first sampled at the
+  third edge or later is carried out. An access waiting for the core when ``rst_n`` falls completes by the third
+  edge after the fall. The minimum length of ``rst_n`` is unchanged (see Resets).
+- The interface document now states a few outcomes that it left open: the JOB_WINDOW count after a close, a window
+  write or an ABORT, the ignored bits of a window write, and that ``eg_valid`` may be low between the beats of a
+  result packet.
 
 Changes in release 1.3
 ----------------------
@@ -117,9 +135,9 @@ that follow from it. Times are in ps and capacitances in fF.
 ``make handoff-ports`` times every port of every level at SS and FF in both modes and at both grades, once under
 the committed constraints and once under the hand-off ones, in the same OpenSTA session setup (the level's
 netlist, the SPEF of the corner and the corner's Liberty), and fails where a port's slack differs by more than
-1 ps. It writes ``port_slack.txt`` and ``port_slack_1150.txt`` into each level's hand-off folder. In release 1.3
-the two agree exactly at every port of every level, in both modes, at both corners and both grades (run 19), as
-in release 1.2 (run 16).
+1 ps. It writes ``port_slack.txt`` and ``port_slack_1150.txt`` into each level's hand-off folder. In release 1.3.1
+the two agree exactly at every port of every level, in both modes, at both corners and both grades (run 21), as
+in release 1.3 (run 19).
 
 ``make handoff-check`` tries the hand-off as you would, once for each grade with that grade's files. It copies
 ``build/handoff`` into a fresh folder and times the top there in plain OpenSTA at SS and FF in both modes, from the
@@ -131,10 +149,10 @@ outline, every pin's layer, shapes and label, and the obstructions. It finishes 
 ``clk`` pin moved 1 um in the LEF, an SDC line on a port that does not exist, and a functional SDC with the other
 grade's period) and fails unless all three are caught.
 
-In release 1.3 the trial read every file at both grades without a warning beyond the kit's own libraries, timed
-the top at +126.1 ps (0.952 ns) and +43.1 ps (0.869 ns) of setup at SS and +8.0 ps of hold at FF in the functional
+In release 1.3.1 the trial read every file at both grades without a warning beyond the kit's own libraries, timed
+the top at +99.5 ps (0.952 ns) and +16.5 ps (0.869 ns) of setup at SS and +6.4 ps of hold at FF in the functional
 mode, matched every pin between GDS and LEF at every level (2,332 at the top, 555 in the LANE, 2,324 in the
-SLICER) and caught the three spoiled copies (run 19), as release 1.2's did in run 16.
+SLICER) and caught the three spoiled copies (run 21), as release 1.3's did in run 19.
 
 Minimum period of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,8 +162,8 @@ that the partition itself meets at that corner. It is the larger of two figures:
 slack of register paths, and the period less four times the worst setup slack of port paths, because a port path
 keeps a quarter of the period inside the partition. The slack is that of the partition's whole constraints at
 0.869 ns, driving cells included, timed on the extraction of the timing ECO, which matches the sign-off command's.
-Each view's derivation is in ``LEVEL_sources.txt`` beside it. The partitions of release 1.3 give these minimum
-periods, in ps (run 19):
+Each view's derivation is in ``LEVEL_sources.txt`` beside it. The partitions of release 1.3.1 give these minimum
+periods, in ps (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -156,17 +174,17 @@ periods, in ps (run 19):
      - TT
      - FF
    * - ``ralu_lane``
-     - 844.90 (registers)
-     - 631.98 (ports)
-     - 530.82 (ports)
+     - 848.13 (registers)
+     - 627.69 (ports)
+     - 540.64 (ports)
    * - ``ralu_slicer``
-     - 846.60 (registers)
-     - 701.84 (registers)
-     - 629.57 (registers)
+     - 853.50 (ports)
+     - 666.08 (ports)
+     - 589.58 (ports)
 
-The figure in parentheses is the kind of path that sets it. At SS both partitions are bound by register paths,
-which keep 24.10 ps (LANE) and 22.40 ps (SLICER) of setup slack at 0.869 ns. Their port paths keep 7.34 ps and
-7.45 ps, which would allow 839.66 ps and 839.21 ps. A minimum period covers the partition's own paths under its
+The figure in parentheses is the kind of path that sets it. At SS the LANE is bound by register paths, which keep
+20.87 ps of setup slack at 0.869 ns, and the SLICER by port paths, which keep 3.87 ps. The LANE's port paths keep
+9.59 ps, which would allow 830.66 ps, and the SLICER's register paths 34.38 ps, which would allow 834.62 ps. A minimum period covers the partition's own paths under its
 port budgets and nothing of the top's, and the block is signed off at 0.952 ns and 0.869 ns only.
 
 The top's views keep the minimum periods that the model writer gives, because the derivation holds for one clock
@@ -188,11 +206,11 @@ bump grid and the LANEs' outline and places are those of release 1.1. The SLICER
 cell area at 62% starting utilization and is 0.648 um narrower than in release 1.2, and the west margin takes the
 difference, so the SLICER's channel to the LANEs is 7.78 um.
 
-The pins keep their edges, layers and the spans of the north side, but the pin placer has placed them anew: in run
-18, trial d, 2,229 of the 2,332 pins of ``ralu_top`` stand elsewhere than in release 1.2's top, most of them
-within their group's span. The ingress pins follow the SLICER's own ingress pins, and the descriptor pins now lie
-south of the data pins' span. Take every position from release 1.3's LEF. The table gives the spans of trial d's
-routed top, with release 1.2's for comparison.
+The pins keep their edges, layers and the spans of the north side, but the pin placer places them anew with
+every new netlist of the partitions. The ingress pins follow the SLICER's own ingress pins. In release 1.3.1 the
+ingress data pins lie further south than in release 1.3 and the used descriptor pins north of them. Take every
+position from release 1.3.1's LEF. The table gives the spans of release 1.3.1's routed top (run 20, trial i), with
+release 1.3's for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +218,19 @@ routed top, with release 1.2's for comparison.
 
    * - Ports
      - Edge
-     - Position (run 18, trial d)
-     - Release 1.2 (run 16)
+     - Position (run 20, trial i)
+     - Release 1.3 (run 18, trial d)
      - Layers
    * - ``ig_*``
      - west
-     - y from 76.2 to 191.6 um (``ig_desc`` 76.2 to 103.0, ``ig_data`` 108.6 to 191.6), level with the SLICER's
-       ingress pins; the reserved ``ig_desc[63:37]`` anywhere on the west edge
-     - y from 103.6 to 191.6 um (``ig_desc`` 103.6 to 110.1, ``ig_data`` 112.7 to 191.6)
+     - y from 60.4 to 179.9 um (``ig_data`` 60.4 to 166.7, ``ig_desc[36:0]`` 169.2 to 179.9), level with the
+       SLICER's ingress pins; the reserved ``ig_desc[63:37]`` anywhere on the west edge
+     - y from 76.2 to 191.6 um (``ig_desc`` 76.2 to 103.0, ``ig_data`` 108.6 to 191.6)
      - M4 and M6
    * - ``eg_*``
      - east
+     - y from 68.5 to 188.1 um
      - y from 68.9 to 188.5 um
-     - y from 68.3 to 187.9 um
      - M4 and M6
    * - ``clk``
      - north
@@ -390,16 +408,16 @@ SRAM figures are estimates, because the SRAMs have typical views only. An excerp
      - 130.2
      - 73.7
 
-Over every flop and SRAM clock pin of the hierarchy, the insertion in run 19 reaches 525.9 ps at SS
-(``u_egress.g_quarter[2].stored[248]``) and 312.0 ps at FF, against 646 ps, and the skew is 103.2 ps at SS and
-74.1 ps at FF, against 120 ps. The earliest pin at both corners is an accumulator SRAM clock pin of ``u_lane1``
-(422.7 ps at SS, an estimate). The worst hold across a boundary at FF is 25.7 ps, between the top and ``u_slicer``
-(``ig_data[154]``). The SLICER's flops average 26.4 ps below the arrival target, and its SRAM clock pins arrive
-after them (see Open items). The table at 0.869 ns has the same insertion and skew.
+Over every flop and SRAM clock pin of the hierarchy, the insertion in run 21 reaches 525.5 ps at SS
+(``u_buffer.g_row[10].word[12]``) and 321.2 ps at FF, against 646 ps, and the skew is 117.7 ps at SS and 90.7 ps
+at FF, against 120 ps. The earliest pin at SS is an accumulator SRAM clock pin of ``u_lane3`` (407.8 ps, an
+estimate). The worst hold across a boundary at FF is 13.8 ps, between the top and ``u_slicer`` (``ig_data[232]``).
+The SLICER's flops average 20.7 ps below the arrival target, and its SRAM clock pins 2.6 ps before its flops. The
+table at 0.869 ns has the same insertion and skew.
 
 ``make flat-timing`` and ``make flat-timing-1150`` time the whole hierarchy flat at each grade, with every level's
-extracted parasitics and the top's functional constraints. In run 19 the worst setup slack at SS is 105.4 ps at
-0.952 ns and 22.4 ps at 0.869 ns, and the worst hold slack at FF is 6.7 ps at both. Paths through the SRAMs rest on
+extracted parasitics and the top's functional constraints. In run 21 the worst setup slack at SS is 103.8 ps at
+0.952 ns and 20.8 ps at 0.869 ns, and the worst hold slack at FF is 2.9 ps at both. Paths through the SRAMs rest on
 their typical views, so their slack is an estimate.
 
 ``apb_clk`` runs at 200 MHz, asynchronous to ``clk``, and has its own small tree in the centre column. Every path
@@ -413,13 +431,13 @@ The port delays of the block count from the clock arrival at a reference registe
 reference is the top's register nearest the mean arrival over the top's own registers of that clock, and sign-off
 checks the budgets and the skew at those registers. Every flop of the hierarchy aims at one arrival, so the same
 reference stands for the SLICER's ingress registers, which capture ``ig_``. Your side of each path therefore ends
-at that arrival, about 475 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
+at that arrival, about 480 to 500 ps after the clock reaches the ``clk`` pin at SS. The hand-off SDC names the reference
 as ``-reference_pin`` on every port delay, and ``..._references.tsv`` beside each SDC gives its arrival, midway
 between early and late, with the extracted top and its partitions' views. The register can change with every run,
-so take it from the SDC of the run you integrate. In release 1.3 the functional reference at SS,
-``u_capture.g_lane[0].slice[143]``, is reached 473.0 ps after the ``clk`` pin, and the APB reference,
-``u_apb_bridge.state[1]``, 53.2 ps after ``apb_clk``, at both grades (run 19). In release 1.2 they were 480.8 ps and
-60.1 ps.
+so take it from the SDC of the run you integrate. In release 1.3.1 the functional reference at SS,
+``u_buffer.g_row[1].word[764]``, is reached 497.3 ps after the ``clk`` pin, and the APB reference,
+``u_apb_bridge.apb_prdata[11]``, 53.7 ps after ``apb_clk``, at both grades (run 21). In release 1.3 they were 473.0 ps
+and 53.2 ps.
 
 The port delays are the same at both grades, so the time left inside the block for a port path shrinks with the
 period. The table gives the delays and the time that the block keeps in the functional mode, before the 30 ps of
@@ -563,7 +581,7 @@ grades. With the new partitions they differ from release 1.2's (304.8 ps for a L
      - 287.8
      - 266.5
 
-The top's own flops aim at the target directly (480 ps budget, 475.1 ps extracted mean in run 19). The whole
+The top's own flops aim at the target directly (480 ps budget, 497.4 ps extracted mean in run 21). The whole
 budget file of each grade, with the reference register and its arrival for every port group of every level, mode
 and corner, is ``build/handoff/budgets.rst`` at 1.05 GHz and ``build/handoff/budgets_1150.rst`` at 1.15 GHz
 (``scripts/handoff_budgets.py``).
@@ -595,7 +613,8 @@ short without ``eg_last``. The fabric's receiver must therefore be reset with th
 ``eg_valid`` is already low, so the receiver must ignore them whenever ``eg_valid`` is low. After ``rst_n`` rises
 the block leaves reset at the fifth ``clk`` edge, and the first ingress beat can transfer at the sixth. Software
 must write the job windows again after a core reset. While the core is in reset, every APB access completes with
-``apb_pslverr`` after at most two wait states.
+``apb_pslverr`` after at most two wait states, and so does every access whose access phase is first sampled up to
+the second ``apb_clk`` edge after ``rst_n`` rises.
 
 Power
 -----
@@ -627,7 +646,7 @@ M8 horizontally over the whole die. The grid below M8 and the straps in each par
 specification, section Power grid and IR drop.
 
 The table gives the sign-off command's power on the sustained workload, each partition from its own run of the
-grade, in run 19, against release 1.2's (run 16). The top's figures are the command's, each partition counted with
+grade, in run 21, against release 1.3's (run 19). The top's figures are the command's, each partition counted with
 its own whole run of the grade.
 
 .. list-table::
@@ -637,28 +656,28 @@ its own whole run of the grade.
    * - Level
      - Power at 0.952 ns
      - Power at 0.869 ns
-     - Release 1.2, 0.952 ns
-     - Release 1.2, 0.869 ns
+     - Release 1.3, 0.952 ns
+     - Release 1.3, 0.869 ns
    * - ``ralu_lane``, each
+     - 39.57 mW
+     - 40.86 mW
      - 39.55 mW
      - 40.83 mW
-     - 44.26 mW
-     - 45.84 mW
    * - ``ralu_slicer``
+     - 12.35 mW
+     - 13.04 mW
      - 11.90 mW
      - 12.56 mW
-     - 13.87 mW
-     - 14.71 mW
    * - ``ralu_top`` with its partitions
+     - 187.32 mW
+     - 194.24 mW
      - 186.43 mW
      - 193.29 mW
-     - 207.57 mW
-     - 215.80 mW
 
-The partitions draw 10.6% (LANE) and 14.2% (SLICER) less than in release 1.2 at 0.952 ns. The static drop is
-0.425% in the LANE and 0.475% in the SLICER at 0.952 ns, 0.465% and 0.477% at 0.869 ns, against 0.5%, and the
-top's 1.377% and 1.422%, against its share of 2.0%. The worst drops of the top and a partition add to 1.899% at 0.869 ns,
-against 2.5% (2.07% in release 1.2).
+The SLICER draws 0.45 mW more than in release 1.3 at 0.952 ns, with the mends' logic and a new layout, and stays
+under release 1.3's goal of 12.7 mW. The static drop is 0.338% in the LANE and 0.473% in the SLICER at 0.952 ns,
+0.354% and 0.475% at 0.869 ns, against 0.5%, and the top's 1.378% and 1.423%, against its share of 2.0%. The worst
+drops of the top and a partition add to 1.898% at 0.869 ns, against 2.5%.
 
 Every SRAM is charged at 1.5 mW, because the SRAM views carry no internal power. That charge is an estimate, and
 so are the power and drop figures. The SRAMs' share does not change with the clock.
@@ -694,8 +713,8 @@ The switch's thermal and voltage monitor sits in a 45 x 45 um keep-out, at x 160
 to 116.128 um, south of the die's middle (y 125.28 um) in the centre column, as in release 1.2.
 The block puts no cells in it and no wires on M1 to M7, and its 5 um halo holds no rows. Obstructions on M1 to M7
 cover it, in the layout and in the LEF abstract. Only the M8 and M9 power straps cross it, as the requirements
-allow. In run 19 the layout check of the routed top (``make check-layout``) found none of its 229,183 instances
-inside the keep-out and none of 3,302,795 signal pieces on M1 to M7, the closest 0.216 um outside.
+allow. In run 21 the layout check of the routed top (``make check-layout``) found none of its 228,424 instances
+inside the keep-out and none of 3,295,078 signal pieces on M1 to M7, the closest 0.228 um outside.
 
 Scan
 ----
@@ -724,7 +743,7 @@ ralu_top.
    * - ``u_slicer``
      - 4
      - 14 to 11
-     - 1,600
+     - 1,607
    * - ``u_lane0`` to ``u_lane3``
      - 4 each
      - 18 to 15, 22 to 19, 26 to 23, 30 to 27
@@ -734,7 +753,7 @@ A full load takes 2,313 shift cycles, 23.1 us at 100 MHz. ``scan_en`` must be 0 
 chains are stitched by location after placement and again by leaf clock net after the clock tree, so their order
 is only in ``build/LEVEL/scan_chains.txt`` and may change with every run. ``make scan-shift`` shifts a pattern
 through every chain of every level, the top flat with its partitions, and checks it at ``scan_out`` and at every
-flop of the chain. In run 19 all 31 chains of release 1.3 shifted with the lengths above, and a copy with one link
+flop of the chain. In run 21 all 31 chains of release 1.3.1 shifted with the lengths above, and a copy with one link
 cut was caught on that chain alone.
 
 Late changes
@@ -745,16 +764,14 @@ Every level holds spare cells for a change in metal alone, and the flow has an E
 ECO_KIND=metal`` writes the changed database, GDS, netlist, SPEF and views into ``build/eco/NAME/LEVEL`` from the
 routed level, which stays as it was.
 
-In release 1.3 the LANE holds 512 spare cells, the SLICER 478 and the top 1,719, in groups on a pitch of 13 um
-(run 19). Small groups also sit in the SRAM pin channels. No cell lies farther from a group than 12.40 um in the
-LANE (11.92 um outside its SRAM pin channels), 11.71 um in the SLICER and 12.14 um at the top.
+In release 1.3.1 the LANE holds 508 spare cells, the SLICER 478 and the top 1,764, in groups on a pitch of 13 um
+(run 20). Small groups also sit in the SRAM pin channels. No cell lies farther from a group than 12.03 um in the
+LANE (11.77 um outside its SRAM pin channels), 12.02 um in the SLICER (11.49 um outside) and 12.36 um at the top.
 
-The timing ECO, the last layout stage of every level, times both modes at both corners. In release 1.3 it changed
-the SLICER in one round (43 hold buffers added and 57 cells resized, 200 nets routed again, with 9 of the new cells
-placed up to 9.7 um from their spot for want of room nearer). The LANE's ECO and the top's (trial d) changed
-nothing.
-``[frozen]`` therefore stands only in the SLICER's two sign-off configurations, since the sign-off command refuses
-a start that is the final layout itself.
+The timing ECO, the last layout stage of every level, times both modes at both corners. In release 1.3.1 it changed
+the SLICER in two rounds (21 cells, then one more, two of them hold cells given a faster buffer) and the top in one
+(one cell). The LANE's ECO changed nothing. ``[frozen]`` therefore stands in the SLICER's and the top's sign-off
+configurations, since the sign-off command refuses a start that is the final layout itself.
 
 Release 1.1.1 was a change in metal alone, the APB bridge fix ``apb_abandoned`` (interface document, section
 Abandoned transfers). It was made on release 1.1's routed top with two spare cells of group 140, and it left every
@@ -801,8 +818,8 @@ These checks were not made, or were made only in part, and you should allow for 
   power is charged at 1.5 mW each. The GDS holds empty cells for them, so DRC and LVS see their pins and
   obstructions only.
 - The sign-off DRC runs the kit's deck on a sample of windows of the die (36 of 121 in the LANE, 36 of 88 in the
-  SLICER and 203 of 1,014 at the top in run 19), and does not judge the markers of the rules that the kit's own
-  blocks break too (17,853 markers in 11 rules in the LANE, 23,638 in 12 in the SLICER and 294,107 in 16 at the
+  SLICER and 203 of 1,014 at the top in run 21), and does not judge the markers of the rules that the kit's own
+  blocks break too (17,217 markers in 12 rules in the LANE, 22,761 in 11 in the SLICER and 289,727 in 16 at the
   top).
 - The kit has no antenna rules, so no antenna check was made.
 - The drop analysis is static, at the typical corner, on one workload. Dynamic drop, electromigration and current
@@ -815,8 +832,9 @@ These checks were not made, or were made only in part, and you should allow for 
 Open items
 ----------
 
-Release 1.3 is signed off (run 19), and ``signoff/pending`` lists nothing. The sign-off command's worst slack over
-both modes, in ps:
+Release 1.3.1 passes the sign-off command's whole runs at every level and grade (run 21), and ``signoff/pending``
+lists nothing. The runs under the release bars and a ``make signoff`` from a clean checkout are still to be run. The
+sign-off command's worst slack over both modes, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -828,42 +846,40 @@ both modes, in ps:
      - Hold FF, 0.952 ns
      - Hold FF, 0.869 ns
    * - ``ralu_lane``
-     - +28.5
-     - +7.8
-     - +5.1
-     - +5.1
+     - +27.6
+     - +6.8
+     - +8.1
+     - +8.1
    * - ``ralu_slicer``
-     - +29.4
-     - +8.6
-     - +2.0
-     - +2.0
+     - +21.9
+     - +1.1
+     - +1.4
+     - +1.4
    * - ``ralu_top``
-     - +126.1
-     - +43.1
-     - +8.0
-     - +8.0
+     - +99.6
+     - +16.6
+     - +6.4
+     - +6.4
 
-These weaknesses of release 1.3 remain open. None of them fails a check of the sign-off command:
+These weaknesses of release 1.3.1 remain open. None of them fails a check of the sign-off command:
 
-- The SLICER's hold margin at FF is thin. The sign-off command reads +2.0 ps on ``ig_data[181]`` into
-  ``u_ingress.g_entry[1].g_data[5].word_q[21]`` at both grades (run 19), as the ECO's own timing does. The margin lies on the ingress entries' port paths, where hold and setup
-  share a window of a few tens of ps (specification, section Speed grade 1.15 GHz, Port paths). Any change of the
-  SLICER's placement can take it away.
-- The context SRAM's clock pin in the SLICER lies outside its window. The plan's budget places the SLICER's SRAM
-  clock pins within 40 ps before the mean of its flops (specification, section Clock distribution), and the flow
-  reports 2 of the 3 pins inside it (``SRAM clock pins in window 2 of 3`` in
-  ``build/ralu_slicer/reports/final_summary.txt``). In run 19 the clock tree stage placed the context SRAM's pin
-  (``u_parse.u_context.u_macro/clk``) at 218.9 ps against its aim of 208.0 ps, 10.9 ps late, and in the latency
-  table the SLICER's SRAM pins reach 498.8 ps at SS against a flop mean of 453.6 ps. A late SRAM
-  clock takes time from the paths that its read data start and hold margin from its inputs. The SLICER meets
-  timing with it, but those figures rest on the SRAM's typical-only view and are estimates.
-- The top's port registers stand nearer their bound of 5% of the period than in release 1.2: the sign-off command
-  reads the latest 29.6 ps after the mean, against 43.5 ps at 0.869 ns, where release 1.2's read 27.7 ps. The useful-skew stage keeps 10 ps of that bound in reserve.
+- The SLICER's margins are thin: +1.1 ps of setup at SS at 0.869 ns and +1.4 ps of hold at FF in the sign-off
+  command. Both lie on the ingress entries' port paths, where hold and setup share a window of a few tens of ps
+  (specification, section Speed grade 1.15 GHz, Port paths), and where an entry's flops are clocked up to 38 ps
+  before the mean at SS and after it at FF (run 20). Any change of the SLICER's placement can take them away.
+- One of the SLICER's three SRAM clock pins lies outside the plan's window of 40 ps before the mean of its flops
+  (specification, section Clock distribution) at the final stage: the flow reports ``SRAM clock pins in window 2
+  of 3`` in ``build/ralu_slicer/reports/final_summary.txt``, where the clock tree stage had all three inside. The
+  SLICER meets timing with it, but those figures rest on the SRAM's typical-only view and are estimates.
+- The skew over the hierarchy is 117.7 ps at SS, within the 120 ps target but 17.7 ps over the clock plan's budget
+  of 100 ps.
+- The top's port registers stand up to 32.4 ps from the mean at SS (``u_egress.prepared_valid``, early), against
+  5% of the period (47.6 ps at 0.952 ns, 43.5 ps at 0.869 ns).
 - The equivalence check of the routed netlist with the RTL takes neither copied clock gates at the top nor rebuilt
   logic in the LANE within CI's time, so those two levers of timing closure are left out. The SLICER and the top
   rebuild logic in setup repair, and their checks end within a minute.
 - Five mutants of the sign-off command's draw survive at a release: mutants 90 and 91 of the LANE, 21 and 99 of the
-  SLICER and 0 of the top, numbered as in the draw on release 1.3's RTL (``formal/README.rst``). Four of them (LANE
+  SLICER and 0 of the top, numbered as in the draw (``formal/README.rst``). Four of them (LANE
   90 and 91, SLICER 99 and top 0) are proved to change no output of the block in any cycle after reset in
   functional mode (``make proofs``), and they are counted as survivors all the same. SLICER mutant 21 lets job 61's
   state flops load on the commit of a dropped packet, so that a packet of job 61 dropped while its chunk is open
@@ -871,8 +887,9 @@ These weaknesses of release 1.3 remain open. None of them fails a check of the s
   packet of job 61 while its chunk is open. The case ``drops_all_jobs`` catches it and runs in every configuration
   as an extra bench, which counts for the mutant draw. The sign-off command takes at most twelve bench runs in the
   design file and does not count an extra bench at a release, so there mutant 21 stays a survivor (design review,
-  row P6). In run 19's whole runs the LANE's draw left 90 and 91 and the SLICER's draw 99, with 21 caught by the
-  extra bench alone (96.7% of the SLICER's draw by the design's own bench).
+  row P6). In run 21's whole runs, on release 1.3.1's RTL, the LANE's draw left 90 and 91, the SLICER's draw 99,
+  with 21 caught by ``drops_all_jobs`` alone (96.7% of the SLICER's draw by the design's own bench), and the top's
+  draw 0.
 - The locked unit bench of the ALU lane, ``tb/unit/ralu_alu_lane_tb.sv``, does not run in the simulator, because
   it uses time literals without a timescale. No make target runs it, and the ALU lane is checked by the top-level
   bench and the LANE's own unit bench of the skipped write (``make lane-rule``).

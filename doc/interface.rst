@@ -190,10 +190,9 @@ valid and ready are both 1. A packet is one to eight beats, and its last beat ca
 ``eg_last``). The first beat after reset, and the first beat after a beat with the last flag, starts a packet.
 
 On ingress, ``ig_ready`` comes from a register, gated only by the reset, and never depends on ``ig_valid`` in the
-same cycle.
-The block accepts beats while staging and queue space allow. Each dropped packet costs one unpack cycle, so a
-stream of dropped packets can make ``ig_ready`` fall, but a drop never deadlocks the stream. On egress, once ``eg_valid`` is 1 the beat, its descriptor and its last flag stay unchanged until
-they transfer.
+same cycle. The block accepts beats while staging and queue space allow. Each dropped packet costs one unpack cycle,
+so a stream of dropped packets can make ``ig_ready`` fall, but a drop never deadlocks the stream. On egress, once
+``eg_valid`` is 1 the beat, its descriptor and its last flag stay unchanged until they transfer.
 
 Descriptor
 ~~~~~~~~~~
@@ -348,10 +347,10 @@ whereas BF16 and FP8 results return every NaN as the format's canonical code.
 Egress order
 ------------
 
-No beat of another packet comes between the beats of a result packet, and its rows keep their order.
-``eg_valid`` may be low between its beats, because a BF16 or FP8 beat takes two or four issue cycles. The chunks of one job
-leave in the order in which they close. The order between result packets of different jobs is free. It depends on
-the time-slicer and on the state of the result credits. A testbench must therefore match each egress packet to the
+No beat of another packet comes between the beats of a result packet, and its rows keep their order. ``eg_valid``
+may be low between its beats, because a BF16 or FP8 beat takes two or four issue cycles. The chunks of one job leave
+in the order in which they close. The order between result packets of different jobs is free. It depends on the
+time-slicer and on the state of the result credits. A testbench must therefore match each egress packet to the
 oldest expected packet of its job and must not assume an order between jobs.
 
 APB registers
@@ -359,15 +358,15 @@ APB registers
 
 The registers live in the core domain. The bridge carries every access across by a request and acknowledge
 handshake. An access therefore takes wait states and completes with ``apb_pready``. Addresses are byte addresses of
-32-bit words. An access to any address not listed, an unaligned address included, completes with
-``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. A write to a read-only register completes without
-error and has no effect. Every access whose access phase is first sampled while the core domain is in reset, or
-up to the second ``apb_clk`` edge after ``rst_n`` rises, completes without waiting for the core, after at most two
-wait states, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. This holds for ID and CONFIG too.
-An access first sampled at the third edge after the rise, or later, is carried out. An access that is waiting for the core when ``rst_n`` falls
-completes by the third ``apb_clk`` edge after the fall, the same way unless the core's answer reached the bridge
-first. An access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next
-edge.
+32-bit words. An access to any address not listed, an unaligned address included, completes with ``apb_pslverr`` = 1
+and ``apb_prdata`` = 0 and has no effect. A write to a read-only register completes without error and has no effect.
+Every access whose access phase is first sampled while the core domain is in reset, or up to the second ``apb_clk``
+edge after ``rst_n`` rises, completes without waiting for the core, after at most two wait states, with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. This holds for ID and CONFIG too. An access first
+sampled at the third edge after the rise, or later, is carried out. An access that is waiting for the core when
+``rst_n`` falls completes by the third ``apb_clk`` edge after the fall, the same way unless the core's answer
+reached the bridge first. An access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal
+answer at the next edge.
 
 At the specified clocks an access completes after five wait states, and a JOB_WINDOW read, which waits for the
 SLICER's answer, after six. The bench run ``+test=reset_core`` measures five for an ID read.

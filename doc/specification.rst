@@ -620,10 +620,11 @@ edge can be used for an issue at the next edge.
 
 A credit is thus out of use for 13 cycles when egress is ready, and 13 credits sustain one last row per cycle. The
 buffer has ``RESULT_ROWS`` = 16 rows, the round trip plus three. While egress stalls, rows already issued keep
-arriving, and credits come back only for the rows that the empty stages behind the buffer still take (see Top
-result path). From an empty pipeline with ``eg_ready`` held low, 20 one-row FP32 results therefore issue. The three spare credits let the SLICER ride out an egress stall of up to three cycles
-at the full rate of last rows without losing an issue cycle. The credits also bound the buffer. At most 16 last
-rows are ever in flight or stored, and the buffer never overflows, whatever ``eg_ready`` does.
+arriving, and credits come back only for the rows that the empty stages behind the buffer still take (see Top result
+path). From an empty pipeline with ``eg_ready`` held low, 20 one-row FP32 results therefore issue. The three spare
+credits let the SLICER ride out an egress stall of up to three cycles at the full rate of last rows without losing
+an issue cycle. The credits also bound the buffer. At most 16 last rows are ever in flight or stored, and the buffer
+never overflows, whatever ``eg_ready`` does.
 
 A row that leaves the buffer still passes the two rounding stages, the beat quarters and the output register.
 These hold at most one beat each and move only when the next stage is free. They need no credits of their
@@ -693,8 +694,8 @@ every flop of its handshake sees the same value at an edge. While the bridge see
 every access with ``apb_pslverr`` without waiting for the core, after at most two wait states, and drops any
 request in progress. Its request is low in every state but the one that waits for the core, and from the second
 ``apb_clk`` edge after ``rst_n`` falls. An access that is waiting for the core when ``rst_n`` falls completes by the
-third ``apb_clk`` edge after the fall, with ``apb_pslverr`` unless the core's answer reached the bridge first. An
-access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next edge.
+third ``apb_clk`` edge after the fall, with ``apb_pslverr`` unless the core's answer reached the bridge first. That
+answer is kept through the reset, because the core's answer registers have no reset. An access whose ``apb_pready`` is already 1 when ``rst_n`` falls completes with its normal answer at the next edge.
 The APB side answers with an error every access whose access phase is first sampled up to the second ``apb_clk``
 edge after ``rst_n`` rises, which is later than the core leaves reset at the specified clock ratio. An access
 first sampled at the third edge after the rise, or later, is carried out.

@@ -9,50 +9,52 @@ partitions and the top, with 50 SRAM macros.
 
 ![Routed top level](doc/images/ralu_top_final.png)
 
-The picture shows the routed top of release 1.3 (run 19, commit 58116f8), closed at 0.869 ns: the SLICER column on
-the west beside the ingress port region, the 2 x 2 LANE array, the centre column with the keep-out south of the
-middle channel, and the result path in the east column. The routed partitions are in
+The picture shows the routed top of release 1.3.1 (run 20, trial j, commit 8857dae), closed at 0.869 ns: the
+SLICER column on the west beside the ingress port region, the 2 x 2 LANE array, the centre column with the keep-out
+south of the middle channel, and the result path in the east column. The routed partitions are in
 `doc/images/ralu_lane_final.png` and `doc/images/ralu_slicer_final.png`, the west margin in
 `doc/images/ralu_top_margin.png`. Release 1.1.1's bridge change is pictured in `doc/images/ralu_top_bridge_before.png`
 and `doc/images/ralu_top_bridge_after.png`.
 
-The signed-off design is release 1.3 at commit 58116f8: its release run (run 19) gave `SIGNOFF PASS` at every level
-under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, from one clean build, whole and with
-`--release`, and the project's own checks passed at both periods. Release 1.3 cuts the workload's power at every
-level and grade below its goals (specification, section Power recovery (release 1.3)): LANE 39.55 / 40.83 mW, SLICER
-11.90 / 12.56 mW and the top with its partitions 186.43 / 193.29 mW at 0.952 / 0.869 ns, against goals of 41.6 /
-43.0, 12.7 / 13.5 and 194.3 / 201.7 mW. See Release 1.3 below. Release 1.2, signed off in run 16, builds from commit
-8e2e446, and release 1.1.1, signed off in run 14, from commit 1a0f5ed.
+Release 1.3.1 mends three defects of release 1.3's RTL: a packet right behind a dropped packet could take its first
+row from it, a window write or an ABORT could let a later packet overtake a committed one on an accumulator row,
+and the APB bridge could be split by a core reset. Its layout (run 20, commit 8857dae) gave `SIGNOFF PASS` at
+every level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, in whole runs on one build, and
+the project's own checks passed at both periods (run 21). The runs under the release bars (`--release`) and a
+`make signoff` from a clean clone have not been run for release 1.3.1, so it is not yet released as signed off. See
+Release 1.3.1 below. Release 1.3, signed off in run 19, builds from commit 58116f8, and release 1.2, signed off in
+run 16, from commit 8e2e446.
 
 ## Targets and results
 
 The block has two speed grades on one layout: 1.05 GHz (0.952 ns), which `signoff/NAME.toml` judges, and 1.15 GHz
-(0.869 ns), which `signoff/NAME_1150.toml` judges. Figures of release 1.3 come from its release run, run 19 of
-`runs/runs.rst`, on commit 58116f8. Those of release 1.2 come from its release run, run 16, on commit 8e2e446.
-Where a figure does not depend on the period, the grade's column says so.
+(0.869 ns), which `signoff/NAME_1150.toml` judges. Figures of release 1.3.1 come from the whole sign-off runs and
+the project's checks of run 21 on the layout of run 20 (commit 8857dae), and the flow's own figures from run 20.
+Those of release 1.3 come from its release run, run 19, on commit 58116f8. Where a figure does not depend on the
+period, the grade's column says so.
 
-| Target | Limit | Release 1.3 at 1.05 GHz (0.952 ns) | Release 1.3 at 1.15 GHz (0.869 ns) | Release 1.2 (run 16), 0.952 / 0.869 ns | Source |
+| Target | Limit | Release 1.3.1 at 1.05 GHz (0.952 ns) | Release 1.3.1 at 1.15 GHz (0.869 ns) | Release 1.3 (run 19), 0.952 / 0.869 ns | Source |
 |---|---|---|---|---|---|
 | Sustained throughput, eight mixed jobs, 1 KB packets | at least 28 elements per cycle (7/8 of peak) | 32.0 | 32.0 | 32.0 | bench `workload`, sign-off bench check |
 | Same-row reissue | at most 6 cycles | 6 | 6 | 6 | bench `same_row` |
 | Format change | at most 1 bubble cycle | 0 | 0 | 0 | bench `format_change` |
-| Power, the bench's workload | LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW at 0.952 / 0.869 ns (release 1.3's goals) | LANE 39.55, SLICER 11.90, top 186.43 mW (the top with its partitions) | LANE 40.83, SLICER 12.56, top 193.29 mW | LANE 44.26 / 45.84, SLICER 13.87 / 14.71, top 207.57 / 215.80 mW | sign-off power |
-| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +28.5, SLICER +29.4, top +126.1 ps; flat +105.4 ps | LANE +7.8, SLICER +8.6, top +43.1 ps; flat +22.4 ps | LANE +29.4 / +8.7, SLICER +22.3 / +1.6, top +101.2 / +18.2 ps; flat +106.1 / +23.1 ps | sign-off, flat timing |
-| Hold at FF | 0 | LANE +5.1, SLICER +2.0, top +8.0 ps; flat +6.7 ps | LANE +5.1, SLICER +2.0, top +8.0 ps; flat +6.7 ps | LANE +7.3, SLICER +1.9, top +7.2 ps; flat +5.7 ps | sign-off, flat timing |
-| Hold and setup after the timing ECO, both modes | at least 2 ps (specification, Timing ECO and late changes) | the ECO works at 0.869 ns | LANE +7.9 / +4.8, SLICER +7.0 / +2.0, top +43.1 / +8.0 ps (setup at SS / hold at FF, both modes) | LANE +10.1 / +7.3, SLICER +2.4 / +2.2, top +19.0 / +5.9 ps at 0.869 ns | flow ECO figures |
-| Clock insertion, root to any flop or macro pin | at most 646 ps | 525.9 ps (SS), 312.0 ps (FF) | the same layout | 532.9 ps (SS), 315.5 ps (FF) | latency table |
-| Skew over the hierarchy | at most 120 ps | 103.2 ps (SS), 74.1 ps (FF) | the same layout | 105.8 ps (SS), 75.6 ps (FF) | latency table |
-| Hold buffers | under 7% of cell area | LANE 2.36%, SLICER 5.57%, top 5.54%; chip 4.24% | the same layout | LANE 2.15%, SLICER 6.68%, top 4.19%; chip 3.70% | layout check |
-| SLVT share | at most 25% of cells | LANE 6.99%, SLICER 7.93%, top 1.59%; chip 4.77% | the same layout | LANE 7.11%, SLICER 9.87%, top 1.77%; chip 5.22% | layout check |
-| Starting utilization per partition | 62% | LANE 61.86%, SLICER 61.79%, spares not counted | the same layout | LANE and SLICER within 62 +- 1%, spares not counted | floorplan check |
-| Spare cells | about 1 to 2% of standard-cell area | LANE 1.84%, SLICER 1.41%, top 1.48% | the same layout | LANE 1.76%, SLICER 1.35%, top 1.54% | flow figures, layout check |
-| Plain channels between partitions | at most 12 um | 8.09 um between the LANEs, 7.78 um from the SLICER | the same layout | 8.0 and 8.1 um | layout check |
-| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,692.6, 96,119 um2 (the block's outline is release 1.2's) | the same layout | 10,405, 6,830, 96,119 um2 | sign-off goals |
-| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.425%, SLICER 0.475%, top 1.377% (fed at the bumps, partitions charged) | LANE 0.465%, SLICER 0.477%, top 1.422% | LANE 0.393% / 0.430%, SLICER 0.475% / 0.477%, top 1.541% / 1.596% | sign-off |
-| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | the same layout | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift |
-| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level (sampled windows: LANE 36 of 121, SLICER 36 of 88, top 203 of 1,014) | the same layout | 0 judged markers at every level | sign-off |
-| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same layout | 0 shorts, 0 opens and 0 router violations at every level | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | PASS at every level, also with `--release` | PASS at every level at both grades, also with `--release` | run 19, run 16 |
+| Power, the bench's workload | LANE 41.6 / 43.0, SLICER 12.7 / 13.5, top 194.3 / 201.7 mW at 0.952 / 0.869 ns (release 1.3's goals) | LANE 39.57, SLICER 12.35, top 187.32 mW (the top with its partitions) | LANE 40.86, SLICER 13.04, top 194.24 mW | LANE 39.55 / 40.83, SLICER 11.90 / 12.56, top 186.43 / 193.29 mW | sign-off power |
+| Setup at SS, 5% OCV, extracted | WNS 0 | LANE +27.6, SLICER +21.9, top +99.6 ps; flat +103.8 ps | LANE +6.8, SLICER +1.1, top +16.6 ps; flat +20.8 ps | LANE +28.5 / +7.8, SLICER +29.4 / +8.6, top +126.1 / +43.1 ps; flat +105.4 / +22.4 ps | sign-off, flat timing |
+| Hold at FF | 0 | LANE +8.1, SLICER +1.4, top +6.4 ps; flat +2.9 ps | LANE +8.1, SLICER +1.4, top +6.4 ps; flat +2.9 ps | LANE +5.1, SLICER +2.0, top +8.0 ps; flat +6.7 ps | sign-off, flat timing |
+| Hold and setup after the timing ECO, both modes | at least 2 ps (specification, Timing ECO and late changes) | the ECO works at 0.869 ns | LANE +6.2 / +6.8, SLICER +2.3 / +2.3, top +16.4 / +6.5 ps (setup at SS / hold at FF, both modes) | LANE +7.9 / +4.8, SLICER +7.0 / +2.0, top +43.1 / +8.0 ps at 0.869 ns | flow ECO figures |
+| Clock insertion, root to any flop or macro pin | at most 646 ps | 525.5 ps (SS), 321.2 ps (FF) | the same layout | 525.9 ps (SS), 312.0 ps (FF) | latency table |
+| Skew over the hierarchy | at most 120 ps | 117.7 ps (SS), 90.7 ps (FF) | the same layout | 103.2 ps (SS), 74.1 ps (FF) | latency table |
+| Hold buffers | under 7% of cell area | LANE 2.55%, SLICER 5.11%, top 5.37%; chip 4.18% | the same layout | LANE 2.36%, SLICER 5.57%, top 5.54%; chip 4.24% | layout check |
+| SLVT share | at most 25% of cells | LANE 7.36%, SLICER 11.09%, top 2.20%; chip 5.60% | the same layout | LANE 6.99%, SLICER 7.93%, top 1.59%; chip 4.77% | layout check |
+| Starting utilization per partition | 62% | LANE 61.86%, SLICER 61.84%, spares not counted | the same layout | LANE 61.86%, SLICER 61.79% | floorplan check |
+| Spare cells | about 1 to 2% of standard-cell area | LANE 1.81%, SLICER 1.37%, top 1.52% | the same layout | LANE 1.84%, SLICER 1.41%, top 1.48% | flow figures, layout check |
+| Plain channels between partitions | at most 12 um | 8.09 um between the LANEs, 7.78 um from the SLICER | the same layout | 8.09 and 7.78 um | layout check |
+| Outline | LANE 10,600, SLICER 6,970, top 98,000 um2 | 10,405, 6,784.2, 96,119 um2 (the block's outline is release 1.2's) | the same layout | 10,405, 6,692.6, 96,119 um2 | sign-off goals |
+| Static IR drop | 0.5% per partition, 2.0% top | LANE 0.338%, SLICER 0.473%, top 1.378% (fed at the bumps, partitions charged) | LANE 0.354%, SLICER 0.475%, top 1.423% | LANE 0.425% / 0.465%, SLICER 0.475% / 0.477%, top 1.377% / 1.422% | sign-off |
+| Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,607, top 2,313; all 31 shift | the same layout | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift |
+| DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level | the same layout | 0 judged markers at every level | sign-off |
+| LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same layout | the same | sign-off |
+| Sign-off | `SIGNOFF PASS` at every level | PASS at every level in whole runs; `--release` not run | PASS at every level in whole runs; `--release` not run | PASS at every level, also with `--release` | run 21, run 19 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
 SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
@@ -60,6 +62,80 @@ SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
 Runs are listed in `runs/runs.rst`, with the sign-off report lines of each run that decided something. Bench
 figures come from the twelve bench runs on the RTL, which pass in the simulator and in Verilator, and in the
 sign-off command's bench check at every level and at both periods.
+
+## Release 1.3.1
+
+Release 1.3.1 mends three defects of release 1.3's RTL, each with a test of the project's own that fails on
+release 1.3 (design review rows D1 to D5), and keeps the ports, registers, port budgets, both speed grades and the
+block's outline:
+
+- A packet right behind a dropped packet took its row 0 from the dropped packet, whose first row unpack had already
+  written into the same staging slot. The time-slicer now takes a staged pointer that stops at the first slot of a
+  packet whose verdict is not yet known. Bench case `drop_reuse`.
+- After a window write or an ABORT, a first contribution could overwrite an accumulator row that a last packet,
+  held for result credits, had not yet read. A row is now held while any older packet in the issue window still
+  has that accumulator row to issue, whatever its job and base (bench case `window_move`), and last packets start
+  in commit order, without which the new hold could hang the time-slicer (bench case `last_order`).
+- The APB bridge read the asynchronous core reset state at the same edge in several flops, which could leave a
+  request high after the access had been answered with an error. The bridge now reads it through one more flop
+  without a reset, its request is low outside the state that waits for the core, and the core's answer registers
+  keep their value through a core reset. `make bridge-split` starts the bridge from every split state. Errors are
+  now answered for every access whose access phase is first sampled up to the second `apb_clk` edge after `rst_n`
+  rises (interface document, section APB registers).
+
+`make order-trials` and `make bridge-trials` show each of these tests failing on a patch that takes its part back
+to release 1.3, and CI runs them. The interface document and the specification also correct six statements that
+were false of release 1.3 or left an outcome open.
+
+Every level is laid out again (run 20 of `runs/runs.rst`, trial j, commit 8857dae). The scan outputs get a buffer
+of their own where the chain's last flop also has a functional load, the result buffer's row gates join the top's
+useful-skew groups, and the timing ECO may give a hold cell a faster buffer where a path misses the setup margin and
+the cell's hold can pay for it. The GDS:
+
+| Level | GDS (SHA-256) |
+|---|---|
+| `ralu_lane` | `c96669aa55b5edd653704c1eb05c38ec81304cc751095ac40620aa9732fc32e4` |
+| `ralu_slicer` | `94065b2b252b7e4ff8d6cf02a0ec42334392f19e28f2bf95ce46dea801ab72fe` |
+| `ralu_top` | `7cf4526783a92f4109604aa7abe61fcc7e8dfda3bfc88bc780db780e32f66c10` |
+
+Run 21 ran the sign-off command whole on each configuration with `--record`, on the build of run 20, partitions
+first, which wrote both grades' rows into `runs/signoff.csv`:
+
+| Configuration | Period | Whole run | Setup SS / hold FF (ps) | Power (mW) | Drop |
+|---|---|---|---|---|---|
+| `ralu_lane` | 0.952 ns | SIGNOFF PASS, 28 passed | +27.6 / +8.1 | 39.57 | 0.338% |
+| `ralu_lane_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | +6.8 / +8.1 | 40.86 | 0.354% |
+| `ralu_slicer` | 0.952 ns | SIGNOFF PASS, 29 passed | +21.9 / +1.4 | 12.35 | 0.473% |
+| `ralu_slicer_1150` | 0.869 ns | SIGNOFF PASS, 29 passed | +1.1 / +1.4 | 13.04 | 0.475% |
+| `ralu_top` | 0.952 ns | SIGNOFF PASS, 30 passed | +99.6 / +6.4 | 187.32 | 1.378% |
+| `ralu_top_1150` | 0.869 ns | SIGNOFF PASS, 30 passed | +16.6 / +6.4 | 194.24 | 1.423% |
+
+The project's own checks then ran on the same build: the floorplan and layout checks (hold buffers, SLVT per level and over the chip, keep-out, channels, chains,
+spares), the extraction comparison (no difference in total capacitance at any level), flat timing and the latency
+table at both periods, scan shift through all 31 chains, the hand-off port comparison (no difference at any port of
+any level, in both modes, at both corners and both grades) and the hand-off trial at both grades (top +99.5 and
++16.5 ps of setup at SS, +6.4 ps of hold at FF, 3 of 3 spoiled copies caught), the four-state reset, the APB
+trials, the order trials and the bridge bench with its trial, the LANE's unit bench and write trials, the power
+breakdown of every configuration and of its bad inputs, the proofs of the surviving mutants (12 of 12) and their
+bad inputs (4 of 4), the equivalence of the routed top with its RTL and the clock reports of both grades
+(`doc/clock_report.rst`, `doc/clock_report_1150.rst`). All passed.
+
+Open items of release 1.3.1 (`signoff/pending` is empty):
+- The runs under the release bars (`--release`) and `make signoff` from a clean clone have not been run for this
+  release.
+- The SLICER keeps 1.1 ps of setup at SS at 0.869 ns and 1.4 ps of hold at FF in the sign-off command, and its
+  ingress entries' flops are clocked up to 38 ps before the mean at SS and after it at FF, which narrows the window
+  between the ingress port budget and hold.
+- The skew over the hierarchy is 117.7 ps at SS, within the 120 ps target but over the clock plan's budget of
+  100 ps.
+- SLICER mutant 99 (the valid bit of the oldest window entry stuck at 1 in its retire term) survives the draw and
+  is proved to change no output (`make proofs`). The SLICER's mutant caught only by the extra benches stays a
+  survivor at a release, as in release 1.3.
+- The top's pins follow the new SLICER's pins: the ingress data pins moved south against release 1.3 (see the
+  integration notes, section Outline and pins). The outline and the clock pin are unchanged.
+- The `CTS_SLVT_GATES` option of the clock tree stage is set by no level; the layout check forbids SLVT clock cells.
+- The top's Liberty views keep the minimum periods that the model writer gives, and the locked
+  `tb/unit/ralu_alu_lane_tb.sv` lacks a timescale, as in release 1.3.
 
 ## Release 1.3
 
@@ -444,8 +520,10 @@ the SLICER's hold margin at FF (+0.9 ps at sign-off), six mutants that survived 
 
 The RTL is frozen at commit 7596f17, whose last change (the SLICER's ingress clock-gate enable) answered a setup
 miss of run 3. From there on an RTL change needs a reason from a report, a review or a failing test, named in its
-commit and in `runs/runs.rst`. The one change since took the reserved descriptor bits off the SLICER's ports
-(commit eb41458), after run 8's electrical report listed them as ports with no buffer. Coverage and mutants run in CI.
+commit and in `runs/runs.rst`. Commit eb41458 took the reserved descriptor bits off the SLICER's ports, after run 8's
+electrical report listed them as ports with no buffer. Release 1.1.1's bridge fix, release 1.3's power levers
+(design review rows P1 and P5) and release 1.3.1's mends (rows D1 to D5, commits 731d8c4 and 47c44c8) followed,
+each with a bench run that fails without it. Coverage and mutants run in CI.
 
 The sign-off command's function checks of release 1.1 (run 13 of `runs/runs.rst`) gave these figures, the same as
 those of release 1.0.1 (run 11). The bars
@@ -480,7 +558,11 @@ routed netlist with its RTL, and the check of the sign-off configuration's bump 
 the surviving mutants (`make proofs`, described in `formal/README.rst`), which fail on any failed or undecided
 proof. Beside the benches it runs the APB trials (`make apb-trials`), in which `+test=apb` must pass on the RTL
 and fail on the bridge of release 1.1 and on six partial fixes of it. Their patches, in `tests/cases/apb_trials/`,
-are written from the RTL by `make apb-trial-patches`. It also runs the LANE's unit bench of the skipped last write
+are written from the RTL by `make apb-trial-patches`. It runs the order trials (`make order-trials`), in which the
+bench cases `drop_reuse`, `window_move` and `last_order` must pass at both grades and each fail on a patch that takes
+its part of the SLICER back (`tests/cases/order_trials/`, written by `make order-trial-patches`), and the bridge
+bench (`make bridge-split`), which starts the APB bridge from every split state that a core reset can leave and
+sweeps the reset's edges, and must fail on release 1.3's bridge (`make bridge-trials`). It also runs the LANE's unit bench of the skipped last write
 (`make lane-rule`), which passes with the last-update rule kept and fails on the LANE's assertion alone with it
 broken, the trials of that skip (`make p1-trials`), in which the workload, formats and jobs64 runs must fail on
 five patches that drop other writes too and the unit bench on those and two more, and the power breakdown script on its two bad inputs
@@ -498,7 +580,8 @@ hierarchy at the slow and fast corners at both periods (`make flat-timing`, `mak
 latency table (`make latency-table`, `make latency-table-1150`), the
 scan shift simulation through every chain (`make scan-shift`), the comparison of the hand-off SDC with the committed
 constraints at every port (`make handoff-ports`), the integration trial of the hand-off views (`make
-handoff-check`), the four-state reset simulation (`make xprop`), the APB trials (`make apb-trials`), the LANE's
+handoff-check`), the four-state reset simulation (`make xprop`), the APB trials (`make apb-trials`), the order trials
+and the bridge bench with its trial (`make order-trials`, `make bridge-split`, `make bridge-trials`), the LANE's
 unit bench and write trials (`make lane-rule`, `make p1-trials`), and the workload power of every configuration
 grouped by kind of cell and by unit (`make power-breakdown`, into `build/power/`). Last come
 the equivalence of the routed top with its RTL and `make clock-report`, which writes `doc/clock_report.rst` from the
@@ -525,13 +608,13 @@ the bench as the sign-off command does.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM simulation models (`rtl/macros/`) |
-| `tb/` | the top-level testbench, the LANE unit bench, the scan shift and four-state benches, cell models for them |
+| `tb/` | the top-level testbench, the LANE unit bench, the APB bridge bench, the scan shift and four-state benches, cell models for them |
 | `model/` | the bit-exact Python reference model and the generator of `tests/cases/` |
 | `formal/` | formal proofs that the surviving mutants change no output, and the bad inputs that each proof must reject |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | floorplan, power grid, scan, placement, clock tree, routing, views and timing scripts and settings; tool command lines and hooks |
 | `scripts/` | CI and sign-off drivers, the floorplan, routed and layout checks, the scan shift and four-state drivers, the bench trials and the writer of their patches |
-| `tests/cases/` | the bench's case files, the APB trial patches (`apb_trials/`) and the spare link change of the metal-only ECO check (`eco_spare_link/`) |
+| `tests/cases/` | the bench's case files, the APB, order and bridge trial patches (`apb_trials/`, `order_trials/`, `bridge_trials/`) and the spare link change of the metal-only ECO check (`eco_spare_link/`) |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, the run records and the sign-off record (`runs/signoff.csv`) |

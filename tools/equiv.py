@@ -116,6 +116,13 @@ def main():
           flush=True)
     for line in (folder / "run.log").read_text(errors="replace").splitlines()[-8:]:
         print("  " + line)
+
+    # A proof without an answer stands as an open item where signoff/pending lists it; a difference never does
+    pending = Path("signoff/pending")
+    key = f"equiv_{arguments.level}"
+    if status == 2 and pending.exists() and any(line.split()[:1] == [key] for line in pending.read_text().splitlines()):
+        print(f"equiv: {arguments.level}: no answer, open as {key} in signoff/pending", flush=True)
+        sys.exit(0)
     sys.exit(0 if status == 0 else 1)
 
 

@@ -863,6 +863,10 @@ sign-off command's worst slack over both modes, in ps:
 
 These weaknesses of release 1.3.1 remain open. None of them fails a check of the sign-off command:
 
+- The project's own equivalence check of the LANE's routed netlist with its RTL gives no answer within its hour
+  (``signoff/pending`` lists it as ``equiv_ralu_lane``). The sign-off command's ``equiv`` and ``rtl`` checks pass on
+  the same netlist at both grades.
+
 - The SLICER's margins are thin: +1.1 ps of setup at SS at 0.869 ns and +1.4 ps of hold at FF in the sign-off
   command. Both lie on the ingress entries' port paths, where hold and setup share a window of a few tens of ps
   (specification, section Speed grade 1.15 GHz, Port paths), and where an entry's flops are clocked up to 38 ps

@@ -120,7 +120,11 @@ breakdown of every configuration and of its bad inputs, the proofs of the surviv
 bad inputs (4 of 4), the equivalence of the routed top with its RTL and the clock reports of both grades
 (`doc/clock_report.rst`, `doc/clock_report_1150.rst`). All passed.
 
-Open items of release 1.3.1 (`signoff/pending` is empty):
+Open items of release 1.3.1 (`signoff/pending` lists the first):
+- The equivalence of the LANE's routed netlist with its RTL (`make equiv-ralu_lane`, a CI step) gave no answer
+  within its hour (INCONCLUSIVE after 2,684 s, no relation found between the registers, the 256 `res_data`
+  registers open), where release 1.3's LANE was proved in under a minute. The sign-off command's `equiv` and `rtl`
+  checks pass on the same netlist. CI counts the step as open while `signoff/pending` lists `equiv_ralu_lane`.
 - The runs under the release bars (`--release`) and `make signoff` from a clean clone have not been run for this
   release.
 - The SLICER keeps 1.1 ps of setup at SS at 0.869 ns and 1.4 ps of hold at FF in the sign-off command, and its

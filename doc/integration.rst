@@ -13,9 +13,9 @@ by ``signoff/NAME_1150.toml`` at 0.869 ns, where NAME is ``ralu_lane``, ``ralu_s
 the layout views as they are for either grade, and the constraints of the grade that you run the block at.
 
 Release 1.3.1 is laid out in run 20 (commit 8857dae) and judged in run 21 of ``runs/runs.rst``: the sign-off
-command gave ``SIGNOFF PASS`` at every level under the configurations of both grades in whole runs on that build,
-and the project's own checks passed at both periods. The runs under the release bars and a ``make signoff`` from a
-clean checkout are still to be run for this release. The figures below come from runs 20 and 21 unless they name
+command gave ``SIGNOFF PASS`` at every level under the configurations of both grades on that build, whole and
+with ``--release``, and the project's own checks passed at both periods. A ``make signoff`` from a clean checkout
+is still to be run for this release. The figures below come from runs 20 and 21 unless they name
 another run. Where the period changes a figure (port and partition budgets, slack, power and drop), both grades are
 given. The outline, pins, keep-out, clock insertion and skew and the scan chains belong to the one layout and are
 given once. Where a figure is an estimate, the text says so.
@@ -832,8 +832,8 @@ These checks were not made, or were made only in part, and you should allow for 
 Open items
 ----------
 
-Release 1.3.1 passes the sign-off command's whole runs at every level and grade (run 21), and ``signoff/pending``
-lists nothing. The runs under the release bars and a ``make signoff`` from a clean checkout are still to be run. The
+Release 1.3.1 passes the sign-off command at every level and grade, whole and with ``--release`` (run 21). A
+``make signoff`` from a clean checkout is still to be run. The
 sign-off command's worst slack over both modes, in ps:
 
 .. list-table::

@@ -19,10 +19,9 @@ and `doc/images/ralu_top_bridge_after.png`.
 Release 1.3.1 mends three defects of release 1.3's RTL: a packet right behind a dropped packet could take its first
 row from it, a window write or an ABORT could let a later packet overtake a committed one on an accumulator row,
 and the APB bridge could be split by a core reset. Its layout (run 20, commit 8857dae) gave `SIGNOFF PASS` at
-every level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, in whole runs on one build, and
-the project's own checks passed at both periods (run 21). The runs under the release bars (`--release`) and a
-`make signoff` from a clean clone have not been run for release 1.3.1, so it is not yet released as signed off. See
-Release 1.3.1 below. Release 1.3, signed off in run 19, builds from commit 58116f8, and release 1.2, signed off in
+every level under the configurations of both speed grades, 1.05 GHz and 1.15 GHz, whole and with `--release`, on
+one build, and the project's own checks passed at both periods (run 21). Run 21 ran the steps of `make signoff` by
+hand on the session's build; a `make signoff` from a clean clone is still to be run. See Release 1.3.1 below. Release 1.3, signed off in run 19, builds from commit 58116f8, and release 1.2, signed off in
 run 16, from commit 8e2e446.
 
 ## Targets and results
@@ -54,7 +53,7 @@ period, the grade's column says so.
 | Scan chains | at most 2,500 flops, one level each | LANE 1,084, SLICER 1,607, top 2,313; all 31 shift | the same layout | LANE 1,084, SLICER 1,600, top 2,313; all 31 shift | scan shift |
 | DRC | no marker beyond the classes that the kit's own blocks break | 0 judged markers at every level | the same layout | 0 judged markers at every level | sign-off |
 | LVS, router | no error, no router violation | 0 shorts, 0 opens and 0 router violations at every level; the kit has no LVS deck, and the sign-off command traces metal and vias to the cells' pins | the same layout | the same | sign-off |
-| Sign-off | `SIGNOFF PASS` at every level | PASS at every level in whole runs; `--release` not run | PASS at every level in whole runs; `--release` not run | PASS at every level, also with `--release` | run 21, run 19 |
+| Sign-off | `SIGNOFF PASS` at every level | PASS at every level, also with `--release` | PASS at every level, also with `--release` | PASS at every level, also with `--release` | run 21, run 19 |
 
 Setup and hold figures rest in part on the SRAMs' typical-only views and are estimates where a path touches an
 SRAM, as are the SRAM clock pin figures and the SRAM power (1.5 mW each).
@@ -99,16 +98,17 @@ the cell's hold can pay for it. The GDS:
 | `ralu_top` | `7cf4526783a92f4109604aa7abe61fcc7e8dfda3bfc88bc780db780e32f66c10` |
 
 Run 21 ran the sign-off command whole on each configuration with `--record`, on the build of run 20, partitions
-first, which wrote both grades' rows into `runs/signoff.csv`:
+first, which wrote both grades' rows into `runs/signoff.csv`, and again with `--release`, where `record` compares
+each figure with those rows:
 
-| Configuration | Period | Whole run | Setup SS / hold FF (ps) | Power (mW) | Drop |
-|---|---|---|---|---|---|
-| `ralu_lane` | 0.952 ns | SIGNOFF PASS, 28 passed | +27.6 / +8.1 | 39.57 | 0.338% |
-| `ralu_lane_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | +6.8 / +8.1 | 40.86 | 0.354% |
-| `ralu_slicer` | 0.952 ns | SIGNOFF PASS, 29 passed | +21.9 / +1.4 | 12.35 | 0.473% |
-| `ralu_slicer_1150` | 0.869 ns | SIGNOFF PASS, 29 passed | +1.1 / +1.4 | 13.04 | 0.475% |
-| `ralu_top` | 0.952 ns | SIGNOFF PASS, 30 passed | +99.6 / +6.4 | 187.32 | 1.378% |
-| `ralu_top_1150` | 0.869 ns | SIGNOFF PASS, 30 passed | +16.6 / +6.4 | 194.24 | 1.423% |
+| Configuration | Period | Whole run | `--release` | Setup SS / hold FF (ps) | Power (mW) | Drop |
+|---|---|---|---|---|---|---|
+| `ralu_lane` | 0.952 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | +27.6 / +8.1 | 39.57 | 0.338% |
+| `ralu_lane_1150` | 0.869 ns | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | +6.8 / +8.1 | 40.86 | 0.354% |
+| `ralu_slicer` | 0.952 ns | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | +21.9 / +1.4 | 12.35 | 0.473% |
+| `ralu_slicer_1150` | 0.869 ns | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | +1.1 / +1.4 | 13.04 | 0.475% |
+| `ralu_top` | 0.952 ns | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | +99.6 / +6.4 | 187.32 | 1.378% |
+| `ralu_top_1150` | 0.869 ns | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | +16.6 / +6.4 | 194.24 | 1.423% |
 
 The project's own checks then ran on the same build: the floorplan and layout checks (hold buffers, SLVT per level and over the chip, keep-out, channels, chains,
 spares), the extraction comparison (no difference in total capacitance at any level), flat timing and the latency
@@ -125,8 +125,8 @@ Open items of release 1.3.1 (`signoff/pending` lists the first):
   within its hour (INCONCLUSIVE after 2,684 s, no relation found between the registers, the 256 `res_data`
   registers open), where release 1.3's LANE was proved in under a minute. The sign-off command's `equiv` and `rtl`
   checks pass on the same netlist. CI counts the step as open while `signoff/pending` lists `equiv_ralu_lane`.
-- The runs under the release bars (`--release`) and `make signoff` from a clean clone have not been run for this
-  release.
+- `make signoff` from a clean clone has not been run for this release. Run 21 ran its steps by hand on the build
+  that run 20 made from an empty folder in this session.
 - The SLICER keeps 1.1 ps of setup at SS at 0.869 ns and 1.4 ps of hold at FF in the sign-off command, and its
   ingress entries' flops are clocked up to 38 ps before the mean at SS and after it at FF, which narrows the window
   between the ingress port budget and hold.

@@ -648,8 +648,9 @@ cycles, with 37 format changes between packets), and ``+test=format_change`` mea
 change.
 
 The same-row rule does limit a job that runs alone with packets shorter than six rows. Its rows then issue at most
-every sixth cycle per accumulator row, which is the cost of the fixed accumulate loop, and other jobs in the
-issue window fill the idle cycles.
+every sixth cycle per accumulator row, which is the cost of the fixed accumulate loop. Packets of other jobs in
+the issue window fill the idle cycles, but a last packet does not start before every older last packet has issued
+all its rows (see Time-slicer), so a held last packet also holds the last packets of other jobs behind it.
 
 Resets
 ------
@@ -1770,7 +1771,8 @@ The built design has these limits.
   each opening writes the single-port context SRAM and the next first beat must wait for the port. Longer packets,
   later contributions and packets with a contributor count of 1 run at full rate.
 - A job that runs alone with packets of fewer than six rows updates each accumulator row at most once in six
-  cycles, which is the fixed accumulate loop. Other jobs in the issue window fill the idle cycles.
+  cycles, which is the fixed accumulate loop. Packets of other jobs in the issue window fill the idle cycles, but a
+  last packet does not start before every older last packet has issued all its rows.
 - The block does not check that job windows are disjoint or large enough. Rows in an overlap receive the updates
   of both jobs.
 - The base row and the low chunk bits of a job live only in the context SRAM and cannot be read back over APB.
